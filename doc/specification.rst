@@ -1,0 +1,370 @@
+..
+   ==========================================================================
+   specification.rst : Ixworth-CFR functional and physical specification
+   ==========================================================================
+
+=========================================
+Ixworth-CFR carrier-frequency recovery
+=========================================
+
+1 Design
+========
+
+Ixworth-CFR recovers the carrier frequency of one wavelength channel of a
+coherent optical receiver. Every 1 ns cycle the equalizer delivers 16
+dual-polarization QPSK symbols, one per lane, on a 512-bit bus qualified by
+``eq_valid``. There is no backpressure.
+
+Sixteen identical hardened tiles (``cfr_tile``) each take one lane. A tile
+builds its phasor from the broadcast base phase and frequency word, derotates
+both polarizations, raises them to the fourth power, forms a gradient frequency
+error against the preceding lane and measures the power of its input sample.
+The top level (``cfr_top``) sums the 16 lane errors into a gear-shifting
+proportional-integral loop filter and a 22-bit numerically controlled
+oscillator (NCO), and broadcasts the next base phase and frequency word back to
+every tile.
+
+At the start of a burst the framer announces the source. When the context
+memory holds a valid state for that source, the frequency and gear are
+restored. Otherwise the loop is held while an 8-bin sliding DFT of the
+decimated fourth-power stream fills one window, and the integrator is then
+loaded from the peak bin. A power transient freezes the loop for a programmed
+hold time. Derotated symbols leave on ``pr_data`` four cycles after they enter
+on ``eq_data``, and the frequency word returns to the equalizer on ``fb_freq``.
+
+The port and register behaviour is given in the *Ixworth-CFR interface
+specification*. This document gives the arithmetic, the pipelines, the
+floorplan and the clocking. The Python model in ``model/`` implements this
+document bit for bit and cycle for cycle, and is the reference for the
+testbenches.
+
+2 Number formats and arithmetic
+===============================
+
+All values are two's complement unless marked unsigned. Two operations are
+used throughout.
+
+* ``rne(v, s)`` divides the integer ``v`` by ``2**s`` and rounds half to
+  even. ``rne(v, 0)`` is ``v``.
+* ``satN(v)`` clamps ``v`` to ``[-2**(N-1), 2**(N-1)-1]``. ``usatN(v)``
+  clamps to ``[0, 2**N-1]``.
+
+Intermediate sums and products are exact, with no overflow, before rounding
+and saturation.
+
+The following table lists the working formats.
+
+=====================  ======  ==========================================
+quantity               bits    scale
+=====================  ======  ==========================================
+input symbol I, Q      8       equalizer units
+phase, frequency       22      1 LSB = 2*pi / 2**22 rad
+phasor cos, sin        9       256 = 1.0
+derotated symbol       8       equalizer units
+square                 10      ``rne(., 4)`` of the symbol square
+fourth power           12      ``rne(., 6)`` of the square's square
+lane error             16      ``rne(., 9)`` of the cross-product sum
+error sum              20      sum of 16 lane errors
+lane power             12      ``rne(., 5)`` of the sample power, unsigned
+decimated DFT sample   16      ``rne(., 1)`` of 32 fourth powers
+DFT bin                26      twiddles in Q14
+=====================  ======  ==========================================
+
+Lane k occupies ``eq_data[32k+31:32k]`` and ``pr_data[32k+31:32k]`` as four
+bytes: X-I in bits 7:0, X-Q in 15:8, Y-I in 23:16 and Y-Q in 31:24.
+
+3 Pipelines
+===========
+
+3.1 Edges and stages
+--------------------
+
+A register named at edge *n* holds its new value from edge *n* until edge
+*n+1*. Every register listed below is reset to zero by the core reset unless a
+different value is given. Registers load on every edge unless an enable is
+given.
+
+3.2 Data path
+-------------
+
+The data path latency is fixed at 4 cycles.
+
+=======  =========  ==================================================
+edge     register   content
+=======  =========  ==================================================
+t        E0         ``eq_valid``, ``eq_data`` captured beside the west pins
+t+1      E1         copy of E0, placed at the tile's west edge
+t+2      T0         tile input register ``x``, valid ``v0``
+t+3      T1         derotated symbol ``y``, ``out_data``, ``out_valid``
+t+4      PR         ``pr_data``, ``pr_valid`` beside the east pins
+=======  =========  ==================================================
+
+``pr_valid`` at edge t+4 equals ``eq_valid`` at edge t. ``pr_data`` carries
+the derotated symbols of the sample whether or not it is valid.
+
+3.3 Loop path
+-------------
+
+Stage Tn ends in registers at edge t+n, for the sample that is in T0 at edge
+t. The loop latency is 10 cycles. The correction formed from the sample in T0
+at edge t is in the phasor register at edge t+10 and derotates the sample in
+T0 at that edge. The bound is 22 cycles.
+
+=====  =======  ===========================================================
+stage  level    registers and work
+=====  =======  ===========================================================
+T0     tile     input register ``x`` and ``v0``
+T1     tile     derotator, ``y``; lane power ``red_power``
+T2     tile     complex square ``s`` of each polarization
+T3     tile     second complex square ``z`` (fourth power), ``link_out``
+T4     tile     cross-product difference ``d`` of each polarization, DFT share
+T5     tile     lane error ``red_err``, ``red_valid``, ``red_z4``
+T6     top      error sum ``s6``; DFT input sum
+T7     top      integrator ``I``, proportional term ``prop``, gear
+T8     top      frequency ``F``, base phase ``P`` (broadcast registers)
+T9     tile     lane phase ``ph9``
+T10    tile     phasor ``c``, ``s``
+=====  =======  ===========================================================
+
+3.4 Tile equations
+------------------
+
+Lane index ``k`` is the tile input ``lane_id``. For each polarization (X and
+Y), with ``xi``, ``xq`` the input bytes:
+
+T0
+   ``v0 <= in_valid``, ``x <= in_data``.
+
+T9
+   ``ph9 <= ((bc_phase + k * bc_freq) mod 2**22) >> 12`` (10 bits).
+
+T10
+   With ``q = ph9[9:8]``, ``i = ph9[7:0]``, ``a = S[i]`` and
+   ``b = S[255-i]``, the phasor ``(c, s)`` is ``(b, a)`` for q = 0,
+   ``(-a, b)`` for q = 1, ``(-b, -a)`` for q = 2 and ``(a, -b)`` for q = 3.
+   The quarter-wave table is
+   ``S[i] = min(255, round(256 * sin(2*pi*(i + 0.5) / 1024)))``, so the
+   phasor angle is ``2*pi*(ph9 + 0.5)/1024``.
+
+T1
+   ``yi <= sat8(rne(xi*c + xq*s, 8))``,
+   ``yq <= sat8(rne(xq*c - xi*s, 8))``, ``v1 <= v0``.
+   ``out_data`` and ``out_valid`` are ``y`` and ``v1``.
+   ``red_power <= usat12(rne(xi_X**2 + xq_X**2 + xi_Y**2 + xq_Y**2, 5))``
+   from the T0 sample of both polarizations.
+
+T2
+   ``si <= sat10(rne(yi**2 - yq**2, 4))``,
+   ``sq <= sat10(rne(2*yi*yq, 4))``, ``v2 <= v1``.
+
+T3
+   ``zi <= sat12(rne(si**2 - sq**2, 6))``,
+   ``zq <= sat12(rne(2*si*sq, 6))``, ``v3 <= v2``.
+   ``link_out`` is ``{zq_Y, zi_Y, zq_X, zi_X}`` (12 bits each, X-I in bits
+   11:0) and ``link_out_valid`` is ``v3``.
+
+T4
+   With ``zi'``, ``zq'`` from ``link_in`` (lane k-1),
+   ``d <= zq*zi' - zi*zq'`` for each polarization (25 bits),
+   ``v4 <= v3``, ``l4 <= link_in_valid``, and
+   ``z4sel <= bc_dft_pol ? {zq_Y, zi_Y} : {zq_X, zi_X}``.
+
+T5
+   ``red_err <= (v4 and l4 and not bc_freeze) ? sat16(rne(d_X + d_Y, 9)) : 0``,
+   ``red_valid <= v4``, ``red_z4 <= z4sel``.
+
+The error is ``Im(z(k) * conj(z(k-1)))`` summed over both polarizations. It is
+positive when the residual phase advances from lane to lane, and a positive
+error raises the frequency word.
+
+3.5 Top equations
+-----------------
+
+Lane 0 pairs with lane 15 of the last valid sample before it. The wrap
+register in the north margin holds that value.
+
+Wrap register (T4 endpoint)
+   ``wrap_z <= link_out(15)`` when ``link_out_valid(15)``.
+   ``wrap_loaded <= 1`` on the same condition, and ``wrap_loaded <= 0`` at a
+   burst start (the APPLY edge of section 4.2), which wins.
+   Tile 0 takes ``link_in = wrap_z`` and ``link_in_valid = wrap_loaded``.
+   Tile k (k > 0) takes ``link_out`` and ``link_out_valid`` of tile k-1.
+
+T6
+   ``s6 <= sum of red_err over 16 lanes`` (20 bits, exact),
+   ``v6 <= red_valid(0)``.
+
+T7
+   ``kp`` and ``ki`` are the 4-bit fields of the current gear in
+   ``GEAR_KP`` and ``GEAR_KI``.
+   ``prop <= (v6 and not hold) ? sign-extend(rne(s6, kp)) : 0``.
+   The integrator ``I`` (22 bits) takes the first that applies: reset to 0;
+   a context restore; a DFT load; a ``FREQ`` register write;
+   ``hold`` keeps ``I``; ``v6`` gives ``I <= sat22(I + rne(s6, ki))``;
+   otherwise ``I`` is kept.
+
+T8
+   ``F <= sat22(I + prop)``.
+   ``P <= (P + (E0.valid ? 16 * F : 0)) mod 2**22``, where ``E0.valid`` and
+   ``F`` are the register values before the edge. ``bc_phase`` is ``P`` and
+   ``bc_freq`` is ``F``.
+
+At edge e the NCO steps by 16 times the frequency only when the sample in E0,
+which enters T0 at edge e+2, is valid. That sample follows the one entering T0
+at edge e+1 in time only when the latter is valid, so the phase advances only
+across valid samples and the symbols keep a continuous phase over gaps.
+
+Feedback
+   ``fb_freq <= F``, ``fb_valid <= acquired`` (section 4).
+
+3.6 Gear sequencer
+------------------
+
+The gear ``g`` (3 bits) selects the loop gains. The dwell counter (16 bits)
+counts cycles with ``v6`` set and ``hold`` clear. When the counter reaches
+``GEAR_DWELL - 1`` and ``g < 7``, the gear steps up by one and the counter
+restarts at zero. A ``GEAR_DWELL`` of zero stops the sequencer. The gear takes
+the first that applies: reset to 0; a context restore (stored gear); a DFT
+load (0); a ``GEAR`` register write. Each of these also clears the counter.
+
+The reset gains are listed in the following table.
+
+====  ==================  ==================
+gear  kp (proportional)   ki (integral)
+====  ==================  ==================
+0     1                   4
+1     2                   5
+2     3                   6
+3     3                   7
+4     4                   8
+5     4                   9
+6     5                   10
+7     5                   11
+====  ==================  ==================
+
+3.7 Power monitor and freeze
+----------------------------
+
+The power monitor sums the 16 lane powers and keeps a short and a long
+average.
+
+M1
+   ``psum <= sum of red_power over 16 lanes`` (16 bits unsigned),
+   ``pv <= out_valid(0)``.
+M2
+   When ``pv``: ``S <= usat16(S + rne(psum - S, 3))``.
+
+The threshold ``h = L >> FREEZE.THRESHOLD`` is formed from the long average
+``L`` (16 bits unsigned). The detector trips when the threshold field is not
+zero, the monitor is not frozen, and ``S > L + h`` or ``S + h < L``. Then:
+
+* on a trip, ``frozen <= 1`` and ``count <= FREEZE.HOLD``;
+* while frozen with ``count`` not zero, ``count <= count - 1``;
+* while frozen with ``count`` zero, ``frozen <= 0`` and ``L <= S``;
+* otherwise, when ``pv``, ``L <= usat16(L + rne(S - L, 6))``.
+
+``bc_freeze`` is ``frozen``. The tiles zero their error at T5 while it is set.
+A sample in T0 at edge t reaches ``S`` at t+3, and a trip on that ``S`` sets
+``frozen`` at t+4, which zeroes the error of the same sample at t+5. The
+freeze latency is therefore 0 samples when the first sample of a transient
+trips the detector. Each earlier sample of a slower transient whose ``S`` did
+not trip reaches the integrator.
+
+4 Burst start and pull-in
+=========================
+
+4.1 Context memory
+------------------
+
+The context memory is a 256x32 SRAM with one word for each source. A word
+holds the integrator frequency in bits 21:0 and the gear in bits 24:22. The
+SRAM is not reset, so each entry has a valid flop, cleared by the core reset.
+
+4.2 Announcement sequence
+-------------------------
+
+``fr_burst`` and ``fr_source`` are registered beside the north pins (F0). A
+registered announcement starts a sequence of four states, each one cycle long.
+
+=======  ===============================================================
+state    action at the closing edge of the state
+=======  ===============================================================
+IDLE     on an announcement, latch the new source and go to WRITE
+WRITE    if a source is active, write ``{gear, I}`` to its word and set its
+         valid flop to ``loaded``
+READ     read the new source's word
+APPLY    restore or start pull-in, make the new source active
+=======  ===============================================================
+
+At the APPLY edge, when the new source's valid flop is set, ``I`` and ``g`` are
+loaded from the word, ``acquired <= 1``, ``loaded <= 1`` and ``hold <= 0``.
+Otherwise ``hold <= 1``, ``acquired <= 0`` and ``loaded <= 0``, and ``I`` keeps
+its value. In both cases the DFT is cleared and ``wrap_loaded`` is cleared. The
+WRITE step is skipped after reset, when no source is active.
+
+An announcement that arrives while a sequence runs is kept in a one-entry
+pending register, a later one replacing an earlier one. The pending
+announcement starts a sequence from IDLE in the cycle after APPLY. An
+announcement registered in F0 while IDLE takes precedence over a pending one,
+which is then dropped.
+
+4.3 Decimation and sliding DFT
+------------------------------
+
+``dft_decim`` sums the DFT share ``red_z4`` of the 16 lanes (T6,
+16-bit I and Q, exact) and pairs two valid sums into one decimated sample,
+``dn = sat16(rne(first + second, 1))``, one for each 32 symbols. A DFT clear
+restarts the pairing.
+
+The window SRAM holds the last 256 decimated samples, Q in bits 31:16 and I in
+bits 15:0. The oldest sample is read when the first sum of a pair arrives and
+the new sample is written at the same address when the second arrives. The
+fill count (0 to 256) counts decimated samples since the last clear, and the
+old sample counts as zero until the count is 256.
+
+The DFT has ``DFT_BINS`` bins (B, planned 8). Bin b (0 to B-1) has index
+``k = b - B/2`` and twiddle ``W = (round(16384*cos(2*pi*k/256)),
+round(16384*sin(2*pi*k/256)))``. For each decimated sample, in two stages,
+
+* ``u <= sat26(X + dn - dold)`` for both components, then
+* ``X <= (sat26(rne(ur*Wc - ui*Ws, 14)), sat26(rne(ur*Ws + ui*Wc, 14)))``.
+
+A magnitude stage then forms ``|Xr| + |Xi|`` for every bin, and a peak stage
+registers the largest, the lowest bin winning a tie. A clear zeroes the bins,
+the fill count, the pairing and the write address.
+
+4.4 Pull-in
+-----------
+
+While ``hold`` is set, ``prop`` is zero and ``I`` is held, so the NCO runs at
+the frequency held at burst start. The DFT sees the residual after
+derotation. Bin k corresponds to a residual of 128k frequency LSBs. When the
+peak stage produces the result of the first full window after the clear, and
+``hold`` is set, ``I <= sat22(I + 128*k)``, the gear and its counter are
+cleared, ``hold <= 0``, ``acquired <= 1`` and ``loaded <= 1``. This is the DFT
+load.
+
+5 Clocks, resets and modes
+==========================
+
+``clk`` (1.0 GHz) clocks the whole data path, both SRAMs and the core side of
+the register port. ``reg_clk`` (50 MHz) is asynchronous to ``clk`` and clocks
+only the register-port state machine. Requests cross into ``clk`` through a
+four-phase handshake with two-flop synchronizers. The held address, write data
+and read data are qualified by the synchronized handshake.
+
+Both resets are asynchronous at the pins and pass through a two-flop
+synchronizer into their own domain, after which every reset is synchronous.
+In mode ``shift``, ``scan_mode`` bypasses the synchronizers so that the
+resets are controlled from the pins.
+
+Mode ``shift`` holds ``scan_en`` and ``scan_mode`` at 1 and runs both clocks at
+10 ns. Every flop is a scan flop. Chains never mix clocks, never end on a
+synchronizer's first stage and hold at most 500 flops. Each tile has two
+chains, brought to ``scan_in[2t+1:2t]`` and ``scan_out[2t+1:2t]`` of the top for
+tile t. The top's own flops form eleven ``clk`` chains on bits 42:32 and one
+``reg_clk`` chain on bit 43.
+
+Clock gates are ICGx1 cells behind the ``cfr_clock_gate`` wrapper, with the
+test enable driven by ``scan_en``. Registers behind a gate have the core reset
+in their enable.
