@@ -1,0 +1,25 @@
+// ============================================================================
+// cfr_sram_256x32.sv : single-port 256x32 SRAM
+// ============================================================================
+
+module cfr_sram_256x32 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  // The macro's read data is valid only in the cycle after a read, and is
+  // unknown in any other cycle. Callers capture it in that cycle.
+  fakeram7_256x32 u_ram (
+    .clk    (clk),
+    .ce_in  (enable),
+    .we_in  (write),
+    .addr_in(address),
+    .wd_in  (write_data),
+    .rd_out (read_data)
+  );
+
+endmodule
