@@ -195,8 +195,9 @@ which covers both synchronizers and a full handshake.
 4.1 Core reset
 --------------
 
-``rst_n`` takes effect on the second ``clk`` edge after it falls and ends on
-the second ``clk`` edge after it rises. In reset every ``clk`` register takes
+``rst_n`` passes two synchronizer flops, so the core registers take their
+reset values from the third ``clk`` edge after ``rst_n`` falls, and the third
+edge after it rises is the first normal edge. In reset every ``clk`` register takes
 its reset value, except the core read data register and the context SRAM. The
 outputs ``pr_valid``, ``fb_valid``, ``pr_data`` and ``fb_freq`` are zero.
 Announcements and ``eq_`` samples are ignored.
@@ -212,7 +213,8 @@ is not returned.
 4.2 Register-port reset
 -----------------------
 
-``reg_rst_n`` takes effect on the second ``reg_clk`` edge after it falls.
+``reg_rst_n`` likewise takes effect from the third ``reg_clk`` edge after it
+falls.
 While it is asserted, ``reg_ack`` and ``reg_rdata`` are zero and ``reg_req`` is
 ignored. The core keeps running. A core access in flight is finished and its
 result is dropped. After the reset ends, a request that is already raised is

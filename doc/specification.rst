@@ -221,9 +221,10 @@ Feedback
 ------------------
 
 The gear ``g`` (3 bits) selects the loop gains. The dwell counter (16 bits)
-counts cycles with ``v6`` set and ``hold`` clear. When the counter reaches
-``GEAR_DWELL - 1`` and ``g < 7``, the gear steps up by one and the counter
-restarts at zero. A ``GEAR_DWELL`` of zero stops the sequencer. The gear takes
+counts cycles with ``v6`` set and ``hold`` clear, while ``g < 7`` and
+``GEAR_DWELL`` is not zero. On such a cycle, when the counter equals
+``GEAR_DWELL - 1``, the gear steps up by one and the counter restarts at zero.
+A ``GEAR_DWELL`` of zero stops the sequencer. The gear takes
 the first that applies: reset to 0; a context restore (stored gear); a DFT
 load (0); a ``GEAR`` register write. Each of these also clears the counter.
 
@@ -317,10 +318,13 @@ which is then dropped.
 restarts the pairing.
 
 The window SRAM holds the last 256 decimated samples, Q in bits 31:16 and I in
-bits 15:0. The oldest sample is read when the first sum of a pair arrives and
-the new sample is written at the same address when the second arrives. The
-fill count (0 to 256) counts decimated samples since the last clear, and the
-old sample counts as zero until the count is 256.
+bits 15:0. The oldest sample is read from the write address when the first sum
+of a pair arrives, and the new sample is written at the same address when the
+second arrives, after which the address steps by one (modulo 256). The fill
+count (0 to 256) counts decimated samples since the last clear. The old sample
+``dold`` of a decimated sample is the word read for its pair when the fill
+count before it is 256, and zero otherwise. The flag ``full`` of a decimated
+sample is set when the fill count after it is 256.
 
 The DFT has ``DFT_BINS`` bins (B, planned 8). Bin b (0 to B-1) has index
 ``k = b - B/2`` and twiddle ``W = (round(16384*cos(2*pi*k/256)),
@@ -329,9 +333,12 @@ round(16384*sin(2*pi*k/256)))``. For each decimated sample, in two stages,
 * ``u <= sat26(X + dn - dold)`` for both components, then
 * ``X <= (sat26(rne(ur*Wc - ui*Ws, 14)), sat26(rne(ur*Ws + ui*Wc, 14)))``.
 
-A magnitude stage then forms ``|Xr| + |Xi|`` for every bin, and a peak stage
-registers the largest, the lowest bin winning a tie. A clear zeroes the bins,
-the fill count, the pairing and the write address.
+A magnitude stage then forms ``|Xr| + |Xi|`` (27 bits unsigned) for every
+bin, and a peak stage registers the index ``k`` of the largest, the lowest bin
+winning a tie. Each stage runs in the cycle after the previous one and carries
+the sample's ``full`` flag. The DFT clear, which is the burst start of section
+4.2, acts like the core reset on every register of the decimator and the DFT,
+including the peak index. It does not change the window SRAM.
 
 4.4 Pull-in
 -----------
@@ -339,8 +346,8 @@ the fill count, the pairing and the write address.
 While ``hold`` is set, ``prop`` is zero and ``I`` is held, so the NCO runs at
 the frequency held at burst start. The DFT sees the residual after
 derotation. Bin k corresponds to a residual of 128k frequency LSBs. When the
-peak stage produces the result of the first full window after the clear, and
-``hold`` is set, ``I <= sat22(I + 128*k)``, the gear and its counter are
+peak stage registers a result whose ``full`` flag is set, and ``hold`` is set,
+then at the next edge ``I <= sat22(I + 128*k)``, the gear and its counter are
 cleared, ``hold <= 0``, ``acquired <= 1`` and ``loaded <= 1``. This is the DFT
 load.
 
