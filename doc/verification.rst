@@ -121,3 +121,75 @@ bits        field
 134:111     ``red_z4``
 135         check this line
 ==========  ============================================
+
+2 Runs
+======
+
+2.1 Top-level runs
+------------------
+
+Each run starts with both resets asserted for at least 100 cycles. Symbols are
+QPSK of amplitude 48 in each component, rotated by the carrier phase of their
+lane and cycle, with a small noise, rounded and saturated to 8 bits. Only
+valid cycles advance the carrier phase. The top-level runs are listed in the
+following table, each selected by ``+test=NAME``.
+
+=============  ===============================================================
+run            content
+=============  ===============================================================
+workload       sustained traffic (``eq_valid`` always set) with a carrier
+               offset, an announcement of a new source and its pull-in, then
+               tracking; then a latency probe: ``FREQ`` and ``GEAR`` written to
+               zero, constant symbols on every lane, and three phase steps of
+               the input, each after at least 40 constant cycles
+gaps           random ``eq_valid`` gaps during tracking with a carrier offset
+pullin         ``FREQ`` written to 40000, then a new source whose carrier is at
+               40300 and whose Y polarization is 45 degrees from X; pull-in
+               with the DFT on X, then on Y (``CONTROL``)
+restore        sources A and B announced and pulled in, then A again, restored
+               from the context memory; an announcement during a sequence
+power_step     a step of the input amplitude up and later down, freezing the
+               loop, with a short ``FREEZE`` hold
+collide        ``CTX_DATA`` reads and writes against announcements, ``FREQ`` and
+               ``GEAR`` writes against loop updates, restores and DFT loads
+registers      every register written and read, unmapped addresses, the gear
+               sequencer with a short ``GEAR_DWELL``
+reset_core     ``rst_n`` alone for 80 ns in mid-traffic, asserted in each
+               ``reg_clk`` cycle of a register transfer in turn, and an access
+               in the first cycle after each reset ends
+reset_reg      the same for ``reg_rst_n`` alone
+reset_both     both resets together for 80 ns from random traffic, with an
+               access in the first cycle after they end
+=============  ===============================================================
+
+2.2 Tile runs
+-------------
+
+The tile runs drive every tile input with random values, in stretches with
+valid gaps, freezes and both DFT polarizations.
+
+=============  ===============================================================
+run            content
+=============  ===============================================================
+lanes          all 16 ``lane_id`` values in turn, with a reset between them
+extremes       full-scale symbols and fourth powers that saturate every stage,
+               for all 16 ``lane_id`` values
+reset          resets of random length in mid-traffic
+=============  ===============================================================
+
+2.3 Checks of the benches
+-------------------------
+
+Both benches compare every output with the vectors in every cycle whose check
+bit is set, and stop with a failure at the first mismatch. A watchdog ends a
+run that passes its last line by 1,000 cycles. The top-level bench also checks,
+independently of the vectors:
+
+* ``pr_valid`` follows ``eq_valid`` by exactly 5 lines outside reset;
+* the register handshake order (``reg_ack`` rises only while ``reg_req`` is
+  high, falls only after ``reg_req`` falls);
+* in ``workload``, throughput as ``FIGURE symbols_per_cycle`` over the
+  sustained part, and the loop latency of each phase step as the number of
+  cycles from the first change of ``pr_data`` after the step to the next
+  change, which must be equal for every step and at most 22, printed as
+  ``FIGURE loop_latency_cycles``.
