@@ -1,0 +1,132 @@
+..
+   ==========================================================================
+   design_review.rst : faults found in the plan and their cover
+   ==========================================================================
+
+==============================
+Ixworth-CFR design review
+==============================
+
+1 Findings
+==========
+
+The plan was reviewed once before design work, against the statement of
+requirements, by reviewers who had no part in it. Each reviewer worked
+concrete cases through one kind of failure: ordinary operation, limits and
+mode changes, and budgets. The findings below are carried by the
+*Ixworth-CFR functional and physical specification*. The last column names the
+test or run that covers each one. Bench runs are ``tb/cfr_top_tb.sv`` with
+``+test=NAME``, and model tests are in ``model/test_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R1
+     - One invalid cycle at T0 edge 100. The NCO stepped on the error's valid
+       bit, 8 cycles late, so the phase moved by 32F between cycles 99 and 101
+       and cycles 101 to 107 were over-rotated by 16F (45 degrees at a
+       125 MHz offset).
+     - high
+     - A second input register (E1) makes the data path 4 cycles, and the NCO
+       steps at edge e on the valid bit of the sample in E0, which enters T0
+       at e+2 (specification section 3.5).
+     - run ``gaps``, bit-exact against the model; model test of phase
+       continuity across gaps
+   * - R2
+     - Cycle g invalid. The lane 15 to lane 0 register loaded lane 15's
+       non-symbol, so lane 0's error in cycle g+1 could be full scale, or
+       unknown in a four-state run. The first valid cycle of a burst paired
+       with the previous source's symbol.
+     - medium
+     - The wrap register loads on valid cycles only, and lane 0's error is
+       zero until it has loaded once after reset or a burst start.
+     - runs ``gaps`` and ``restore``; model test of the wrap register
+   * - R3
+     - Y equal to X times exp(j pi/4) gives a Y fourth power of minus the X
+       fourth power, so a DFT of the polarization sum saw zero on every symbol
+       and the peak loaded a random frequency.
+     - high
+     - The DFT takes one polarization, X unless ``CONTROL`` bit 0 selects Y.
+     - run ``pullin`` (X and Y 45 degrees apart, DFT on X and then on Y);
+       model test of the pull-in
+   * - R4
+     - Old frequency 40000, new source at 40300. The DFT sees the residual
+       (+256, bin +2) and the plan loaded 256 as the absolute frequency, 40044
+       off, so the burst never locked. A loop moving during the window also
+       smeared the tone.
+     - high
+     - For a source without a valid context, the integrator and proportional
+       path hold from burst start to the first full window, and the
+       integrator is then loaded with F plus the peak bin's frequency,
+       saturating.
+     - run ``pullin``; model test of pull-in from a nonzero frequency
+   * - R5
+     - Gate-level simulation fills memories with ones, so the first burst of
+       any source read valid = 1, F = 0x3FFFFF, gear 7, skipped the DFT and
+       departed from the model. After reset the first announcement saved a
+       phantom source 0 as valid.
+     - high
+     - 256 valid flops cleared by the core reset, no write-back without an
+       active source, and an entry valid only if restored or DFT-loaded in
+       that burst.
+     - sign-off gate-level runs from random and all-ones starts; run
+       ``restore``; model test of the first announcement
+   * - R6
+     - The stage ceiling at SS is about 828 ps within a level and 786 ps
+       across levels, so a window of 750 to 950 ps failed setup by up to
+       67 ps, and stages of 650 and 850 ps spread 210 ps of slack.
+     - high
+     - Stages are held to 620 to 780 ps, and T4 is split into the cross
+       products and then the sum, rounding and saturation.
+     - placed timing at SS; per-stage slack report
+   * - R7
+     - T6 held four chained adds of 20 to 22 bits and a 310 um wire to the
+       farthest replica, about 1,250 ps.
+     - high
+     - T6 is split into T6 (sum), T7 (gear shift, integrator, proportional)
+       and T8 (frequency, phase step, broadcast). The loop latency is 10
+       cycles against 22.
+     - placed timing; ``FIGURE loop_latency_cycles`` of run ``workload``
+   * - R8
+     - A 3:2 core at 54% is 308 x 462 um, but 8 rows of 48 um tiles with
+       12 um channels are 468 um tall, leaving no margin for the lane 7 to 8
+       and 15 to 0 links or the clock entry.
+     - high
+     - 8 um channels (limit 12), about 10 um north and south margins, the row
+       pitch derived from the tile outline, and a west band of about 85 um.
+     - ``scripts/check_floorplan.py`` in CI; first top placement and its
+       congestion map
+   * - R9
+     - The lane 15 to lane 0 register has no logic, so as a stage of its own
+       it would show about 700 ps of slack against stages near zero.
+     - medium
+     - Not changed. Stages are counted by pipeline index, and a stage's
+       figure is its worst endpoint. The register is a T4 endpoint beside the
+       cross products, which set T4's figure. Pairing lane 0 with lane 1
+       instead would count lane 1's difference twice and drop the lane 15 to
+       0 one.
+     - per-stage slack report, which names each stage's worst endpoint
+   * - R10
+     - A read acknowledged by the core at 4 ns and ``rst_n`` at 19 ns:
+       ``reg_ack`` rose at about 40 ns inside the core reset with reset-state
+       data, against the rule that nothing completes in reset.
+     - medium
+     - The interface specification states both outcomes. An access
+       acknowledged before the reset took effect may complete up to two
+       ``reg_clk`` periods into it with pre-reset data, and the core read
+       data register is not cleared by ``rst_n``. Any other access is served
+       after the reset.
+     - run ``reset_core``, with ``rst_n`` asserted in each ``reg_clk`` cycle
+       of a transfer
+
+One further risk was noted and not counted as a fault. The freeze reaches the
+tiles' error at T5, while the sample power, the sum across the array, the
+comparison and the broadcast take four stages, so the first samples of a slow
+transient can reach the integrator. The specification states the freeze
+latency in section 3.7, and run ``power_step`` checks it against the model.
