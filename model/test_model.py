@@ -1,0 +1,386 @@
+# ============================================================================
+# test_model.py : checks of the Ixworth-CFR reference model
+# ============================================================================
+
+import cmath
+import filecmp
+import math
+import os
+import random
+import sys
+from fractions import Fraction
+
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import generate_vectors as vectors
+from cfr_model import (CfrTop, Tile, TopInputs, rne, sat, usat, unpack_sample, SINE_TABLE, LANES, ADDRESS_ID, ADDRESS_CONTROL,
+                       ADDRESS_GEAR_DWELL, ADDRESS_GEAR_KP, ADDRESS_GEAR_KI, ADDRESS_FREEZE,
+                       ADDRESS_CTX_INDEX, ADDRESS_CTX_DATA)
+
+
+_RUNS = {}
+
+
+def top_run(name):
+    if name not in _RUNS:
+        _RUNS[name] = vectors.build_top(name)
+    return _RUNS[name]
+
+
+# ----------------------------------------------------------------------------
+# Arithmetic
+# ----------------------------------------------------------------------------
+
+def reference_rne(value, shift):
+    exact = Fraction(value, 1 << shift)
+    low = math.floor(exact)
+    rest = exact - low
+    if rest > Fraction(1, 2) or (rest == Fraction(1, 2) and low % 2):
+        return low + 1
+    return low
+
+
+def test_rne_ties_go_to_even():
+    assert rne(5, 1) == 2
+    assert rne(7, 1) == 4
+    assert rne(-5, 1) == -2
+    assert rne(-7, 1) == -4
+    assert rne(1, 1) == 0
+    assert rne(-1, 1) == 0
+    assert rne(-3, 1) == -2
+    assert rne(10, 2) == 2
+    assert rne(11, 2) == 3
+    assert rne(9, 2) == 2
+    assert rne(-9, 2) == -2
+    assert rne(-11, 2) == -3
+    assert rne(1234, 0) == 1234
+
+
+def test_rne_matches_exact_rounding():
+    rng = random.Random(5)
+    for _ in range(5000):
+        shift = rng.randint(0, 14)
+        value = rng.randint(-(1 << 26), 1 << 26)
+        assert rne(value, shift) == reference_rne(value, shift)
+
+
+def test_saturation():
+    assert sat(127, 8) == 127
+    assert sat(128, 8) == 127
+    assert sat(-128, 8) == -128
+    assert sat(-129, 8) == -128
+    assert sat(-5, 8) == -5
+    assert sat(1 << 30, 22) == (1 << 21) - 1
+    assert usat(-1, 12) == 0
+    assert usat(4096, 12) == 4095
+    assert usat(4095, 12) == 4095
+    assert usat(70000, 16) == 65535
+
+
+def test_sine_table_and_phasor_angle():
+    assert SINE_TABLE[0] == 1
+    assert SINE_TABLE[255] == 255
+    tile = Tile()
+    tile.edge(0, 0, 0, 0, 0, 0, 0, 0, 0, 0)
+    for ph9 in (0, 100, 256, 511, 700, 1023):
+        tile.ph9 = ph9
+        tile.edge(1, 0, 0, 0, 0, 0, 0, 0, 0, 0)
+        angle = cmath.phase(complex(tile.cos, tile.sin))
+        expected = 2 * math.pi * (ph9 + 0.5) / 1024
+        error = (angle - expected + math.pi) % (2 * math.pi) - math.pi
+        assert abs(error) < 0.01
+
+
+# ----------------------------------------------------------------------------
+# Review findings
+# ----------------------------------------------------------------------------
+
+def residual_angles(bench, first_line):
+    angles = {}
+    valid_lines = []
+    for line in range(first_line, bench.line):
+        value = int(bench.out_lines[line], 16)
+        if not (value >> 512) & 1:
+            continue
+        total = 0j
+        for lane in range(LANES):
+            xi, xq, yi, yq = unpack_sample(value >> (32 * lane))
+            total += complex(xi, xq) ** 4 + complex(yi, yq) ** 4
+        angles[line] = cmath.phase(total)
+        valid_lines.append(line)
+    return angles, valid_lines
+
+
+def wrapped_degrees(difference):
+    return math.degrees((difference + math.pi) % (2 * math.pi) - math.pi)
+
+
+def test_phase_is_continuous_across_valid_gaps():
+    bench = top_run('gaps')
+    angles, valid_lines = residual_angles(bench, 300)
+    gap_jumps = []
+    for before, after in zip(valid_lines, valid_lines[1:]):
+        if after - before > 1:
+            gap_jumps.append((after - before - 1,
+                              abs(wrapped_degrees(angles[after] - angles[before]))))
+    assert len(gap_jumps) > 20
+    assert max(length for length, _ in gap_jumps) >= 5
+    assert max(jump for _, jump in gap_jumps) < 20.0
+
+
+RESET_END = 120
+
+
+def test_lane0_error_waits_for_wrap_register():
+    bench = vectors.TopBench('wrap', 41)
+    history = []
+    bench.probes.append(lambda bench, line: history.append(
+        (bench.model.tiles[0].red_err, bench.model.wrap_loaded, bench.model.wrap_z,
+         bench.model.tiles[LANES - 1].v3, bench.model.tiles[1].red_err)))
+    source = bench.source
+    source.offset = 700
+    source.valid_mode = 'gaps'
+    bench.power_on(traffic=True)
+    bench.run(150)
+    bench.announce(0x01)
+    bench.run(120)
+    source.valid_mode = 'random'
+    source.valid_probability = 0.3
+    bench.announce(0x02)
+    bench.run(200)
+
+    starts = set(bench.events['burst_start']) | set(bench.events['reset'])
+    blocked = 0
+    lane0_errors = 0
+    for line in range(RESET_END, len(history)):
+        red_err, _, wrap_z, _, lane1_err = history[line]
+        if red_err:
+            lane0_errors += 1
+            assert history[line - 2][1] == 1
+        elif lane1_err and not history[line - 2][1]:
+            blocked += 1
+        previous = history[line - 1]
+        if wrap_z != previous[2] or (history[line][1] and not previous[1]):
+            assert previous[3] == 1
+        if line in starts:
+            assert history[line][1] == 0
+    assert lane0_errors > 100
+    assert blocked >= 2
+
+
+def test_pullin_loads_from_x_polarization_only():
+    bench = vectors.TopBench('pullin', 13)
+    sums = {'x': 0.0, 'both': 0.0, 'cycles': 0}
+
+    def probe(bench, line):
+        model = bench.model
+        if model.hold and not model.control and model.zv:
+            x_sum = 0j
+            both = 0j
+            for tile in model.tiles:
+                zi_x, zq_x, zi_y, zq_y = tile.z
+                x_sum += complex(zi_x, zq_x)
+                both += complex(zi_x + zi_y, zq_x + zq_y)
+            sums['x'] += abs(x_sum)
+            sums['both'] += abs(both)
+            sums['cycles'] += 1
+            assert complex(model.zs_i, model.zs_q) != 0j
+
+    bench.probes.append(probe)
+    vectors.run_pullin(bench)
+    assert sums['cycles'] > 400
+    assert sums['x'] / sums['cycles'] > 5000
+    assert sums['both'] < 0.15 * sums['x']
+
+    first, second = bench.results['loads']
+    for load in (first, second):
+        assert load['integrator_before'] == 40000
+        assert load['integrator'] == 40000 + 128 * 2
+        assert load['peak_bin'] == 2
+    settled = first['settled']
+    assert abs(sum(settled) / len(settled) - 40300) < 100
+
+
+def test_context_entries_need_a_load_in_their_burst():
+    bench = vectors.TopBench('context', 42)
+    source = bench.source
+    source.offset = 200
+    bench.power_on()
+    bench.run(10)
+    model = bench.model
+
+    # first announcement after reset, nothing active
+    bench.announce(0x0A)
+    bench.run(12)
+    assert 'context_write' not in bench.events
+    assert model.hold and model.active_src == 0x0A
+
+    # B before A has loaded: A is written but stays invalid
+    bench.run(100)
+    bench.announce(0x0B)
+    bench.run(12)
+    assert len(bench.events['context_write']) == 1
+    assert model.context_valid[0x0A] == 0
+
+    # A again is not restored
+    bench.announce(0x0A)
+    bench.run(12)
+    assert 'restore' not in bench.events
+    assert model.context_valid[0x0B] == 0
+    assert model.hold
+
+    # A loads, then B and A again: A is restored
+    bench.run_until(lambda b: b.model.acquired, 900, 'DFT load')
+    load_integrator = model.integrator
+    bench.run(50)
+    bench.announce(0x0B)
+    bench.run(12)
+    assert model.context_valid[0x0A] == 1
+    bench.announce(0x0A)
+    bench.run(12)
+    assert len(bench.events['restore']) == 1
+    assert model.acquired and not model.hold
+    assert model.integrator != 0 and abs(model.integrator - load_integrator) < 3000
+
+
+def test_loop_latency_is_ten_cycles():
+    steps = top_run('workload').results['steps']
+    assert len(steps) == 3
+    assert [step['latency'] for step in steps] == [10, 10, 10]
+    for step in steps:
+        assert step['first_change'] == step['step_line'] + 5
+
+
+# ----------------------------------------------------------------------------
+# Register port and parameters
+# ----------------------------------------------------------------------------
+
+def test_register_readback():
+    results = {(access.write, access.address): access.rdata
+               for access in top_run('registers').results['accesses']}
+    assert results[(False, ADDRESS_ID)] == 0x43465208
+    assert results[(False, ADDRESS_CONTROL)] == 1
+    assert results[(False, ADDRESS_GEAR_DWELL)] == 9
+    assert results[(False, ADDRESS_GEAR_KP)] == 0x66554432
+    assert results[(False, ADDRESS_GEAR_KI)] == 0xCBA98765
+    assert results[(False, ADDRESS_FREEZE)] == 0x00200003
+    assert results[(False, ADDRESS_CTX_INDEX)] == 0x5A
+    assert results[(False, ADDRESS_CTX_DATA)] == 0x81C12345
+    assert results[(False, 0xFF)] == 0
+    assert all(rdata == 0 for (write, _), rdata in results.items() if write)
+
+
+@pytest.mark.parametrize('dft_bins', [4, 6, 10, 12])
+def test_dft_bins_parameter(dft_bins):
+    bench = vectors.TopBench('bins', 50 + dft_bins, dft_bins)
+    expected_bin = min(2, dft_bins // 2 - 1)
+    source = bench.source
+    source.offset = 128 * expected_bin + 40
+    bench.power_on()
+    bench.write(vectors.ADDRESS_FREQ, 0, on_start=lambda b, line: b.announce(0x20, line + 7))
+    bench.wait_host()
+    bench.run_until(lambda b: b.model.acquired, 900, 'DFT load')
+    assert bench.model.peak_bin == expected_bin
+    assert bench.model.integrator == 128 * expected_bin
+    assert bench.model.register_value(ADDRESS_ID) & 0xFF == dft_bins
+
+
+# ----------------------------------------------------------------------------
+# Vector files
+# ----------------------------------------------------------------------------
+
+def unpack_top_inputs(text):
+    value = int(text, 16)
+    pins = TopInputs()
+    pins.eq_data = [(value >> (32 * lane)) & 0xFFFFFFFF for lane in range(LANES)]
+    pins.eq_valid = (value >> 512) & 1
+    pins.reg_wdata = (value >> 513) & 0xFFFFFFFF
+    pins.reg_addr = (value >> 545) & 0xFF
+    pins.reg_we = (value >> 553) & 1
+    pins.reg_req = (value >> 554) & 1
+    pins.fr_source = (value >> 555) & 0xFF
+    pins.fr_burst = (value >> 563) & 1
+    pins.reg_rst_n = (value >> 564) & 1
+    pins.rst_n = (value >> 565) & 1
+    return pins
+
+
+def replay_top(stem):
+    with open(os.path.join(vectors.CASES, stem + '.len')) as handle:
+        count = int(handle.read(), 16)
+    with open(os.path.join(vectors.CASES, stem + '.in')) as handle:
+        inputs = handle.read().split()
+    with open(os.path.join(vectors.CASES, stem + '.out')) as handle:
+        outputs = handle.read().split()
+    assert len(inputs) == len(outputs) == count
+    model = CfrTop()
+    applied = None
+    checked = 0
+    for line in range(count):
+        pins = unpack_top_inputs(inputs[line])
+        if line == 0:
+            model.reg_clock(pins)
+        else:
+            model.clock(applied)
+            if line % 20 == 0:
+                model.reg_clock(applied)
+        applied = pins
+        expected = outputs[line]
+        actual = vectors.pack_top_outputs(model.outputs())
+        assert actual == expected, '%s line %d' % (stem, line)
+        checked += (int(expected[:2], 16) >> 4) & 3 == 3
+    return checked
+
+
+def replay_tile(stem):
+    with open(os.path.join(vectors.CASES, stem + '.in')) as handle:
+        inputs = handle.read().split()
+    with open(os.path.join(vectors.CASES, stem + '.out')) as handle:
+        outputs = handle.read().split()
+    tile = Tile()
+    checked = 0
+    for line, (text_in, text_out) in enumerate(zip(inputs, outputs)):
+        if line:
+            value = applied
+            tile.edge((value >> 132) & 1, (value >> 128) & 0xF, (value >> 32) & 1,
+                      value & 0xFFFFFFFF, (value >> 33) & 0x3FFFFF, (value >> 55) & 0x3FFFFF,
+                      (value >> 77) & 1, (value >> 78) & 1, (value >> 127) & 1,
+                      (value >> 79) & ((1 << 48) - 1))
+        applied = int(text_in, 16)
+        assert vectors.pack_tile_outputs(tile) == text_out, '%s line %d' % (stem, line)
+        checked += int(text_out[0], 16) >> 3
+    return checked
+
+
+@pytest.mark.parametrize('name', [name for name, _, _ in vectors.TOP_RUNS])
+def test_top_vectors_replay(name):
+    checked = replay_top('top_' + name)
+    assert checked > 900
+
+
+@pytest.mark.parametrize('name', [name for name, _, _ in vectors.TILE_RUNS])
+def test_tile_vectors_replay(name):
+    checked = replay_tile('tile_' + name)
+    assert checked > 1500
+
+
+def test_tile_runs_cover_every_lane():
+    for name, _, _ in vectors.TILE_RUNS[:2]:
+        assert vectors.build_tile(name).lanes_seen == set(range(LANES))
+
+
+def test_generator_is_reproducible(tmp_path):
+    first = tmp_path / 'first'
+    first.mkdir()
+    for name, _, _ in vectors.TOP_RUNS:
+        top_run(name).write_files(str(first))
+    for name, _, _ in vectors.TILE_RUNS:
+        vectors.build_tile(name).write_files(str(first))
+    second = vectors.build_top('collide')
+    assert second.out_lines == top_run('collide').out_lines
+    names = sorted(os.listdir(first))
+    assert len(names) == 3 * (len(vectors.TOP_RUNS) + len(vectors.TILE_RUNS))
+    match, mismatch, errors = filecmp.cmpfiles(str(first), vectors.CASES, names, shallow=False)
+    assert mismatch == [] and errors == []
