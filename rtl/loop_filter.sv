@@ -1,0 +1,168 @@
+// ============================================================================
+// loop_filter.sv : T7 proportional-integral filter and gear sequencer
+// ============================================================================
+
+module loop_filter (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // T6 error
+  input  logic [19:0] error_sum,
+  input  logic        error_valid,
+
+  // Burst context
+  input  logic        hold,
+  input  logic        restore,
+  input  logic [21:0] restore_freq,
+  input  logic [2:0]  restore_gear,
+  input  logic        dft_load,
+  input  logic [3:0]  peak_bin,
+
+  // Register writes and gains
+  input  logic        freq_write,
+  input  logic [21:0] freq_wdata,
+  input  logic        gear_write,
+  input  logic [2:0]  gear_wdata,
+  input  logic [15:0] gear_dwell,
+  input  logic [31:0] gear_kp,
+  input  logic [31:0] gear_ki,
+
+  output logic [21:0] integrator,
+  output logic [21:0] proportional,
+  output logic [2:0]  gear
+);
+
+  logic [3:0]  kp_shift;
+  logic [3:0]  ki_shift;
+  logic        update;
+  logic [34:0] kp_aligned;
+  logic [34:0] ki_aligned;
+  logic [19:0] kp_term;
+  logic [19:0] ki_term;
+  logic [22:0] integrator_sum;
+  logic [21:0] integrator_step;
+  logic [22:0] pulled_sum;
+  logic [21:0] integrator_pulled;
+  logic [15:0] dwell_count;
+  logic        dwell_active;
+  logic        dwell_last;
+  logic        bank_enable;
+  logic        bank_clk;
+
+  // Gains of the current gear
+  assign kp_shift = gear_kp[4*gear +: 4];
+  assign ki_shift = gear_ki[4*gear +: 4];
+  assign update   = error_valid & ~hold;
+
+  // Shift by a variable amount with one fixed rounding stage: the error is
+  // moved left by 15 minus the shift, then rounded at bit 15.
+  assign kp_aligned = {{15{error_sum[19]}}, error_sum} << (4'd15 - kp_shift);
+  assign ki_aligned = {{15{error_sum[19]}}, error_sum} << (4'd15 - ki_shift);
+
+  cfr_round_sat #(
+    .IN_WIDTH  (35),
+    .SHIFT     (15),
+    .OUT_WIDTH (20),
+    .SIGNED    (1'b1)
+  ) u_kp_round (
+    .value  (kp_aligned),
+    .result (kp_term)
+  );
+
+  cfr_round_sat #(
+    .IN_WIDTH  (35),
+    .SHIFT     (15),
+    .OUT_WIDTH (20),
+    .SIGNED    (1'b1)
+  ) u_ki_round (
+    .value  (ki_aligned),
+    .result (ki_term)
+  );
+
+  // Integrator step and DFT load, saturated to 22 bits
+  assign integrator_sum = {integrator[21], integrator} + {{3{ki_term[19]}}, ki_term};
+
+  cfr_round_sat #(
+    .IN_WIDTH  (23),
+    .SHIFT     (0),
+    .OUT_WIDTH (22),
+    .SIGNED    (1'b1)
+  ) u_integrator_sat (
+    .value  (integrator_sum),
+    .result (integrator_step)
+  );
+
+  assign pulled_sum = {integrator[21], integrator} + {{12{peak_bin[3]}}, peak_bin, 7'd0};
+
+  cfr_round_sat #(
+    .IN_WIDTH  (23),
+    .SHIFT     (0),
+    .OUT_WIDTH (22),
+    .SIGNED    (1'b1)
+  ) u_pulled_sat (
+    .value  (pulled_sum),
+    .result (integrator_pulled)
+  );
+
+  // Proportional term
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      proportional <= '0;
+    end else if (update) begin
+      proportional <= {{2{kp_term[19]}}, kp_term};
+    end else begin
+      proportional <= '0;
+    end
+  end
+
+  // Gated bank for integrator, gear and dwell counter
+  assign dwell_active = update & (gear != 3'd7) & (gear_dwell != 16'd0);
+  assign dwell_last   = (dwell_count == gear_dwell - 16'd1);
+  assign bank_enable  = ~rst_n | restore | dft_load | freq_write | gear_write | update;
+
+  cfr_clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (bank_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
+  // Integrator
+  always_ff @(posedge bank_clk) begin
+    if (!rst_n) begin
+      integrator <= '0;
+    end else if (restore) begin
+      integrator <= restore_freq;
+    end else if (dft_load) begin
+      integrator <= integrator_pulled;
+    end else if (freq_write) begin
+      integrator <= freq_wdata;
+    end else if (update) begin
+      integrator <= integrator_step;
+    end
+  end
+
+  // Gear sequencer
+  always_ff @(posedge bank_clk) begin
+    if (!rst_n) begin
+      gear        <= '0;
+      dwell_count <= '0;
+    end else if (restore) begin
+      gear        <= restore_gear;
+      dwell_count <= '0;
+    end else if (dft_load) begin
+      gear        <= '0;
+      dwell_count <= '0;
+    end else if (gear_write) begin
+      gear        <= gear_wdata;
+      dwell_count <= '0;
+    end else if (dwell_active && dwell_last) begin
+      gear        <= gear + 3'd1;
+      dwell_count <= '0;
+    end else if (dwell_active) begin
+      dwell_count <= dwell_count + 16'd1;
+    end
+  end
+
+endmodule

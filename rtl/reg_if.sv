@@ -1,0 +1,82 @@
+// ============================================================================
+// reg_if.sv : register port handshake in the reg_clk domain
+// ============================================================================
+
+module reg_if (
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [7:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  input  logic        acknowledge,
+  input  logic [31:0] read_data,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  output logic        request,
+  output logic        request_write,
+  output logic [7:0]  request_address,
+  output logic [31:0] request_wdata
+);
+
+  typedef enum logic [1:0] {
+    IDLE    = 2'd0,
+    REQUEST = 2'd1,
+    ACK     = 2'd2,
+    DONE    = 2'd3
+  } state_t;
+
+  state_t state;
+  logic   acknowledge_sync;
+
+  cfr_sync u_acknowledge_sync (
+    .clk      (reg_clk),
+    .data_in  (acknowledge),
+    .data_out (acknowledge_sync)
+  );
+
+  // The core read data is stable while its acknowledge is set
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      state           <= IDLE;
+      request         <= 1'b0;
+      request_write   <= 1'b0;
+      request_address <= '0;
+      request_wdata   <= '0;
+      reg_ack         <= 1'b0;
+      reg_rdata       <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (reg_req && !acknowledge_sync) begin
+            request_write   <= reg_we;
+            request_address <= reg_addr;
+            request_wdata   <= reg_wdata;
+            request         <= 1'b1;
+            state           <= REQUEST;
+          end
+        end
+        REQUEST: begin
+          if (acknowledge_sync) begin
+            reg_rdata <= read_data;
+            reg_ack   <= 1'b1;
+            state     <= ACK;
+          end
+        end
+        ACK: begin
+          if (!reg_req) begin
+            request <= 1'b0;
+            state   <= DONE;
+          end
+        end
+        default: begin
+          if (!acknowledge_sync) begin
+            reg_ack <= 1'b0;
+            state   <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,448 @@
+// ============================================================================
+// cfr_top_tb.sv : vector testbench of the recovery unit top level
+// ============================================================================
+
+`timescale 1ps / 1ps
+
+module cfr_top_tb;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  localparam int MaxLines       = 1 << 16;
+  localparam int WatchdogLines  = 1000;
+  localparam int Lanes          = 16;
+  localparam int RegClockLines  = 20;
+  localparam int DataLatency    = 5;
+  localparam int LatencyLimit   = 22;
+  localparam int StepQuietLines = 30;
+
+  // A sample reaches pr_valid unharmed only if no core reset acted on the
+  // two synchronizer flops or the five pipeline registers behind it.
+  localparam int CoreQuietLines = 7;
+
+  // reg_rst_n clears reg_ack regardless of reg_req, so the handshake order is
+  // judged only once the port has been out of reset for four reg_clk periods.
+  localparam int RegQuietLines  = 4 * RegClockLines;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         reg_clk;
+  logic         reg_rst_n;
+  logic         eq_valid;
+  logic [511:0] eq_data;
+  logic         fb_valid;
+  logic [21:0]  fb_freq;
+  logic         pr_valid;
+  logic [511:0] pr_data;
+  logic         fr_burst;
+  logic [7:0]   fr_source;
+  logic         reg_req;
+  logic         reg_we;
+  logic [7:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [43:0]  scan_in;
+  logic [43:0]  scan_out;
+
+  cfr_top dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .eq_valid  (eq_valid),
+    .eq_data   (eq_data),
+    .fb_valid  (fb_valid),
+    .fb_freq   (fb_freq),
+    .pr_valid  (pr_valid),
+    .pr_data   (pr_data),
+    .fr_burst  (fr_burst),
+    .fr_source (fr_source),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // ==========================================================================
+  // Vectors and run state
+  // ==========================================================================
+
+  logic [567:0] stimulus [MaxLines];
+  logic [575:0] expected [MaxLines];
+  logic [31:0]  length_word [1];
+
+  bit           core_quiet [MaxLines];
+  bit           pr_valid_seen [MaxLines];
+  bit           pr_data_changed [MaxLines];
+
+  string        test_name;
+  int           lines;
+  int           watchdog_lines;
+  longint       period_ps;
+  bit           failed;
+  int           clk_checked;
+  int           reg_checked;
+  int           rst_high_lines;
+  int           reg_rst_high_lines;
+  logic         last_reg_ack;
+  logic [511:0] last_pr_data;
+
+  // ==========================================================================
+  // Failure
+  // ==========================================================================
+
+  task automatic fail(input string message);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("%s", message);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  task automatic mismatch(input int line, input string field, input logic [63:0] want,
+                          input logic [63:0] got);
+    fail($sformatf("line %0d: %s expected %0h actual %0h", line, field, want, got));
+  endtask
+
+  // ==========================================================================
+  // Vector files
+  // ==========================================================================
+
+  task automatic load_vectors();
+    string base;
+
+    base = {"tests/cases/top_", test_name};
+    length_word[0] = '0;
+    $readmemh({base, ".len"}, length_word);
+    lines = int'(length_word[0]);
+    if (lines < 1 || lines > MaxLines) begin
+      fail($sformatf("%s.len gives %0d lines, outside 1 to %0d", base, lines, MaxLines));
+      return;
+    end
+
+    // The padding bits of the last line stay set if a file is short
+    stimulus[lines - 1] = '1;
+    expected[lines - 1] = '1;
+    $readmemh({base, ".in"}, stimulus, 0, lines - 1);
+    $readmemh({base, ".out"}, expected, 0, lines - 1);
+    if (stimulus[lines - 1][567:566] != 2'b00)
+      fail($sformatf("%s.in holds fewer than %0d lines", base, lines));
+    if (expected[lines - 1][575:574] != 2'b00 || expected[lines - 1][571:569] != 3'b000)
+      fail($sformatf("%s.out holds fewer than %0d lines", base, lines));
+  endtask
+
+  // ==========================================================================
+  // Line application and checks
+  // ==========================================================================
+
+  task automatic apply(input int line);
+    eq_data   = stimulus[line][511:0];
+    eq_valid  = stimulus[line][512];
+    reg_wdata = stimulus[line][544:513];
+    reg_addr  = stimulus[line][552:545];
+    reg_we    = stimulus[line][553];
+    reg_req   = stimulus[line][554];
+    fr_source = stimulus[line][562:555];
+    fr_burst  = stimulus[line][563];
+    reg_rst_n = stimulus[line][564];
+    rst_n     = stimulus[line][565];
+  endtask
+
+  task automatic compare(input int line);
+    logic [575:0] want;
+
+    want = expected[line];
+
+    // clk outputs
+    if (want[572]) begin
+      clk_checked++;
+      for (int lane = 0; lane < Lanes; lane++)
+        if (pr_data[32*lane +: 32] !== want[32*lane +: 32])
+          mismatch(line, $sformatf("pr_data lane %0d", lane), 64'(want[32*lane +: 32]),
+                   64'(pr_data[32*lane +: 32]));
+      if (pr_valid !== want[512])
+        mismatch(line, "pr_valid", 64'(want[512]), 64'(pr_valid));
+      if (fb_freq !== want[534:513])
+        mismatch(line, "fb_freq", 64'(want[534:513]), 64'(fb_freq));
+      if (fb_valid !== want[535])
+        mismatch(line, "fb_valid", 64'(want[535]), 64'(fb_valid));
+    end
+
+    // reg_clk outputs
+    if (want[573]) begin
+      reg_checked++;
+      if (reg_rdata !== want[567:536])
+        mismatch(line, "reg_rdata", 64'(want[567:536]), 64'(reg_rdata));
+      if (reg_ack !== want[568])
+        mismatch(line, "reg_ack", 64'(want[568]), 64'(reg_ack));
+    end
+  endtask
+
+  task automatic check_protocol(input int line);
+    bit reg_watched;
+
+    // pr_valid follows the applied eq_valid
+    core_quiet[line] = rst_high_lines >= CoreQuietLines;
+    if (core_quiet[line] && expected[line][572] && line >= DataLatency
+        && pr_valid !== stimulus[line - DataLatency][512])
+      fail($sformatf("line %0d: pr_valid is %0b but eq_valid of line %0d was %0b", line,
+                     pr_valid, line - DataLatency, stimulus[line - DataLatency][512]));
+
+    // Handshake order
+    reg_watched = line > 0 && expected[line][573] && expected[line - 1][573];
+    if (reg_watched && !last_reg_ack && reg_ack === 1'b1 && !stimulus[line - 1][554])
+      fail($sformatf("line %0d: reg_ack rose while reg_req was low", line));
+    if (reg_watched && last_reg_ack && reg_ack === 1'b0 && stimulus[line - 1][554]
+        && reg_rst_high_lines >= RegQuietLines)
+      fail($sformatf("line %0d: reg_ack fell while reg_req was high", line));
+    last_reg_ack = reg_ack;
+
+    // Records for the figures
+    pr_valid_seen[line] = pr_valid;
+    pr_data_changed[line] = line > 0 && pr_data !== last_pr_data;
+    last_pr_data = pr_data;
+  endtask
+
+  task automatic count_reset_lines(input int line);
+    rst_high_lines = stimulus[line][565] ? rst_high_lines + 1 : 0;
+    reg_rst_high_lines = stimulus[line][564] ? reg_rst_high_lines + 1 : 0;
+  endtask
+
+  // ==========================================================================
+  // Throughput
+  // ==========================================================================
+
+  // The longest stretch of applied eq_valid whose outputs arrive outside reset
+  task automatic report_throughput();
+    int     start;
+    int     length;
+    int     best_start;
+    int     best_length;
+    longint symbols;
+
+    start = 0;
+    length = 0;
+    best_start = 0;
+    best_length = 0;
+    for (int line = 0; line + DataLatency < lines; line++) begin
+      if (stimulus[line][512] && core_quiet[line + DataLatency]
+          && expected[line + DataLatency][572]) begin
+        if (length == 0)
+          start = line;
+        length++;
+        if (length > best_length) begin
+          best_start = start;
+          best_length = length;
+        end
+      end else begin
+        length = 0;
+      end
+    end
+    if (best_length == 0) begin
+      fail("throughput: no line applies eq_valid with its output outside reset");
+      return;
+    end
+
+    symbols = 0;
+    for (int line = best_start; line < best_start + best_length; line++)
+      symbols += pr_valid_seen[line + DataLatency] ? longint'(Lanes) : 0;
+    $display("throughput over lines %0d to %0d", best_start, best_start + best_length - 1);
+    if (symbols % longint'(best_length) == 0)
+      $display("FIGURE symbols_per_cycle %0d", symbols / longint'(best_length));
+    else
+      $display("FIGURE symbols_per_cycle %.4f", real'(symbols) / real'(best_length));
+  endtask
+
+  // ==========================================================================
+  // Loop latency
+  // ==========================================================================
+
+  function automatic bit every_lane_differs(input int line);
+    for (int lane = 0; lane < Lanes; lane++)
+      if (stimulus[line][32*lane +: 32] == stimulus[line - 1][32*lane +: 32])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // A step holds its new value while the response is measured, which keeps
+  // the first traffic after a constant stretch from counting as a step.
+  function automatic bit held_after(input int line);
+    for (int later = line + 1; later < lines && later <= line + DataLatency + LatencyLimit;
+         later++)
+      if (stimulus[later][511:0] != stimulus[line][511:0])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic report_loop_latency();
+    int constant_lines;
+    int steps;
+    int latency;
+    int first_change;
+    int next_change;
+
+    constant_lines = 1;
+    steps = 0;
+    latency = 0;
+    for (int line = 1; line < lines; line++) begin
+      if (stimulus[line][511:0] == stimulus[line - 1][511:0]) begin
+        constant_lines++;
+        continue;
+      end
+      if (constant_lines >= StepQuietLines && stimulus[line][512] && every_lane_differs(line)
+          && held_after(line)) begin
+
+        // First change of pr_data carries the step itself
+        first_change = line + 1;
+        while (first_change < lines && !pr_data_changed[first_change])
+          first_change++;
+        if (first_change != line + DataLatency) begin
+          fail($sformatf("phase step on line %0d: first pr_data change on line %0d, expected %0d",
+                         line, first_change, line + DataLatency));
+          return;
+        end
+
+        // Next change carries the loop correction
+        next_change = first_change + 1;
+        while (next_change < lines && next_change <= first_change + LatencyLimit
+               && !pr_data_changed[next_change])
+          next_change++;
+        if (next_change >= lines || next_change > first_change + LatencyLimit) begin
+          fail($sformatf("phase step on line %0d: no loop correction within %0d lines of line %0d",
+                         line, LatencyLimit, first_change));
+          return;
+        end
+
+        for (int probe = line; probe <= next_change; probe++)
+          if (!core_quiet[probe] || !expected[probe][572]) begin
+            fail($sformatf("phase step on line %0d: line %0d is in reset or unchecked", line,
+                           probe));
+            return;
+          end
+
+        $display("phase step on line %0d: pr_data changes on lines %0d and %0d", line,
+                 first_change, next_change);
+        if (steps > 0 && next_change - first_change != latency) begin
+          fail($sformatf("phase step on line %0d: loop latency %0d, earlier steps gave %0d", line,
+                         next_change - first_change, latency));
+          return;
+        end
+        latency = next_change - first_change;
+        steps++;
+      end
+      constant_lines = 1;
+    end
+
+    if (steps == 0) begin
+      fail("loop latency: no phase step found in the stimulus");
+      return;
+    end
+    $display("FIGURE loop_latency_cycles %0d", latency);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    failed = 1'b0;
+    clk = 1'b0;
+    reg_clk = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    clk_checked = 0;
+    reg_checked = 0;
+    rst_high_lines = 0;
+    reg_rst_high_lines = 0;
+    last_reg_ack = 1'b0;
+    last_pr_data = '0;
+    lines = 0;
+
+    // Plusargs
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "";
+      fail("no +test=NAME given");
+    end
+    begin
+      real period_ns;
+      if (!$value$plusargs("period_ns=%f", period_ns))
+        period_ns = 1.0;
+      period_ps = longint'(period_ns * 1000.0);
+    end
+    if (!failed && period_ps < 4)
+      fail($sformatf("clock period of %0d ps is too short", period_ps));
+
+    if (!failed)
+      load_vectors();
+    apply(0);
+    watchdog_lines = lines + WatchdogLines;
+
+    // Clocks and watchdog
+    fork
+      begin : core_clock
+        for (int cycle = 1; ; cycle++) begin
+          #(longint'(cycle) * period_ps - $time);
+          clk = 1'b1;
+          #(longint'(cycle) * period_ps + period_ps / 2 - $time);
+          clk = 1'b0;
+        end
+      end
+      begin : register_clock
+        for (int cycle = 0; ; cycle += RegClockLines / 2) begin
+          #(longint'(cycle) * period_ps + period_ps / 4 - $time);
+          reg_clk = !reg_clk;
+        end
+      end
+      begin : watchdog
+        #(longint'(watchdog_lines) * period_ps - $time);
+        fail($sformatf("watchdog: run %s passed its %0d lines by %0d cycles", test_name, lines,
+                       WatchdogLines));
+      end
+    join_none
+
+    // Outputs of line n are judged just before its inputs are applied. The
+    // loop stays outside any if, because Verilator 5.046 loses the counts made
+    // in a timed loop nested in an if.
+    for (int line = 0; line < lines && !failed; line++) begin
+      #(longint'(line) * period_ps + period_ps / 2 - $time);
+      compare(line);
+      if (!failed)
+        check_protocol(line);
+      apply(line);
+      count_reset_lines(line);
+    end
+
+    if (!failed && clk_checked == 0)
+      fail($sformatf("run %s checks no clk output", test_name));
+    if (!failed && reg_checked == 0)
+      fail($sformatf("run %s checks no reg_clk output", test_name));
+    if (!failed && test_name == "workload")
+      report_throughput();
+    if (!failed && test_name == "workload")
+      report_loop_latency();
+    if (!failed) begin
+      $display("run %s: %0d lines, %0d clk and %0d reg_clk lines checked, period %0d ps, end at %0d ps",
+               test_name, lines, clk_checked, reg_checked, period_ps, $time);
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
