@@ -108,8 +108,9 @@ class SymbolSource:
 # ----------------------------------------------------------------------------
 
 class Access:
-    def __init__(self, write, address, data=0, start_line=None, on_start=None):
+    def __init__(self, write, address, data=0, start_line=None, on_start=None, hold=0):
         self.write = write
+        self.hold = hold
         self.address = address
         self.data = data
         self.start_line = start_line
@@ -137,11 +138,22 @@ class RegisterHost:
         return bool(self.queue) or self.current is not None
 
     def update(self, bench, pins, line, reg_ack, reg_rdata, may_start):
+        # A held request keeps reg_req high for some reg_clk periods after
+        # reg_ack, so that the ACK state's wait is exercised.
+        if self.phase == 'holding':
+            self.remaining -= 1
+            if self.remaining == 0:
+                pins.reg_req = 0
+                self.phase = 'release'
         if self.phase == 'request' and reg_ack:
             self.current.acknowledged = line
             self.current.rdata = reg_rdata
-            pins.reg_req = 0
-            self.phase = 'release'
+            if self.current.hold:
+                self.remaining = self.current.hold
+                self.phase = 'holding'
+            else:
+                pins.reg_req = 0
+                self.phase = 'release'
         if self.phase == 'release' and not reg_ack:
             self.current.finished = line
             self.log.append(self.current)
@@ -323,8 +335,8 @@ class TopBench:
             raise BenchError('announcement line %d already passed' % line)
         self.bursts[line] = source
 
-    def access(self, write, address, data=0, start_line=None, on_start=None):
-        access = Access(write, address, data, start_line, on_start)
+    def access(self, write, address, data=0, start_line=None, on_start=None, hold=0):
+        access = Access(write, address, data, start_line, on_start, hold)
         self.host.queue.append(access)
         return access
 
@@ -646,8 +658,8 @@ def run_registers(bench):
     source.base = bench.rng.uniform(0, 2 * math.pi)
     source.y_offset = math.radians(30)
     bench.power_on()
-    for write, address, data in REGISTER_SEQUENCE:
-        bench.access(write, address, data)
+    for number, (write, address, data) in enumerate(REGISTER_SEQUENCE):
+        bench.access(write, address, data, hold=number % 3)
     bench.wait_host(5000)
     bench.results['accesses'] = list(bench.host.log)
     bench.run(20)
