@@ -103,6 +103,9 @@ module csr #(
   // --------------------------------------------------------------------------
 
   logic [31:0] register_value;
+  logic [31:0] status;
+
+  assign status = {12'd0, peak_bin, active_src, active_valid, hold, busy, frozen, acquired, gear};
 
   always_comb begin
     case (request_address)
@@ -114,7 +117,7 @@ module csr #(
       ADDRESS_FREEZE:     register_value = {hold_cycles, 12'd0, threshold_shift};
       ADDRESS_FREQ:       register_value = {{10{freq[21]}}, freq};
       ADDRESS_GEAR:       register_value = {29'd0, gear};
-      ADDRESS_STATUS:     register_value = {12'd0, peak_bin, active_src, active_valid, hold, busy, frozen, acquired, gear};
+      ADDRESS_STATUS:     register_value = status;
       ADDRESS_CTX_INDEX:  register_value = {24'd0, ctx_index};
       ADDRESS_CTX_DATA:   register_value = ctx_rdata;
       ADDRESS_POWER:      register_value = {long_average, short_average};

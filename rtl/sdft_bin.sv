@@ -90,13 +90,17 @@ module sdft_bin #(
   localparam logic [17:0] SINE_MINUS   = digits(int'(SINE), 1'b1);
 
   // Sum of the constants of all rows, with the half LSB for rounding
-  function automatic logic [40:0] row_constant(input logic [17:0] negated_first, input logic [17:0] negated_second);
+  function automatic logic [40:0] row_constant(
+    input logic [17:0] negated_first,
+    input logic [17:0] negated_second
+  );
     longint total;
     longint rows;
     longint negated;
     total = 64'sd8192;
     for (int i = 0; i < 18; i++) begin
-      rows    = longint'(COSINE_PLUS[i]) + longint'(COSINE_MINUS[i]) + longint'(SINE_PLUS[i]) + longint'(SINE_MINUS[i]);
+      rows    = longint'(COSINE_PLUS[i]) + longint'(COSINE_MINUS[i])
+              + longint'(SINE_PLUS[i]) + longint'(SINE_MINUS[i]);
       negated = longint'(negated_first[i]) + longint'(negated_second[i]);
       total   = total - (rows <<< (25 + i)) + (negated <<< i);
     end
