@@ -80,6 +80,10 @@ def phasor(ph9):
     return a, -b
 
 
+# Bin count of cfr_top, the parameter DFT_BINS
+DEFAULT_DFT_BINS = 4
+
+
 def twiddles(dft_bins):
     table = []
     for b in range(dft_bins):
@@ -292,7 +296,7 @@ class TopInputs:
 
 
 class CfrTop:
-    def __init__(self, dft_bins=8):
+    def __init__(self, dft_bins=DEFAULT_DFT_BINS):
         if dft_bins % 2 or not 4 <= dft_bins <= 12:
             raise ValueError('DFT_BINS must be even, 4 to 12')
         self.dft_bins = dft_bins

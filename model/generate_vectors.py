@@ -13,7 +13,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cfr_model import (CfrTop, Tile, TopInputs, LANES, pack_sample, pack_link, sat,
+from cfr_model import (DEFAULT_DFT_BINS, CfrTop, Tile, TopInputs, LANES, pack_sample, pack_link, sat,
                        to_unsigned, ADDRESS_ID, ADDRESS_CONTROL, ADDRESS_GEAR_DWELL,
                        ADDRESS_GEAR_KP, ADDRESS_GEAR_KI, ADDRESS_FREEZE, ADDRESS_FREQ,
                        ADDRESS_GEAR, ADDRESS_STATUS, ADDRESS_CTX_INDEX, ADDRESS_CTX_DATA,
@@ -217,7 +217,7 @@ def pack_top_outputs(outputs):
 
 
 class TopBench:
-    def __init__(self, name, seed, dft_bins=8):
+    def __init__(self, name, seed, dft_bins=DEFAULT_DFT_BINS):
         self.name = name
         self.rng = random.Random(seed)
         self.model = CfrTop(dft_bins)

@@ -15,7 +15,7 @@ import pytest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import generate_vectors as vectors
-from cfr_model import (CfrTop, Tile, TopInputs, rne, sat, usat, unpack_sample, SINE_TABLE, LANES, ADDRESS_ID, ADDRESS_CONTROL,
+from cfr_model import (DEFAULT_DFT_BINS, CfrTop, Tile, TopInputs, rne, sat, usat, unpack_sample, SINE_TABLE, LANES, ADDRESS_ID, ADDRESS_CONTROL,
                        ADDRESS_GEAR_DWELL, ADDRESS_GEAR_KP, ADDRESS_GEAR_KI, ADDRESS_FREEZE,
                        ADDRESS_CTX_INDEX, ADDRESS_CTX_DATA)
 
@@ -194,11 +194,13 @@ def test_pullin_loads_from_x_polarization_only():
     assert sums['x'] / sums['cycles'] > 5000
     assert sums['both'] < 0.15 * sums['x']
 
+    # The residual of 300 lies at bin 2.3; bins beyond DFT_BINS/2-1 do not exist.
     first, second = bench.results['loads']
+    expected_bin = min(bench.model.dft_bins // 2 - 1, round(300 / 128))
     for load in (first, second):
         assert load['integrator_before'] == 40000
-        assert load['integrator'] == 40000 + 128 * 2
-        assert load['peak_bin'] == 2
+        assert load['integrator'] == 40000 + 128 * expected_bin
+        assert load['peak_bin'] == expected_bin
     settled = first['settled']
     assert abs(sum(settled) / len(settled) - 40300) < 100
 
@@ -260,7 +262,7 @@ def test_loop_latency_is_ten_cycles():
 def test_register_readback():
     results = {(access.write, access.address): access.rdata
                for access in top_run('registers').results['accesses']}
-    assert results[(False, ADDRESS_ID)] == 0x43465208
+    assert results[(False, ADDRESS_ID)] == 0x43465200 | DEFAULT_DFT_BINS
     assert results[(False, ADDRESS_CONTROL)] == 1
     assert results[(False, ADDRESS_GEAR_DWELL)] == 9
     assert results[(False, ADDRESS_GEAR_KP)] == 0x66554432

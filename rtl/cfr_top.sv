@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cfr_top #(
-  parameter int DFT_BINS = 8
+  parameter int DFT_BINS = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

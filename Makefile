@@ -1,0 +1,126 @@
+# ============================================================================
+# Makefile : physical flow of the lane tile and the top
+# ============================================================================
+
+FLOW_HOME  ?= /opt/orfs/flow
+NUM_CORES  ?= 8
+WORK_HOME  := $(CURDIR)/build/orfs
+PLATFORM   := asap7
+VARIANT    ?= base
+
+# Yosys maps every flop to DFFHQx4, which has no scan twin, and the platform
+# overwrites DONT_USE_CELLS in its config, so the list is given here.
+DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3*
+
+# The flow always runs with the mode unset, so scan_en stays free.
+unexport SIGNOFF_MODE
+
+# ----------------------------------------------------------------------------
+# Flow invocation
+# ----------------------------------------------------------------------------
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(WORK_HOME) \
+	FLOW_VARIANT=$(VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)" \
+	TILE_DIR=$(call results,cfr_tile)
+
+results = $(WORK_HOME)/results/$(PLATFORM)/$(1)/$(VARIANT)
+reports = $(WORK_HOME)/reports/$(PLATFORM)/$(1)/$(VARIANT)
+logs    = $(WORK_HOME)/logs/$(PLATFORM)/$(1)/$(VARIANT)
+
+MODES  := flow func shift
+
+# ----------------------------------------------------------------------------
+# Stage targets, one set for each level
+# ----------------------------------------------------------------------------
+# Each target reruns its stage from the committed files, and builds the
+# stages before it only when their results are missing.
+
+define level
+
+.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-route $(2)-final
+.PHONY: $(2)-gate $(2)-check $(2)-image $(2)-abstract $(2)-clean
+
+$(2)-synth:
+	$$(call orfs,$(1)) clean_synth
+	$$(call orfs,$(1)) synth
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/report_cells.tcl \
+		RUN_LOG_NAME_STEM=1_3_cells
+
+$$(call results,$(1))/1_synth.odb:
+	$$(MAKE) $(2)-synth
+
+$(2)-floorplan: $$(call results,$(1))/1_synth.odb
+	$$(call orfs,$(1)) clean_floorplan
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/outline.tcl \
+		RUN_LOG_NAME_STEM=2_0_outline
+	$$(call orfs,$(1)) floorplan
+
+$$(call results,$(1))/2_floorplan.odb:
+	$$(MAKE) $(2)-floorplan
+
+$(2)-place: $$(call results,$(1))/2_floorplan.odb
+	$$(call orfs,$(1)) clean_place
+	$$(call orfs,$(1)) place
+	$$(MAKE) $(2)-gate $(2)-check
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/report_cells.tcl \
+		RUN_LOG_NAME_STEM=3_8_cells CELLS_SOURCE=3_place
+
+$$(call results,$(1))/3_place.odb:
+	$$(MAKE) $(2)-place
+
+# Later stages rebuild only what the flow finds out of date
+$(2)-cts:
+	$$(call orfs,$(1)) cts
+
+$(2)-route:
+	$$(call orfs,$(1)) route
+
+$(2)-final:
+	$$(call orfs,$(1)) finish
+
+# Constraints and legality after placement, in every mode
+$(2)-gate: $$(call results,$(1))/3_place.odb
+	set -e; for mode in $(MODES); do \
+		$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/gate.tcl \
+			RUN_LOG_NAME_STEM=3_6_gate_$$$$mode GATE_MODE=$$$$mode; \
+	done
+
+$(2)-check: $$(call results,$(1))/3_place.odb
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py \
+		RUN_LOG_NAME_STEM=3_7_check_floorplan
+
+$(2)-image: $$(call results,$(1))/3_place.odb
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/layout_image.tcl \
+		RUN_LOG_NAME_STEM=3_9_image
+
+# Timing views of the placed block, each corner in a session of its own,
+# because a session with both gives the fast view the slow clock-to-output
+$(2)-abstract: $$(call results,$(1))/3_place.odb
+	$$(call orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+	$$(call orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+
+$(2)-clean:
+	rm -rf $$(call results,$(1)) $$(call reports,$(1)) $$(call logs,$(1)) \
+		$(WORK_HOME)/objects/$(PLATFORM)/$(1)/$(VARIANT)
+
+endef
+
+$(eval $(call level,cfr_tile,tile))
+$(eval $(call level,cfr_top,top))
+
+# ----------------------------------------------------------------------------
+# Tile views for the top
+# ----------------------------------------------------------------------------
+
+TILE_RESULTS   := $(call results,cfr_tile)
+TILE_LEF       := $(TILE_RESULTS)/cfr_tile.lef
+TILE_SLOW_LIB  := $(TILE_RESULTS)/cfr_tile_slow.lib
+TILE_FAST_LIB  := $(TILE_RESULTS)/cfr_tile_fast.lib
+
+.PHONY: print-tile-views
+print-tile-views:
+	@echo $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)

@@ -1,0 +1,87 @@
+# ============================================================================
+# config.mk : flow settings of the lane tile
+# ============================================================================
+
+export PROJECT_ROOT   := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_COMMON     = $(PROJECT_ROOT)/flow/common
+export FLOW_DESIGN     = $(PROJECT_ROOT)/flow/cfr_tile
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = cfr_tile
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export VERILOG_FILES   = $(addprefix $(PROJECT_ROOT)/rtl/, \
+                           cfr_tile.sv \
+                           phasor_gen.sv \
+                           phasor_table.sv \
+                           derotator.sv \
+                           lane_power.sv \
+                           quartic.sv \
+                           freq_detector.sv \
+                           cfr_round_sat.sv \
+                           cfr_clock_gate.sv)
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/cfr_tile.sdc
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+export SYNTH_HDL_FRONTEND     = slang
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT RVT SLVT
+export ADDER_MAP_FILE         =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SLVT_SHARE_LIMIT       = 32
+
+# Booth multipliers took the worst slack at placement from -232 to -175 ps,
+# with 7% fewer cells.
+export SYNTH_ARGS             = -noabc -booth
+
+# Slow and fast corners for placement, repair and the views
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Standard-cell utilization of the scan netlist, die width over height, and
+# the die-to-core margin at the north and south edges
+export OUTLINE_UTILIZATION = 60
+export OUTLINE_ASPECT      = 2
+export OUTLINE_MARGIN      = 1.08
+export OUTLINE_FILE        = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(or $(FLOW_VARIANT),base)/outline.mk
+-include $(OUTLINE_FILE)
+
+# Ports by edge, in order of increasing coordinate along the edge
+export PIN_WEST              = scan_* red_* in_* bc_* lane_id* rst_n
+export PIN_EAST              = out_*
+export PIN_NORTH             = link_in*
+export PIN_SOUTH             = link_out*
+export PIN_CLOCK             = clk
+export PIN_LAYER_WEST_EAST   = M4
+export PIN_LAYER_NORTH_SOUTH = M5
+export PIN_CORNER_KEEPOUT    = 4.0
+export PIN_LENGTH            = 0.24
+
+export FOOTPRINT_TCL         = $(FLOW_COMMON)/place_pins.tcl
+export POST_FLOORPLAN_TCL    = $(FLOW_COMMON)/scan_swap.tcl
+export PDN_TCL               = $(FLOW_DESIGN)/pdn.tcl
+
+# Signals route from M2, since M1 holds only the rails and the cells' pins.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export GPL_TIMING_DRIVEN     = 1
+export PLACE_DENSITY         = 0.68
+
+export POST_RESIZE_TCL       = $(FLOW_COMMON)/repair_setup.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/connect_supplies.tcl
+
+# Cell area after placement, taps left out, over the core
+export PLACED_UTILIZATION_LIMIT = 70

@@ -1,0 +1,99 @@
+# ============================================================================
+# config.mk : ORFS settings for the cfr_top level
+# ============================================================================
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export REPO_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export DESIGN_NAME     = cfr_top
+export DESIGN_NICKNAME = cfr_top
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+export VERILOG_FILES         = $(sort $(wildcard $(REPO_ROOT)/rtl/*.sv))
+export SDC_FILE              = $(REPO_ROOT)/constraints/cfr_top.sdc
+export TOP_SDC_FILE          = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# Views of the hardened tile, one Liberty file for each corner
+TILE_DIR ?= $(REPO_ROOT)/build/orfs/results/asap7/cfr_tile/base
+export TILE_LEF      ?= $(TILE_DIR)/cfr_tile.lef
+export TILE_SLOW_LIB ?= $(TILE_DIR)/cfr_tile_slow.lib
+export TILE_FAST_LIB ?= $(TILE_DIR)/cfr_tile_fast.lib
+
+export SRAM_LEF       = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export SRAM_LIB       = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(TILE_SLOW_LIB)
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_FAST_LIB)
+
+# DONT_USE_CELLS, with DFFHQx4 added, comes from the make command line,
+# because the platform assigns it after this file.
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES   = cfr_tile
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW_DIR)/synth_canonicalize.tcl
+export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE     =
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core size from the cell, SRAM and tile areas at this utilization, 3:2 tall
+export TOP_UTILIZATION  = 54
+export TOP_ASPECT_RATIO = 1.5
+export TOP_DIE_MARGIN_UM = 1.08
+
+# Tile stack and bands
+export TOP_CHANNEL_UM   = 8
+export TOP_EAST_BAND_UM = 22
+
+export PRE_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan_swap.tcl
+
+export MACRO_PLACE_HALO   = 2 2
+export MACRO_ROWS_HALO_X  = 1
+export MACRO_ROWS_HALO_Y  = 1
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export NUM_CORES         ?= 6
+export PLACE_DENSITY      = 0.60
+export HOLD_SLACK_MARGIN  = 10
+export SKIP_REPORT_METRICS ?= 1
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+export PRE_FINAL_REPORT_TCL   = $(TOP_FLOW_DIR)/final_report.tcl
