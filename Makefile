@@ -124,3 +124,11 @@ TILE_FAST_LIB  := $(TILE_RESULTS)/cfr_tile_fast.lib
 .PHONY: print-tile-views
 print-tile-views:
 	@echo $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
+
+# ----------------------------------------------------------------------------
+# Checks of every landing
+# ----------------------------------------------------------------------------
+
+.PHONY: check
+check:
+	bash scripts/ci_check.sh

@@ -45,9 +45,13 @@ if {$mode eq "shift"} {
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-# The clock port is left undriven here: the top's tree drives it, and a
-# driving cell would also enter every arc of the tile's timing views.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+
+# The flow writes the tile's timing views with the clock port undriven,
+# because a driving cell there enters every arc of the views.
+if {$mode ne "flow"} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+}
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------

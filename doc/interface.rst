@@ -149,7 +149,7 @@ All registers are in the ``clk`` domain and reset by the core reset.
 =======  ============  ====  =============================================  ==============
 address  name          type  fields                                         reset
 =======  ============  ====  =============================================  ==============
-0x00     ID            RO    31:8 ``0x434652``, 7:0 ``DFT_BINS``            0x43465208
+0x00     ID            RO    31:8 ``0x434652``, 7:0 ``DFT_BINS``            0x43465204
 0x01     CONTROL       RW    0 DFT polarization (0 X, 1 Y)                  0x00000000
 0x02     GEAR_DWELL    RW    15:0 valid error cycles for each gear          0x00000100
 0x03     GEAR_KP       RW    4g+3:4g proportional shift of gear g           0x55443321

@@ -26,7 +26,7 @@ every tile.
 
 At the start of a burst the framer announces the source. When the context
 memory holds a valid state for that source, the frequency and gear are
-restored. Otherwise the loop is held while an 8-bin sliding DFT of the
+restored. Otherwise the loop is held while a 4-bin sliding DFT of the
 decimated fourth-power stream fills one window, and the integrator is then
 loaded from the peak bin. A power transient freezes the loop for a programmed
 hold time. Derotated symbols leave on ``pr_data`` four cycles after they enter
@@ -326,7 +326,7 @@ count (0 to 256) counts decimated samples since the last clear. The old sample
 count before it is 256, and zero otherwise. The flag ``full`` of a decimated
 sample is set when the fill count after it is 256.
 
-The DFT has ``DFT_BINS`` bins (B, planned 8). Bin b (0 to B-1) has index
+The DFT has ``DFT_BINS`` bins (B). Bin b (0 to B-1) has index
 ``k = b - B/2`` and twiddle ``W = (round(16384*cos(2*pi*k/256)),
 round(16384*sin(2*pi*k/256)))``. For each decimated sample, in two stages,
 

@@ -31,3 +31,59 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# ----------------------------------------------------------------------------
+# Port budgets of the tile, from the stage split of the specification
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["in_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.15]
+
+[[timing.port]]
+name      = ["bc_*", "lane_id*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.35]
+
+[[timing.port]]
+name      = ["link_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.15]
+
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.40]
+
+[[timing.port]]
+name      = ["out_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.70]
+
+[[timing.port]]
+name      = ["red_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name      = ["link_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.80]
+
+[[timing.port]]
+name       = ["scan_*"]
+modes      = ["func"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
