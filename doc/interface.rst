@@ -163,6 +163,9 @@ address  name          type  fields                                         rese
 0x0B     POWER         RO    31:16 long average, 15:0 short average         0
 =======  ============  ====  =============================================  ==============
 
+Each register keeps only the fields listed, and the other bits read zero.
+A ``CTX_DATA`` read of a word that was never written since power-up returns
+undefined bits 24:0.
 A ``FREQ`` read returns ``F`` sign-extended to 32 bits. A ``FREQ`` write loads
 the integrator. The ``STATUS`` fields are gear (2:0), ``acquired`` (3),
 ``frozen`` (4), sequence busy (5), ``hold`` (6), source active (7), active
@@ -184,6 +187,8 @@ Requests that meet on one resource are resolved as follows.
 * A ``FREQ`` or ``GEAR`` write and a context restore or DFT load in the same
   cycle: the restore or load wins and the write is lost. The access is still
   acknowledged.
+* A ``FREQ`` write at the APPLY edge of a source without a valid context: the
+  write takes effect, and the integrator then holds the written value.
 * A ``GEAR`` write and a gear step of the sequencer: the write wins.
 
 4 Resets

@@ -224,7 +224,8 @@ The gear ``g`` (3 bits) selects the loop gains. The dwell counter (16 bits)
 counts cycles with ``v6`` set and ``hold`` clear, while ``g < 7`` and
 ``GEAR_DWELL`` is not zero. On such a cycle, when the counter equals
 ``GEAR_DWELL - 1``, the gear steps up by one and the counter restarts at zero.
-A ``GEAR_DWELL`` of zero stops the sequencer. The gear takes
+A ``GEAR_DWELL`` of zero stops the sequencer. The counter wraps at 16 bits, so a
+``GEAR_DWELL`` written below the current count takes effect after the wrap. The gear takes
 the first that applies: reset to 0; a context restore (stored gear); a DFT
 load (0); a ``GEAR`` register write. Each of these also clears the counter.
 
@@ -350,6 +351,9 @@ peak stage registers a result whose ``full`` flag is set, and ``hold`` is set,
 then at the next edge ``I <= sat22(I + 128*k)``, the gear and its counter are
 cleared, ``hold <= 0``, ``acquired <= 1`` and ``loaded <= 1``. This is the DFT
 load.
+
+An APPLY edge wins over a DFT load at the same edge. The load is then dropped,
+and APPLY acts as in section 4.2.
 
 5 Clocks, resets and modes
 ==========================
