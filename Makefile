@@ -55,8 +55,8 @@ $$(call results,$(1))/1_synth.odb:
 
 $(2)-floorplan: $$(call results,$(1))/1_synth.odb
 	$$(call orfs,$(1)) clean_floorplan
-	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/outline.tcl \
-		RUN_LOG_NAME_STEM=2_0_outline
+	$(if $(3),$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/outline.tcl \
+		RUN_LOG_NAME_STEM=2_0_outline)
 	$$(call orfs,$(1)) floorplan
 
 $$(call results,$(1))/2_floorplan.odb:
@@ -65,7 +65,7 @@ $$(call results,$(1))/2_floorplan.odb:
 $(2)-place: $$(call results,$(1))/2_floorplan.odb
 	$$(call orfs,$(1)) clean_place
 	$$(call orfs,$(1)) place
-	$$(MAKE) $(2)-gate $(2)-check
+	$$(MAKE) $(2)-gate $(if $(3),$(2)-check)
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/report_cells.tcl \
 		RUN_LOG_NAME_STEM=3_8_cells CELLS_SOURCE=3_place
 
@@ -109,8 +109,10 @@ $(2)-clean:
 
 endef
 
-$(eval $(call level,cfr_tile,tile))
-$(eval $(call level,cfr_top,top))
+# The tile's outline follows from its cell area; the top sizes its core in
+# its own floorplan script, around the tile array.
+$(eval $(call level,cfr_tile,tile,outline))
+$(eval $(call level,cfr_top,top,))
 
 # ----------------------------------------------------------------------------
 # Tile views for the top

@@ -16,6 +16,7 @@ export PLATFORM        = asap7
 export VERILOG_FILES         = $(sort $(wildcard $(REPO_ROOT)/rtl/*.sv))
 export SDC_FILE              = $(REPO_ROOT)/constraints/cfr_top.sdc
 export TOP_SDC_FILE          = $(SDC_FILE)
+export CONSTRAINTS_SDC       = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # ----------------------------------------------------------------------------
@@ -31,8 +32,10 @@ export TILE_FAST_LIB ?= $(TILE_DIR)/cfr_tile_fast.lib
 export SRAM_LEF       = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 export SRAM_LIB       = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
+# Synthesis takes the tile as a black box from its RTL, so its Liberty
+# views enter only through the corner lists below.
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_LEF)
-export ADDITIONAL_LIBS = $(SRAM_LIB) $(TILE_SLOW_LIB)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
 
 # ----------------------------------------------------------------------------
 # Libraries and corners
@@ -54,7 +57,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_FAST_LIB)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES   = cfr_tile
 export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW_DIR)/synth_canonicalize.tcl
-export SYNTH_ARGS         = -noabc
+export SYNTH_ARGS         = -noabc -booth
 export ADDER_MAP_FILE     =
 
 # ----------------------------------------------------------------------------
@@ -74,7 +77,7 @@ export PRE_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
-export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL  = $(REPO_ROOT)/flow/common/scan_swap.tcl
 
 export MACRO_PLACE_HALO   = 2 2
 export MACRO_ROWS_HALO_X  = 1
@@ -86,6 +89,9 @@ export MACRO_ROWS_HALO_Y  = 1
 
 export NUM_CORES         ?= 6
 export PLACE_DENSITY      = 0.60
+export GPL_TIMING_DRIVEN  = 1
+export POST_RESIZE_TCL       = $(REPO_ROOT)/flow/common/repair_setup.tcl
+export POST_DETAIL_PLACE_TCL = $(REPO_ROOT)/flow/common/connect_supplies.tcl
 export HOLD_SLACK_MARGIN  = 10
 export SKIP_REPORT_METRICS ?= 1
 
@@ -94,6 +100,7 @@ export SKIP_REPORT_METRICS ?= 1
 # ----------------------------------------------------------------------------
 
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export PRE_FINAL_REPORT_TCL   = $(TOP_FLOW_DIR)/final_report.tcl

@@ -24,7 +24,7 @@ set tie_inst [odb::dbInst_create $block [$db findMaster $tie_cell] scan_tie_low]
 set swapped 0
 foreach inst [$block getInsts] {
   set plain [$inst getMaster]
-  if {![$plain isSequential] || [string match ICG* [$plain getName]]} continue
+  if {![$plain isSequential] || [$plain isBlock] || [string match ICG* [$plain getName]]} continue
   if {![regexp {^DFFHQNx[0-9]+_(ASAP7_75t_[A-Z]+)$} [$plain getName] -> suffix]} {
     utl::error FLW 904 "Flop [$inst getName] ([$plain getName]) has no scan twin."
   }
