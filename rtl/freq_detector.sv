@@ -30,38 +30,48 @@ module freq_detector (
   end
 
   // T4 cross products
-  logic signed [24:0] difference_next [2];
-  logic signed [24:0] difference [2];
+  logic signed [23:0] forward_product [2];
+  logic signed [23:0] backward_product [2];
+
+  for (genvar pol = 0; pol < 2; pol++) begin : g_cross
+    assign forward_product[pol]  = current_q[pol] * previous_i[pol];
+    assign backward_product[pol] = current_i[pol] * previous_q[pol];
+  end
+
+  // T4 registers
+  logic signed [23:0] forward_t4 [2];
+  logic signed [23:0] backward_t4 [2];
   logic               valid_t4;
   logic               link_valid_t4;
   logic [23:0]        share_t4;
 
-  for (genvar pol = 0; pol < 2; pol++) begin : g_cross
-    assign difference_next[pol] = 25'(current_q[pol] * previous_i[pol]) - 25'(current_i[pol] * previous_q[pol]);
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      difference[0] <= '0;
-      difference[1] <= '0;
-      valid_t4      <= 1'b0;
-      link_valid_t4 <= 1'b0;
-      share_t4      <= '0;
+      forward_t4[0]  <= '0;
+      forward_t4[1]  <= '0;
+      backward_t4[0] <= '0;
+      backward_t4[1] <= '0;
+      valid_t4       <= 1'b0;
+      link_valid_t4  <= 1'b0;
+      share_t4       <= '0;
     end else begin
-      difference[0] <= difference_next[0];
-      difference[1] <= difference_next[1];
-      valid_t4      <= fourth_valid;
-      link_valid_t4 <= link_valid;
-      share_t4      <= dft_polarization ? fourth_power[47:24] : fourth_power[23:0];
+      forward_t4[0]  <= forward_product[0];
+      forward_t4[1]  <= forward_product[1];
+      backward_t4[0] <= backward_product[0];
+      backward_t4[1] <= backward_product[1];
+      valid_t4       <= fourth_valid;
+      link_valid_t4  <= link_valid;
+      share_t4       <= dft_polarization ? fourth_power[47:24] : fourth_power[23:0];
     end
   end
 
   // T5 lane error
+  // Both differences and their sum are formed in one four-term adder.
   logic signed [25:0] difference_sum;
   logic [15:0]        error_next;
   logic               error_enable;
 
-  assign difference_sum = 26'(difference[0]) + 26'(difference[1]);
+  assign difference_sum = 26'(forward_t4[0]) - 26'(backward_t4[0]) + 26'(forward_t4[1]) - 26'(backward_t4[1]);
   assign error_enable   = valid_t4 && link_valid_t4 && !freeze;
 
   cfr_round_sat #(

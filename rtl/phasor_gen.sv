@@ -12,27 +12,126 @@ module phasor_gen (
   output logic signed [8:0] sine
 );
 
-  // T9 lane phase
+  // T9 partial products
   // The product and sum are taken modulo 2**22, so the frequency is used as
   // an unsigned word and its sign needs no extension.
-  logic [21:0] lane_offset;
-  logic [9:0]  lane_phase;
-  logic [9:0]  phase_index;
+  logic [21:0] partial [4];
 
-  assign lane_offset = 22'(lane_id * frequency);
-  assign lane_phase  = 10'((base_phase + lane_offset) >> 12);
+  for (genvar weight = 0; weight < 4; weight++) begin : g_partial
+    assign partial[weight] = lane_id[weight] ? 22'(frequency << weight) : '0;
+  end
+
+  // Carry-save sum of the base phase and the partial products
+  function automatic logic [21:0] majority(input logic [21:0] first, input logic [21:0] second, input logic [21:0] third);
+    return (first & second) | (first & third) | (second & third);
+  endfunction
+
+  logic [21:0] sum_one;
+  logic [21:0] carry_one;
+  logic [21:0] sum_two;
+  logic [21:0] carry_two;
+  logic [21:0] sum_three;
+  logic [21:0] carry_three;
+
+  assign sum_one     = base_phase ^ partial[0] ^ partial[1];
+  assign carry_one   = majority(base_phase, partial[0], partial[1]) << 1;
+  assign sum_two     = sum_one ^ carry_one ^ partial[2];
+  assign carry_two   = majority(sum_one, carry_one, partial[2]) << 1;
+  assign sum_three   = sum_two ^ carry_two ^ partial[3];
+  assign carry_three = majority(sum_two, carry_two, partial[3]) << 1;
+
+  // Prefix carries
+  // Kogge-Stone levels, returning the group generate and propagate of each
+  // bit down to bit 0. The propagate shift fills its low bits with ones.
+  function automatic logic [23:0] prefix(input logic [11:0] generate_bits, input logic [11:0] propagate_bits);
+    logic [11:0] group_generate;
+    logic [11:0] group_propagate;
+    group_generate  = generate_bits;
+    group_propagate = propagate_bits;
+    for (int span = 1; span < 12; span = span * 2) begin
+      group_generate  = group_generate | (group_propagate & (group_generate << span));
+      group_propagate = group_propagate & ~(~group_propagate << span);
+    end
+    return {group_generate, group_propagate};
+  endfunction
+
+  // T9 phase in carry-select form
+  // The upper ten bits are added with and without the carry out of the lower
+  // twelve, and T10 picks one, so the table sees no adder in front of it.
+  // Each sum is itself built from two five-bit blocks. The lower twelve bits
+  // leave T9 as two six-bit group terms, and T10 merges them into the carry.
+  logic [23:0] low_lower_prefix;
+  logic [23:0] low_upper_prefix;
+  logic [9:0]  high_generate;
+  logic [9:0]  high_propagate;
+  logic [23:0] lower_prefix;
+  logic [23:0] upper_prefix;
+  logic [4:0]  lower_generate;
+  logic [4:0]  lower_propagate;
+  logic [3:0]  upper_generate;
+  logic [3:0]  upper_propagate;
+  logic [4:0]  lower_sum;
+  logic [4:0]  lower_sum_plus;
+  logic [4:0]  upper_sum;
+  logic [4:0]  upper_sum_plus;
+  logic [9:0]  high_sum;
+  logic [9:0]  high_sum_plus;
+  logic [9:0]  phase_high;
+  logic [9:0]  phase_high_plus;
+  logic        lower_group_generate;
+  logic        upper_group_generate;
+  logic        upper_group_propagate;
+
+  assign low_lower_prefix = prefix({6'b0, sum_three[5:0] & carry_three[5:0]}, {6'b0, sum_three[5:0] ^ carry_three[5:0]});
+  assign low_upper_prefix = prefix({6'b0, sum_three[11:6] & carry_three[11:6]}, {6'b0, sum_three[11:6] ^ carry_three[11:6]});
+
+  assign high_generate  = sum_three[21:12] & carry_three[21:12];
+  assign high_propagate = sum_three[21:12] ^ carry_three[21:12];
+
+  // Bits 16 to 12
+  assign lower_prefix    = prefix({7'b0, high_generate[4:0]}, {7'b0, high_propagate[4:0]});
+  assign lower_generate  = lower_prefix[16:12];
+  assign lower_propagate = lower_prefix[4:0];
+  assign lower_sum       = high_propagate[4:0] ^ {lower_generate[3:0], 1'b0};
+  assign lower_sum_plus  = high_propagate[4:0] ^ {lower_generate[3:0] | lower_propagate[3:0], 1'b1};
+
+  // Bits 21 to 17
+  assign upper_prefix    = prefix({7'b0, high_generate[9:5]}, {7'b0, high_propagate[9:5]});
+  assign upper_generate  = upper_prefix[15:12];
+  assign upper_propagate = upper_prefix[3:0];
+  assign upper_sum       = high_propagate[9:5] ^ {upper_generate, 1'b0};
+  assign upper_sum_plus  = high_propagate[9:5] ^ {upper_generate | upper_propagate, 1'b1};
+
+  // Block select
+  assign high_sum      = {lower_generate[4] ? upper_sum_plus : upper_sum, lower_sum};
+  assign high_sum_plus = {lower_generate[4] | lower_propagate[4] ? upper_sum_plus : upper_sum, lower_sum_plus};
+
+  // Prefix bits past the carries in use
+  logic unused_prefix;
+
+  assign unused_prefix = ^{low_lower_prefix[23:18], low_lower_prefix[16:0], low_upper_prefix[23:18], low_upper_prefix[16:6], low_upper_prefix[4:0], lower_prefix[23:17], lower_prefix[11:5], upper_prefix[23:16], upper_prefix[11:4]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase_index <= '0;
+      phase_high            <= '0;
+      phase_high_plus       <= '0;
+      lower_group_generate  <= 1'b0;
+      upper_group_generate  <= 1'b0;
+      upper_group_propagate <= 1'b0;
     end else begin
-      phase_index <= lane_phase;
+      phase_high            <= high_sum;
+      phase_high_plus       <= high_sum_plus;
+      lower_group_generate  <= low_lower_prefix[17];
+      upper_group_generate  <= low_upper_prefix[17];
+      upper_group_propagate <= low_upper_prefix[5];
     end
   end
 
   // T10 quarter-wave lookup
   // The quadrant's low bit selects the falling half of the table by inverting
   // the offset, so each ROM returns a magnitude ready for the sign step.
+  logic       phase_carry;
+  logic [9:0] phase_index;
   logic [1:0] quadrant;
   logic [7:0] offset;
   logic [7:0] cosine_index;
@@ -40,6 +139,8 @@ module phasor_gen (
   logic [7:0] cosine_magnitude;
   logic [7:0] sine_magnitude;
 
+  assign phase_carry  = upper_group_generate | (upper_group_propagate & lower_group_generate);
+  assign phase_index  = phase_carry ? phase_high_plus : phase_high;
   assign quadrant     = phase_index[9:8];
   assign offset       = phase_index[7:0];
   assign cosine_index = quadrant[0] ? offset : ~offset;

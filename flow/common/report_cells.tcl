@@ -37,6 +37,13 @@ foreach channel [list stdout $report] {
 close $report
 
 set share [expr {100.0 * $count(SL) / $total}]
+# The limit binds the placed and later netlists. Repair swaps flavours
+# afterwards, so a synthesized netlist over it only gets a warning.
+set message [format "SLVT cells are %.1f%% of %d, above the limit of %s%%." $share $total $::env(SLVT_SHARE_LIMIT)]
 if {$share > $::env(SLVT_SHARE_LIMIT)} {
-  utl::error FLW 903 [format "SLVT cells are %.1f%% of %d, above the limit of %s%%." $share $total $::env(SLVT_SHARE_LIMIT)]
+  if {$source eq "1_synth"} {
+    utl::warn FLW 906 $message
+  } else {
+    utl::error FLW 903 $message
+  }
 }
