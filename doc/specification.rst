@@ -110,21 +110,21 @@ t. The loop latency is 10 cycles. The correction formed from the sample in T0
 at edge t is in the phasor register at edge t+10 and derotates the sample in
 T0 at that edge. The bound is 22 cycles.
 
-=====  =======  ===========================================================
+=====  =======  ==================================================================
 stage  level    registers and work
-=====  =======  ===========================================================
+=====  =======  ==================================================================
 T0     tile     input register ``x`` and ``v0``
 T1     tile     derotator, ``y``; lane power ``red_power``
 T2     tile     complex square ``s`` of each polarization
 T3     tile     second complex square ``z`` (fourth power), ``link_out``
-T4     tile     cross-product difference ``d`` of each polarization, DFT share
-T5     tile     lane error ``red_err``, ``red_valid``, ``red_z4``
-T6     top      error sum ``s6``; DFT input sum
-T7     top      integrator ``I``, proportional term ``prop``, gear
+T4     tile     the two cross products of each polarization, DFT share
+T5     tile     difference and polarization sum, lane error ``red_err``
+T6     top      error sum ``s6``; DFT partial sums
+T7     top      integrator ``I``, proportional term ``prop``, gear; DFT input sum
 T8     top      frequency ``F``, base phase ``P`` (broadcast registers)
-T9     tile     lane phase ``ph9``
-T10    tile     phasor ``c``, ``s``
-=====  =======  ===========================================================
+T9     tile     lane phase in carry-select form
+T10    tile     carry select, quarter-wave table, phasor ``c``, ``s``
+=====  =======  ==================================================================
 
 3.4 Tile equations
 ------------------
@@ -136,10 +136,13 @@ T0
    ``v0 <= in_valid``, ``x <= in_data``.
 
 T9
-   ``ph9 <= ((bc_phase + k * bc_freq) mod 2**22) >> 12`` (10 bits).
+   The lane phase index is ``ph9 = ((bc_phase + k * bc_freq) mod 2**22) >> 12``
+   (10 bits). T9 registers it in carry-select form: both candidate sums of the
+   upper 10 bits (with and without a carry from the lower 12 bits) and the
+   group carries of the lower 12 bits.
 
 T10
-   With ``q = ph9[9:8]``, ``i = ph9[7:0]``, ``a = S[i]`` and
+   The carry from the lower bits selects ``ph9``. With ``q = ph9[9:8]``, ``i = ph9[7:0]``, ``a = S[i]`` and
    ``b = S[255-i]``, the phasor ``(c, s)`` is ``(b, a)`` for q = 0,
    ``(-a, b)`` for q = 1, ``(-b, -a)`` for q = 2 and ``(a, -b)`` for q = 3.
    The quarter-wave table is
@@ -164,12 +167,13 @@ T3
    11:0) and ``link_out_valid`` is ``v3``.
 
 T4
-   With ``zi'``, ``zq'`` from ``link_in`` (lane k-1),
-   ``d <= zq*zi' - zi*zq'`` for each polarization (25 bits),
+   With ``zi'``, ``zq'`` from ``link_in`` (lane k-1), the cross products
+   ``a <= zq*zi'`` and ``b <= zi*zq'`` of each polarization (24 bits each),
    ``v4 <= v3``, ``l4 <= link_in_valid``, and
    ``z4sel <= bc_dft_pol ? {zq_Y, zi_Y} : {zq_X, zi_X}``.
 
 T5
+   With ``d = a - b`` for each polarization,
    ``red_err <= (v4 and l4 and not bc_freeze) ? sat16(rne(d_X + d_Y, 9)) : 0``,
    ``red_valid <= v4``, ``red_z4 <= z4sel``.
 
@@ -248,12 +252,18 @@ gear  kp (proportional)   ki (integral)
 ----------------------------
 
 The power monitor sums the 16 lane powers and keeps a short and a long
-average.
+average. The lane registers span the full height of the tile array, so the sum
+is formed in two stages. Tile row r holds lanes r and 15-r, and each partial
+sum ``pp(j)`` covers the four lanes of rows 2j and 2j+1.
 
 M1
-   ``psum <= sum of red_power over 16 lanes`` (16 bits unsigned),
-   ``pv <= out_valid(0)``.
+   ``pp(j) <= red_power(2j) + red_power(2j+1) + red_power(14-2j) +
+   red_power(15-2j)`` for j = 0 to 3 (14 bits unsigned),
+   ``pv1 <= out_valid(0)``.
 M2
+   ``psum <= pp(0) + pp(1) + pp(2) + pp(3)`` (16 bits unsigned),
+   ``pv <= pv1``.
+M3
    When ``pv``: ``S <= usat16(S + rne(psum - S, 3))``.
 
 The threshold ``h = L >> FREEZE.THRESHOLD`` is formed from the long average
@@ -266,11 +276,13 @@ zero, the monitor is not frozen, and ``S > L + h`` or ``S + h < L``. Then:
 * otherwise, when ``pv``, ``L <= usat16(L + rne(S - L, 6))``.
 
 ``bc_freeze`` is ``frozen``. The tiles zero their error at T5 while it is set.
-A sample in T0 at edge t reaches ``S`` at t+3, and a trip on that ``S`` sets
-``frozen`` at t+4, which zeroes the error of the same sample at t+5. The
-freeze latency is therefore 0 samples when the first sample of a transient
-trips the detector. Each earlier sample of a slower transient whose ``S`` did
-not trip reaches the integrator.
+A sample in T0 at edge t reaches ``S`` at t+4, and a trip on that ``S`` sets
+``frozen`` at t+5. The error of the same sample is registered at that edge
+from ``frozen`` before it, so it still reaches the integrator. The first error
+zeroed is that of the sample in T0 at edge t+1, and every later sample is
+zeroed until ``frozen`` clears. The freeze latency is therefore 1 sample when
+the first sample of a transient trips the detector. Each earlier sample of a slower
+transient whose ``S`` did not trip also reaches the integrator.
 
 4 Burst start and pull-in
 =========================
@@ -313,8 +325,11 @@ which is then dropped.
 4.3 Decimation and sliding DFT
 ------------------------------
 
-``dft_decim`` sums the DFT share ``red_z4`` of the 16 lanes (T6,
-16-bit I and Q, exact) and pairs two valid sums into one decimated sample,
+``dft_decim`` sums the DFT share ``red_z4`` of the 16 lanes, I and Q
+separately and exactly, in two stages. At T6 it registers four 14-bit partial
+sums over the same lane groups as the power monitor of section 3.7, together
+with ``red_valid(0)``. At T7 it registers their 16-bit total with the delayed
+valid. Two valid totals are paired into one decimated sample,
 ``dn = sat16(rne(first + second, 1))``, one for each 32 symbols. A DFT clear
 restarts the pairing.
 
@@ -339,7 +354,7 @@ bin, and a peak stage registers the index ``k`` of the largest, the lowest bin
 winning a tie. Each stage runs in the cycle after the previous one and carries
 the sample's ``full`` flag. The DFT clear, which is the burst start of section
 4.2, acts like the core reset on every register of the decimator and the DFT,
-including the peak index. It does not change the window SRAM.
+including the partial sums and the peak index. It does not change the window SRAM.
 
 4.4 Pull-in
 -----------
