@@ -247,6 +247,9 @@ class Tile:
 
 LANES = 16
 
+# partial sums over two adjacent tile rows (row r holds lanes r and 15-r)
+ROW_PAIR_LANES = ((0, 1, 14, 15), (2, 3, 12, 13), (4, 5, 10, 11), (6, 7, 8, 9))
+
 ADDRESS_ID = 0x00
 ADDRESS_CONTROL = 0x01
 ADDRESS_GEAR_DWELL = 0x02
@@ -363,6 +366,8 @@ class CfrTop:
         self.fb_valid = 0
 
         # pwr_monitor
+        self.power_groups = [0] * 4
+        self.power_groups_valid = 0
         self.psum = 0
         self.pv = 0
         self.short_avg = 0
@@ -397,6 +402,9 @@ class CfrTop:
         self.ctx_index = 0
 
     def reset_dft(self):
+        self.z4_groups_i = [0] * 4
+        self.z4_groups_q = [0] * 4
+        self.z4_groups_valid = 0
         self.zs_i = 0
         self.zs_q = 0
         self.zv = 0
@@ -568,15 +576,14 @@ class CfrTop:
                 next_ctx_index = wdata & 0xFF
 
         # tile reductions, before the edge
-        err_sum = 0
-        z4_i = 0
-        z4_q = 0
-        power_sum = 0
-        for tile in tiles:
-            err_sum += tile.red_err
-            z4_i += to_signed(tile.red_z4, 12)
-            z4_q += to_signed(tile.red_z4 >> 12, 12)
-            power_sum += tile.red_power
+        err_sum = sum(tile.red_err for tile in tiles)
+        z4_groups_i = []
+        z4_groups_q = []
+        power_groups = []
+        for lanes in ROW_PAIR_LANES:
+            z4_groups_i.append(sum(to_signed(tiles[lane].red_z4, 12) for lane in lanes))
+            z4_groups_q.append(sum(to_signed(tiles[lane].red_z4 >> 12, 12) for lane in lanes))
+            power_groups.append(sum(tiles[lane].red_power for lane in lanes))
         link15 = tile15.link_out
         link15_valid = tile15.v3
         out_words = [tile.out_data for tile in tiles]
@@ -637,8 +644,10 @@ class CfrTop:
             self.long_avg = usat(long_avg + rne(short_avg - long_avg, 6), 16)
         if self.pv:
             self.short_avg = usat(short_avg + rne(self.psum - short_avg, 3), 16)
-        self.psum = power_sum
-        self.pv = out_valid0
+        self.psum = sum(self.power_groups)
+        self.pv = self.power_groups_valid
+        self.power_groups = power_groups
+        self.power_groups_valid = out_valid0
 
         # loop_filter and nco
         s6 = self.s6
@@ -779,7 +788,7 @@ class CfrTop:
         if apply_now:
             self.reset_dft()
         else:
-            self.dft_step(z4_i, z4_q, red_valid0)
+            self.dft_step(z4_groups_i, z4_groups_q, red_valid0)
 
         # csr commit
         self.ack = next_ack
@@ -791,7 +800,7 @@ class CfrTop:
         self.freeze_hold = next_hold_cycles
         self.ctx_index = next_ctx_index
 
-    def dft_step(self, z4_i, z4_q, red_valid0):
+    def dft_step(self, z4_groups_i, z4_groups_q, red_valid0):
         bins = self.dft_bins
 
         # peak stage C
@@ -857,9 +866,12 @@ class CfrTop:
                 self.pair_phase = 0
 
         # decimator input sum
-        self.zs_i = z4_i
-        self.zs_q = z4_q
-        self.zv = red_valid0
+        self.zs_i = sum(self.z4_groups_i)
+        self.zs_q = sum(self.z4_groups_q)
+        self.zv = self.z4_groups_valid
+        self.z4_groups_i = z4_groups_i
+        self.z4_groups_q = z4_groups_q
+        self.z4_groups_valid = red_valid0
 
     # ------------------------------------------------------------------------
     # reg_clk edge

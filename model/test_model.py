@@ -255,6 +255,46 @@ def test_loop_latency_is_ten_cycles():
         assert step['first_change'] == step['step_line'] + 5
 
 
+def test_freeze_zeroes_errors_from_the_sample_after_the_trip():
+    bench = vectors.TopBench('freeze', 43)
+    history = []
+
+    def probe(bench, line):
+        model = bench.model
+        xi_x, xq_x, xi_y, xq_y = model.tiles[0].x
+        history.append({'v0': model.tiles[0].v0,
+                        'power': xi_x * xi_x + xq_x * xq_x + xi_y * xi_y + xq_y * xq_y,
+                        'frozen': model.frozen,
+                        'errors': [tile.red_err for tile in model.tiles],
+                        's6': model.s6})
+
+    bench.probes.append(probe)
+    source = bench.source
+    source.offset = 250
+    bench.power_on()
+    bench.write(vectors.ADDRESS_FREEZE, 0x0010_0003)
+    bench.wait_host()
+    bench.run(200)
+    step_line = bench.line
+    source.amplitude = 80
+    bench.run(60)
+
+    # first sample of the step in T0 at edge t
+    t = next(line for line in range(step_line, len(history))
+             if history[line]['v0'] and history[line]['power'] > 16000)
+    assert all(entry['v0'] and entry['power'] < 14000 for entry in history[t - 20:t])
+    assert [line for line in bench.events['trip'] if line > step_line - 100] == [t + 5]
+    assert not any(entry['frozen'] for entry in history[t - 20:t + 5])
+    assert history[t + 5]['frozen']
+
+    # the tripping sample still reaches the loop, the next one is zeroed
+    assert any(history[t + 5]['errors'])
+    assert history[t + 6]['s6'] == sum(history[t + 5]['errors'])
+    for line in range(t + 6, t + 6 + 16):
+        assert history[line - 1]['frozen']
+        assert not any(history[line]['errors'])
+
+
 # ----------------------------------------------------------------------------
 # Register port and parameters
 # ----------------------------------------------------------------------------

@@ -19,30 +19,69 @@ module dft_decim (
   // Sum of the lane shares (T6)
   // --------------------------------------------------------------------------
 
+  logic signed [11:0] lane_real       [16];
+  logic signed [11:0] lane_imag       [16];
+  logic signed [13:0] group_next_real [4];
+  logic signed [13:0] group_next_imag [4];
+  logic signed [13:0] group_real      [4];
+  logic signed [13:0] group_imag      [4];
+  logic               group_valid;
+  logic signed [14:0] half_real       [2];
+  logic signed [14:0] half_imag       [2];
   logic signed [15:0] lane_sum_real;
   logic signed [15:0] lane_sum_imag;
   logic signed [15:0] sum_real;
   logic signed [15:0] sum_imag;
   logic               sum_valid;
 
-  always_comb begin
-    lane_sum_real = '0;
-    lane_sum_imag = '0;
-    for (int lane = 0; lane < 16; lane++) begin
-      lane_sum_real = lane_sum_real + 16'(signed'(lane_z4[24*lane +: 12]));
-      lane_sum_imag = lane_sum_imag + 16'(signed'(lane_z4[24*lane+12 +: 12]));
+  for (genvar lane = 0; lane < 16; lane++) begin : g_lane
+    assign lane_real[lane] = lane_z4[24*lane +: 12];
+    assign lane_imag[lane] = lane_z4[24*lane+12 +: 12];
+  end
+
+  // Partial sums over the lanes of two adjacent tile rows (row r holds lanes
+  // r and 15-r), so that no partial sum spans the whole tile array.
+  for (genvar group = 0; group < 4; group++) begin : g_group
+    assign group_next_real[group] = 14'(lane_real[2*group])
+                                  + 14'(lane_real[2*group+1])
+                                  + 14'(lane_real[14-2*group])
+                                  + 14'(lane_real[15-2*group]);
+    assign group_next_imag[group] = 14'(lane_imag[2*group])
+                                  + 14'(lane_imag[2*group+1])
+                                  + 14'(lane_imag[14-2*group])
+                                  + 14'(lane_imag[15-2*group]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear) begin
+        group_real[group] <= '0;
+        group_imag[group] <= '0;
+      end else begin
+        group_real[group] <= group_next_real[group];
+        group_imag[group] <= group_next_imag[group];
+      end
     end
   end
 
+  // Final sum
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    assign half_real[half] = 15'(group_real[2*half]) + 15'(group_real[2*half+1]);
+    assign half_imag[half] = 15'(group_imag[2*half]) + 15'(group_imag[2*half+1]);
+  end
+
+  assign lane_sum_real = 16'(half_real[0]) + 16'(half_real[1]);
+  assign lane_sum_imag = 16'(half_imag[0]) + 16'(half_imag[1]);
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      sum_real  <= '0;
-      sum_imag  <= '0;
-      sum_valid <= 1'b0;
+      group_valid <= 1'b0;
+      sum_real    <= '0;
+      sum_imag    <= '0;
+      sum_valid   <= 1'b0;
     end else begin
-      sum_real  <= lane_sum_real;
-      sum_imag  <= lane_sum_imag;
-      sum_valid <= lane_valid;
+      group_valid <= lane_valid;
+      sum_real    <= lane_sum_real;
+      sum_imag    <= lane_sum_imag;
+      sum_valid   <= group_valid;
     end
   end
 

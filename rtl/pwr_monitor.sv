@@ -15,10 +15,11 @@ module pwr_monitor (
   output logic [15:0]  long_average
 );
 
-  logic [11:0] lane_value [16];
-  logic [12:0] pair_sum   [8];
-  logic [13:0] quad_sum   [4];
-  logic [14:0] octet_sum  [2];
+  logic [11:0] lane_value  [16];
+  logic [13:0] group_next  [4];
+  logic [13:0] group_sum   [4];
+  logic        group_valid;
+  logic [14:0] half_sum    [2];
   logic [15:0] total_sum;
   logic [15:0] power_sum;
   logic        power_sum_valid;
@@ -39,24 +40,42 @@ module pwr_monitor (
   logic        freeze_enable;
   logic        freeze_clk;
 
-  // M1 power sum
+  // M1 partial sums
   for (genvar lane = 0; lane < 16; lane++) begin : g_lane
     assign lane_value[lane] = lane_power[12*lane +: 12];
   end
 
-  for (genvar pair = 0; pair < 8; pair++) begin : g_pair
-    assign pair_sum[pair] = 13'(lane_value[2*pair]) + 13'(lane_value[2*pair+1]);
+  // Each group takes the lanes of two adjacent tile rows (row r holds lanes
+  // r and 15-r), so that no partial sum spans the whole tile array.
+  for (genvar group = 0; group < 4; group++) begin : g_group
+    assign group_next[group] = 14'(lane_value[2*group])
+                             + 14'(lane_value[2*group+1])
+                             + 14'(lane_value[14-2*group])
+                             + 14'(lane_value[15-2*group]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        group_sum[group] <= '0;
+      end else begin
+        group_sum[group] <= group_next[group];
+      end
+    end
   end
 
-  for (genvar quad = 0; quad < 4; quad++) begin : g_quad
-    assign quad_sum[quad] = 14'(pair_sum[2*quad]) + 14'(pair_sum[2*quad+1]);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_valid <= 1'b0;
+    end else begin
+      group_valid <= power_valid;
+    end
   end
 
-  for (genvar octet = 0; octet < 2; octet++) begin : g_octet
-    assign octet_sum[octet] = 15'(quad_sum[2*octet]) + 15'(quad_sum[2*octet+1]);
+  // M2 power sum
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    assign half_sum[half] = 15'(group_sum[2*half]) + 15'(group_sum[2*half+1]);
   end
 
-  assign total_sum = 16'(octet_sum[0]) + 16'(octet_sum[1]);
+  assign total_sum = 16'(half_sum[0]) + 16'(half_sum[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -64,11 +83,11 @@ module pwr_monitor (
       power_sum_valid <= 1'b0;
     end else begin
       power_sum       <= total_sum;
-      power_sum_valid <= power_valid;
+      power_sum_valid <= group_valid;
     end
   end
 
-  // M2 short average
+  // M3 short average
   assign short_error = {1'b0, power_sum} - {1'b0, short_average};
 
   cfr_round_sat #(

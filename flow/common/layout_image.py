@@ -24,6 +24,9 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.zoom_fit()
 
-# About 1,600 pixels across
-view.save_image(os.environ["IMAGE_PNG"], 1600, 820)
+# Picture size follows the block's aspect ratio
+box = view.active_cellview().cell.dbbox()
+width = int(os.environ.get("IMAGE_WIDTH", "1600"))
+height = max(1, round(width * box.height() / box.width()))
+view.save_image(os.environ["IMAGE_PNG"], width, height)
 print("image", os.environ["IMAGE_PNG"])
