@@ -8,6 +8,9 @@ WORK_HOME  := $(CURDIR)/build/orfs
 PLATFORM   := asap7
 VARIANT    ?= base
 
+# Views of the tile that the top reads, from the tile's own variant
+TILE_VARIANT ?= base
+
 # Yosys maps every flop to DFFHQx4, which has no scan twin, and the platform
 # overwrites DONT_USE_CELLS in its config, so the list is given here.
 DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3*
@@ -25,7 +28,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_VARIANT=$(VARIANT) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)" \
-	TILE_DIR=$(call results,cfr_tile)
+	TILE_DIR=$(WORK_HOME)/results/$(PLATFORM)/cfr_tile/$(TILE_VARIANT)
 
 results = $(WORK_HOME)/results/$(PLATFORM)/$(1)/$(VARIANT)
 reports = $(WORK_HOME)/reports/$(PLATFORM)/$(1)/$(VARIANT)
@@ -102,6 +105,7 @@ $(2)-image: $$(call results,$(1))/3_place.odb
 $(2)-abstract: $$(call results,$(1))/3_place.odb
 	$$(call orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
 	$$(call orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	$$(call orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typical
 
 $(2)-clean:
 	rm -rf $$(call results,$(1)) $$(call reports,$(1)) $$(call logs,$(1)) \

@@ -394,3 +394,96 @@ tile t. The top's own flops form eleven ``clk`` chains on bits 42:32 and one
 Clock gates are ICGx1 cells behind the ``cfr_clock_gate`` wrapper, with the
 test enable driven by ``scan_en``. Registers behind a gate have the core reset
 in their enable.
+
+6 Size
+======
+
+The planned sizes were about 26,000 cells for a tile and 19,000 for the top's
+own logic. The first syntheses, with scan flops swapped in after synthesis,
+give the figures in the following table. Runs are described in ``runs/``.
+
+===========================  ==========  ==========  ==================
+netlist                      cells       flops       run
+===========================  ==========  ==========  ==================
+tile, synthesized            17,563      372         tile-r2
+tile, placed                 18,229      372         tile-r2
+top's own, DFT_BINS = 8      41,590      3,564       top-s1
+top's own, DFT_BINS = 4      26,616      3,040       top-r1
+===========================  ==========  ==========  ==================
+
+The DFT bin count moves the top's size most, by about 3,700 cells for each
+bin, because every bin rotates its sum by an exact constant twiddle in every
+decimated sample. ``DFT_BINS`` is therefore set to 4, the value of the
+accepted range (4 to 12) nearest the planned 19,000. With 4 bins the pull-in
+range is bins -2 to +1, that is -256 to +128 frequency LSBs from the held
+frequency. A larger residual loads the nearest edge bin and the loop pulls in
+the rest. The planned sizes are corrected to about 18,000 cells for a tile and
+27,000 for the top's own logic, 318,000 placed cells in all.
+
+7 Floorplan
+===========
+
+7.1 Tile
+--------
+
+The tile outline is derived from its synthesized area. With the flops counted
+as scan flops, a core utilization of 60% and a 2:1 outline, the core is
+82.0 x 40.8 um and the die 85.9 x 42.9 um, with the long side east-west
+(run tile-r2). The pins are grouped by interface on M4 (west and east) and M5
+(north and south).
+
+=========  =================================================================
+edge       pins
+=========  =================================================================
+west       ``in_``, ``bc_``, ``red_``, ``lane_id``, ``rst_n``, ``scan_``
+east       ``out_``
+north      ``link_in``, ``clk`` near the middle
+south      ``link_out``
+=========  =================================================================
+
+The tile routes on M2 to M6. Its supply pins are the M6 straps.
+
+7.2 Top
+-------
+
+The top's core utilization counts its standard cells, both SRAMs and the 16
+tile outlines over the core area. At 54% and 3:2 with the long side
+north-south, ``flow/cfr_top/floorplan.tcl`` computes the core from the
+synthesized areas. Run top-r1 gave a core of 281.2 x 421.7 um.
+
+The tiles stand in two columns of eight. The row pitch is the tile height plus
+the channel, rounded up to whole standard-cell rows, which gives channels of
+8.1 um (the limit is 12 um). The north and south margins share the rest of the
+core height, about 9.5 um each. West-column tiles are R0 and hold lanes 0 to 7
+from north to south. East-column tiles are MX and hold lanes 8 to 15 from
+south to north, so every link joins neighbouring tiles and the lane 7 to 8 and
+15 to 0 links cross the south and north margins. Row r carries lanes r and
+15-r, and the ``eq_`` and ``pr_`` pins of both lanes are placed at that row's
+height.
+
+A west band of about 78 um holds the equalizer registers beside the pins, the
+loop core, the power monitor, the DFT, both SRAMs and the feedback registers,
+with the register port, ``csr`` and burst context at its north end. The SRAMs
+stand 12 um west of the tile column with their pins facing west, towards their
+logic. An east band of about 22 um holds ``pr_bank``. M7 runs north-south, so
+the top routes over the tiles only in that direction, and east-west traffic to
+the east column uses the row channels and the margins.
+
+8 Power grid
+============
+
+The supply is one VDD and VSS pair. The tile grid has the M1 and M2 rails and
+straps on M5 and M6, and the M6 straps are its supply pins. The top adds M7
+straps over the tiles and the rows, and an M8 and M9 mesh that carries power
+only. The static drop is shared out as 1.0% inside a tile and 2.0% at the top,
+so the sum stays within 3% per rail, with each SRAM counted at 3 mW. The drop
+has not yet been analysed.
+
+9 Clock tree
+============
+
+``clk`` enters on the north edge above the vertical channel. The top's tree is
+planned to drive the 16 tile clock pins early by each tile's insertion delay,
+so that tile and top flops share one mean arrival, and to hang the SRAM clock
+pins on the register tree after the tree is built. Neither level has a built
+tree yet; placement uses ideal clocks.

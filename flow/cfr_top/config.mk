@@ -42,6 +42,7 @@ export ADDITIONAL_LIBS = $(SRAM_LIB)
 # ----------------------------------------------------------------------------
 
 export ASAP7_USE_VT   = LVT RVT SLVT
+export SLVT_SHARE_LIMIT = 32
 export CORNER         = WC
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_SLOW_LIB)

@@ -1,0 +1,33 @@
+..
+   ==========================================================================
+   README.rst : table of flow runs
+   ==========================================================================
+
+=================
+Ixworth-CFR runs
+=================
+
+Every run that decided something is listed here, failed ones too, with a
+record of its own in this folder. Timing is setup and hold at the slow and
+fast corners of the flow's own report after placement, with ideal clocks, so
+every figure is an estimate until a clock tree is built. Area is the placed
+standard-cell area without taps. Overflow is from global routing where it was
+run, and DRC counts start with detailed routing, which no run has reached.
+
+The runs are listed in the following table.
+
+=========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
+run        level      stage       WNS ps    TNS ps     hold ps    overflow  DRC    cells      area um2
+=========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
+top-s1     top        synthesis   n/a       n/a        n/a        n/a       n/a    41,590     5,170 (synth)
+tile-r1    tile       placement   -175.1    -1,597.8   +36.6      n/a       n/a    20,655     2,240.8
+top-r1     top        placement   -441.6    -61,800    +27        0         n/a    26,616     3,372 (synth)
+tile-r2    tile       placement   -5.75     -14.4      +11.6      n/a       n/a    18,229     2,033.5
+=========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
+
+Records:
+
+* ``top-s1.rst``: the top's size with 8 DFT bins, and the choice of 4.
+* ``tile-r1.rst``: the first tile placement, limited by T9.
+* ``top-r1.rst``: the first top placement, limited by the 16-lane sums.
+* ``tile-r2.rst``: T9 and T4 moved across their stage boundaries.

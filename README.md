@@ -1,0 +1,118 @@
+# Ixworth-CFR
+
+Ixworth-CFR is the burst-mode carrier-frequency recovery unit of a coherent
+optical receiver DSP, implemented on ASAP7 at 1.0 GHz with
+OpenROAD-flow-scripts. Sixteen hardened lane tiles (`cfr_tile`) derotate one
+dual-polarization QPSK lane each, raise it to the fourth power and form a
+gradient frequency error against the neighbouring lane. The top (`cfr_top`)
+sums the errors into a gear-shifting PI loop filter and a 22-bit NCO, pulls in
+new bursts with a sliding DFT or restores a known source from a context SRAM,
+and freezes the loop on a power transient. Two `fakeram7_256x32` macros hold
+the DFT window and the source contexts.
+
+The design is **not signed off**. No level has a clock tree or routing yet,
+and `signoff` has been run only on the function and constraint checks.
+
+![cfr_tile after placement, run tile-r2](runs/cfr_tile_place.png)
+
+## Targets and results
+
+Every figure names the run that made it, at commit `FIGURES_COMMIT`. Runs are
+described in `runs/`. Timing is after placement with ideal clocks, so it is an
+estimate.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| throughput | 16 symbols per cycle | 16 | bench `workload`, `FIGURE symbols_per_cycle` |
+| loop latency | at most 22 cycles, constant | 10, equal for 3 phase steps | bench `workload`, `FIGURE loop_latency_cycles` |
+| data path latency | fixed, documented | 4 cycles (`pr_valid` 5 lines after `eq_valid`) | bench, every run |
+| tile setup at SS | WNS at least -50 ps after placement | -5.75 ps (TNS -14.4 ps) | run tile-r2 |
+| top setup at SS | WNS at least -50 ps after placement | TOP_WNS | run TOP_RUN |
+| tile size | 26,000 cells planned | 18,229 placed | run tile-r2 |
+| top size | 19,000 cells planned | 26,616 synthesized (`DFT_BINS` = 4) | run top-r1 |
+| SLVT share | at most 32% of cells | tile 26.6% placed | run tile-r2 |
+| tile outline | 2:1, 60% utilization | 85.9 x 42.9 um, 60.0% | run tile-r2 |
+| top core | 3:2, 54%, channels at most 12 um | 281.2 x 421.7 um, 54.1%, 8.1 um | run top-r1 |
+| stage balance | under 200 ps between loop stages | not measured from a routed database | open |
+| fanout of loop flops | at most 16 loads after replication | not done | open |
+| static IR drop | 1% tile, 2% top | not analysed | open |
+
+## Status
+
+Closed:
+
+- Specification, interface specification, verification plan and design review
+  in `doc/`.
+- Bit-exact, cycle-accurate Python model of both levels in `model/`, with 30
+  tests, and the generator of the bench vectors in `tests/cases/`.
+- RTL of both levels in `rtl/`, at full size.
+- Self-checking benches `tb/cfr_top_tb.sv` (10 runs) and `tb/cfr_tile_tb.sv`
+  (3 runs, all 16 lane indices). `signoff run --only lock,design,bench` passes
+  at both levels, and coverage and mutants pass at both levels.
+- Flow of both levels through placement, with scan flops, the designed
+  floorplan, pins by interface and edge, and the power grid.
+
+Open, with the figure and cause in `signoff/pending` where `signoff` judges
+the item:
+
+- Clock trees, scan stitching, replication of the broadcast registers,
+  routing, GDS, views of the routed tile, and a whole `signoff` run at either
+  level.
+- The top's placed setup (see the table).
+- Per-stage slack from routed databases, flat timing, IR drop.
+- Four mutants survive the top bench (listed under Verification).
+
+## Using the repository
+
+The project needs OpenROAD-flow-scripts (`FLOW_HOME`, default
+`/opt/orfs/flow`) with its ASAP7 platform, Yosys with `read_slang`,
+Verilator 5, Python 3.11 with pytest and NumPy, and the `signoff` command,
+which is the project's sign-off. Only its `SIGNOFF PASS` signs a level off.
+
+The test command, which CI runs, is:
+
+    make check
+
+It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`
+at both levels, the tile flow through placement with its constraint gate and
+floorplan check, `signoff run --early` on the placed tile and on the top's
+synthesized netlist, and ends with a line of counts.
+
+Flow stages, each rebuilt from the committed files:
+
+| target | stage |
+|---|---|
+| `make tile-synth`, `top-synth` | synthesis |
+| `make tile-floorplan`, `top-floorplan` | outline or core, scan flops, pins, macros, grid |
+| `make tile-place`, `top-place` | placement, then the constraint gate (and for the tile the floorplan check) |
+| `make tile-abstract` | LEF and Liberty of the placed tile, one corner a session |
+| `make tile-image`, `top-image` | picture of the placed block |
+
+Results are written under `build/`, which is not part of the repository.
+`python3 model/generate_vectors.py` regenerates the vectors.
+
+## Verification
+
+The benches replay the model's vectors and compare every output in every
+cycle. The top bench also checks the data path latency, the register
+handshake order, the throughput and the loop latency on its own. The mutants
+that survived the last top run are a carry bit of lane 3 in the DFT input sum,
+the address capture condition of the register port in its idle state, one bit
+of a DFT saturation bound, and the read-return flag of the window SRAM. Each
+changes only values that reach the ports through the DFT peak or not at all,
+and no bench run yet reaches them.
+
+## Layout
+
+| path | content |
+|---|---|
+| `doc/` | specification, interface, verification plan, design review |
+| `rtl/` | SystemVerilog of both levels, one module per file |
+| `tb/` | testbenches |
+| `model/` | Python model, vector generator and model tests |
+| `tests/cases/` | generated bench vectors |
+| `constraints/` | SDC of both levels, modes `func` and `shift` |
+| `flow/` | flow settings and hooks, by level and shared |
+| `signoff/` | sign-off configurations, locked limits, open items |
+| `scripts/` | floorplan check and the CI check |
+| `runs/` | table of runs, their records and pictures |
