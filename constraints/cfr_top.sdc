@@ -67,6 +67,11 @@ if {$mode ne "flow"} {
 
   # The reset bypass of both synchronizers follows the mode likewise
   set_case_analysis $test_value [get_ports scan_mode]
+} else {
+  # The flow holds the static test mode off. Left free, the reset bypass from
+  # the rst_n pin to every tile took the repair's whole effort, and in shift
+  # mode that path has a 10 ns period.
+  set_case_analysis 0 [get_ports scan_mode]
 }
 
 # ----------------------------------------------------------------------------

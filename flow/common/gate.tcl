@@ -56,7 +56,7 @@ foreach side {max min} {
   foreach pin [concat [get_pins [all_registers -data_pins]] [all_outputs]] {
     set path [find_timing_paths -to $pin -path_delay $side -unconstrained]
     if {![llength $path]} continue
-    set slack [get_property $path slack]
+    set slack [get_property [lindex $path 0] slack]
     if {$slack eq "INF" || abs($slack) > 1e20} {
       incr unconstrained
       if {$unconstrained <= 10} {
