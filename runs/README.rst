@@ -23,6 +23,8 @@ top-s1     top        synthesis   n/a       n/a        n/a        n/a       n/a 
 tile-r1    tile       placement   -175.1    -1,597.8   +36.6      n/a       n/a    20,655     2,240.8
 top-r1     top        placement   -441.6    -61,800    +27        0         n/a    26,616     3,372 (synth)
 tile-r2    tile       placement   -5.75     -14.4      +11.6      n/a       n/a    18,229     2,033.5
+top-r2     top        placement   -402.7    -15,967    -13.4      n/a       n/a    27,147     4,143 (synth)
+top-r3     top        placement   -280.0    -20,045    n/a        n/a       n/a    27,147     4,143 (synth)
 =========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
 
 Records:
@@ -31,3 +33,5 @@ Records:
 * ``tile-r1.rst``: the first tile placement, limited by T9.
 * ``top-r1.rst``: the first top placement, limited by the 16-lane sums.
 * ``tile-r2.rst``: T9 and T4 moved across their stage boundaries.
+* ``top-r2.rst``: pipelined power and DFT sums, and the flow's reset-bypass path.
+* ``top-r3.rst``: repair on the functional paths; T6 remains the limit.

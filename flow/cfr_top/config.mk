@@ -17,11 +17,7 @@ export VERILOG_FILES         = $(sort $(wildcard $(REPO_ROOT)/rtl/*.sv))
 export SDC_FILE              = $(REPO_ROOT)/constraints/cfr_top.sdc
 export TOP_SDC_FILE          = $(SDC_FILE)
 export CONSTRAINTS_SDC       = $(SDC_FILE)
-# ABC maps each cone to its own delay target. The top leaves it about
-# 600 ps of the period, after the tiles' clock-to-output of 165 ps, wire,
-# setup and uncertainty, because at 1000 ps it chose ripple adders for the
-# 16-lane error sum that missed by 400 ps after placement (run top-r2).
-export ABC_CLOCK_PERIOD_IN_PS = 600
+export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # ----------------------------------------------------------------------------
 # Macros
