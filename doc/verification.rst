@@ -139,7 +139,7 @@ run            content
 =============  ===============================================================
 workload       sustained traffic (``eq_valid`` always set) with a carrier
                offset, an announcement of a new source and its pull-in, then
-               tracking; then a latency probe: ``FREQ`` and ``GEAR`` written to
+               tracking; then a latency probe: ``GEAR``, ``GEAR_DWELL`` and ``FREQ`` written to
                zero, constant symbols on every lane, and three phase steps of
                the input, each after at least 40 constant cycles
 gaps           random ``eq_valid`` gaps during tracking with a carrier offset

@@ -355,6 +355,7 @@ class CfrTop:
         self.prop = 0
         self.gear = 0
         self.dwell_count = 0
+        self.frozen_t6 = 0
         self.hold = 0
         self.acquired = 0
         self.loaded = 0
@@ -653,6 +654,8 @@ class CfrTop:
         s6 = self.s6
         v6 = self.v6
         hold = self.hold
+        update = v6 and not hold and not self.frozen_t6
+        self.frozen_t6 = frozen
         gear = self.gear
         kp = (self.gear_kp >> (4 * gear)) & 0xF
         ki = (self.gear_ki >> (4 * gear)) & 0xF
@@ -667,7 +670,7 @@ class CfrTop:
         self.fb_freq = freq
         self.fb_valid = self.acquired
 
-        if v6 and not hold:
+        if update:
             self.prop = rne(s6, kp)
         else:
             self.prop = 0
@@ -680,17 +683,15 @@ class CfrTop:
             events.add('dft_load')
         elif freq_write:
             self.integrator = to_signed(wdata, 22)
-        elif hold:
-            pass
-        elif v6:
+        elif update:
             self.integrator = sat(integrator + rne(s6, ki), 22)
             events.add('loop_update')
         if freq_write:
             events.add('freq_write')
-        if v6 and not hold:
+        if update:
             events.add('loop_due')
 
-        counting = v6 and not hold and gear < 7 and self.gear_dwell != 0
+        counting = update and gear < 7 and self.gear_dwell != 0
         step_due = counting and self.dwell_count == self.gear_dwell - 1
         if restore:
             self.gear = (word >> 22) & 7

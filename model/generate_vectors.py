@@ -443,6 +443,7 @@ def run_workload(bench):
     source.set_constant(complex(48, 48))
     bench.run(10)
     bench.write(ADDRESS_GEAR, 0)
+    bench.write(ADDRESS_GEAR_DWELL, 0)
     settle_constant(bench)
     steps = []
     for degrees in (22.0, 27.0, 24.0):

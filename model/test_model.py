@@ -266,7 +266,13 @@ def test_freeze_zeroes_errors_from_the_sample_after_the_trip():
                         'power': xi_x * xi_x + xq_x * xq_x + xi_y * xi_y + xq_y * xq_y,
                         'frozen': model.frozen,
                         'errors': [tile.red_err for tile in model.tiles],
-                        's6': model.s6})
+                        's6': model.s6,
+                        'v6': model.v6,
+                        'hold': model.hold,
+                        'gear': model.gear,
+                        'dwell': model.dwell_count,
+                        'integrator': model.integrator,
+                        'prop': model.prop})
 
     bench.probes.append(probe)
     source = bench.source
@@ -287,12 +293,40 @@ def test_freeze_zeroes_errors_from_the_sample_after_the_trip():
     assert not any(entry['frozen'] for entry in history[t - 20:t + 5])
     assert history[t + 5]['frozen']
 
-    # the tripping sample still reaches the loop, the next one is zeroed
+    # the tripping sample still reaches s6, the next one is zeroed
     assert any(history[t + 5]['errors'])
     assert history[t + 6]['s6'] == sum(history[t + 5]['errors'])
     for line in range(t + 6, t + 6 + 16):
         assert history[line - 1]['frozen']
         assert not any(history[line]['errors'])
+
+    # the loop ignores the error of the tripping sample
+    trip_sample = history[t + 6]
+    kp = (bench.model.gear_kp >> (4 * trip_sample['gear'])) & 0xF
+    ki = (bench.model.gear_ki >> (4 * trip_sample['gear'])) & 0xF
+    assert trip_sample['v6'] and not trip_sample['hold']
+    assert rne(trip_sample['s6'], kp) != 0
+    assert rne(trip_sample['s6'], ki) != 0
+    assert history[t + 7]['integrator'] == trip_sample['integrator']
+    assert history[t + 7]['prop'] == 0
+
+    # the loop stands still while frozen and resumes after the release
+    release = next(line for line in range(t + 6, len(history)) if not history[line]['frozen'])
+    assert release + 3 < len(history)
+    dwell = trip_sample['dwell']
+    assert trip_sample['gear'] < 7 and dwell + 2 < bench.model.gear_dwell
+    for line in range(t + 7, release + 2):
+        assert history[line]['integrator'] == trip_sample['integrator']
+        assert history[line]['prop'] == 0
+        assert history[line]['dwell'] == dwell
+    for line in range(release + 2, release + 4):
+        before = history[line - 1]
+        ki = (bench.model.gear_ki >> (4 * before['gear'])) & 0xF
+        kp = (bench.model.gear_kp >> (4 * before['gear'])) & 0xF
+        assert before['v6'] and not before['hold']
+        assert history[line]['integrator'] == sat(before['integrator'] + rne(before['s6'], ki), 22)
+        assert history[line]['prop'] == rne(before['s6'], kp)
+        assert history[line]['dwell'] == before['dwell'] + 1
 
 
 # ----------------------------------------------------------------------------

@@ -245,6 +245,7 @@ module cfr_top #(
     .scan_en      (scan_en),
     .error_sum    (error_sum),
     .error_valid  (error_valid),
+    .freeze       (frozen),
     .hold         (hold),
     .restore      (restore),
     .restore_freq (restore_freq),

@@ -10,6 +10,7 @@ module loop_filter (
   // T6 error
   input  logic [19:0] error_sum,
   input  logic        error_valid,
+  input  logic        freeze,
 
   // Burst context
   input  logic        hold,
@@ -35,6 +36,7 @@ module loop_filter (
 
   logic [3:0]  kp_shift;
   logic [3:0]  ki_shift;
+  logic        frozen_t6;
   logic        update;
   logic [34:0] kp_aligned;
   logic [34:0] ki_aligned;
@@ -50,10 +52,21 @@ module loop_filter (
   logic        bank_enable;
   logic        bank_clk;
 
+  // Freeze aligned to the T6 error sum
+  // The freeze flag rises one edge too late to zero the tripping sample in
+  // the tiles, so that sample's error is dropped here at T7.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frozen_t6 <= 1'b0;
+    end else begin
+      frozen_t6 <= freeze;
+    end
+  end
+
   // Gains of the current gear
   assign kp_shift = gear_kp[4*gear +: 4];
   assign ki_shift = gear_ki[4*gear +: 4];
-  assign update   = error_valid & ~hold;
+  assign update   = error_valid & ~hold & ~frozen_t6;
 
   // Shift by a variable amount with one fixed rounding stage: the error is
   // moved left by 15 minus the shift, then rounded at bit 15.
