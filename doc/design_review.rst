@@ -125,6 +125,85 @@ test or run that covers each one. Bench runs are ``tb/cfr_top_tb.sv`` with
      - run ``reset_core``, with ``rst_n`` asserted in each ``reg_clk`` cycle
        of a transfer
 
+2 Review of later changes
+=========================
+
+Four changes to the architecture were reviewed in the same way after the first
+placements: the DFT reduced to 4 bins, an extra partial-sum stage in the lane
+power sum and in the DFT input sum, and the carry-select T9 and split T4 in the
+tile. The review also judged the two candidate fixes of the T6 error sum,
+which misses by 280 ps after placement (run top-r3). Findings without a fault
+are left out of the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R11
+     - With 4 bins a residual of +384 falls on nulls of every bin, so bin 0
+       is loaded and the residual stays 384. With noise, a residual of +380
+       can load bin -2 and grow to 636. The specification claimed that a
+       residual beyond the range loads the nearest edge bin.
+     - medium
+     - The specification now states the acquisition range as -320 to +192
+       LSBs and that a load outside it is not defined. ``DFT_BINS`` stays 4,
+       the accepted value nearest the planned size. A wider range needs 8
+       bins.
+     - specification section 6; run ``pullin`` (residual 300 loads bin +1)
+   * - R12
+     - With the extra power-sum stage, a 3.5 times power burst trips the
+       freeze on its first sample, but that sample's error, with a standard
+       deviation of about 24,000, reaches the integrator and moves it by about
+       1,500 LSBs at gear 0.
+     - medium
+     - The loop core registers the freeze once more and gates the T7 update
+       with it, so the tripping sample's error is ignored.
+     - run ``power_step``; model test of the freeze
+   * - R13
+     - Lane 0's phasor is the base phase alone, which takes the new frequency
+       one edge after the other lanes. Its correction arrives 11 cycles after
+       its sample, and later when the next sample is invalid.
+     - medium
+     - Open. The specification states the loop latency as measured at the
+       ports (10 cycles, the first derotated lane that changes) and lane 0's
+       11. A phase step from the new frequency would cost a 22-bit add in T8.
+     - bench ``workload``, ``FIGURE loop_latency_cycles``
+   * - R14
+     - The stage table puts the DFT partial sums in T6, so a per-stage report
+       that counts every T6 endpoint would mix a branch outside the loop into
+       the loop's stage balance.
+     - medium
+     - The specification lists the loop-path registers of each stage, and
+       the stage report is to count only those.
+     - per-stage slack report (open)
+   * - R15
+     - With the gear held at 0 and inputs near full scale (about 56 to 60
+       per component), the loop gain reaches the stability limit and F swings
+       by about 130,000 LSBs.
+     - medium
+     - Open. The specification now gives the nominal input level (48 per
+       component). Raising gear 0's proportional shift to 2 is the candidate
+       fix and changes a reset value.
+     - none yet
+   * - R16
+     - Splitting T6 into registered row-pair sums adds a cycle (loop latency
+       11) and a stage to the names T0 to T10, and leaves each half with about
+       310 ps of slack, which threatens the stage balance unless work moves
+       into the new stage. A single-cycle compressor tree does not shorten
+       the 300 um of wire from the corner lanes.
+     - low
+     - Open. Neither fix is taken yet. A compressor tree built in arrival
+       order and kept as its own module is to be tried at placement first.
+     - next top placement
+
+3 Noted risk
+============
+
 One further risk was noted and not counted as a fault. The freeze reaches the
 tiles' error at T5, while the sample power, the sum across the array, the
 comparison and the broadcast take four stages, so the first samples of a slow

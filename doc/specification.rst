@@ -107,8 +107,18 @@ the derotated symbols of the sample whether or not it is valid.
 
 Stage Tn ends in registers at edge t+n, for the sample that is in T0 at edge
 t. The loop latency is 10 cycles. The correction formed from the sample in T0
-at edge t is in the phasor register at edge t+10 and derotates the sample in
-T0 at that edge. The bound is 22 cycles.
+at edge t is in the phasor register of lanes 1 to 15 at edge t+10, through the
+lane term ``k * F`` of T9, and derotates the sample in T0 at that edge. The
+bound is 22 cycles. Lane 0's phasor is the base phase alone, which takes the
+new frequency one edge later through the NCO step, so lane 0 is corrected at
+edge t+11 when the sample in T0 at t+10 is valid, and with the next valid
+sample otherwise. At the ports the latency is measured from the first
+derotated lane that changes, which gives 10.
+
+The loop-path registers of each stage are those named in the table, and a
+stage's figure for the stage balance is the worst setup slack over them. The
+DFT and power-monitor registers that share a stage index are branches outside
+the loop and are not counted.
 
 =====  =======  ==================================================================
 stage  level    registers and work
@@ -196,16 +206,16 @@ Wrap register (T4 endpoint)
 
 T6
    ``s6 <= sum of red_err over 16 lanes`` (20 bits, exact),
-   ``v6 <= red_valid(0)``.
+   ``v6 <= red_valid(0)``, ``frozen_t6 <= frozen`` (section 3.7).
 
 T7
    ``kp`` and ``ki`` are the 4-bit fields of the current gear in
    ``GEAR_KP`` and ``GEAR_KI``.
-   ``prop <= (v6 and not hold) ? sign-extend(rne(s6, kp)) : 0``.
+   The loop update is ``u = v6 and not hold and not frozen_t6``.
+   ``prop <= u ? sign-extend(rne(s6, kp)) : 0``.
    The integrator ``I`` (22 bits) takes the first that applies: reset to 0;
    a context restore; a DFT load; a ``FREQ`` register write;
-   ``hold`` keeps ``I``; ``v6`` gives ``I <= sat22(I + rne(s6, ki))``;
-   otherwise ``I`` is kept.
+   ``u`` gives ``I <= sat22(I + rne(s6, ki))``; otherwise ``I`` is kept.
 
 T8
    ``F <= sat22(I + prop)``.
@@ -213,10 +223,11 @@ T8
    ``F`` are the register values before the edge. ``bc_phase`` is ``P`` and
    ``bc_freq`` is ``F``.
 
-At edge e the NCO steps by 16 times the frequency only when the sample in E0,
-which enters T0 at edge e+2, is valid. That sample follows the one entering T0
-at edge e+1 in time only when the latter is valid, so the phase advances only
-across valid samples and the symbols keep a continuous phase over gaps.
+At edge e the NCO steps by 16 times the frequency only when the sample held in
+E0 before the edge, which enters T0 at edge e+1, is valid. ``P`` from edge e
+derotates the sample in T0 at edge e+2, which follows the one at e+1 in time
+only when that one is valid, so the phase advances only across valid samples
+and the symbols keep a continuous phase over gaps.
 
 Feedback
    ``fb_freq <= F``, ``fb_valid <= acquired`` (section 4).
@@ -225,9 +236,10 @@ Feedback
 ------------------
 
 The gear ``g`` (3 bits) selects the loop gains. The dwell counter (16 bits)
-counts cycles with ``v6`` set and ``hold`` clear, while ``g < 7`` and
-``GEAR_DWELL`` is not zero. On such a cycle, when the counter equals
-``GEAR_DWELL - 1``, the gear steps up by one and the counter restarts at zero.
+counts the cycles with a loop update ``u`` (section 3.5) while ``g < 7`` and
+``GEAR_DWELL`` is not zero, so it stops while the loop is held or frozen. On
+such a cycle, when the counter equals ``GEAR_DWELL - 1``, the gear steps up by
+one and the counter restarts at zero.
 A ``GEAR_DWELL`` of zero stops the sequencer. The counter wraps at 16 bits, so a
 ``GEAR_DWELL`` written below the current count takes effect after the wrap. The gear takes
 the first that applies: reset to 0; a context restore (stored gear); a DFT
@@ -275,14 +287,23 @@ zero, the monitor is not frozen, and ``S > L + h`` or ``S + h < L``. Then:
 * while frozen with ``count`` zero, ``frozen <= 0`` and ``L <= S``;
 * otherwise, when ``pv``, ``L <= usat16(L + rne(S - L, 6))``.
 
-``bc_freeze`` is ``frozen``. The tiles zero their error at T5 while it is set.
+``bc_freeze`` is ``frozen``. The tiles zero their error at T5 while it is set,
+and ``frozen_t6`` blocks the loop update at T7 (section 3.5).
+
 A sample in T0 at edge t reaches ``S`` at t+4, and a trip on that ``S`` sets
-``frozen`` at t+5. The error of the same sample is registered at that edge
-from ``frozen`` before it, so it still reaches the integrator. The first error
-zeroed is that of the sample in T0 at edge t+1, and every later sample is
-zeroed until ``frozen`` clears. The freeze latency is therefore 1 sample when
-the first sample of a transient trips the detector. Each earlier sample of a slower
-transient whose ``S`` did not trip also reaches the integrator.
+``frozen`` at t+5. The tiles register the error of that sample at the same
+edge from ``frozen`` before it, so the error is not zeroed and reaches ``s6``
+at t+6. ``frozen_t6`` is set at that edge, so the update at t+7 ignores the
+error. The tiles zero the error of the sample in T0 at edge t+1 and of every
+later sample until ``frozen`` clears. No sample of a transient that trips the
+detector on its first sample therefore reaches the integrator or ``prop``.
+Each earlier sample of a slower transient whose ``S`` did not trip still
+reaches the loop.
+
+When ``frozen`` clears at edge r, ``frozen_t6`` clears at r+1. The first
+error that is not zeroed is registered at r+1 and updates the loop at r+3.
+Register writes, context restores and DFT loads act on the integrator and
+gear while the loop is frozen, with the priorities of sections 3.5 and 3.6.
 
 4 Burst start and pull-in
 =========================
@@ -409,16 +430,24 @@ tile, synthesized            17,563      372         tile-r2
 tile, placed                 18,229      372         tile-r2
 top's own, DFT_BINS = 8      41,590      3,564       top-s1
 top's own, DFT_BINS = 4      26,616      3,040       top-r1
+top's own, placed            33,235      3,210       top-r4
 ===========================  ==========  ==========  ==================
 
 The DFT bin count moves the top's size most, by about 3,700 cells for each
 bin, because every bin rotates its sum by an exact constant twiddle in every
 decimated sample. ``DFT_BINS`` is therefore set to 4, the value of the
 accepted range (4 to 12) nearest the planned 19,000. With 4 bins the pull-in
-range is bins -2 to +1, that is -256 to +128 frequency LSBs from the held
-frequency. A larger residual loads the nearest edge bin and the loop pulls in
-the rest. The planned sizes are corrected to about 18,000 cells for a tile and
-27,000 for the top's own logic, 318,000 placed cells in all.
+range is bins -2 to +1, and a residual between -320 and +192 frequency LSBs
+from the held frequency is loaded to within 64 LSBs. Outside that range the
+load is not defined: a residual of 384 falls on nulls of every bin and loads
+bin 0, and with noise a residual near the edge can load the wrong edge bin. A
+wider acquisition range needs 8 bins. The planned sizes are corrected to about
+18,000 cells for a tile and 27,000 synthesized (33,000 placed) for the top's
+own logic, about 325,000 placed cells in all (runs tile-r2 and top-r4).
+
+The loop gains are set for the nominal input level of 48 per component. With
+the gear held at 0 and inputs near 56 per component or more, the loop reaches
+its stability limit.
 
 7 Floorplan
 ===========
