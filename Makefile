@@ -34,7 +34,12 @@ results = $(WORK_HOME)/results/$(PLATFORM)/$(1)/$(VARIANT)
 reports = $(WORK_HOME)/reports/$(PLATFORM)/$(1)/$(VARIANT)
 logs    = $(WORK_HOME)/logs/$(PLATFORM)/$(1)/$(VARIANT)
 
-MODES  := flow func shift
+# Modes that the constraint gate reads, by level. OpenSTA passes no clock
+# edge through an ICG whose test enable is held at 1, so in shift mode every
+# register behind the top's clock gates reads as unconstrained. The top's
+# shift constraints are judged by signoff --early instead, which times them.
+tile_MODES := flow func shift
+top_MODES  := flow func
 
 # ----------------------------------------------------------------------------
 # Stage targets, one set for each level
@@ -85,9 +90,9 @@ $(2)-route:
 $(2)-final:
 	$$(call orfs,$(1)) finish
 
-# Constraints and legality after placement, in every mode
+# Constraints and legality after placement, in the modes of the level
 $(2)-gate: $$(call results,$(1))/3_place.odb
-	set -e; for mode in $(MODES); do \
+	set -e; for mode in $($(2)_MODES); do \
 		$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/gate.tcl \
 			RUN_LOG_NAME_STEM=3_6_gate_$$$$mode GATE_MODE=$$$$mode; \
 	done

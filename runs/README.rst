@@ -25,6 +25,7 @@ top-r1     top        placement   -441.6    -61,800    +27        0         n/a 
 tile-r2    tile       placement   -5.75     -14.4      +11.6      n/a       n/a    18,229     2,033.5
 top-r2     top        placement   -402.7    -15,967    -13.4      n/a       n/a    27,147     4,143 (synth)
 top-r3     top        placement   -280.0    -20,045    n/a        n/a       n/a    27,147     4,143 (synth)
+top-r4     top        placement   -72.9     -2,628     -14.1      n/a       n/a    33,235     4,012.2
 =========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
 
 Records:
@@ -35,3 +36,4 @@ Records:
 * ``tile-r2.rst``: T9 and T4 moved across their stage boundaries.
 * ``top-r2.rst``: pipelined power and DFT sums, and the flow's reset-bypass path.
 * ``top-r3.rst``: repair on the functional paths; T6 remains the limit.
+* ``top-r4.rst``: ABC's area script at the top, WNS -72.9 ps.

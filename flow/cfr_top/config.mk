@@ -19,6 +19,11 @@ export TOP_SDC_FILE          = $(SDC_FILE)
 export CONSTRAINTS_SDC       = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
+# ABC's area script maps for delay in this flow. With the speed script the
+# T6 error sum came out as RVT XNOR pairs and a ripple carry, 280 ps short
+# after placement (run top-r3); with this one it was 73 ps short (run top-r4).
+export ABC_AREA = 1
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------

@@ -13,9 +13,9 @@ the DFT window and the source contexts.
 The design is **not signed off**. No level has a clock tree or routing yet,
 and `signoff` has been run only on the function and constraint checks.
 
-![cfr_top after placement, run top-r3](runs/cfr_top_place.png)
+![cfr_top after placement, run top-r4](runs/cfr_top_place.png)
 
-The picture shows the top after placement (run top-r3): the two columns of
+The picture shows the top after placement (run top-r4): the two columns of
 eight tiles, the west band with both SRAMs and the logic, and the power grid
 over everything. The tile after placement is in `runs/cfr_tile_place.png`.
 
@@ -31,10 +31,10 @@ estimate.
 | loop latency | at most 22 cycles, constant | 10, equal for 3 phase steps | bench `workload`, `FIGURE loop_latency_cycles` |
 | data path latency | fixed, documented | 4 cycles (`pr_valid` 5 lines after `eq_valid`) | bench, every run |
 | tile setup at SS | WNS at least -50 ps after placement | -5.75 ps (TNS -14.4 ps) | run tile-r2 |
-| top setup at SS | WNS at least -50 ps after placement | -280.0 ps, set by the T6 error sum (TNS about -20 ns) | run top-r3 |
+| top setup at SS | WNS at least -50 ps after placement | -72.9 ps, set by the T6 error sum (TNS -2,628 ps) | run top-r4 |
 | tile size | 26,000 cells planned | 18,229 placed | run tile-r2 |
-| top size | 19,000 cells planned | 27,147 synthesized (`DFT_BINS` = 4) | run top-r3 |
-| SLVT share | at most 32% of cells | tile 26.6% placed | run tile-r2 |
+| top size | 19,000 cells planned | 27,369 synthesized, 33,235 placed (`DFT_BINS` = 4) | run top-r4 |
+| SLVT share | at most 32% of cells | tile 26.6%, top 11.9%, whole design about 25% (placed) | runs tile-r2, top-r4 |
 | tile outline | 2:1, 60% utilization | 85.9 x 42.9 um, 60.0% | run tile-r2 |
 | top core | 3:2, 54%, channels at most 12 um | 281.2 x 421.7 um, 54.1%, 8.1 um | run top-r1 |
 | stage balance | under 200 ps between loop stages | not measured from a routed database | open |
