@@ -63,7 +63,7 @@ $$(call results,$(1))/1_synth.odb:
 
 $(2)-floorplan: $$(call results,$(1))/1_synth.odb
 	$$(call orfs,$(1)) clean_floorplan
-	$(if $(3),$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/outline.tcl \
+	$(if $(4),$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/outline.tcl \
 		RUN_LOG_NAME_STEM=2_0_outline)
 	$$(call orfs,$(1)) floorplan
 
@@ -73,7 +73,7 @@ $$(call results,$(1))/2_floorplan.odb:
 $(2)-place: $$(call results,$(1))/2_floorplan.odb
 	$$(call orfs,$(1)) clean_place
 	$$(call orfs,$(1)) place
-	$$(MAKE) $(2)-gate $(if $(3),$(2)-check)
+	$$(MAKE) $(2)-gate $(2)-check
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/report_cells.tcl \
 		RUN_LOG_NAME_STEM=3_8_cells CELLS_SOURCE=3_place
 
@@ -98,7 +98,7 @@ $(2)-gate: $$(call results,$(1))/3_place.odb
 	done
 
 $(2)-check: $$(call results,$(1))/3_place.odb
-	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py \
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/$(3).py \
 		RUN_LOG_NAME_STEM=3_7_check_floorplan
 
 $(2)-image: $$(call results,$(1))/3_place.odb
@@ -118,10 +118,11 @@ $(2)-clean:
 
 endef
 
-# The tile's outline follows from its cell area; the top sizes its core in
-# its own floorplan script, around the tile array.
-$(eval $(call level,cfr_tile,tile,outline))
-$(eval $(call level,cfr_top,top,))
+# Design, target prefix, floorplan check script and outline step. The
+# tile's outline follows from its cell area; the top sizes its core in its
+# own floorplan script, around the tile array.
+$(eval $(call level,cfr_tile,tile,check_floorplan,outline))
+$(eval $(call level,cfr_top,top,check_top_floorplan))
 
 # ----------------------------------------------------------------------------
 # Tile views for the top

@@ -100,8 +100,8 @@ test or run that covers each one. Bench runs are ``tb/cfr_top_tb.sv`` with
      - high
      - 8 um channels (limit 12), about 10 um north and south margins, the row
        pitch derived from the tile outline, and a west band of about 85 um.
-     - ``scripts/check_floorplan.py`` in CI; first top placement and its
-       congestion map
+     - ``scripts/check_top_floorplan.py`` after each top placement (run
+       top-r4); first top placement and its congestion map (run top-r1)
    * - R9
      - The lane 15 to lane 0 register has no logic, so as a stage of its own
        it would show about 700 ps of slack against stages near zero.

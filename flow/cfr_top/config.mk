@@ -96,6 +96,7 @@ export MACRO_ROWS_HALO_Y  = 1
 export NUM_CORES         ?= 6
 export PLACE_DENSITY      = 0.60
 export GPL_TIMING_DRIVEN  = 1
+export PLACED_UTILIZATION_LIMIT = 70
 export POST_RESIZE_TCL       = $(REPO_ROOT)/flow/common/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = $(REPO_ROOT)/flow/common/connect_supplies.tcl
 export HOLD_SLACK_MARGIN  = 10

@@ -21,8 +21,12 @@ over everything. The tile after placement is in `runs/cfr_tile_place.png`.
 
 ## Targets and results
 
-Every figure names the run that made it, at commit `FIGURES_COMMIT`. Runs are
-described in `runs/`. Timing is after placement with ideal clocks, so it is an
+Every figure names the run that made it. Runs are described in `runs/`, and
+the bench figures come from commit `68a0911` and later. Run tile-r2 placed the
+tile RTL of commit `d6d2e7b`, which is unchanged since. Run top-r4 placed the
+top RTL of commit `3865edc` with the synthesis setting that commit `bc2cf95`
+made the default. The freeze gating of commit `68a0911` came later and has not
+been placed. Timing is after placement with ideal clocks, so it is an
 estimate.
 
 | target | specification | measured | source |
@@ -54,7 +58,11 @@ Closed:
   (3 runs, all 16 lane indices). `signoff run --only lock,design,bench` passes
   at both levels, and coverage and mutants pass at both levels.
 - Flow of both levels through placement, with scan flops, the designed
-  floorplan, pins by interface and edge, and the power grid.
+  floorplan, pins by interface and edge, and the power grid. The tile meets
+  placed timing within the -50 ps aim (-5.75 ps), and the top does not yet
+  (-72.9 ps).
+- A review of the later changes to the architecture (`doc/design_review.rst`,
+  section 2), with its findings fixed or listed as open.
 
 Open, with the figure and cause in `signoff/pending` where `signoff` judges
 the item:
@@ -62,9 +70,21 @@ the item:
 - Clock trees, scan stitching, replication of the broadcast registers,
   routing, GDS, views of the routed tile, and a whole `signoff` run at either
   level.
-- The top's placed setup (see the table).
+- The top's placed setup, set by the T6 error sum, the broadcast into the far
+  tiles and the lane 7 to 8 link (run top-r4).
+- Review findings R13 (lane 0 takes the correction one cycle later than the
+  other lanes), R15 (loop stability at gear 0 near full-scale input) and R16
+  (the choice of T6 fix).
+- The constraint gate does not read the top in shift mode (OpenSTA leaves
+  registers behind a clock gate with its test enable at 1 untimed); `signoff
+  --early` judges those constraints.
+- CI places only the tile, so the top's floorplan check
+  (`scripts/check_top_floorplan.py`: utilization, aspect, channels, tile and
+  SRAM orientation, lane order, keep-outs, pin sides, layers, scan flops) runs
+  with `make top-place` outside CI. It passed on run top-r4 and was seen to
+  fail on two damaged copies of that database.
 - Per-stage slack from routed databases, flat timing, IR drop.
-- Four mutants survive the top bench (listed under Verification).
+- Six mutants survive the top bench (listed under Verification).
 
 ## Using the repository
 
@@ -88,7 +108,7 @@ Flow stages, each rebuilt from the committed files:
 |---|---|
 | `make tile-synth`, `top-synth` | synthesis |
 | `make tile-floorplan`, `top-floorplan` | outline or core, scan flops, pins, macros, grid |
-| `make tile-place`, `top-place` | placement, then the constraint gate (and for the tile the floorplan check) |
+| `make tile-place`, `top-place` | placement, then the constraint gate and the floorplan check of the level |
 | `make tile-abstract` | LEF and Liberty of the placed tile, one corner a session |
 | `make tile-image`, `top-image` | picture of the placed block |
 
@@ -99,12 +119,24 @@ Results are written under `build/`, which is not part of the repository.
 
 The benches replay the model's vectors and compare every output in every
 cycle. The top bench also checks the data path latency, the register
-handshake order, the throughput and the loop latency on its own. The mutants
-that survived the last top run are a carry bit of lane 3 in the DFT input sum,
-the address capture condition of the register port in its idle state, one bit
-of a DFT saturation bound, and the read-return flag of the window SRAM. Each
-changes only values that reach the ports through the DFT peak or not at all,
-and no bench run yet reaches them.
+handshake order, the throughput and the loop latency on its own. Coverage and
+mutants pass at both levels. The mutants that survived the last top run, and
+still need better tests, are:
+
+| mutant | where | why no run catches it yet |
+|---|---|---|
+| magnitude compare, bit 3 | `rtl/sdft.sv:130` | the DFT reaches the ports only through the peak bin |
+| partial sum bit 11 | `rtl/dft_decim.sv:49` | as above |
+| clear stuck at 1 | `rtl/dft_decim.sv:55` | as above |
+| read-return flag stuck at 1 | `rtl/dft_decim.sv:185` | as above |
+| saturation bound bit 9 | `rtl/cfr_round_sat.sv:40`, in the DFT rotation | no run saturates a DFT bin |
+| idle address capture stuck at 1 | `rtl/reg_if.sv:51` | the held address is read only with a request |
+
+The DFT bins are bit-exact in the unit runs written with the RTL, but the top
+vectors see them only through the peak bin, so a twiddle one LSB off passes
+every top run. A weakness of the same kind: the tile's `red_err` and
+`red_power` saturations cannot be reached by any input (the largest values are
+32,760 and 2,048).
 
 ## Layout
 
