@@ -40,7 +40,7 @@ estimate.
 | top size | 19,000 cells planned | 27,369 synthesized, 33,235 placed (`DFT_BINS` = 4) | run top-r4 |
 | SLVT share | at most 32% of cells | tile 26.6%, top 11.9%, whole design about 25% (placed) | runs tile-r2, top-r4 |
 | tile outline | 2:1, 60% utilization | 85.9 x 42.9 um, 60.0% | run tile-r2 |
-| top core | 3:2, 54%, channels at most 12 um | 281.2 x 421.7 um, 54.1%, 8.1 um | run top-r1 |
+| top core | 3:2, 54%, channels at most 12 um | 279.9 x 420.1 um (1.501), 53.9% at the floorplan, every channel within 12 um by `scripts/check_top_floorplan.py` | run top-r4 |
 | stage balance | under 200 ps between loop stages | not measured from a routed database | open |
 | fanout of loop flops | at most 16 loads after replication | not done | open |
 | static IR drop | 1% tile, 2% top | not analysed | open |
