@@ -26,6 +26,7 @@ tile-r2    tile       placement   -5.75     -14.4      +11.6      n/a       n/a 
 top-r2     top        placement   -402.7    -15,967    -13.4      n/a       n/a    27,147     4,143 (synth)
 top-r3     top        placement   -280.0    -20,045    n/a        n/a       n/a    27,147     4,143 (synth)
 top-r4     top        placement   -72.9     -2,628     -14.1      n/a       n/a    33,235     4,012.2
+top-r5     top        placement   -69.7     -4,418     -14.0      n/a       n/a    33,036     3,996.9
 =========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
 
 Records:
@@ -37,3 +38,4 @@ Records:
 * ``top-r2.rst``: pipelined power and DFT sums, and the flow's reset-bypass path.
 * ``top-r3.rst``: repair on the functional paths; T6 remains the limit.
 * ``top-r4.rst``: ABC's area script at the top, WNS -72.9 ps.
+* ``top-r5.rst``: the committed top with the freeze gating, WNS -69.7 ps.

@@ -13,9 +13,9 @@ the DFT window and the source contexts.
 The design is **not signed off**. No level has a clock tree or routing yet,
 and `signoff` has been run only on the function and constraint checks.
 
-![cfr_top after placement, run top-r4](runs/cfr_top_place.png)
+![cfr_top after placement, run top-r5](runs/cfr_top_place.png)
 
-The picture shows the top after placement (run top-r4): the two columns of
+The picture shows the top after placement (run top-r5): the two columns of
 eight tiles, the west band with both SRAMs and the logic, and the power grid
 over everything. The tile after placement is in `runs/cfr_tile_place.png`.
 
@@ -23,11 +23,9 @@ over everything. The tile after placement is in `runs/cfr_tile_place.png`.
 
 Every figure names the run that made it. Runs are described in `runs/`, and
 the bench figures come from commit `68a0911` and later. Run tile-r2 placed the
-tile RTL of commit `d6d2e7b`, which is unchanged since. Run top-r4 placed the
-top RTL of commit `3865edc` with the synthesis setting that commit `bc2cf95`
-made the default. The freeze gating of commit `68a0911` came later and has not
-been placed. Timing is after placement with ideal clocks, so it is an
-estimate.
+tile RTL of commit `d6d2e7b`, which is unchanged since, and run top-r5 placed
+the top of commit `081992b` with the committed settings. Timing is after
+placement with ideal clocks, so it is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -35,10 +33,10 @@ estimate.
 | loop latency | at most 22 cycles, constant | 10, equal for 3 phase steps | bench `workload`, `FIGURE loop_latency_cycles` |
 | data path latency | fixed, documented | 4 cycles (`pr_valid` 5 lines after `eq_valid`) | bench, every run |
 | tile setup at SS | WNS at least -50 ps after placement | -5.75 ps (TNS -14.4 ps) | run tile-r2 |
-| top setup at SS | WNS at least -50 ps after placement | -72.9 ps, set by the T6 error sum (TNS -2,628 ps) | run top-r4 |
+| top setup at SS | WNS at least -50 ps after placement | -69.7 ps, set by the T6 error sum (TNS -4,418 ps) | run top-r5 |
 | tile size | 26,000 cells planned | 18,229 placed | run tile-r2 |
-| top size | 19,000 cells planned | 27,369 synthesized, 33,235 placed (`DFT_BINS` = 4) | run top-r4 |
-| SLVT share | at most 32% of cells | tile 26.6%, top 11.9%, whole design about 25% (placed) | runs tile-r2, top-r4 |
+| top size | 19,000 cells planned | 27,369 synthesized, 33,036 placed (`DFT_BINS` = 4) | runs top-r4, top-r5 |
+| SLVT share | at most 32% of cells | tile 26.6%, top 10.8%, whole design about 25% (placed) | runs tile-r2, top-r5 |
 | tile outline | 2:1, 60% utilization | 85.9 x 42.9 um, 60.0% | run tile-r2 |
 | top core | 3:2, 54%, channels at most 12 um | 279.9 x 420.1 um (1.501), 53.9% at the floorplan, every channel within 12 um by `scripts/check_top_floorplan.py` | run top-r4 |
 | stage balance | under 200 ps between loop stages | not measured from a routed database | open |
@@ -60,7 +58,7 @@ Closed:
 - Flow of both levels through placement, with scan flops, the designed
   floorplan, pins by interface and edge, and the power grid. The tile meets
   placed timing within the -50 ps aim (-5.75 ps), and the top does not yet
-  (-72.9 ps).
+  (-69.7 ps, run top-r5).
 - A review of the later changes to the architecture (`doc/design_review.rst`,
   section 2), with its findings fixed or listed as open.
 
@@ -71,7 +69,7 @@ the item:
   routing, GDS, views of the routed tile, and a whole `signoff` run at either
   level.
 - The top's placed setup, set by the T6 error sum, the broadcast into the far
-  tiles and the lane 7 to 8 link (run top-r4).
+  tiles and the lane 7 to 8 link (run top-r5).
 - Review findings R13 (lane 0 takes the correction one cycle later than the
   other lanes), R15 (loop stability at gear 0 near full-scale input) and R16
   (the choice of T6 fix).
@@ -81,8 +79,8 @@ the item:
 - CI places only the tile, so the top's floorplan check
   (`scripts/check_top_floorplan.py`: utilization, aspect, channels, tile and
   SRAM orientation, lane order, keep-outs, pin sides, layers, scan flops) runs
-  with `make top-place` outside CI. It passed on run top-r4 and was seen to
-  fail on two damaged copies of that database.
+  with `make top-place` outside CI. It passed on runs top-r4 and top-r5 and
+  was seen to fail on two damaged copies of the top-r4 database.
 - Per-stage slack from routed databases, flat timing, IR drop.
 - Six mutants survive the top bench (listed under Verification).
 
