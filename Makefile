@@ -11,6 +11,10 @@ VARIANT    ?= base
 # Views of the tile that the top reads, from the tile's own variant
 TILE_VARIANT ?= base
 
+# Stage whose database gives the timing views: the routed block for the top's
+# final run, the placed one while the tile is still being closed
+ABSTRACT_SOURCE ?= 6_final
+
 # Yosys maps every flop to DFFHQx4, which has no scan twin, and the platform
 # overwrites DONT_USE_CELLS in its config, so the list is given here.
 DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3*
@@ -50,7 +54,7 @@ top_MODES  := flow func
 define level
 
 .PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-route $(2)-final
-.PHONY: $(2)-gate $(2)-check $(2)-image $(2)-abstract $(2)-clean
+.PHONY: $(2)-gate $(2)-check $(2)-image $(2)-final-image $(2)-abstract $(2)-clean
 
 $(2)-synth:
 	$$(call orfs,$(1)) clean_synth
@@ -105,12 +109,16 @@ $(2)-image: $$(call results,$(1))/3_place.odb
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/layout_image.tcl \
 		RUN_LOG_NAME_STEM=3_9_image
 
-# Timing views of the placed block, each corner in a session of its own,
-# because a session with both gives the fast view the slow clock-to-output
-$(2)-abstract: $$(call results,$(1))/3_place.odb
-	$$(call orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
-	$$(call orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
-	$$(call orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typical
+# Timing views of the block, each corner in a session of its own, because a
+# session with both gives the fast view the slow clock-to-output
+$(2)-abstract: $$(call results,$(1))/$$(ABSTRACT_SOURCE).odb
+	$$(call orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=$$(ABSTRACT_SOURCE) CORNERS=slow
+	$$(call orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=$$(ABSTRACT_SOURCE) CORNERS=fast
+	$$(call orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=$$(ABSTRACT_SOURCE) CORNERS=typical
+
+$(2)-final-image: $$(call results,$(1))/6_final.odb
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/layout_image.tcl \
+		RUN_LOG_NAME_STEM=6_9_image IMAGE_STAGE=6_final
 
 $(2)-clean:
 	rm -rf $$(call results,$(1)) $$(call reports,$(1)) $$(call logs,$(1)) \
@@ -144,3 +152,20 @@ print-tile-views:
 .PHONY: check
 check:
 	bash scripts/ci_check.sh
+
+# ----------------------------------------------------------------------------
+# Whole build and sign-off
+# ----------------------------------------------------------------------------
+# Both levels to GDS, each only when its inputs changed, then the sign-off
+# command at both levels and the project's own checks. Every step runs even
+# when an earlier one failed, and the target fails if any did.
+
+.PHONY: signoff
+signoff:
+	scripts/build_level.sh cfr_tile NUM_CORES=$(NUM_CORES)
+	scripts/build_level.sh cfr_top NUM_CORES=$(NUM_CORES)
+	status=0; \
+	signoff run signoff/cfr_tile.toml --out build/signoff/cfr_tile || status=1; \
+	signoff run signoff/cfr_top.toml --out build/signoff/cfr_top || status=1; \
+	$(MAKE) check-project || status=1; \
+	exit $$status

@@ -90,12 +90,17 @@ if {$mode eq "shift"} {
   set_input_delay  {*}$outside -max [expr {$func_period / 2}] [get_ports {scan_en scan_in[*]}]
   set_output_delay {*}$outside -max [expr {$func_period / 2}] [get_ports {scan_out[*]}]
 
+  # The registers behind these outputs must stand at their pins, because
+  # the top's paths from them cross up to 200 um of channel and the T6
+  # adder tree. Placed with looser budgets, they gave 175 ps from clock
+  # to pin and the top missed T6 and the lane 7 to 8 link by 60 to 70 ps.
+
   # Derotated symbols to the pr register in the east band
-  set_output_delay {*}$outside -max 700 [get_ports {out_valid out_data[*]}]
+  set_output_delay {*}$outside -max 800 [get_ports {out_valid out_data[*]}]
 
   # Lane error, DFT share and power to the top's T6 sums
-  set_output_delay {*}$outside -max 750 [get_ports {red_*}]
+  set_output_delay {*}$outside -max 860 [get_ports {red_*}]
 
   # Fourth power to the neighbouring tile's T4 register
-  set_output_delay {*}$outside -max 800 [get_ports {link_out_valid link_out[*]}]
+  set_output_delay {*}$outside -max 860 [get_ports {link_out_valid link_out[*]}]
 }

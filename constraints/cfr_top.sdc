@@ -211,3 +211,16 @@ set_max_delay $clk_period -ignore_clock_latency -from $acknowledge_registers -to
 
 # The read data is stable across the reg_clk capture that reads it
 set_false_path -hold -from $acknowledge_registers -to [get_clocks reg_clk]
+
+# ----------------------------------------------------------------------------
+# Test controls in the flow
+# ----------------------------------------------------------------------------
+
+# The flow times one merged mode at the functional period with scan_en free.
+# scan_en toggles only under the 10 ns shift clock and is held at 0 in
+# functional mode, so its paths get the shift period here. Without this the
+# flow spent its setup repair on the scan_en tree, and the enable's paths
+# into reg_clk flops read 1 ns short against the crossing bound above.
+if {$mode eq "flow"} {
+  set_max_delay 10000 -from [get_ports scan_en]
+}

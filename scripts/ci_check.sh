@@ -50,7 +50,7 @@ step tile_early signoff run signoff/cfr_tile.toml --early "$TILE_RESULTS/3_place
   --out build/signoff/ci_tile_early
 
 # Top synthesis on the tile's views, and its constraints
-step tile_abstract make tile-abstract NUM_CORES=8
+step tile_abstract make tile-abstract ABSTRACT_SOURCE=3_place NUM_CORES=8
 step top_synth make top-synth NUM_CORES=8
 step top_early signoff run signoff/cfr_top.toml --early "$TOP_RESULTS/1_2_yosys.v" \
   --out build/signoff/ci_top_early

@@ -59,17 +59,17 @@ input_ns  = [0.0, 0.40]
 [[timing.port]]
 name      = ["out_*"]
 modes     = ["func"]
-output_ns = [0.0, 0.70]
+output_ns = [0.0, 0.80]
 
 [[timing.port]]
 name      = ["red_*"]
 modes     = ["func"]
-output_ns = [0.0, 0.75]
+output_ns = [0.0, 0.86]
 
 [[timing.port]]
 name      = ["link_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.80]
+output_ns = [0.0, 0.86]
 
 [[timing.port]]
 name       = ["scan_*"]

@@ -86,3 +86,25 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/connect_supplies.tcl
 
 # Cell area after placement, taps left out, over the core
 export PLACED_UTILIZATION_LIMIT = 70
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export PRE_CTS_TCL            = $(FLOW_COMMON)/pre_cts.tcl
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# The port budgets follow the built tree, so repair runs after the
+# constraints are read again (post_cts.tcl). SDC_FILE is unset by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_COMMON)/post_cts.tcl
+export FLOW_SDC_FILE          = $(SDC_FILE)
+
+# Flat timing reads hold inside the tile a few ps worse than the tile alone.
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Routing and reports
+# ----------------------------------------------------------------------------
+
+export SKIP_REPORT_METRICS   ?= 1

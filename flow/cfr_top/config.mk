@@ -15,7 +15,7 @@ export PLATFORM        = asap7
 
 export VERILOG_FILES         = $(sort $(wildcard $(REPO_ROOT)/rtl/*.sv))
 export SDC_FILE              = $(REPO_ROOT)/constraints/cfr_top.sdc
-export TOP_SDC_FILE          = $(SDC_FILE)
+export FLOW_SDC_FILE         = $(SDC_FILE)
 export CONSTRAINTS_SDC       = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
@@ -107,7 +107,14 @@ export SKIP_REPORT_METRICS ?= 1
 # ----------------------------------------------------------------------------
 
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export PRE_FINAL_REPORT_TCL   = $(TOP_FLOW_DIR)/final_report.tcl
+
+# The tile's layout is merged into the top's GDS. The SRAMs are abstracts in
+# this kit, with no layout to merge.
+export ADDITIONAL_GDS         = $(TILE_DIR)/6_final.gds
+export GDS_ALLOW_EMPTY        = fakeram7_.*

@@ -1,11 +1,43 @@
 # ============================================================================
-# post_cts.tcl : port budgets on the built tree, then timing repair
+# post_cts.tcl : SRAM clocks on the register tree, then timing repair
 # ============================================================================
 
-# The budgets count from the mean clock arrival, which exists only once the
-# tree is built, so the constraints are read again before repair.
-set ::clock_tree_built 1
-source $::env(TOP_SDC_FILE)
+# Each SRAM clock pin joins the leaf net of the register tree whose driver
+# is nearest to it.
+set block [ord::get_db_block]
+foreach entry $::sram_clock_pins {
+  lassign $entry inst root_net
+  set pin_x [lindex [[$inst findITerm clk] getAvgXY] 1]
+  set pin_y [lindex [[$inst findITerm clk] getAvgXY] 2]
+  set best_net  NULL
+  set best_dist 1e30
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
+    set leaf 0
+    foreach load [$net getITerms] {
+      if {[[$load getMTerm] getSigType] ne "CLOCK"} continue
+      if {[[[$load getInst] getMaster] isSequential]} {
+        set leaf 1
+        break
+      }
+    }
+    if {!$leaf} continue
+    lassign [$driver_inst getLocation] x y
+    set dist [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$dist < $best_dist} {
+      set best_dist $dist
+      set best_net  $net
+    }
+  }
+  if {$best_net eq "NULL"} {
+    utl::error FLW 911 "No leaf net of the register tree found for [$inst getName]."
+  }
+  [$inst findITerm clk] connect $best_net
+  utl::info FLW 912 "[$inst getName] clocked from [$best_net getName], [expr {$best_dist / 1000.0}] um from its pin."
+}
 
-repair_timing_helper
-detailed_placement
+source $::env(REPO_ROOT)/flow/common/post_cts.tcl

@@ -1,11 +1,12 @@
 # ============================================================================
-# layout_image.tcl : picture of the placed block
+# layout_image.tcl : picture of a placed or routed block
 # ============================================================================
 
-read_db $::env(RESULTS_DIR)/3_place.odb
-set ::env(IMAGE_DEF) $::env(OBJECTS_DIR)/3_place.def
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "3_place"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
+set ::env(IMAGE_DEF) $::env(OBJECTS_DIR)/$stage.def
 if {![info exists ::env(IMAGE_PNG)]} {
-  set ::env(IMAGE_PNG) $::env(REPORTS_DIR)/3_place.png
+  set ::env(IMAGE_PNG) $::env(REPORTS_DIR)/$stage.png
 }
 write_def $::env(IMAGE_DEF)
 
