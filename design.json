@@ -17,6 +17,7 @@
     "plusargs": [
       "+test=workload",
       "+test=gaps",
+      "+test=freq_step",
       "+test=pullin",
       "+test=restore",
       "+test=power_step",
@@ -24,7 +25,8 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=dft_peak"
     ]
   },
   "spec": "doc/specification.rst",

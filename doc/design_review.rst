@@ -201,7 +201,56 @@ are left out of the table.
        order and kept as its own module is to be tried at placement first.
      - next top placement
 
-3 Noted risk
+3 Second review of the plan
+===========================
+
+A second review of the plan worked two cases through the loop filter and the
+NCO. Both were checked against the specification, the model and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R17
+     - ``FREQ`` written from 0 to d. The plan's T8 formed ``F`` and added 16
+       times it to ``P`` in the same stage, so the base phase of the next
+       group stepped by the new ``F`` while lanes 1 to 15 of the group before
+       had used the old one. Lane 0 then saw a false turn of about 15 times
+       the change at every update, and the review proposed stepping ``P`` by
+       the registered ``F``.
+     - high
+     - Not changed, because the fault is in the plan's rule only. The
+       specification steps ``P`` by the ``F`` register before the edge
+       (section 3.5, T8), and ``nco.sv`` and the model do the same. T9
+       takes ``P`` and ``F`` from one edge, so a group and the step behind
+       it use one ``F``, and lane 0 takes a new ``F`` one edge after lanes 1
+       to 15 (section 3.3).
+     - run ``freq_step`` (turn of every symbol pair, lane 0 included,
+       against the written words); model test
+       ``test_lane_phasors_step_by_the_registered_frequency``
+   * - R18
+     - ``eq_valid`` set in one cycle of four. ``prop`` was loaded at T7 from
+       a valid error and cleared at the next, invalid, cycle, so ``F``
+       carried the proportional term for one cycle in which no valid group
+       took it, through neither the lane slope nor the NCO step. On such gap
+       patterns the loop filter acted as an integrator alone.
+     - high
+     - ``prop`` loads only from a valid error and is kept through invalid
+       cycles, so the next valid group takes it. A frozen valid error and
+       ``hold`` give zero, and a context restore, a DFT load or a ``FREQ``
+       write clears it, so ``F`` equals the loaded frequency from the next
+       edge (specification section 3.5, T7). The integrator rules are
+       unchanged.
+     - run ``gaps`` (one valid cycle in four, then in three, every value of
+       ``fb_freq`` used by a valid group); model test
+       ``test_proportional_term_reaches_valid_groups_across_gaps``
+
+4 Noted risk
 ============
 
 One further risk was noted and not counted as a fault. The freeze reaches the

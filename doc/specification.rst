@@ -108,12 +108,13 @@ the derotated symbols of the sample whether or not it is valid.
 Stage Tn ends in registers at edge t+n, for the sample that is in T0 at edge
 t. The loop latency is 10 cycles. The correction formed from the sample in T0
 at edge t is in the phasor register of lanes 1 to 15 at edge t+10, through the
-lane term ``k * F`` of T9, and derotates the sample in T0 at that edge. The
-bound is 22 cycles. Lane 0's phasor is the base phase alone, which takes the
-new frequency one edge later through the NCO step, so lane 0 is corrected at
-edge t+11 when the sample in T0 at t+10 is valid, and with the next valid
-sample otherwise. At the ports the latency is measured from the first
-derotated lane that changes, which gives 10.
+lane term ``k * F`` of T9, and derotates the sample in T0 at that edge. When
+that sample is invalid, ``I`` and ``prop`` keep the correction and the next
+valid sample takes it. The bound is 22 cycles. Lane 0's phasor is the base
+phase alone, which takes the new frequency one edge later through the NCO
+step, so lane 0 is corrected at edge t+11 when the sample in T0 at t+10 is
+valid, and with the next valid sample otherwise. At the ports the latency is
+measured from the first derotated lane that changes, which gives 10.
 
 The loop-path registers of each stage are those named in the table, and a
 stage's figure for the stage balance is the worst setup slack over them. The
@@ -212,10 +213,28 @@ T7
    ``kp`` and ``ki`` are the 4-bit fields of the current gear in
    ``GEAR_KP`` and ``GEAR_KI``.
    The loop update is ``u = v6 and not hold and not frozen_t6``.
-   ``prop <= u ? sign-extend(rne(s6, kp)) : 0``.
    The integrator ``I`` (22 bits) takes the first that applies: reset to 0;
    a context restore; a DFT load; a ``FREQ`` register write;
    ``u`` gives ``I <= sat22(I + rne(s6, ki))``; otherwise ``I`` is kept.
+   The proportional term ``prop`` (22 bits) takes the first row of the
+   following table that applies, with ``hold`` as it is before the edge.
+
+   ============================================  ==============================
+   condition                                     ``prop`` after the edge
+   ============================================  ==============================
+   core reset                                    0
+   context restore, DFT load or ``FREQ`` write   0
+   ``hold`` set                                  0
+   ``v6`` and ``frozen_t6`` set                  0
+   ``v6`` set                                    ``sign-extend(rne(s6, kp))``
+   none                                          kept
+   ============================================  ==============================
+
+   ``prop`` is kept through invalid cycles, so the proportional term of a
+   valid error stays in ``F`` until the next valid error and reaches the next
+   valid group whatever the gaps. The clear at a load makes ``F`` equal to the
+   loaded frequency from the next edge. At the APPLY edge that sets ``hold``
+   the term still follows ``v6``, and it is cleared one edge later.
 
 T8
    ``F <= sat22(I + prop)``.
@@ -228,6 +247,13 @@ E0 before the edge, which enters T0 at edge e+1, is valid. ``P`` from edge e
 derotates the sample in T0 at edge e+2, which follows the one at e+1 in time
 only when that one is valid, so the phase advances only across valid samples
 and the symbols keep a continuous phase over gaps.
+
+T9 takes ``P`` and ``F`` from the same edge, and ``P`` steps behind a valid
+group by 16 times that same ``F``. Every symbol therefore turns from the one
+before it by one value of ``F``, lane 0 included. After a change of ``F``,
+lanes 1 to 15 of the first group turn by the new value while its lane 0 still
+turns by the old one from lane 15 of the group before, which is the edge of
+delay given for lane 0 in section 3.3.
 
 Feedback
    ``fb_freq <= F``, ``fb_valid <= acquired`` (section 4).

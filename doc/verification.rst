@@ -131,7 +131,8 @@ bits        field
 Each run starts with both resets asserted for at least 100 cycles. Symbols are
 QPSK of amplitude 48 in each component, rotated by the carrier phase of their
 lane and cycle, with a small noise, rounded and saturated to 8 bits. Only
-valid cycles advance the carrier phase. The top-level runs are listed in the
+valid cycles advance the carrier phase. Runs ``freq_step`` and ``dft_peak``
+differ where their entries say so. The top-level runs are listed in the
 following table, each selected by ``+test=NAME``.
 
 =============  ===============================================================
@@ -142,7 +143,11 @@ workload       sustained traffic (``eq_valid`` always set) with a carrier
                tracking; then a latency probe: ``GEAR``, ``GEAR_DWELL`` and ``FREQ`` written to
                zero, constant symbols on every lane, and three phase steps of
                the input, each after at least 40 constant cycles
-gaps           random ``eq_valid`` gaps during tracking with a carrier offset
+gaps           random ``eq_valid`` gaps during tracking with a carrier offset,
+               then one valid cycle in four and one in three
+freq_step      an unmodulated carrier without noise turning 5.625 degrees a
+               symbol, the loop held from the first burst, ``FREQ`` written
+               to that turn and then to its negative
 pullin         ``FREQ`` written to 40000, then a new source whose carrier is at
                40300 and whose Y polarization is 45 degrees from X; pull-in
                with the DFT on X, then on Y (``CONTROL``)
@@ -156,10 +161,17 @@ registers      every register written and read, unmapped addresses, the gear
                sequencer with a short ``GEAR_DWELL``
 reset_core     ``rst_n`` alone for 80 ns in mid-traffic, asserted in each
                ``reg_clk`` cycle of a register transfer in turn, and an access
-               in the first cycle after each reset ends
+               in the first cycle after each reset ends; then a write held
+               past ``reg_ack`` while the host already presents the ``FREQ``
+               address, with ``rst_n`` asserted during the hold, so the
+               access repeated after the reset must be the held one
 reset_reg      the same for ``reg_rst_n`` alone
 reset_both     both resets together for 80 ns from random traffic, with an
                access in the first cycle after they end
+dft_peak       six single decimated samples, each after a DFT clear, that put
+               two neighbouring bins level or one LSB apart, read back from
+               ``STATUS``; a pull-in from a tone on lanes 6 to 9 alone; a
+               pull-in with the residual midway between bins -1 and 0
 =============  ===============================================================
 
 2.2 Tile runs
@@ -192,4 +204,19 @@ independently of the vectors:
   sustained part, and the loop latency of each phase step as the number of
   cycles from the first change of ``pr_data`` after the step to the next
   change, which must be equal for every step and at most 22, printed as
-  ``FIGURE loop_latency_cycles``.
+  ``FIGURE loop_latency_cycles``;
+* in ``gaps``, that every value of ``fb_freq`` in a stretch of at least 40
+  valid lines with one valid line in p (p of 2 or more) is used by a valid
+  group, and that two such stretches of different p occur;
+* in ``freq_step``, that every symbol turns from the one before it by the
+  frequency word in force, with a new word first seen between lanes 0 and 1
+  of a group, and that each word is used by at least 32 groups.
+
+The group applied on ``eq_`` line M is derotated with the frequency shown on
+``fb_freq`` on line M+2, and its error reaches ``fb_freq`` on line M+12, so a
+stretch is judged from line M+12 of its first valid line. The phasor turn
+between two symbols is the input's turn less the output's, taken on both
+polarizations. It must lie within a bound of one table step (two half steps
+of 360/1024 degrees), twice the largest angle error of the rounded table
+entries (0.141 degrees), and the angle of half an LSB in each component of
+each output symbol.

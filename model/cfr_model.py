@@ -654,7 +654,8 @@ class CfrTop:
         s6 = self.s6
         v6 = self.v6
         hold = self.hold
-        update = v6 and not hold and not self.frozen_t6
+        frozen_t6 = self.frozen_t6
+        update = v6 and not hold and not frozen_t6
         self.frozen_t6 = frozen
         gear = self.gear
         kp = (self.gear_kp >> (4 * gear)) & 0xF
@@ -670,10 +671,11 @@ class CfrTop:
         self.fb_freq = freq
         self.fb_valid = self.acquired
 
-        if update:
-            self.prop = rne(s6, kp)
-        else:
+        # prop is held through invalid cycles, so the next valid group uses it
+        if restore or dft_load or freq_write or hold:
             self.prop = 0
+        elif v6:
+            self.prop = 0 if frozen_t6 else rne(s6, kp)
 
         if restore:
             self.integrator = to_signed(word, 22)

@@ -13,8 +13,9 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cfr_model import (DEFAULT_DFT_BINS, CfrTop, Tile, TopInputs, LANES, pack_sample, pack_link, sat,
-                       to_unsigned, ADDRESS_ID, ADDRESS_CONTROL, ADDRESS_GEAR_DWELL,
+from cfr_model import (DEFAULT_DFT_BINS, ROW_PAIR_LANES, CfrTop, Tile, TopInputs, LANES,
+                       pack_sample, pack_link, phasor, rne, sat, to_unsigned, unpack_sample,
+                       ADDRESS_ID, ADDRESS_CONTROL, ADDRESS_GEAR_DWELL,
                        ADDRESS_GEAR_KP, ADDRESS_GEAR_KI, ADDRESS_FREEZE, ADDRESS_FREQ,
                        ADDRESS_GEAR, ADDRESS_STATUS, ADDRESS_CTX_INDEX, ADDRESS_CTX_DATA,
                        ADDRESS_POWER)
@@ -45,9 +46,13 @@ class SymbolSource:
         self.amplitude = amplitude
         self.sigma = sigma
         self.constant = None
+        self.modulated = True
+        self.lane_mask = None
         self.valid_mode = 'always'
         self.valid_probability = 1.0
+        self.valid_period = 1
         self.gap_left = 0
+        self.period_count = 0
 
     def set_constant(self, point):
         self.constant = point
@@ -69,6 +74,9 @@ class SymbolSource:
             return 0
         if self.valid_mode == 'random':
             return int(rng.random() < self.valid_probability)
+        if self.valid_mode == 'periodic':
+            self.period_count = (self.period_count + 1) % self.valid_period
+            return int(self.period_count == 0)
         if self.gap_left:
             self.gap_left -= 1
             return 0
@@ -93,11 +101,16 @@ class SymbolSource:
             carrier = cmath.exp(1j * (self.base + step * k))
             values = []
             for rotation in (carrier, carrier * rotate_y):
-                symbol = complex(rng.choice((amplitude, -amplitude)),
-                                 rng.choice((amplitude, -amplitude))) * rotation
+                if self.modulated:
+                    symbol = complex(rng.choice((amplitude, -amplitude)),
+                                     rng.choice((amplitude, -amplitude))) * rotation
+                else:
+                    symbol = complex(amplitude, amplitude) * rotation
                 values.append(sat(round(symbol.real + rng.gauss(0.0, sigma)), 8))
                 values.append(sat(round(symbol.imag + rng.gauss(0.0, sigma)), 8))
             lanes.append(pack_sample(*values))
+        if self.lane_mask is not None:
+            lanes = [word if k in self.lane_mask else 0 for k, word in enumerate(lanes)]
         if valid:
             self.base = math.fmod(self.base + 16 * step, 2 * math.pi)
         return valid, lanes
@@ -108,9 +121,12 @@ class SymbolSource:
 # ----------------------------------------------------------------------------
 
 class Access:
-    def __init__(self, write, address, data=0, start_line=None, on_start=None, hold=0):
+    def __init__(self, write, address, data=0, start_line=None, on_start=None, hold=0,
+                 next_address=None, on_ack=None):
         self.write = write
         self.hold = hold
+        self.next_address = next_address
+        self.on_ack = on_ack
         self.address = address
         self.data = data
         self.start_line = start_line
@@ -148,9 +164,16 @@ class RegisterHost:
         if self.phase == 'request' and reg_ack:
             self.current.acknowledged = line
             self.current.rdata = reg_rdata
+            if self.current.on_ack:
+                self.current.on_ack(bench, line)
             if self.current.hold:
                 self.remaining = self.current.hold
                 self.phase = 'holding'
+
+                # The fields need be stable only until reg_ack, so a host may
+                # present its next address while it still holds reg_req.
+                if self.current.next_address is not None:
+                    pins.reg_addr = self.current.next_address
             else:
                 pins.reg_req = 0
                 self.phase = 'release'
@@ -223,6 +246,7 @@ class TopBench:
         self.model = CfrTop(dft_bins)
         self.source = SymbolSource(seed * 7919 + 1)
         self.traffic_on = False
+        self.injected = []
         self.host = RegisterHost()
         self.pins = TopInputs()
         self.applied = None
@@ -272,7 +296,9 @@ class TopBench:
             pins.fr_source = self.bursts.pop(line)
         else:
             pins.fr_burst = 0
-        if self.traffic_on:
+        if self.injected:
+            pins.eq_valid, pins.eq_data = self.injected.pop(0)
+        elif self.traffic_on:
             pins.eq_valid, pins.eq_data = self.source.next()
         else:
             pins.eq_valid = 0
@@ -335,8 +361,9 @@ class TopBench:
             raise BenchError('announcement line %d already passed' % line)
         self.bursts[line] = source
 
-    def access(self, write, address, data=0, start_line=None, on_start=None, hold=0):
-        access = Access(write, address, data, start_line, on_start, hold)
+    def access(self, write, address, data=0, start_line=None, on_start=None, hold=0,
+               next_address=None, on_ack=None):
+        access = Access(write, address, data, start_line, on_start, hold, next_address, on_ack)
         self.host.queue.append(access)
         return access
 
@@ -467,6 +494,44 @@ def run_gaps(bench):
     bench.run_until(lambda b: b.model.acquired, 1200, 'DFT load')
     bench.run(200)
 
+    # One valid cycle in four, then in three
+    source.valid_mode = 'periodic'
+    stretches = []
+    for period in (4, 3):
+        source.valid_period = period
+        start = bench.line
+        bench.run(320)
+        stretches.append((period, start, bench.line))
+    bench.results['periodic'] = stretches
+
+
+# Input rotation per symbol of run freq_step, in frequency LSBs (5.625 degrees)
+FREQ_STEP = 65536
+
+
+def run_freq_step(bench):
+    source = bench.source
+    source.offset = FREQ_STEP
+    source.base = bench.rng.uniform(0, 2 * math.pi)
+    source.y_offset = math.radians(-60)
+    source.modulated = False
+    source.sigma = 0.0
+    bench.power_on()
+    bench.run(4)
+
+    # The loop is held from the first burst, so F follows the FREQ writes alone.
+    bench.announce(0x3A)
+    bench.run(40)
+    if bench.events.get('loop_update') or not bench.model.hold:
+        raise BenchError('freq_step: the loop is not held')
+    for count, word in enumerate((FREQ_STEP, -FREQ_STEP), 1):
+        bench.write(ADDRESS_FREQ, to_unsigned(word, 22))
+        bench.run_until(lambda b: len(b.events.get('freq_write', [])) == count, 400, 'FREQ write')
+        bench.run(120)
+    bench.wait_host()
+    if not bench.model.hold or 'dft_load' in bench.events:
+        raise BenchError('freq_step: the loop left hold')
+
 
 def run_pullin(bench):
     source = bench.source
@@ -500,6 +565,140 @@ def run_pullin(bench):
         bench.run(300 if polarization == 0 else 220)
         loads[-1]['settled'] = bench.freq_history[-200:]
     bench.results['loads'] = loads
+
+
+# ----------------------------------------------------------------------------
+# Peak search and DFT input sum
+# ----------------------------------------------------------------------------
+
+def x_fourth_power(word, ph9, cache):
+    # Fourth power of X after derotation, taken from the tile model
+    key = (word, ph9)
+    if key not in cache:
+        tile = Tile()
+        tile.reset()
+        tile.x = unpack_sample(word)
+        tile.cos, tile.sin = phasor(ph9)
+        tile.ph9 = ph9
+        for _ in range(3):
+            tile.edge(1, 0, 0, word, ph9 << 12, 0, 0, 0, 0, 0)
+        cache[key] = (tile.z[0], tile.z[1])
+    return cache[key]
+
+
+def first_sample_magnitudes(model, sum_i, sum_q):
+    # Bin magnitudes after one decimated sample from a cleared DFT
+    dn_i = sat(rne(sum_i, 1), 16)
+    dn_q = sat(rne(sum_q, 1), 16)
+    magnitudes = []
+    for _, wc, ws in model.twiddle:
+        real = sat(rne(dn_i * wc - dn_q * ws, 14), 26)
+        imag = sat(rne(dn_i * ws + dn_q * wc, 14), 26)
+        magnitudes.append(abs(real) + abs(imag))
+    return magnitudes
+
+
+def craft_tie(bench, lower, lead, cache, tries=20000):
+    # Two samples whose decimated sum puts bins lower and lower+1 level
+    # (lead 0) or one LSB apart (lead 1), both above every other bin. The L1
+    # magnitude peaks at 45 degrees, so the sum is aimed half a bin step off it.
+    # The lower bin's four low bits are all ones for a tie and all zeros for a
+    # lead, so that an error in any of them changes the winner.
+    model = bench.model
+    bins = model.dft_bins
+    k = lower - bins // 2
+    symbol_angle = (math.pi / 4 - (k + 0.5) * 2 * math.pi / 256) / 4
+    phase = model.phase
+    freq = to_unsigned(model.freq, 22)
+    candidates = []
+    for sample in range(2):
+        base = (phase + 16 * freq * sample) & 0x3FFFFF
+        row = []
+        for lane in range(LANES):
+            ph9 = ((base + lane * freq) & 0x3FFFFF) >> 12
+            angle = symbol_angle + 2 * math.pi * (ph9 + 0.5) / 1024
+            words = set()
+            for amplitude in (66, 67, 68, 69, 70):
+                for offset in (-0.6, -0.3, 0.0, 0.3, 0.6):
+                    point = amplitude * cmath.exp(1j * (angle + math.radians(offset)))
+                    real = sat(round(point.real), 8)
+                    imag = sat(round(point.imag), 8)
+                    words.add(pack_sample(real, imag, real, imag))
+            row.append((ph9, sorted(words)))
+        candidates.append(row)
+
+    rng = bench.rng
+    for _ in range(tries):
+        samples = []
+        sum_i = 0
+        sum_q = 0
+        for row in candidates:
+            words = []
+            for ph9, choices in row:
+                word = rng.choice(choices)
+                z_i, z_q = x_fourth_power(word, ph9, cache)
+                sum_i += z_i
+                sum_q += z_q
+                words.append(word)
+            samples.append(words)
+        magnitudes = first_sample_magnitudes(model, sum_i, sum_q)
+        pair = magnitudes[lower:lower + 2]
+        others = magnitudes[:lower] + magnitudes[lower + 2:]
+        low_bits = 0 if lead else 15
+        if pair[1] - pair[0] == lead and pair[0] & 15 == low_bits and max(others) < pair[0]:
+            return samples, magnitudes
+    raise BenchError('%s: no tie found for bins %d and %d' % (bench.name, lower, lower + 1))
+
+
+def run_dft_peak(bench):
+    source = bench.source
+    source.base = bench.rng.uniform(0, 2 * math.pi)
+    source.y_offset = math.radians(25)
+    bench.power_on()
+    bench.traffic_on = False
+    bench.run(4)
+
+    # Ties and one-LSB leads in the peak search, one decimated sample after a
+    # DFT clear, read back from STATUS while no further sample arrives
+    cache = {}
+    ties = []
+    for number, (lower, lead) in enumerate(((0, 0), (0, 1), (1, 0), (1, 1), (2, 0), (2, 1))):
+        bench.announce(0x60 + number)
+        bench.run(8)
+        if not bench.model.hold or bench.model.freq != 0:
+            raise BenchError('dft_peak: the loop is not held at F = 0')
+        samples, magnitudes = craft_tie(bench, lower, lead, cache)
+        bench.injected = [(1, words) for words in samples]
+        bench.run(20)
+        expected = lower + lead - bench.model.dft_bins // 2
+        if bench.model.mag != magnitudes or bench.model.peak_bin != expected:
+            raise BenchError('dft_peak: tie for bins %d and %d not met' % (lower, lower + 1))
+        status = bench.read(ADDRESS_STATUS)
+        bench.wait_host()
+        ties.append((magnitudes, status.rdata >> 16 & 0xF))
+    bench.results['ties'] = ties
+
+    # Pull-in from a tone on the lanes of one tile row pair alone
+    source.offset = 100
+    source.lane_mask = set(ROW_PAIR_LANES[3])
+    bench.traffic_on = True
+    bench.announce(0x70)
+    bench.run_until(lambda b: b.model.acquired, 900, 'DFT load')
+    loads = [bench.model.integrator]
+    bench.run(100)
+
+    # Pull-in with the residual midway between bins -1 and 0
+    def announce_new(bench, line):
+        bench.announce(0x71, line + 7)
+        bench.source.offset = -64
+        bench.source.lane_mask = None
+
+    bench.write(ADDRESS_FREQ, 0, on_start=announce_new)
+    bench.wait_host()
+    bench.run_until(lambda b: b.model.acquired, 900, 'DFT load')
+    loads.append(bench.model.integrator)
+    bench.results['loads'] = loads
+    bench.run(60)
 
 
 def run_restore(bench):
@@ -695,6 +894,17 @@ def reset_sweep(bench, core, port):
     bench.wait_host()
     bench.run(20)
 
+    # A write held past reg_ack while the host presents the FREQ address, and
+    # a reset in that hold: the access repeated after the reset is the held one.
+    if core:
+        def reset_after_ack(bench, line):
+            bench.reset_plan[line + 5] = low
+            bench.reset_plan[line + 5 + MIN_RESET] = (1, 1)
+
+        bench.write(0x0C, 0x0001_2345, hold=7, next_address=ADDRESS_FREQ, on_ack=reset_after_ack)
+        bench.wait_host()
+        bench.run(40)
+
 
 def run_reset_core(bench):
     reset_sweep(bench, core=True, port=False)
@@ -741,6 +951,7 @@ def run_reset_both(bench):
 TOP_RUNS = (
     ('workload', run_workload, 11),
     ('gaps', run_gaps, 12),
+    ('freq_step', run_freq_step, 21),
     ('pullin', run_pullin, 13),
     ('restore', run_restore, 14),
     ('power_step', run_power_step, 15),
@@ -749,6 +960,7 @@ TOP_RUNS = (
     ('reset_core', run_reset_core, 18),
     ('reset_reg', run_reset_reg, 19),
     ('reset_both', run_reset_both, 20),
+    ('dft_peak', run_dft_peak, 22),
 )
 
 

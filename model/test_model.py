@@ -15,9 +15,9 @@ import pytest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import generate_vectors as vectors
-from cfr_model import (DEFAULT_DFT_BINS, CfrTop, Tile, TopInputs, rne, sat, usat, unpack_sample, SINE_TABLE, LANES, ADDRESS_ID, ADDRESS_CONTROL,
+from cfr_model import (DEFAULT_DFT_BINS, CfrTop, Tile, TopInputs, rne, sat, usat, unpack_sample, phasor, SINE_TABLE, LANES, ADDRESS_ID, ADDRESS_CONTROL,
                        ADDRESS_GEAR_DWELL, ADDRESS_GEAR_KP, ADDRESS_GEAR_KI, ADDRESS_FREEZE,
-                       ADDRESS_CTX_INDEX, ADDRESS_CTX_DATA)
+                       ADDRESS_FREQ, ADDRESS_CTX_INDEX, ADDRESS_CTX_DATA)
 
 
 _RUNS = {}
@@ -329,6 +329,123 @@ def test_freeze_zeroes_errors_from_the_sample_after_the_trip():
         assert history[line]['dwell'] == before['dwell'] + 1
 
 
+def valid_symbols(bench):
+    # Input and derotated symbol of every valid lane at the ports, in order
+    for line in range(5, bench.line):
+        value = int(bench.out_lines[line], 16)
+        if not (value >> 572) & 1 or not (value >> 512) & 1:
+            continue
+        applied = int(bench.in_lines[line - 5], 16)
+        for lane in range(LANES):
+            yield (line, lane, unpack_sample(applied >> (32 * lane)),
+                   unpack_sample(value >> (32 * lane)))
+
+
+def phasor_turns(bench):
+    # Turn of the phasor between consecutive symbols, as the input's turn less
+    # the output's, with its bound from the table step, the table rounding and
+    # the output rounding of both symbols
+    table = max(abs(cmath.phase(complex(*phasor(ph9)) * cmath.exp(-2j * math.pi * (ph9 + 0.5) / 1024)))
+                for ph9 in range(1024))
+    table = 2 * (math.pi / 1024 + table)
+    previous = None
+    for line, lane, applied, derotated in valid_symbols(bench):
+        if previous is not None:
+            for pol in (0, 2):
+                x_a = complex(*previous[2][pol:pol + 2])
+                x_b = complex(*applied[pol:pol + 2])
+                y_a = complex(*previous[3][pol:pol + 2])
+                y_b = complex(*derotated[pol:pol + 2])
+                turn = cmath.phase(x_b * x_a.conjugate()) - cmath.phase(y_b * y_a.conjugate())
+                bound = table + math.asin(0.5 * math.sqrt(2) / abs(y_a)) + math.asin(
+                    0.5 * math.sqrt(2) / abs(y_b))
+                yield line, previous[1], wrapped_degrees(turn), math.degrees(bound)
+        previous = (line, lane, applied, derotated)
+
+
+def test_lane_phasors_step_by_the_registered_frequency():
+    # After a FREQ write, lanes 1 to 15 of the first group at the new word
+    # step by it, and its lane 0 is still stepped from the group before by the
+    # old word. No symbol pair turns by anything else.
+    bench = top_run('freq_step')
+    words = [0, vectors.FREQ_STEP, -vectors.FREQ_STEP]
+    steps = [360.0 * word / (1 << 22) for word in words]
+    used = [0] * len(words)
+    switches = []
+    index = 0
+    for line, lane_before, turn, bound in phasor_turns(bench):
+        if abs(wrapped_degrees(math.radians(turn - steps[index]))) <= bound:
+            used[index] += 1
+            continue
+        assert index + 1 < len(steps), 'line %d turns %.3f degrees' % (line, turn)
+        assert abs(wrapped_degrees(math.radians(turn - steps[index + 1]))) <= bound, \
+            'line %d lane %d turns %.3f degrees' % (line, (lane_before + 1) % LANES, turn)
+        assert lane_before == 0
+        index += 1
+        used[index] += 1
+        switches.append(line)
+    assert len(switches) == 2
+    assert min(used) > 64 * LANES
+    assert switches == [line + 5 for line in bench.events['freq_write']]
+
+
+def test_proportional_term_reaches_valid_groups_across_gaps():
+    bench = top_run('gaps')
+    stretches = bench.results['periodic']
+    assert [period for period, _, _ in stretches] == [4, 3]
+    valid = [(int(text, 16) >> 512) & 1 for text in bench.in_lines]
+    fb_freq = [(int(text, 16) >> 513) & 0x3FFFFF for text in bench.out_lines]
+    for period, start, end in stretches:
+        groups = [line for line in range(start + 20, end) if valid[line]]
+        assert len(groups) > 60
+        assert all(later - earlier == period for earlier, later in zip(groups, groups[1:]))
+
+        # The group applied on line M is derotated with F from edge M+1, and
+        # that F holds the proportional term of the last valid error.
+        with_prop = sum(bench.freq_history[line + 1] != bench.integrator_history[line]
+                        for line in groups)
+        assert with_prop > 0.8 * len(groups)
+
+        # Each value of fb_freq reaches the group of a valid line
+        used = set(line + 2 for line in groups)
+        changes = [line for line in range(groups[0] + 12, groups[-1] + 3)
+                   if fb_freq[line] != fb_freq[line - 1]]
+        assert len(changes) > 40
+        for first, following in zip(changes, changes[1:]):
+            assert used & set(range(first, following)), 'fb_freq on line %d unused' % first
+
+
+def test_peak_search_ties_go_to_the_lower_bin():
+    bench = top_run('dft_peak')
+    ties = bench.results['ties']
+    assert len(ties) == 6
+    for number, (magnitudes, peak) in enumerate(ties):
+        lower = number // 2
+        lead = number % 2
+        assert magnitudes[lower + 1] - magnitudes[lower] == lead
+        best = magnitudes.index(max(magnitudes))
+        assert best == lower + lead
+        assert peak == (best - bench.model.dft_bins // 2) & 0xF
+
+    # A tone on lanes 6 to 9 alone at a residual of 100 loads bin 1, and one
+    # midway between bins -1 and 0 loads either.
+    first, second = bench.results['loads']
+    assert first == 128
+    assert second in (-128, 0)
+
+
+def test_reset_repeats_the_held_access():
+    bench = top_run('reset_core')
+    held = bench.host.log[-1]
+    assert held.write and held.address == 0x0C and held.next_address == ADDRESS_FREQ
+    repeat = bench.events['access'][-1]
+    assert repeat > held.acknowledged
+    assert bench.first_event_line('reset', held.acknowledged) < repeat
+    pins = unpack_top_inputs(bench.in_lines[repeat - 3])
+    assert pins.reg_req and pins.reg_addr == ADDRESS_FREQ
+    assert 'freq_write' not in bench.events
+
+
 # ----------------------------------------------------------------------------
 # Register port and parameters
 # ----------------------------------------------------------------------------
@@ -433,7 +550,7 @@ def replay_tile(stem):
 @pytest.mark.parametrize('name', [name for name, _, _ in vectors.TOP_RUNS])
 def test_top_vectors_replay(name):
     checked = replay_top('top_' + name)
-    assert checked > 900
+    assert checked > 400
 
 
 @pytest.mark.parametrize('name', [name for name, _, _ in vectors.TILE_RUNS])

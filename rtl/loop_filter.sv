@@ -119,13 +119,15 @@ module loop_filter (
   );
 
   // Proportional term
+  // The term is held through invalid cycles, because with gaps in the
+  // traffic no valid group may follow in the one cycle after a load.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       proportional <= '0;
-    end else if (update) begin
-      proportional <= {{2{kp_term[19]}}, kp_term};
-    end else begin
+    end else if (restore || dft_load || freq_write || hold) begin
       proportional <= '0;
+    end else if (error_valid) begin
+      proportional <= frozen_t6 ? '0 : {{2{kp_term[19]}}, kp_term};
     end
   end
 

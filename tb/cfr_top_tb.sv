@@ -26,6 +26,20 @@ module cfr_top_tb;
   // judged only once the port has been out of reset for four reg_clk periods.
   localparam int RegQuietLines  = 4 * RegClockLines;
 
+  // Loop timing seen from the ports. The group applied on eq line M is
+  // derotated with the frequency that fb_freq shows on line M+2, and the
+  // error of that group reaches fb_freq on line M+12.
+  localparam int FreqLeadLines    = 2;
+  localparam int ErrorToFreqLines = 12;
+  localparam int PeriodicMinimum  = 40;
+  localparam int AddressFreq      = 8'h06;
+
+  // Angle error of one phasor in degrees: half a table step, and the largest
+  // error of the rounded quarter-wave table entries
+  localparam real TableHalfStep   = 180.0 / 1024.0;
+  localparam real TableRounding   = 0.141;
+  localparam real Pi              = 3.14159265358979;
+
   // ==========================================================================
   // Design under test
   // ==========================================================================
@@ -89,6 +103,8 @@ module cfr_top_tb;
   bit           core_quiet [MaxLines];
   bit           pr_valid_seen [MaxLines];
   bit           pr_data_changed [MaxLines];
+  logic [511:0] pr_data_seen [MaxLines];
+  logic [21:0]  fb_freq_seen [MaxLines];
 
   string        test_name;
   int           lines;
@@ -213,8 +229,10 @@ module cfr_top_tb;
       fail($sformatf("line %0d: reg_ack fell while reg_req was high", line));
     last_reg_ack = reg_ack;
 
-    // Records for the figures
+    // Records for the figures and the loop checks
     pr_valid_seen[line] = pr_valid;
+    pr_data_seen[line] = pr_data;
+    fb_freq_seen[line] = fb_freq;
     pr_data_changed[line] = line > 0 && pr_data !== last_pr_data;
     last_pr_data = pr_data;
   endtask
@@ -357,6 +375,231 @@ module cfr_top_tb;
   endtask
 
   // ==========================================================================
+  // Proportional term across periodic gaps
+  // ==========================================================================
+
+  function automatic bit line_judged(input int line);
+    return line >= 0 && line < lines && core_quiet[line] && expected[line][572];
+  endfunction
+
+  // In a stretch with one valid line in p, each value of the frequency word
+  // must last until a valid group has been derotated with it, so that the
+  // proportional term of every update reaches the symbols.
+  task automatic judge_stretch(input int first, input int last, input int spacing);
+    int window_end;
+    int segment_start;
+    int segments;
+    int user;
+
+    window_end = last + FreqLeadLines;
+    segments = 0;
+    segment_start = -1;
+    for (int line = first + ErrorToFreqLines; line <= window_end; line++) begin
+      if (!line_judged(line)) begin
+        fail($sformatf("periodic gaps: line %0d is in reset or unchecked", line));
+        return;
+      end
+      if (fb_freq_seen[line] === fb_freq_seen[line - 1])
+        continue;
+      if (segment_start >= 0) begin
+
+        // First valid line of the stretch whose group takes this value
+        user = segment_start - FreqLeadLines;
+        if (user < first)
+          user = first;
+        user += (spacing - (user - first) % spacing) % spacing;
+        if (user + FreqLeadLines >= line) begin
+          fail($sformatf("periodic gaps: fb_freq %0h on lines %0d to %0d reaches no valid group",
+                         fb_freq_seen[segment_start], segment_start, line - 1));
+          return;
+        end
+        segments++;
+      end
+      segment_start = line;
+    end
+    if (segments < PeriodicMinimum / 2) begin
+      fail($sformatf("periodic gaps: only %0d frequency values on lines %0d to %0d", segments,
+                     first, last));
+      return;
+    end
+    $display("periodic gaps: one valid line in %0d on lines %0d to %0d, %0d frequency values, each used",
+             spacing, first, last, segments);
+  endtask
+
+  task automatic check_periodic_gaps();
+    int first;
+    int previous;
+    int spacing;
+    int count;
+    int spacings [$];
+
+    first = -1;
+    previous = -1;
+    spacing = 0;
+    count = 0;
+    for (int line = 0; line <= lines; line++) begin
+      if (line < lines && !(stimulus[line][512] && line_judged(line + DataLatency)))
+        continue;
+      if (line < lines && count >= 2 && line - previous == spacing) begin
+        count++;
+        previous = line;
+        continue;
+      end
+
+      // Judge the stretch that ends here
+      if (count >= PeriodicMinimum && spacing >= 2) begin
+        judge_stretch(first, previous, spacing);
+        if (failed)
+          return;
+        if (!(spacing inside {spacings}))
+          spacings.push_back(spacing);
+      end
+
+      // The next stretch starts at the last valid line of this one
+      first = previous >= 0 ? previous : line;
+      spacing = line - first;
+      count = first == line ? 1 : 2;
+      previous = line;
+    end
+    if (spacings.size() < 2)
+      fail($sformatf("periodic gaps: %0d spacings found, two expected", spacings.size()));
+  endtask
+
+  // ==========================================================================
+  // Phase continuity across FREQ writes
+  // ==========================================================================
+
+  function automatic real wrap_degrees(input real angle);
+    real wrapped;
+    wrapped = angle;
+    while (wrapped > 180.0)
+      wrapped -= 360.0;
+    while (wrapped <= -180.0)
+      wrapped += 360.0;
+    return wrapped;
+  endfunction
+
+  // Angle of second times the conjugate of first, X-I or Y-I in bits 7:0
+  function automatic real turn_degrees(input logic [15:0] first, input logic [15:0] second);
+    real first_i;
+    real first_q;
+    real second_i;
+    real second_q;
+    first_i  = real'($signed(first[7:0]));
+    first_q  = real'($signed(first[15:8]));
+    second_i = real'($signed(second[7:0]));
+    second_q = real'($signed(second[15:8]));
+    return $atan2(second_q * first_i - second_i * first_q,
+                  second_i * first_i + second_q * first_q) * 180.0 / Pi;
+  endfunction
+
+  function automatic bit turn_matches(input real turn, input real expected, input real bound);
+    return wrap_degrees(turn - expected) >= -bound && wrap_degrees(turn - expected) <= bound;
+  endfunction
+
+  function automatic real magnitude(input logic [15:0] symbol);
+    real symbol_i;
+    real symbol_q;
+    symbol_i = real'($signed(symbol[7:0]));
+    symbol_q = real'($signed(symbol[15:8]));
+    return $sqrt(symbol_i * symbol_i + symbol_q * symbol_q);
+  endfunction
+
+  // The phasor turns between two consecutive symbols by the input's turn less
+  // the output's. The bound adds the phasor error of both symbols and the
+  // output rounding of half an LSB in each component.
+  task automatic check_freq_steps();
+    real         step [$];
+    int          used [$];
+    int          index;
+    bit          have_previous;
+    int          lane_before;
+    logic [31:0] input_before;
+    logic [31:0] output_before;
+    logic [31:0] input_now;
+    logic [31:0] output_now;
+    real         turn;
+    real         bound;
+    real         size_before;
+    real         size_now;
+
+    // Frequency words: zero from reset, then each FREQ write in turn
+    step.push_back(0.0);
+    used.push_back(0);
+    for (int line = 1; line < lines; line++)
+      if (stimulus[line][554] && !stimulus[line - 1][554] && stimulus[line][553]
+          && stimulus[line][552:545] == 8'(AddressFreq)) begin
+        step.push_back(360.0 * real'($signed(stimulus[line][534:513])) / 4194304.0);
+        used.push_back(0);
+      end
+    if (step.size() < 2) begin
+      fail("freq steps: the run writes no FREQ");
+      return;
+    end
+
+    index = 0;
+    have_previous = 1'b0;
+    lane_before = 0;
+    input_before = '0;
+    output_before = '0;
+    for (int line = DataLatency; line < lines; line++) begin
+      if (!line_judged(line)) begin
+        have_previous = 1'b0;
+        continue;
+      end
+      if (!pr_valid_seen[line])
+        continue;
+      for (int lane = 0; lane < Lanes; lane++) begin
+        input_now  = stimulus[line - DataLatency][32*lane +: 32];
+        output_now = pr_data_seen[line][32*lane +: 32];
+        if (have_previous) begin
+          for (int pol = 0; pol < 2; pol++) begin
+            size_before = magnitude(output_before[16*pol +: 16]);
+            size_now = magnitude(output_now[16*pol +: 16]);
+            if (size_before < 8.0 || size_now < 8.0) begin
+              fail($sformatf("freq steps: line %0d lane %0d holds no phase", line, lane));
+              return;
+            end
+            turn = wrap_degrees(turn_degrees(input_before[16*pol +: 16], input_now[16*pol +: 16])
+                                - turn_degrees(output_before[16*pol +: 16], output_now[16*pol +: 16]));
+            bound = 2.0 * (TableHalfStep + TableRounding)
+                    + ($asin(0.7072 / size_before) + $asin(0.7072 / size_now)) * 180.0 / Pi;
+
+            // The old word until the first group at the new one, whose lane 0
+            // is still stepped from the group before
+            if (turn_matches(turn, step[index], bound)) begin
+              used[index]++;
+            end else if (index + 1 < step.size() && lane_before == 0 && pol == 0
+                         && turn_matches(turn, step[index + 1], bound)) begin
+              index++;
+              used[index]++;
+              $display("freq steps: line %0d takes %.3f degrees a symbol from lane 1", line,
+                       step[index]);
+            end else begin
+              fail($sformatf("freq steps: line %0d lane %0d pol %0d turns %.3f degrees, expected %.3f within %.3f",
+                             line, lane, pol, turn, step[index], bound));
+              return;
+            end
+          end
+        end
+        have_previous = 1'b1;
+        lane_before = lane;
+        input_before = input_now;
+        output_before = output_now;
+      end
+    end
+
+    foreach (used[k])
+      if (used[k] < 32 * 2 * Lanes) begin
+        fail($sformatf("freq steps: word %0d of %0d is used by %0d symbol pairs only", k,
+                       step.size(), used[k]));
+        return;
+      end
+    $display("freq steps: %0d frequency words, no symbol pair turned by any other step",
+             step.size());
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -437,6 +680,10 @@ module cfr_top_tb;
       report_throughput();
     if (!failed && test_name == "workload")
       report_loop_latency();
+    if (!failed && test_name == "gaps")
+      check_periodic_gaps();
+    if (!failed && test_name == "freq_step")
+      check_freq_steps();
     if (!failed) begin
       $display("run %s: %0d lines, %0d clk and %0d reg_clk lines checked, period %0d ps, end at %0d ps",
                test_name, lines, clk_checked, reg_checked, period_ps, $time);
