@@ -169,3 +169,9 @@ signoff:
 	signoff run signoff/cfr_top.toml --out build/signoff/cfr_top || status=1; \
 	$(MAKE) check-project || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+
+include scripts/checks.mk

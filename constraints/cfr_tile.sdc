@@ -102,5 +102,5 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 860 [get_ports {red_*}]
 
   # Fourth power to the neighbouring tile's T4 register
-  set_output_delay {*}$outside -max 860 [get_ports {link_out_valid link_out[*]}]
+  set_output_delay {*}$outside -max 845 [get_ports {link_out_valid link_out[*]}]
 }

@@ -36,6 +36,11 @@ TOP_RESULTS=build/orfs/results/asap7/cfr_top/base
 # Model
 step model python3 -m pytest -q model/test_model.py
 
+# The project's own checks, each on good and bad inputs. The utilization
+# tests read a placed top, which CI does not build, so they are left out here
+# and run with make check-tests beside a full build.
+step checks_tests python3 -m pytest -q tests/checks --ignore=tests/checks/test_utilization.py
+
 # Benches, coverage and mutants, beside the tile flow
 step signoff_tile_function signoff run signoff/cfr_tile.toml -j 2 \
   --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile_function &

@@ -79,6 +79,9 @@ export MAX_ROUTING_LAYER     = M6
 # ----------------------------------------------------------------------------
 
 export GPL_TIMING_DRIVEN     = 1
+
+# Scan chains are stitched by location once the cells have places
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export PLACE_DENSITY         = 0.68
 
 export POST_RESIZE_TCL       = $(FLOW_COMMON)/repair_setup.tcl
