@@ -54,7 +54,7 @@ top_MODES  := flow func
 define level
 
 .PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-route $(2)-final
-.PHONY: $(2)-gate $(2)-check $(2)-image $(2)-final-image $(2)-abstract $(2)-clean
+.PHONY: $(2)-gate $(2)-check $(2)-image $(2)-final-image $(2)-abstract $(2)-shift $(2)-clean
 
 $(2)-synth:
 	$$(call orfs,$(1)) clean_synth
@@ -116,6 +116,10 @@ $(2)-abstract: $$(call results,$(1))/$$(ABSTRACT_SOURCE).odb
 	$$(call orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=$$(ABSTRACT_SOURCE) CORNERS=fast
 	$$(call orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=$$(ABSTRACT_SOURCE) CORNERS=typical
 
+# Scan shift through every chain of the level, on its netlist with cell models
+$(2)-shift: $$(call results,$(1))/3_place.odb
+	python3 scripts/scan_shift.py $(2) --variant $(VARIANT) --tile-variant $(TILE_VARIANT)
+
 $(2)-final-image: $$(call results,$(1))/6_final.odb
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/layout_image.tcl \
 		RUN_LOG_NAME_STEM=6_9_image IMAGE_STAGE=6_final
@@ -144,6 +148,14 @@ TILE_FAST_LIB  := $(TILE_RESULTS)/cfr_tile_fast.lib
 .PHONY: print-tile-views
 print-tile-views:
 	@echo $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
+
+# ----------------------------------------------------------------------------
+# Four-state reset run of the top's RTL in Icarus
+# ----------------------------------------------------------------------------
+
+.PHONY: reset-x
+reset-x:
+	bash scripts/reset_x.sh
 
 # ----------------------------------------------------------------------------
 # Checks of every landing

@@ -80,7 +80,6 @@ module cfr_top #(
   logic [767:0] tile_link_in;
   logic [15:0]  tile_link_out_valid;
   logic [767:0] tile_link_out;
-  logic [31:0]  unused_tile_scan_out;
   logic [29:0]  unused_tile_valid;
   logic [11:0]  unused_top_scan_in;
 
@@ -178,7 +177,7 @@ module cfr_top #(
       .link_out       (tile_link_out[48*lane +: 48]),
       .scan_en        (scan_en),
       .scan_in        (scan_in[2*lane +: 2]),
-      .scan_out       (unused_tile_scan_out[2*lane +: 2])
+      .scan_out       (scan_out[2*lane +: 2])
     );
   end
 
@@ -415,8 +414,8 @@ module cfr_top #(
   // Scan
   // ==========================================================================
 
-  // The flow stitches the chains and connects scan_out
+  // The flow stitches the top's own chains to these ports
   assign unused_top_scan_in = scan_in[43:32];
-  assign scan_out           = '0;
+  assign scan_out[43:32]    = '0;
 
 endmodule

@@ -81,6 +81,7 @@ export MAX_ROUTING_LAYER     = M6
 export GPL_TIMING_DRIVEN     = 1
 
 # Scan chains are stitched by location once the cells have places
+export SCAN_CHAINS           = clk:2
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export PLACE_DENSITY         = 0.68
 
