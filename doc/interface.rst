@@ -54,7 +54,12 @@ interface              edge        input       output
 clocks, resets, scan   north
 =====================  ==========  ==========  ===========
 
-``scan_in`` and ``scan_out`` are tied off in the RTL and connected by the flow.
+Chains 0 to 31 are the tiles' own, two for each tile (lane k on chains 2k and
+2k+1), and are connected in the RTL. Chains 32 to 42 hold the top's ``clk``
+flops and chain 43 its ``reg_clk`` flops. These are stitched by the flow after
+placement, so ``scan_out[43:32]`` is tied low in the RTL. Every chain holds at
+most 500 flops. The scan flops have only an inverting output, so the data
+inverts at every stage of a chain.
 
 1.1 Data ports
 --------------
