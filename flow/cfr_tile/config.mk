@@ -80,9 +80,18 @@ export MAX_ROUTING_LAYER     = M6
 
 export GPL_TIMING_DRIVEN     = 1
 
-# Scan chains are stitched by location once the cells have places
+# Loop registers with more than 16 loads are cloned from the placed timing,
+# then every flop, clones included, is stitched by location.
 export SCAN_CHAINS           = clk:2
-export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl
+export REPLICATE_TCL         = $(PROJECT_ROOT)/flow/cfr_top/replicate.tcl
+export TIE_LOW_CELL          = $(TIELO_CELL_AND_PORT)
+export CLONE_LOAD_LIMIT      = 15
+export CLONE_BROADCAST_PINS  =
+export CLONE_LOOP_REGISTERS  = sample* valid_t0* g_derotator* out_valid* g_quartic* valid_t2* \
+                               link_out_valid* u_freq_detector.forward_t4* \
+                               u_freq_detector.backward_t4* u_freq_detector.valid_t4* \
+                               u_freq_detector.link_valid_t4* u_freq_detector.error* u_phasor_gen.*
 export PLACE_DENSITY         = 0.68
 
 export POST_RESIZE_TCL       = $(FLOW_COMMON)/repair_setup.tcl

@@ -96,6 +96,17 @@ export MACRO_ROWS_HALO_Y  = 1
 export NUM_CORES         ?= 6
 export PLACE_DENSITY      = 0.60
 export GPL_TIMING_DRIVEN  = 1
+
+# Broadcast and high-fanout loop registers are cloned from the placed
+# timing, then every flop, clones included, is stitched by location. The
+# tiles' chains reach scan_out[31:0] in the RTL, so the top's own chains
+# take ports 32 to 43, with the reg_clk flops on a chain of their own.
+export SCAN_CHAINS           = clk:11 reg_clk:1
+export SCAN_PORT_OFFSET      = 32
+export POST_GLOBAL_PLACE_TCL = $(REPO_ROOT)/flow/common/post_global_place.tcl
+export REPLICATE_TCL         = $(TOP_FLOW_DIR)/replicate.tcl
+export TIE_LOW_CELL          = $(TIELO_CELL_AND_PORT)
+export CLONE_LOAD_LIMIT      = 15
 export PLACED_UTILIZATION_LIMIT = 70
 export POST_RESIZE_TCL       = $(REPO_ROOT)/flow/common/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = $(REPO_ROOT)/flow/common/connect_supplies.tcl
@@ -107,6 +118,12 @@ export SKIP_REPORT_METRICS ?= 1
 # ----------------------------------------------------------------------------
 
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Repair after the tree and at global routing works on the worst fifth of
+# the failing endpoints. With all of them, the repair at global routing of
+# run top-t2 ran over ten minutes without moving the worst slack.
+export TNS_END_PERCENT        = 20
+export SKIP_LAST_GASP         = 1
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L

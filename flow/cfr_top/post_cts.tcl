@@ -40,4 +40,9 @@ foreach entry $::sram_clock_pins {
   utl::info FLW 912 "[$inst getName] clocked from [$best_net getName], [expr {$best_dist / 1000.0}] um from its pin."
 }
 
+# Clock arrivals exist only with the tree's propagated clocks
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+uplevel #0 [list source $::env(REPO_ROOT)/flow/cfr_top/tile_clocks.tcl]
+
 source $::env(REPO_ROOT)/flow/common/post_cts.tcl
