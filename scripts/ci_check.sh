@@ -51,6 +51,12 @@ top_function=$!
 
 # Tile through global placement, with its constraint gate and floorplan check
 step tile_place make tile-place NUM_CORES=8
+
+# Scan shift through both chains of the placed tile, and the top's RTL from
+# an all-unknown start in a four-state simulator
+step tile_shift make tile-shift
+step reset_x make reset-x
+
 step tile_early signoff run signoff/cfr_tile.toml --early "$TILE_RESULTS/3_place.odb" \
   --out build/signoff/ci_tile_early
 

@@ -69,7 +69,7 @@ output_ns = [0.0, 0.86]
 [[timing.port]]
 name      = ["link_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.85]
+output_ns = [0.0, 0.845]
 
 [[timing.port]]
 name       = ["scan_*"]
