@@ -136,6 +136,11 @@ if {$mode eq "shift"} {
   set_input_delay  {*}$reg_clk_arrival -min 0             $reg_inputs
   set_output_delay {*}$reg_clk_arrival -max $reg_clk_half $reg_outputs
   set_output_delay {*}$reg_clk_arrival -min 0             $reg_outputs
+
+  # The first synchronizer stages take any arrival of the resets. Elsewhere
+  # the resets bypass the synchronizers in test and keep their hold checks.
+  set_false_path -hold -from $reset_inputs \
+    -to [get_cells {u_core_reset_sync.first_stage* u_reg_reset_sync.first_stage*}]
 } else {
   # Equalizer, west edge
   set_input_delay  {*}$clk_arrival -max 650 $equalizer_inputs

@@ -304,7 +304,7 @@ foreach name $broadcast_registers {
   lappend loop_registers [dict get $registers $name]
 }
 
-utl::info FLW 920 "Cloning [dict size $registers] registers, [llength $broadcast_registers] of them broadcast."
+utl::info FLW 940 "Cloning [dict size $registers] registers, [llength $broadcast_registers] of them broadcast."
 
 # ----------------------------------------------------------------------------
 # Groups and clone places, from the placed timing
@@ -428,9 +428,6 @@ proc replicate::add_stage {master input loads name point} {
   return $net
 }
 
-lassign $::env(TIELO_CELL_AND_PORT) tie_cell tie_pin
-set tie_master [$db findMaster $tie_cell]
-
 # Each copy drives only a buffer and an inverter beside it, one for each
 # polarity of its loads. Its QN is weak (x1), and the resizer cannot size
 # the flop because SDF* are dont_use.
@@ -475,7 +472,7 @@ foreach plan $plans {
       odb::dbNet_destroy $net
     }
   }
-  lappend repair [[$inst findITerm D] getNet]
+  lappend repair [[[$inst findITerm D] getNet] getName]
 
   set counts  {}
   set replica 0
@@ -498,15 +495,23 @@ foreach plan $plans {
         }
       }
       if {[$inst findITerm SE] ne "NULL"} {
-        lappend repair [[$inst findITerm SE] getNet]
+        lappend repair [[[$inst findITerm SE] getNet] getName]
       }
 
-      # Serial input tied low, as after the scan swap
-      if {[$driver findITerm SI] ne "NULL"} {
-        set tie [odb::dbInst_create $block $tie_master [replicate::unique_name "${label}_tie"]]
+      # Serial input tied like the original's, with a tie cell of its own.
+      # The place stage erases TIELO_CELL_AND_PORT, so the cell is taken
+      # from the original.
+      set serial [$inst findITerm SI]
+      if {$serial ne "NULL"} {
+        set tie_driver [replicate::output_pin_of_net [$serial getNet]]
+        if {$tie_driver eq "NULL" || [llength [lmap iterm [[$tie_driver getInst] getITerms] {
+              expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+          utl::error FLW 945 "Serial input of $name is not tied, so it cannot be cloned before the scan stitch."
+        }
+        set tie [odb::dbInst_create $block [[$tie_driver getInst] getMaster] [replicate::unique_name "${label}_tie"]]
         replicate::place_at $tie [lindex $places $index]
         set tie_net [odb::dbNet_create $block [replicate::unique_name "${label}_si"]]
-        [$tie findITerm $tie_pin] connect $tie_net
+        [$tie findITerm [[$tie_driver getMTerm] getName]] connect $tie_net
         [$driver findITerm SI] connect $tie_net
       }
 
@@ -514,15 +519,15 @@ foreach plan $plans {
       [replicate::register_output $driver] connect $driver_net
       lappend clones $driver
     }
-    lappend repair $driver_net
+    lappend repair [$driver_net getName]
 
     set inverted [lmap load $group {expr {[lindex $load 2] ? $load : [continue]}}]
     set direct   [lmap load $group {expr {[lindex $load 2] ? [continue] : $load}}]
     if {[llength $direct]} {
-      lappend repair [replicate::add_stage $buffer_master $driver_net $direct "${label}_buf" [replicate::inst_um $driver]]
+      lappend repair [[replicate::add_stage $buffer_master $driver_net $direct "${label}_buf" [replicate::inst_um $driver]] getName]
     }
     if {[llength $inverted]} {
-      lappend repair [replicate::add_stage $inverter_master $driver_net $inverted "${label}_inv" [replicate::inst_um $driver]]
+      lappend repair [[replicate::add_stage $inverter_master $driver_net $inverted "${label}_inv" [replicate::inst_um $driver]] getName]
     }
 
     if {$index == $keep} {
@@ -550,16 +555,16 @@ foreach id $messages {
   suppress_message RSZ $id
 }
 foreach net [lsort -unique $repair] {
-  set timing_net [sta::find_net [$net getName]]
+  set timing_net [sta::find_net $net]
   if {$timing_net eq "NULL" || $timing_net eq ""} {
-    utl::error FLW 924 "Net [$net getName] is missing from the timing graph."
+    utl::error FLW 944 "Net $net is missing from the timing graph."
   }
   rsz::repair_net_cmd $timing_net $max_length 0 0
 }
 foreach id $messages {
   unsuppress_message RSZ $id
 }
-utl::info FLW 923 "Inserted [expr {[llength [$block getInsts]] - $cells_before}] buffers on [llength [lsort -unique $repair]] nets of the clones."
+utl::info FLW 943 "Inserted [expr {[llength [$block getInsts]] - $cells_before}] buffers on [llength [lsort -unique $repair]] nets of the clones."
 
 # ----------------------------------------------------------------------------
 # Report and check
@@ -579,8 +584,8 @@ foreach inst [concat $loop_registers $clones] {
   }
 }
 if {[llength $over]} {
-  utl::error FLW 921 "Loop registers over $load_limit loads: [join $over {, }]."
+  utl::error FLW 941 "Loop registers over $load_limit loads: [join $over {, }]."
 }
 
 estimate_parasitics -placement
-utl::info FLW 922 "Added [llength $clones] register clones in [expr {([clock milliseconds] - $start) / 1000}] s."
+utl::info FLW 942 "Added [llength $clones] register clones in [expr {([clock milliseconds] - $start) / 1000}] s."
