@@ -34,6 +34,6 @@
   "macros": ["fakeram7_256x32", "cfr_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/cfr_top/config.mk", "sdc": ["constraints/cfr_top.sdc"]},
-  "goal": {"figure": "bench_loop_latency_cycles", "claimed": 10},
+  "goal": {"figure": "bench_loop_latency_cycles", "claimed": 11},
   "lineage": {"kind": "own", "documents": []}
 }

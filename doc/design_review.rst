@@ -91,7 +91,7 @@ test or run that covers each one. Bench runs are ``tb/cfr_top_tb.sv`` with
      - high
      - T6 is split into T6 (sum), T7 (gear shift, integrator, proportional)
        and T8 (frequency, phase step, broadcast). The loop latency is 10
-       cycles against 22.
+       cycles against 22, and 11 since the T6 split of R16.
      - placed timing; ``FIGURE loop_latency_cycles`` of run ``workload``
    * - R8
      - A 3:2 core at 54% is 308 x 462 um, but 8 rows of 48 um tiles with
@@ -166,12 +166,12 @@ are left out of the table.
      - run ``power_step``; model test of the freeze
    * - R13
      - Lane 0's phasor is the base phase alone, which takes the new frequency
-       one edge after the other lanes. Its correction arrives 11 cycles after
+       one edge after the other lanes. Its correction arrives 12 cycles after
        its sample, and later when the next sample is invalid.
      - medium
      - Open. The specification states the loop latency as measured at the
-       ports (10 cycles, the first derotated lane that changes) and lane 0's
-       11. A phase step from the new frequency would cost a 22-bit add in T8.
+       ports (11 cycles, the first derotated lane that changes) and lane 0's
+       12. A phase step from the new frequency would cost a 22-bit add in T8.
      - bench ``workload``, ``FIGURE loop_latency_cycles``
    * - R14
      - The stage table puts the DFT partial sums in T6, so a per-stage report
@@ -191,15 +191,24 @@ are left out of the table.
        fix and changes a reset value.
      - none yet
    * - R16
-     - Splitting T6 into registered row-pair sums adds a cycle (loop latency
-       11) and a stage to the names T0 to T10, and leaves each half with about
-       310 ps of slack, which threatens the stage balance unless work moves
-       into the new stage. A single-cycle compressor tree does not shorten
-       the 300 um of wire from the corner lanes.
-     - low
-     - Open. Neither fix is taken yet. A compressor tree built in arrival
-       order and kept as its own module is to be tried at placement first.
-     - next top placement
+     - The T6 error sum adds the 16 lane errors into one 20-bit register, and
+       the tiles span about 420 um north-south. After placement it missed by
+       16 to 70 ps, but with the parasitics of global routing by 364 to
+       425 ps, because the nets of its adder tree cross 200 um and more. A
+       single-cycle compressor tree does not shorten that wire. Splitting T6
+       into registered row-pair sums adds a cycle and a stage.
+     - high
+     - T6 is split as the lane power sum is. T6a registers four 18-bit
+       partial sums, each over the four lanes of two adjacent tile rows, and
+       T6b registers their 20-bit total. The loop latency becomes 11 cycles
+       against the bound of 22. ``frozen_t6`` is registered once more, so
+       that it stays aligned with ``s6`` and the update still ignores the
+       error of a sample that trips the freeze (specification sections 3.3,
+       3.5 and 3.7). The stage names keep T0 to T10, with T6a and T6b in
+       place of T6, and both count in the stage balance.
+     - run ``workload``, ``FIGURE loop_latency_cycles``; run
+       ``power_step`` and model test of the freeze; routed timing and
+       per-stage slack report of the next top placement
 
 3 Second review of the plan
 ===========================

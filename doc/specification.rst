@@ -105,16 +105,18 @@ the derotated symbols of the sample whether or not it is valid.
 3.3 Loop path
 -------------
 
-Stage Tn ends in registers at edge t+n, for the sample that is in T0 at edge
-t. The loop latency is 10 cycles. The correction formed from the sample in T0
-at edge t is in the phasor register of lanes 1 to 15 at edge t+10, through the
-lane term ``k * F`` of T9, and derotates the sample in T0 at that edge. When
-that sample is invalid, ``I`` and ``prop`` keep the correction and the next
-valid sample takes it. The bound is 22 cycles. Lane 0's phasor is the base
-phase alone, which takes the new frequency one edge later through the NCO
-step, so lane 0 is corrected at edge t+11 when the sample in T0 at t+10 is
-valid, and with the next valid sample otherwise. At the ports the latency is
-measured from the first derotated lane that changes, which gives 10.
+For the sample that is in T0 at edge t, stages T0 to T5 end in registers at
+edge t+n. The error sum takes two stages, T6a at edge t+6 and T6b at t+7, and
+each later stage Tn ends at edge t+n+1. The loop latency is 11 cycles. The
+correction formed from the sample in T0 at edge t is in the phasor register
+of lanes 1 to 15 at edge t+11, through the lane term ``k * F`` of T9, and
+derotates the sample in T0 at that edge. When that sample is invalid, ``I``
+and ``prop`` keep the correction and the next valid sample takes it. The bound
+is 22 cycles. Lane 0's phasor is the base phase alone, which takes the new
+frequency one edge later through the NCO step, so lane 0 is corrected at edge
+t+12 when the sample in T0 at t+11 is valid, and with the next valid sample
+otherwise. At the ports the latency is measured from the first derotated lane
+that changes, which gives 11.
 
 The loop-path registers of each stage are those named in the table, and a
 stage's figure for the stage balance is the worst setup slack over them. The
@@ -130,8 +132,9 @@ T2     tile     complex square ``s`` of each polarization
 T3     tile     second complex square ``z`` (fourth power), ``link_out``
 T4     tile     the two cross products of each polarization, DFT share
 T5     tile     difference and polarization sum, lane error ``red_err``
-T6     top      error sum ``s6``; DFT partial sums
-T7     top      integrator ``I``, proportional term ``prop``, gear; DFT input sum
+T6a    top      error partial sums ``pe``; DFT partial sums
+T6b    top      error sum ``s6``; DFT input sum
+T7     top      integrator ``I``, proportional term ``prop``, gear
 T8     top      frequency ``F``, base phase ``P`` (broadcast registers)
 T9     tile     lane phase in carry-select form
 T10    tile     carry select, quarter-wave table, phasor ``c``, ``s``
@@ -205,9 +208,17 @@ Wrap register (T4 endpoint)
    Tile 0 takes ``link_in = wrap_z`` and ``link_in_valid = wrap_loaded``.
    Tile k (k > 0) takes ``link_out`` and ``link_out_valid`` of tile k-1.
 
-T6
-   ``s6 <= sum of red_err over 16 lanes`` (20 bits, exact),
-   ``v6 <= red_valid(0)``, ``frozen_t6 <= frozen`` (section 3.7).
+The lane errors are summed in two stages over the lane groups of the power
+monitor (section 3.7), so that each partial sum is registered beside its two
+tile rows.
+
+T6a
+   ``pe(j) <= red_err(2j) + red_err(2j+1) + red_err(14-2j) +
+   red_err(15-2j)`` for j = 0 to 3 (18 bits, exact),
+   ``v6a <= red_valid(0)``, ``frozen_t6a <= frozen``.
+T6b
+   ``s6 <= pe(0) + pe(1) + pe(2) + pe(3)`` (20 bits, exact),
+   ``v6 <= v6a``, ``frozen_t6 <= frozen_t6a`` (section 3.7).
 
 T7
    ``kp`` and ``ki`` are the 4-bit fields of the current gear in
@@ -318,16 +329,18 @@ and ``frozen_t6`` blocks the loop update at T7 (section 3.5).
 
 A sample in T0 at edge t reaches ``S`` at t+4, and a trip on that ``S`` sets
 ``frozen`` at t+5. The tiles register the error of that sample at the same
-edge from ``frozen`` before it, so the error is not zeroed and reaches ``s6``
-at t+6. ``frozen_t6`` is set at that edge, so the update at t+7 ignores the
-error. The tiles zero the error of the sample in T0 at edge t+1 and of every
-later sample until ``frozen`` clears. No sample of a transient that trips the
+edge from ``frozen`` before it, so the error is not zeroed and reaches ``pe``
+at t+6 and ``s6`` at t+7. ``frozen_t6`` follows ``frozen`` two edges later
+and is set at t+7 with that ``s6``, so the update at t+8 ignores the error.
+The tiles zero the error of the sample in T0 at edge t+1 and of every later
+sample until ``frozen`` clears. No sample of a transient that trips the
 detector on its first sample therefore reaches the integrator or ``prop``.
 Each earlier sample of a slower transient whose ``S`` did not trip still
-reaches the loop.
+reaches the loop, because ``frozen_t6`` is still clear at t+6, when the error
+of the sample in T0 at t-1 is in ``s6``.
 
-When ``frozen`` clears at edge r, ``frozen_t6`` clears at r+1. The first
-error that is not zeroed is registered at r+1 and updates the loop at r+3.
+When ``frozen`` clears at edge r, ``frozen_t6`` clears at r+2. The first
+error that is not zeroed is registered at r+1 and updates the loop at r+4.
 Register writes, context restores and DFT loads act on the integrator and
 gear while the loop is frozen, with the priorities of sections 3.5 and 3.6.
 
@@ -373,9 +386,9 @@ which is then dropped.
 ------------------------------
 
 ``dft_decim`` sums the DFT share ``red_z4`` of the 16 lanes, I and Q
-separately and exactly, in two stages. At T6 it registers four 14-bit partial
+separately and exactly, in two stages. At T6a it registers four 14-bit partial
 sums over the same lane groups as the power monitor of section 3.7, together
-with ``red_valid(0)``. At T7 it registers their 16-bit total with the delayed
+with ``red_valid(0)``. At T6b it registers their 16-bit total with the delayed
 valid. Two valid totals are paired into one decimated sample,
 ``dn = sat16(rne(first + second, 1))``, one for each 32 symbols. A DFT clear
 restarts the pairing.

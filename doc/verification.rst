@@ -213,8 +213,8 @@ independently of the vectors:
   of a group, and that each word is used by at least 32 groups.
 
 The group applied on ``eq_`` line M is derotated with the frequency shown on
-``fb_freq`` on line M+2, and its error reaches ``fb_freq`` on line M+12, so a
-stretch is judged from line M+12 of its first valid line. The phasor turn
+``fb_freq`` on line M+2, and its error reaches ``fb_freq`` on line M+13, so a
+stretch is judged from line M+13 of its first valid line. The phasor turn
 between two symbols is the input's turn less the output's, taken on both
 polarizations. It must lie within a bound of one table step (two half steps
 of 360/1024 degrees), twice the largest angle error of the rounded table

@@ -247,6 +247,9 @@ class Tile:
 
 LANES = 16
 
+# cycles from the first derotated lane that changes to the loop's correction
+LOOP_LATENCY = 11
+
 # partial sums over two adjacent tile rows (row r holds lanes r and 15-r)
 ROW_PAIR_LANES = ((0, 1, 14, 15), (2, 3, 12, 13), (4, 5, 10, 11), (6, 7, 8, 9))
 
@@ -347,6 +350,8 @@ class CfrTop:
         self.wrap_loaded = 0
 
         # err_reduce
+        self.error_groups = [0] * 4
+        self.error_groups_valid = 0
         self.s6 = 0
         self.v6 = 0
 
@@ -355,6 +360,7 @@ class CfrTop:
         self.prop = 0
         self.gear = 0
         self.dwell_count = 0
+        self.frozen_t6a = 0
         self.frozen_t6 = 0
         self.hold = 0
         self.acquired = 0
@@ -577,11 +583,12 @@ class CfrTop:
                 next_ctx_index = wdata & 0xFF
 
         # tile reductions, before the edge
-        err_sum = sum(tile.red_err for tile in tiles)
+        error_groups = []
         z4_groups_i = []
         z4_groups_q = []
         power_groups = []
         for lanes in ROW_PAIR_LANES:
+            error_groups.append(sum(tiles[lane].red_err for lane in lanes))
             z4_groups_i.append(sum(to_signed(tiles[lane].red_z4, 12) for lane in lanes))
             z4_groups_q.append(sum(to_signed(tiles[lane].red_z4 >> 12, 12) for lane in lanes))
             power_groups.append(sum(tiles[lane].red_power for lane in lanes))
@@ -656,7 +663,8 @@ class CfrTop:
         hold = self.hold
         frozen_t6 = self.frozen_t6
         update = v6 and not hold and not frozen_t6
-        self.frozen_t6 = frozen
+        self.frozen_t6 = self.frozen_t6a
+        self.frozen_t6a = frozen
         gear = self.gear
         kp = (self.gear_kp >> (4 * gear)) & 0xF
         ki = (self.gear_ki >> (4 * gear)) & 0xF
@@ -732,8 +740,10 @@ class CfrTop:
             self.loaded = 1
 
         # err_reduce
-        self.s6 = err_sum
-        self.v6 = red_valid0
+        self.s6 = sum(self.error_groups)
+        self.v6 = self.error_groups_valid
+        self.error_groups = error_groups
+        self.error_groups_valid = red_valid0
 
         # burst_ctx
         state = self.state

@@ -14,7 +14,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cfr_model import (DEFAULT_DFT_BINS, ROW_PAIR_LANES, CfrTop, Tile, TopInputs, LANES,
-                       pack_sample, pack_link, phasor, rne, sat, to_unsigned, unpack_sample,
+                       LOOP_LATENCY, pack_sample, pack_link, phasor, rne, sat, to_unsigned, unpack_sample,
                        ADDRESS_ID, ADDRESS_CONTROL, ADDRESS_GEAR_DWELL,
                        ADDRESS_GEAR_KP, ADDRESS_GEAR_KI, ADDRESS_FREEZE, ADDRESS_FREQ,
                        ADDRESS_GEAR, ADDRESS_STATUS, ADDRESS_CTX_INDEX, ADDRESS_CTX_DATA,
@@ -476,7 +476,7 @@ def run_workload(bench):
     for degrees in (22.0, 27.0, 24.0):
         steps.append(measure_step(bench, degrees))
         settle_constant(bench)
-    if any(step['latency'] != 10 for step in steps):
+    if any(step['latency'] != LOOP_LATENCY for step in steps):
         raise BenchError('workload: loop latency %s' % [step['latency'] for step in steps])
     bench.results['steps'] = steps
     bench.run(20)

@@ -15,7 +15,8 @@ import pytest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import generate_vectors as vectors
-from cfr_model import (DEFAULT_DFT_BINS, CfrTop, Tile, TopInputs, rne, sat, usat, unpack_sample, phasor, SINE_TABLE, LANES, ADDRESS_ID, ADDRESS_CONTROL,
+from cfr_model import (DEFAULT_DFT_BINS, CfrTop, Tile, TopInputs, rne, sat, usat, unpack_sample, phasor, SINE_TABLE, LANES,
+                       LOOP_LATENCY, ADDRESS_ID, ADDRESS_CONTROL,
                        ADDRESS_GEAR_DWELL, ADDRESS_GEAR_KP, ADDRESS_GEAR_KI, ADDRESS_FREEZE,
                        ADDRESS_FREQ, ADDRESS_CTX_INDEX, ADDRESS_CTX_DATA)
 
@@ -247,10 +248,13 @@ def test_context_entries_need_a_load_in_their_burst():
     assert model.integrator != 0 and abs(model.integrator - load_integrator) < 3000
 
 
-def test_loop_latency_is_ten_cycles():
+def test_loop_latency_is_the_specified_constant():
+    specification = os.path.join(vectors.REPOSITORY, 'doc', 'specification.rst')
+    with open(specification) as handle:
+        assert 'The loop latency is %d cycles.' % LOOP_LATENCY in handle.read()
     steps = top_run('workload').results['steps']
     assert len(steps) == 3
-    assert [step['latency'] for step in steps] == [10, 10, 10]
+    assert [step['latency'] for step in steps] == [LOOP_LATENCY] * 3
     for step in steps:
         assert step['first_change'] == step['step_line'] + 5
 
@@ -295,31 +299,38 @@ def test_freeze_zeroes_errors_from_the_sample_after_the_trip():
 
     # the tripping sample still reaches s6, the next one is zeroed
     assert any(history[t + 5]['errors'])
-    assert history[t + 6]['s6'] == sum(history[t + 5]['errors'])
+    assert history[t + 7]['s6'] == sum(history[t + 5]['errors'])
     for line in range(t + 6, t + 6 + 16):
         assert history[line - 1]['frozen']
         assert not any(history[line]['errors'])
 
+    # the sample before the trip still updates the loop
+    before_trip = history[t + 6]
+    ki = (bench.model.gear_ki >> (4 * before_trip['gear'])) & 0xF
+    assert before_trip['v6'] and not before_trip['hold']
+    assert history[t + 7]['integrator'] == sat(before_trip['integrator'] + rne(before_trip['s6'], ki), 22)
+    assert history[t + 7]['dwell'] == before_trip['dwell'] + 1
+
     # the loop ignores the error of the tripping sample
-    trip_sample = history[t + 6]
+    trip_sample = history[t + 7]
     kp = (bench.model.gear_kp >> (4 * trip_sample['gear'])) & 0xF
     ki = (bench.model.gear_ki >> (4 * trip_sample['gear'])) & 0xF
     assert trip_sample['v6'] and not trip_sample['hold']
     assert rne(trip_sample['s6'], kp) != 0
     assert rne(trip_sample['s6'], ki) != 0
-    assert history[t + 7]['integrator'] == trip_sample['integrator']
-    assert history[t + 7]['prop'] == 0
+    assert history[t + 8]['integrator'] == trip_sample['integrator']
+    assert history[t + 8]['prop'] == 0
 
     # the loop stands still while frozen and resumes after the release
     release = next(line for line in range(t + 6, len(history)) if not history[line]['frozen'])
-    assert release + 3 < len(history)
+    assert release + 4 < len(history)
     dwell = trip_sample['dwell']
     assert trip_sample['gear'] < 7 and dwell + 2 < bench.model.gear_dwell
-    for line in range(t + 7, release + 2):
+    for line in range(t + 8, release + 3):
         assert history[line]['integrator'] == trip_sample['integrator']
         assert history[line]['prop'] == 0
         assert history[line]['dwell'] == dwell
-    for line in range(release + 2, release + 4):
+    for line in range(release + 3, release + 5):
         before = history[line - 1]
         ki = (bench.model.gear_ki >> (4 * before['gear'])) & 0xF
         kp = (bench.model.gear_kp >> (4 * before['gear'])) & 0xF
@@ -408,7 +419,7 @@ def test_proportional_term_reaches_valid_groups_across_gaps():
 
         # Each value of fb_freq reaches the group of a valid line
         used = set(line + 2 for line in groups)
-        changes = [line for line in range(groups[0] + 12, groups[-1] + 3)
+        changes = [line for line in range(groups[0] + 13, groups[-1] + 3)
                    if fb_freq[line] != fb_freq[line - 1]]
         assert len(changes) > 40
         for first, following in zip(changes, changes[1:]):

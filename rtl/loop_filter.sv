@@ -36,6 +36,7 @@ module loop_filter (
 
   logic [3:0]  kp_shift;
   logic [3:0]  ki_shift;
+  logic        frozen_t6a;
   logic        frozen_t6;
   logic        update;
   logic [34:0] kp_aligned;
@@ -52,14 +53,16 @@ module loop_filter (
   logic        bank_enable;
   logic        bank_clk;
 
-  // Freeze aligned to the T6 error sum
+  // Freeze aligned to the T6b error sum
   // The freeze flag rises one edge too late to zero the tripping sample in
   // the tiles, so that sample's error is dropped here at T7.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      frozen_t6 <= 1'b0;
+      frozen_t6a <= 1'b0;
+      frozen_t6  <= 1'b0;
     end else begin
-      frozen_t6 <= freeze;
+      frozen_t6a <= freeze;
+      frozen_t6  <= frozen_t6a;
     end
   end
 

@@ -28,9 +28,9 @@ module cfr_top_tb;
 
   // Loop timing seen from the ports. The group applied on eq line M is
   // derotated with the frequency that fb_freq shows on line M+2, and the
-  // error of that group reaches fb_freq on line M+12.
+  // error of that group reaches fb_freq on line M+13.
   localparam int FreqLeadLines    = 2;
-  localparam int ErrorToFreqLines = 12;
+  localparam int ErrorToFreqLines = 13;
   localparam int PeriodicMinimum  = 40;
   localparam int AddressFreq      = 8'h06;
 

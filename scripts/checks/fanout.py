@@ -15,7 +15,7 @@ import sys
 
 import odb
 
-from loop_table import TableError, read_table, stage_of
+from loop_table import TableError, read_table, stage_of, stage_order
 
 LOAD_LIMIT = 16
 
@@ -83,8 +83,7 @@ def check_level(level, path, rows, options, failures):
     if not counted:
         failures.append(f"no loop-path flop of the {level} found in {path}")
         return
-    order = lambda stage: int(stage[1:])
-    wanted = sorted({stage for stage, row_level, _ in rows if row_level == level}, key=order)
+    wanted = sorted({stage for stage, row_level, _ in rows if row_level == level}, key=stage_order)
     print(f"  {'stage':6} {'flops':>5} {'over':>5} {'most':>5}  flop with the most loads")
     for stage in wanted:
         entries = sorted((entry for entry in counted if entry[1] == stage), key=lambda entry: (-entry[0], entry[2]))

@@ -7,6 +7,9 @@ from pathlib import Path
 
 TABLE = Path(__file__).resolve().parent / "loop_registers.txt"
 
+# A stage is Tn, or Tn with a letter when one index spans two register stages
+STAGE = r"T\d+[a-z]?"
+
 
 class TableError(Exception):
     pass
@@ -19,7 +22,7 @@ def read_table(path=TABLE):
         if not line or line.startswith("#"):
             continue
         words = line.split()
-        if len(words) != 3 or not re.fullmatch(r"T\d+", words[0]) or words[1] not in ("tile", "top", "block"):
+        if len(words) != 3 or not re.fullmatch(STAGE, words[0]) or words[1] not in ("tile", "top", "block"):
             raise TableError(f"{path}:{count}: cannot read '{line}'")
         try:
             pattern = re.compile(words[2])
@@ -29,6 +32,11 @@ def read_table(path=TABLE):
     if not rows:
         raise TableError(f"{path} names no register")
     return rows
+
+
+def stage_order(stage):
+    found = re.fullmatch(r"T(\d+)([a-z]?)", stage)
+    return int(found.group(1)), found.group(2)
 
 
 def stage_of(name, level, rows):

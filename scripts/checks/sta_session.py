@@ -9,6 +9,8 @@ import subprocess
 from dataclasses import dataclass, field
 from pathlib import Path
 
+from loop_table import STAGE
+
 ROOT = Path(__file__).resolve().parents[2]
 CHECKS = ROOT / "scripts" / "checks"
 TIMING_SCRIPT = CHECKS / "timing.tcl"
@@ -187,7 +189,7 @@ def read_report(path):
             ended = True
         elif key in SCALARS and len(words) == 2 and re.fullmatch(SCALARS[key], words[1]):
             report[key] = words[1] if key in ("design", "mode", "corner") else number(words[1])
-        elif (key == "stage" and len(words) == 7 and re.fullmatch(r"T\d+", words[1])
+        elif (key == "stage" and len(words) == 7 and re.fullmatch(STAGE, words[1])
               and words[2] in ("tile", "top", "block") and re.fullmatch(rf"{NUMBER}|unconstrained", words[3])
               and words[4].isdigit()):
             report["stages"].append({"stage": words[1], "level": words[2], "slack_ps": number(words[3]),

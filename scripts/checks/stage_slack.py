@@ -12,7 +12,7 @@ import argparse
 import sys
 from pathlib import Path
 
-from loop_table import TableError, read_table
+from loop_table import TableError, read_table, stage_order
 from sta_session import (ROOT, CheckError, Session, annotation_failures, corner_path, platform_libraries,
                          read_report, run_sessions)
 
@@ -98,7 +98,7 @@ def main():
     rows = [row for report in reports for row in report["stages"]]
     figures = {}
     print(f"{'stage':6} {'level':6} {'endpoints':>9} {'slack ps':>9}  worst endpoint, from")
-    for row in sorted(rows, key=lambda row: (int(row["stage"][1:]), row["level"])):
+    for row in sorted(rows, key=lambda row: (stage_order(row["stage"]), row["level"])):
         slack = row["slack_ps"]
         print(f"{row['stage']:6} {row['level']:6} {row['endpoints']:9d} "
               f"{'unconstrained' if slack is None else f'{slack:9.1f}':>9}  {row['worst']}, {row['start']}")
@@ -122,7 +122,7 @@ def main():
         loosest = max(figures, key=figures.get)
         spread = figures[loosest] - figures[tightest]
         print()
-        print(" ".join(f"{stage} {figures[stage]:.1f}" for stage in sorted(figures, key=lambda s: int(s[1:]))))
+        print(" ".join(f"{stage} {figures[stage]:.1f}" for stage in sorted(figures, key=stage_order)))
         print(f"tightest {tightest} {figures[tightest]:.1f} ps, loosest {loosest} {figures[loosest]:.1f} ps, "
               f"spread {spread:.1f} ps, limit below {BALANCE_LIMIT_PS:.0f} ps")
         if spread >= BALANCE_LIMIT_PS:

@@ -126,7 +126,8 @@ def top(stage_chains):
     links = [f"link_{lane}" for lane in range(TILES)]
     errors = [f"error_{lane}" for lane in range(TILES)]
     wrap = netlist.flop("T4", "wrap_z[0]$_SDFFE_PN0P_", links[-1])
-    error_sum = netlist.flop("T6", "u_err_reduce.error_sum[0]$_SDFF_PN0_", netlist.gate(errors[0], errors[1]))
+    group_sum = netlist.flop("T6a", "u_err_reduce.group_sum[0][0]$_SDFF_PN0_", netlist.gate(errors[0], errors[1]))
+    error_sum = netlist.flop("T6b", "u_err_reduce.error_sum[0]$_SDFF_PN0_", group_sum)
     integrator = netlist.flop("T7", "u_loop_filter.integrator[0]$_SDFFE_PN0P_", error_sum)
     frequency = netlist.flop("T8", "u_nco.freq[0]$_SDFF_PN0_", integrator)
     netlist.flop("T8", "u_nco.phase[4]$_SDFF_PN0_", frequency, "phase")

@@ -15,7 +15,7 @@ def test_good_log_passes():
 
 @pytest.mark.parametrize("log, message", [
     ("bench_slow_loop.log", "loop_latency_cycles is 23, above 22"),
-    ("bench_off_spec.log", "loop_latency_cycles is 12, the specification gives 10"),
+    ("bench_off_spec.log", "loop_latency_cycles is 12, the specification gives 11"),
     ("bench_gaps.log", "symbols_per_cycle is 15.875, wanted 16"),
     ("bench_no_latency.log", "no FIGURE loop_latency_cycles"),
     ("bench_failed.log", "the run did not pass"),
@@ -40,4 +40,4 @@ def test_latency_not_stated_fails(tmp_path):
 def test_direct_run_passes(tmp_path):
     code, output = python_check("bench_figures.py", "--run", "--build", tmp_path)
     assert code == 0, output
-    assert "loop_latency_cycles  10" in output
+    assert "loop_latency_cycles  11" in output

@@ -19,6 +19,7 @@ TILE_FLOPS = {
 
 TOP_FLOPS = {
     "wrap_z[0]$_SDFFE_PN0P_": {"loads": 1},
+    "u_err_reduce.group_sum[0][0]$_SDFF_PN0_": {"loads": 2},
     "u_err_reduce.error_sum[0]$_SDFF_PN0_": {"loads": 2},
     "u_loop_filter.integrator[0]$_SDFFE_PN0P_": {"loads": 3},
 }

@@ -12,10 +12,11 @@ def test_balanced_report_passes():
     code, output = python_check("stage_slack.py", "--report", CASES / "stages_balanced.rpt")
     assert code == 0, output
     assert "spread 137.5 ps" in output
+    assert "T5 45.0 T6a 22.5 T6b 12.5 T7 30.0" in output
 
 
 @pytest.mark.parametrize("report, message", [
-    ("stages_spread.rpt", "stages T6 and T0 differ by 337.5 ps"),
+    ("stages_spread.rpt", "stages T6b and T0 differ by 337.5 ps"),
     ("stages_missing.rpt", "no figure for stage T7"),
     ("stages_unconstrained.rpt", "stage T9 has no constrained tile endpoint"),
     ("stages_truncated.rpt", "has no end line"),
@@ -40,13 +41,13 @@ def test_balanced_design_passes(tmp_path):
     inputs = synthetic_design.write(tmp_path / "design")
     code, output = python_check("stage_slack.py", *flags(inputs), "--ideal-clocks", "--out", tmp_path / "out")
     assert code == 0, output
-    for stage in ("T0", "T4", "T6", "T9", "T10"):
+    for stage in ("T0", "T4", "T6a", "T6b", "T9", "T10"):
         assert f"\n{stage} " in output
 
 
 def test_slow_stage_fails(tmp_path):
-    inputs = synthetic_design.write(tmp_path / "design", top_chains={"T6": 25})
+    inputs = synthetic_design.write(tmp_path / "design", top_chains={"T6b": 25})
     code, output = python_check("stage_slack.py", *flags(inputs), "--ideal-clocks", "--out", tmp_path / "out")
     assert code != 0, output
-    assert "tightest T6" in output
-    assert "STAGE SLACK FAIL: stages T6 and" in output
+    assert "tightest T6b" in output
+    assert "STAGE SLACK FAIL: stages T6b and" in output
