@@ -8,11 +8,12 @@ Ixworth-CFR runs
 =================
 
 Every run that decided something is listed here, failed ones too, with a
-record of its own in this folder. Timing is setup and hold at the slow and
-fast corners of the flow's own report after placement, with ideal clocks, so
-every figure is an estimate until a clock tree is built. Area is the placed
-standard-cell area without taps. Overflow is from global routing where it was
-run, and DRC counts start with detailed routing, which no run has reached.
+record of its own in this folder. Up to run top-r5, timing is the flow's own
+report after placement with ideal clocks. Runs ending in ``sign-off`` give the
+sign-off command's figures on the final layout with extracted parasitics
+(setup at SS, hold at FF, functional mode); ``runs/signoff.csv`` holds the
+recorded figures of those runs. Area is the standard-cell area without taps
+and fill. DRC counts the router's violations after detailed routing.
 
 The runs are listed in the following table.
 
@@ -27,6 +28,13 @@ top-r2     top        placement   -402.7    -15,967    -13.4      n/a       n/a 
 top-r3     top        placement   -280.0    -20,045    n/a        n/a       n/a    27,147     4,143 (synth)
 top-r4     top        placement   -72.9     -2,628     -14.1      n/a       n/a    33,235     4,012.2
 top-r5     top        placement   -69.7     -4,418     -14.0      n/a       n/a    33,036     3,996.9
+tile-r3    tile       GDS         -16.8     -248       +9.0       0         0      18,484     2,072.6
+top-c1     top        clock tree  -128.6    n/a        -37.1      n/a       n/a    n/a        n/a
+top-t1     top        clock tree  -47.4     n/a        n/a        n/a       n/a    n/a        n/a
+top-t2     top        global rt.  -422      n/a        n/a        0         n/a    n/a        n/a
+tile-f1    tile       sign-off    -17.7     -22.4      +7.4       0         0      19,362     2,334.2
+top-f0     top        sign-off    -382.0    -9,416     -17.1      0         0      35,179     4,420.5
+top-f1     top        sign-off    -56.5     -3,019     -13.8      0         0      34,445     4,386.3
 =========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
 
 Records:
@@ -39,3 +47,10 @@ Records:
 * ``top-r3.rst``: repair on the functional paths; T6 remains the limit.
 * ``top-r4.rst``: ABC's area script at the top, WNS -72.9 ps.
 * ``top-r5.rst``: the committed top with the freeze gating, WNS -69.7 ps.
+* ``tile-r3.rst``: the first routed tile, and the tighter output budgets.
+* ``top-c1.rst``: clock tree trials, and why the top needs the routed tile's views.
+* ``top-t1.rst``: the top on the routed tile's views.
+* ``top-t2.rst``: replication and scan at the top; T6 at global routing.
+* ``tile-f1.rst``: the tile to GDS and its whole sign-off run.
+* ``top-f0.rst``: the top with the one-stage error sum to GDS and sign-off.
+* ``top-f1.rst``: the top with the two-stage error sum to GDS and sign-off.

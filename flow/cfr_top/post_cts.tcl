@@ -3,8 +3,27 @@
 # ============================================================================
 
 # Each SRAM clock pin joins the leaf net of the register tree whose driver
-# is nearest to it.
+# is nearest to it. The leaf must hang on the SRAM's own clock net through
+# buffers alone, since a leaf behind a clock gate stops with its enable.
 set block [ord::get_db_block]
+
+proc ungated_from {net root} {
+  while {$net ne $root} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
 foreach entry $::sram_clock_pins {
   lassign $entry inst root_net
   set pin_x [lindex [[$inst findITerm clk] getAvgXY] 1]
@@ -25,7 +44,7 @@ foreach entry $::sram_clock_pins {
         break
       }
     }
-    if {!$leaf} continue
+    if {!$leaf || ![ungated_from $net $root_net]} continue
     lassign [$driver_inst getLocation] x y
     set dist [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$dist < $best_dist} {

@@ -10,95 +10,148 @@ new bursts with a sliding DFT or restores a known source from a context SRAM,
 and freezes the loop on a power transient. Two `fakeram7_256x32` macros hold
 the DFT window and the source contexts.
 
-The design is **not signed off**. No level has a clock tree or routing yet,
-and `signoff` has been run only on the function and constraint checks.
+The design is **not signed off**. Both levels have been taken to GDS and
+through a whole `signoff` run. The tile ends SIGNOFF OPEN with one output
+13-18 ps short of its budget, and the top ends SIGNOFF FAIL, mainly on setup,
+clock skew at its port registers and static IR drop (see Status).
 
-![cfr_top after placement, run top-r5](runs/cfr_top_place.png)
+![cfr_top after routing, run top-f1](runs/cfr_top_final.png)
 
-The picture shows the top after placement (run top-r5): the two columns of
-eight tiles, the west band with both SRAMs and the logic, and the power grid
-over everything. The tile after placement is in `runs/cfr_tile_place.png`.
+The picture shows the routed top (run top-f1): two columns of eight tiles,
+the west band with both SRAMs and the loop, DFT and register logic, and the
+power mesh over everything. The routed tile is in `runs/cfr_tile_final.png`.
 
 ## Targets and results
 
-Every figure names the run that made it. Runs are described in `runs/`, and
-the bench figures come from commit `68a0911` and later. Run tile-r2 placed the
-tile RTL of commit `d6d2e7b`, which is unchanged since, and run top-r5 placed
-the top of commit `081992b` with the committed settings. Timing is after
-placement with ideal clocks, so it is an estimate.
+Every figure names the run that made it, and the runs are described in
+`runs/`. Run tile-f1 built the tile of commit `5df3c0c`, whose RTL is unchanged
+since. Run top-f0 built the top of the same commit (error sum in one stage,
+loop latency 10); run top-f1 built the top with the RTL of commit `8fc5883` (error sum in two
+stages, loop latency 11), which is the RTL of this landing, and the flow of
+commit `5df3c0c`. Timing is from
+the sign-off command on the final layouts, with extracted parasitics, unless
+marked otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput | 16 symbols per cycle | 16 | bench `workload`, `FIGURE symbols_per_cycle` |
-| loop latency | at most 22 cycles, constant | 10, equal for 3 phase steps | bench `workload`, `FIGURE loop_latency_cycles` |
+| loop latency | at most 22 cycles, constant | 11, equal for 3 phase steps | bench `workload`, `FIGURE loop_latency_cycles` |
 | data path latency | fixed, documented | 4 cycles (`pr_valid` 5 lines after `eq_valid`) | bench, every run |
-| tile setup at SS | WNS at least -50 ps after placement | -5.75 ps (TNS -14.4 ps) | run tile-r2 |
-| top setup at SS | WNS at least -50 ps after placement | -69.7 ps, set by the T6 error sum (TNS -4,418 ps) | run top-r5 |
-| tile size | 26,000 cells planned | 18,229 placed | run tile-r2 |
-| top size | 19,000 cells planned | 27,369 synthesized, 33,036 placed (`DFT_BINS` = 4) | runs top-r4, top-r5 |
-| SLVT share | at most 32% of cells | tile 26.6%, top 10.8%, whole design about 25% (placed) | runs tile-r2, top-r5 |
-| tile outline | 2:1, 60% utilization | 85.9 x 42.9 um, 60.0% | run tile-r2 |
-| top core | 3:2, 54%, channels at most 12 um | 279.9 x 420.1 um (1.501), 53.9% at the floorplan, every channel within 12 um by `scripts/check_top_floorplan.py` | run top-r4 |
-| stage balance | under 200 ps between loop stages | not measured from a routed database | open |
-| fanout of loop flops | at most 16 loads after replication | not done | open |
-| static IR drop | 1% tile, 2% top | not analysed | open |
+| tile setup at SS | 0 | -17.7 ps, the `red_err[10]` output (5 endpoints) | run tile-f1 |
+| tile hold at FF | 0 | +7.4 ps | run tile-f1 |
+| top setup at SS | 0 | -56.5 ps on the T6a partial sums (127 endpoints, 3.0 ns in all); `scan_out` ports -90.7 ps | run top-f1 |
+| top hold at FF | 0 | -13.8 ps, 58 endpoints, on scan serial inputs and tile `in_data` | run top-f1 |
+| stage balance | under 200 ps between loop stages, routed | 187.3 ps, flat timing of both levels: T4 -110.9 ps (tile to tile link) to T0 +76.5 ps | `make check-stage-slack`, run top-f1 |
+| fanout of loop flops | at most 16 loads after replication | every loop flop at most 16 loads but one tile T10 clone (`u_phasor_gen.sine[3]_rep13`, 17) | `make check-fanout`, runs tile-f1 and top-f1 |
+| tile 28.7%, top 13.4%, whole design 27.2% share | at most 32% of cells | tile 28.7%, top 13.4%, whole design 27.2% | `make check-slvt`, runs tile-f1 and top-f1 |
+| tile outline | 2:1, 60% utilization | 85.9 x 42.9 um, 60.1% at the floorplan, 70.3% final with clones and taps | run tile-f1 |
+| top core | 3:2, 54%, channels at most 12 um | 279.9 x 420.1 um, 54.0% at the floorplan, 54.5% final, every channel within 12 um | run top-f1 |
+| static IR drop | 1% tile, 2% top | tile 0.32%; top 6.3% VDD and 5.8% VSS, fed from bumps on a 50 um grid | run tile-f1, run top-f1 |
+| power, bench workload at TT | none | tile 12.7 mW; top not recorded yet | run tile-f1, run top-f1 |
+| tile size | 26,000 cells planned | 17,563 synthesized, 19,362 in the layout | run tile-f1 |
+| top size | 19,000 cells planned | 27,585 synthesized, 34,445 in the layout (`DFT_BINS` = 4) | run top-f1 |
 
 ## Status
 
 Closed:
 
 - Specification, interface specification, verification plan and design review
-  in `doc/`.
-- Bit-exact, cycle-accurate Python model of both levels in `model/`, with 30
-  tests, and the generator of the bench vectors in `tests/cases/`.
-- RTL of both levels in `rtl/`, at full size.
-- Self-checking benches `tb/cfr_top_tb.sv` (10 runs) and `tb/cfr_tile_tb.sv`
-  (3 runs, all 16 lane indices). `signoff run --only lock,design,bench` passes
-  at both levels, and coverage and mutants pass at both levels.
-- Flow of both levels through placement, with scan flops, the designed
-  floorplan, pins by interface and edge, and the power grid. The tile meets
-  placed timing within the -50 ps aim (-5.75 ps), and the top does not yet
-  (-69.7 ps, run top-r5).
-- A review of the later changes to the architecture (`doc/design_review.rst`,
-  section 2), with its findings fixed or listed as open.
+  in `doc/`, with the cases of a second review of the plan (R17, R18).
+- Bit-exact, cycle-accurate Python model of both levels in `model/`, 36 tests,
+  and the generator of the bench vectors in `tests/cases/`.
+- RTL of both levels at full size in `rtl/`. The proportional term holds
+  through invalid errors (R18), and the T6 error sum is registered in two
+  stages, row-pair partial sums and then the total (R16), which makes the loop
+  latency 11 cycles.
+- Benches `tb/cfr_top_tb.sv` (12 runs) and `tb/cfr_tile_tb.sv` (3 runs, all 16
+  lane indices). Bench, coverage (98.8% lines, 98.0% branches at the top) and
+  mutants pass at both levels.
+- Flow of both levels to GDS (`make signoff`): scan flop swap, designed
+  floorplan, pins by edge, power grids, placement, replication of the broadcast
+  and high-fanout loop registers (`flow/cfr_top/replicate.tcl`), scan chains
+  stitched by location (`flow/common/scan_stitch.tcl`), clock trees with the
+  SRAM clocks hung on the register tree and the tile clock pins driven early
+  by the tile's insertion delay (`flow/cfr_top/tile_clocks.tcl`), routing,
+  fill and GDS. The tile's views are written from its routed database, one
+  corner a session.
+- Scan: 2 chains of 457 and 456 flops in each tile, 44 chains at the top, each
+  flushed by `scripts/scan_shift.py`. The four-state reset run
+  (`make reset-x`) shows no unknown control output after reset.
+- Whole `signoff` runs at both levels (runs tile-f1, top-f0 and top-f1).
+- Project checks (`make check-project`): stage slack, flat timing, fanout,
+  tile 28.7%, top 13.4%, whole design 27.2% share, utilization and channels, bench figures, each seen to fail on
+  bad inputs (`tests/checks`).
 
-Open, with the figure and cause in `signoff/pending` where `signoff` judges
-the item:
+Open, each with its figure and cause in `signoff/pending`:
 
-- Clock trees, scan stitching, replication of the broadcast registers,
-  routing, GDS, views of the routed tile, and a whole `signoff` run at either
-  level.
-- The top's placed setup, set by the T6 error sum, the broadcast into the far
-  tiles and the lane 7 to 8 link (run top-r5).
-- Review findings R13 (lane 0 takes the correction one cycle later than the
-  other lanes), R15 (loop stability at gear 0 near full-scale input) and R16
-  (the choice of T6 fix).
-- The constraint gate does not read the top in shift mode (OpenSTA leaves
-  registers behind a clock gate with its test enable at 1 untimed); `signoff
-  --early` judges those constraints.
-- CI places only the tile, so the top's floorplan check
-  (`scripts/check_top_floorplan.py`: utilization, aspect, channels, tile and
-  SRAM orientation, lane order, keep-outs, pin sides, layers, scan flops) runs
-  with `make top-place` outside CI. It passed on runs top-r4 and top-r5 and
-  was seen to fail on two damaged copies of the top-r4 database.
-- Per-stage slack from routed databases, flat timing, IR drop.
-- Six mutants survive the top bench (listed under Verification).
+- Top setup (run top-f1): the T6a partial sums miss by 56.5 ps, because the
+  row-pair adders sit between tiles up to 100 um apart on routed M2 and M3;
+  the tiles' `scan_out` paths to the north-edge ports miss their functional
+  budget by 90.7 ps; T7 reads -40.9 ps from the register-port request
+  registers under the crossing bound. Flat timing adds the lane-to-lane link
+  (T4, -110.9 ps) and the broadcast into the far tiles (T9, -51.4 ps).
+- Top hold at FF: -13.8 ps on 58 scan serial inputs and tile inputs.
+- In run top-f1 the window SRAM's clock pin was hung on a gated leaf of the
+  tree, so `signoff`'s RTL comparison (macro input `clk`) and the gate-level
+  `registers` run fail. `flow/cfr_top/post_cts.tcl` now accepts only leaves
+  fed through buffers from the SRAM's own clock net; the top has not been
+  rebuilt with it.
+- Clock skew at the port registers (110 ps at the pr bank against 50 ps) and
+  clock slew on a few pr flops.
+- Slew over 320 ps on some top nets into the tiles, whose Liberty views carry
+  no slew limit, and `scan_in[32]` and `scan_in[43]` reach logic without a
+  buffer.
+- Static IR drop at the top: 6.3% (VDD) and 5.8% (VSS) against 2%, with bumps
+  on a 50 um grid. The grid below M7 needs strengthening.
+- The tile's `red_err[10]` output is 17.7 ps short of its 860 ps budget. A
+  scripted ECO was tried and could not repair it at global-routing
+  parasitics; with the two-stage T6 the budget can be relaxed in the next
+  tile build.
+- One tile clone (`u_phasor_gen.sine[3]_rep13`) drives 17 loads.
+- Flat timing of both levels (`make check-flat-timing`) had not finished when
+  these figures were written; the stage slack above comes from the same flat
+  sessions of the stage check.
+- `make signoff` has not yet been run end to end from a clean checkout. The
+  recorded runs were built with `scripts/build_level.sh`; run top-f1's
+  detailed routing was killed once for lack of memory and restarted by hand
+  from its global-routing database, and the constraints and
+  `replicate.tcl` changed after its build (shift-mode reset hold, clone ties),
+  so the next `make signoff` rebuilds the top.
+- Review findings R13 (lane 0 takes the correction one cycle after the other
+  lanes, by design) and R15 (loop stability at gear 0 near full-scale input)
+  stay open.
+- Timing views of the SRAMs are typical only, so paths touching them are
+  estimates.
+
+RTL freeze is declared at commit `8fc5883` (two-stage error sum). The runs of
+this pass call for no further RTL change: what remains open is in the layout,
+the flow and the power grid. A later RTL change must cite the report, review
+finding or failing test that needs it.
 
 ## Using the repository
 
 The project needs OpenROAD-flow-scripts (`FLOW_HOME`, default
 `/opt/orfs/flow`) with its ASAP7 platform, Yosys with `read_slang`,
-Verilator 5, Python 3.11 with pytest and NumPy, and the `signoff` command,
-which is the project's sign-off. Only its `SIGNOFF PASS` signs a level off.
+Verilator 5, Icarus Verilog, Python 3.11 with pytest and NumPy, and the
+`signoff` command, which is the project's sign-off. Only its `SIGNOFF PASS`
+signs a level off.
 
 The test command, which CI runs, is:
 
     make check
 
-It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`
-at both levels, the tile flow through placement with its constraint gate and
-floorplan check, `signoff run --early` on the placed tile and on the top's
-synthesized netlist, and ends with a line of counts.
+It runs the model tests, the tests of the project checks, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, the tile flow through
+placement with its constraint gate, floorplan check and scan shift, the
+four-state reset run, `signoff run --early` on the placed tile and on the top's
+synthesized netlist, and ends with a line of counts. The tests of the
+utilization check need a placed top and run with `make check-tests`.
+
+    make signoff
+
+builds each level to GDS when the hash of its inputs changed
+(`scripts/build_level.sh`), then runs `signoff` whole at both levels and the
+project checks. It takes about two hours on 8 threads.
 
 Flow stages, each rebuilt from the committed files:
 
@@ -106,9 +159,14 @@ Flow stages, each rebuilt from the committed files:
 |---|---|
 | `make tile-synth`, `top-synth` | synthesis |
 | `make tile-floorplan`, `top-floorplan` | outline or core, scan flops, pins, macros, grid |
-| `make tile-place`, `top-place` | placement, then the constraint gate and the floorplan check of the level |
-| `make tile-abstract` | LEF and Liberty of the placed tile, one corner a session |
-| `make tile-image`, `top-image` | picture of the placed block |
+| `make tile-place`, `top-place` | placement with clones and scan chains, then the constraint gate and the floorplan check |
+| `make tile-cts`, `top-cts` | clock tree and repair |
+| `make tile-route`, `top-route` | global and detailed routing |
+| `make tile-final`, `top-final` | fill, final report, GDS |
+| `make tile-abstract` | LEF and Liberty of the routed tile, one corner a session |
+| `make tile-shift`, `top-shift` | scan shift through every chain |
+| `make tile-image`, `top-image`, `*-final-image` | pictures of the placed and routed blocks |
+| `make check-project` | the project checks on the final layouts |
 
 Results are written under `build/`, which is not part of the repository.
 `python3 model/generate_vectors.py` regenerates the vectors.
@@ -117,24 +175,19 @@ Results are written under `build/`, which is not part of the repository.
 
 The benches replay the model's vectors and compare every output in every
 cycle. The top bench also checks the data path latency, the register
-handshake order, the throughput and the loop latency on its own. Coverage and
-mutants pass at both levels. The mutants that survived the last top run, and
-still need better tests, are:
+handshake order, the throughput and the loop latency on its own, that every
+symbol pair after a frequency write turns by the frequency in force, and that
+every proportional term in a gap pattern reaches a valid group. Two mutants
+survive at the top, and no input has been found that shows them:
 
-| mutant | where | why no run catches it yet |
+| mutant | where | why no run catches it |
 |---|---|---|
-| magnitude compare, bit 3 | `rtl/sdft.sv:130` | the DFT reaches the ports only through the peak bin |
-| partial sum bit 11 | `rtl/dft_decim.sv:49` | as above |
-| clear stuck at 1 | `rtl/dft_decim.sv:55` | as above |
-| read-return flag stuck at 1 | `rtl/dft_decim.sv:185` | as above |
-| saturation bound bit 9 | `rtl/cfr_round_sat.sv:40`, in the DFT rotation | no run saturates a DFT bin |
-| idle address capture stuck at 1 | `rtl/reg_if.sv:51` | the held address is read only with a request |
+| saturation bound bit 9, in the DFT rotation | `rtl/cfr_round_sat.sv:40` | the largest bin value is about 24.3 M against a saturation level of 33.55 M |
+| read-return flag reset value | `rtl/dft_decim.sv:185` | it only loads an unused word, which the next pair's read overwrites before the window is full |
 
-The DFT bins are bit-exact in the unit runs written with the RTL, but the top
-vectors see them only through the peak bin, so a twiddle one LSB off passes
-every top run. A weakness of the same kind: the tile's `red_err` and
-`red_power` saturations cannot be reached by any input (the largest values are
-32,760 and 2,048).
+Both are judged unreachable by reasoning, not by a proof. The tile's `red_err`
+and `red_power` saturations cannot be reached by any input either (the
+largest values are 32,760 and 2,048).
 
 ## Layout
 
@@ -142,11 +195,11 @@ every top run. A weakness of the same kind: the tile's `red_err` and
 |---|---|
 | `doc/` | specification, interface, verification plan, design review |
 | `rtl/` | SystemVerilog of both levels, one module per file |
-| `tb/` | testbenches |
+| `tb/` | testbenches, scan shift and four-state reset benches |
 | `model/` | Python model, vector generator and model tests |
-| `tests/cases/` | generated bench vectors |
+| `tests/` | generated bench vectors, inputs and tests of the project checks |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | flow settings and hooks, by level and shared |
 | `signoff/` | sign-off configurations, locked limits, open items |
-| `scripts/` | floorplan check and the CI check |
-| `runs/` | table of runs, their records and pictures |
+| `scripts/` | build, checks, scan shift, reset run and CI scripts |
+| `runs/` | table of runs, their records, sign-off figures and pictures |
