@@ -24,8 +24,9 @@ The flow's repair at global routing stopped at -353.9 ps on the T6 sum, and
 The sum adds 16 lanes from tiles up to 200 um away in one cycle, and its
 nets run on M2 and M3 once routed. The placed estimate (-15.8 ps in run
 top-t2) hid most of this. Equivalence of the cloned netlist, the RTL check,
-gate-level simulation, bench, coverage, mutants, LVS by trace, routing and
-placement passed. Clock skew at the port registers (110 ps at the pr bank),
+gate-level simulation, bench, coverage, mutants, LVS by trace, routing,
+placement and DRC (no judged violation over 250 sampled windows) passed.
+Power on the bench workload was 228.3 mW, the tiles counted at 12.7 mW each. Clock skew at the port registers (110 ps at the pr bank),
 slew, static IR drop (6.8% with the straps as sources) and the unlisted
 register-port crossings failed or stayed open. The project checks read a
 stage spread of 455.5 ps (T6 against T0).

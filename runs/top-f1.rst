@@ -28,7 +28,8 @@ cells (top's own)                  35,179          34,445
 
 ``signoff run signoff/cfr_top.toml --record`` on this layout passed, among
 others, design, structure, size, parasitics, corners, grid, LVS by trace,
-coverage and routing. It failed the RTL comparison on one macro input
+coverage, routing, power, mutants and the register-port crossings. It
+failed the RTL comparison and the equivalence check on one macro input
 (``u_dft_decim.u_window_ram.u_ram/clk``) and the gate-level ``registers``
 run (a wrong peak bin read from STATUS): ``post_cts.tcl`` had hung the window
 SRAM's clock pin on a leaf of the sdft rotation bank's gated clock. The
@@ -47,3 +48,9 @@ spread of 187.3 ps (T4 -110.9 ps to T0 +76.5 ps, flat timing of both levels);
 SLVT passed (whole design 27.2%); utilization and channels passed (top 54.5%
 final); the fanout check found one tile clone with 17 loads; the scan shift
 through all 44 chains of the placed top (18,569 flops) passed.
+
+Flat timing of both levels failed: setup -110.9 ps at SS on the link
+inside the tiles, hold -25.6 ps at FF inside the tiles, and 196 ps of clock
+skew across the levels. The sign-off run's DRC check (over an hour at the
+top in run top-f0) had not finished when this record was written, so the
+run's verdict and its row in ``runs/signoff.csv`` are not recorded.

@@ -11,9 +11,13 @@ and freezes the loop on a power transient. Two `fakeram7_256x32` macros hold
 the DFT window and the source contexts.
 
 The design is **not signed off**. Both levels have been taken to GDS and
-through a whole `signoff` run. The tile ends SIGNOFF OPEN with one output
-13-18 ps short of its budget, and the top ends SIGNOFF FAIL, mainly on setup,
-clock skew at its port registers and static IR drop (see Status).
+through `signoff`. The tile ends SIGNOFF OPEN with one output 17.7 ps short of
+its budget (run tile-f1). The top of the previous RTL ends SIGNOFF FAIL (run
+top-f0, -382 ps on the one-stage error sum), and the top of this RTL (run
+top-f1) fails setup by 56.5 ps, hold, clock skew at its port registers,
+static IR drop and, through one misplaced SRAM clock pin, the RTL and
+gate-level checks; its DRC check had not finished when this was written
+(see Status).
 
 ![cfr_top after routing, run top-f1](runs/cfr_top_final.png)
 
@@ -47,7 +51,7 @@ marked otherwise.
 | tile outline | 2:1, 60% utilization | 85.9 x 42.9 um, 60.1% at the floorplan, 70.3% final with clones and taps | run tile-f1 |
 | top core | 3:2, 54%, channels at most 12 um | 279.9 x 420.1 um, 54.0% at the floorplan, 54.5% final, every channel within 12 um | run top-f1 |
 | static IR drop | 1% tile, 2% top | tile 0.32%; top 6.3% VDD and 5.8% VSS, fed from bumps on a 50 um grid | run tile-f1, run top-f1 |
-| power, bench workload at TT | none | tile 12.7 mW; top not recorded yet | run tile-f1, run top-f1 |
+| power, bench workload at TT | none | tile 12.7 mW; top 228.3 mW with the tiles at 12.7 mW each | run tile-f1, run top-f0 |
 | tile size | 26,000 cells planned | 17,563 synthesized, 19,362 in the layout | run tile-f1 |
 | top size | 19,000 cells planned | 27,585 synthesized, 34,445 in the layout (`DFT_BINS` = 4) | run top-f1 |
 
@@ -77,7 +81,8 @@ Closed:
 - Scan: 2 chains of 457 and 456 flops in each tile, 44 chains at the top, each
   flushed by `scripts/scan_shift.py`. The four-state reset run
   (`make reset-x`) shows no unknown control output after reset.
-- Whole `signoff` runs at both levels (runs tile-f1, top-f0 and top-f1).
+- Whole `signoff` runs at both levels (runs tile-f1 and top-f0), and every
+  check but DRC on run top-f1.
 - Project checks (`make check-project`): stage slack, flat timing, fanout,
   tile 28.7%, top 13.4%, whole design 27.2% share, utilization and channels, bench figures, each seen to fail on
   bad inputs (`tests/checks`).
@@ -93,7 +98,8 @@ Open, each with its figure and cause in `signoff/pending`:
 - Top hold at FF: -13.8 ps on 58 scan serial inputs and tile inputs.
 - In run top-f1 the window SRAM's clock pin was hung on a gated leaf of the
   tree, so `signoff`'s RTL comparison (macro input `clk`) and the gate-level
-  `registers` run fail. `flow/cfr_top/post_cts.tcl` now accepts only leaves
+  `registers` run fail, and so does the equivalence check on that pin.
+  `flow/cfr_top/post_cts.tcl` now accepts only leaves
   fed through buffers from the SRAM's own clock net; the top has not been
   rebuilt with it.
 - Clock skew at the port registers (110 ps at the pr bank against 50 ps) and
@@ -108,9 +114,11 @@ Open, each with its figure and cause in `signoff/pending`:
   parasitics; with the two-stage T6 the budget can be relaxed in the next
   tile build.
 - One tile clone (`u_phasor_gen.sine[3]_rep13`) drives 17 loads.
-- Flat timing of both levels (`make check-flat-timing`) had not finished when
-  these figures were written; the stage slack above comes from the same flat
-  sessions of the stage check.
+- Flat timing of both levels (`make check-flat-timing`, runs tile-f1 and
+  top-f1) fails: setup -110.9 ps at SS on the lane-to-lane link inside the
+  tiles (the tile alone reads +9.1 ps against its `link_in` budget), hold
+  -25.6 ps at FF inside the tiles (+7.4 ps alone), and 196 ps of clock skew
+  between the registers of both levels at SS.
 - `make signoff` has not yet been run end to end from a clean checkout. The
   recorded runs were built with `scripts/build_level.sh`; run top-f1's
   detailed routing was killed once for lack of memory and restarted by hand
