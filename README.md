@@ -103,8 +103,7 @@ Open, each with its figure and cause in `signoff/pending`:
   fed through buffers from the SRAM's own clock net; the top has not been
   rebuilt with it.
 - Clock skew at the port registers (66 ps at the pr bank against 50 ps, run
-  top-f1) and
-  clock slew on a few pr flops.
+  top-f1) and clock slew on a few pr flops.
 - Slew over 320 ps on some top nets into the tiles, whose Liberty views carry
   no slew limit, and `scan_in[32]` and `scan_in[43]` reach logic without a
   buffer.
