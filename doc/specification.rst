@@ -546,8 +546,9 @@ straps over the tiles and the rows, and an M8 and M9 mesh that carries power
 only. The static drop is shared out as 1.0% inside a tile and 2.0% at the top,
 so the sum stays within 3% per rail, with each SRAM counted at 3 mW. The top
 is fed through flip-chip bumps on a 50 um grid for each rail, the VSS grid
-offset by half a pitch in both directions, and each bump lands on the nearest
-M9 strap of its rail. The tile is fed over its M6 straps from the top's grid.
+offset by half a pitch in both directions. Each bump's 16 um pad lands on the
+nearest M9 strap of its rail. The tile is fed over its M6 straps from the
+top's grid.
 
 9 Clock tree
 ============
