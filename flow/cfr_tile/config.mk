@@ -87,6 +87,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl
 export REPLICATE_TCL         = $(PROJECT_ROOT)/flow/cfr_top/replicate.tcl
 export TIE_LOW_CELL          = $(TIELO_CELL_AND_PORT)
 export CLONE_LOAD_LIMIT      = 15
+
+# Repair's gate cloning adds loads to the flops that replication has just
+# split, up to 17 with the scan input (run tile-f1)
+export SKIP_GATE_CLONING     = 1
 export CLONE_BROADCAST_PINS  =
 export CLONE_LOOP_REGISTERS  = sample* valid_t0* g_derotator* out_valid* g_quartic* valid_t2* \
                                link_out_valid* u_freq_detector.forward_t4* \

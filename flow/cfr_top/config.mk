@@ -107,10 +107,19 @@ export POST_GLOBAL_PLACE_TCL = $(REPO_ROOT)/flow/common/post_global_place.tcl
 export REPLICATE_TCL         = $(TOP_FLOW_DIR)/replicate.tcl
 export TIE_LOW_CELL          = $(TIELO_CELL_AND_PORT)
 export CLONE_LOAD_LIMIT      = 15
+
+# Repair's gate cloning adds loads to the flops that replication has just
+# split, up to 17 with the scan input (run tile-f1)
+export SKIP_GATE_CLONING     = 1
 export PLACED_UTILIZATION_LIMIT = 70
 export POST_RESIZE_TCL       = $(REPO_ROOT)/flow/common/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = $(REPO_ROOT)/flow/common/connect_supplies.tcl
-export HOLD_SLACK_MARGIN  = 10
+# Sign-off read fast-corner hold 24 ps worse than the flow's margin of 10
+# on scan and tile inputs (run top-f1)
+export HOLD_SLACK_MARGIN  = 20
+
+# Routed slews came out up to 10% over the ones that repair had met
+export SLEW_MARGIN        = 10
 export SKIP_REPORT_METRICS ?= 1
 
 # ----------------------------------------------------------------------------
