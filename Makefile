@@ -169,16 +169,21 @@ check:
 # Whole build and sign-off
 # ----------------------------------------------------------------------------
 # Both levels to GDS, each only when its inputs changed, then the sign-off
-# command at both levels and the project's own checks. Every step runs even
-# when an earlier one failed, and the target fails if any did.
+# command at both levels, the scan shift of both levels and the project's
+# own checks. Every step runs even when an earlier one failed, and the
+# target fails if any did.
+
+# SIGNOFF_FLAGS=--record renews the recorded figures in runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
 	scripts/build_level.sh cfr_tile NUM_CORES=$(NUM_CORES)
 	scripts/build_level.sh cfr_top NUM_CORES=$(NUM_CORES)
 	status=0; \
-	signoff run signoff/cfr_tile.toml --out build/signoff/cfr_tile || status=1; \
-	signoff run signoff/cfr_top.toml --out build/signoff/cfr_top || status=1; \
+	signoff run signoff/cfr_tile.toml $(SIGNOFF_FLAGS) --out build/signoff/cfr_tile || status=1; \
+	signoff run signoff/cfr_top.toml $(SIGNOFF_FLAGS) --out build/signoff/cfr_top || status=1; \
+	$(MAKE) tile-shift top-shift || status=1; \
 	$(MAKE) check-project || status=1; \
 	exit $$status
 

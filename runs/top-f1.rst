@@ -51,6 +51,16 @@ through all 44 chains of the placed top (18,569 flops) passed.
 
 Flat timing of both levels failed: setup -110.9 ps at SS on the link
 inside the tiles, hold -25.6 ps at FF inside the tiles, and 196 ps of clock
-skew across the levels. The sign-off run's DRC check (over an hour at the
-top in run top-f0) had not finished when this record was written, so the
-run's verdict and its row in ``runs/signoff.csv`` are not recorded.
+skew across the levels.
+
+The sign-off run ended SIGNOFF FAIL. Its DRC check (41 minutes) passed,
+and its figures are the ``cfr_top`` rows of ``runs/signoff.csv``. Its
+setup figure there (-90.7 ps) is the worst of all path groups, the
+``scan_out`` ports included. The report also shows two causes that this
+record had not named. Of the 47 pins over the slew limit at SS, 33
+(1.2 to 1.6 ns) are the loads of one net, a NAND2x1 that gates a signal
+with ``scan_mode``. The flow holds ``scan_mode`` at 0, so that net is
+constant there and repair left it alone. The other 14 are up to 352 ps,
+mostly on NCO register inputs. Tile 9's clock pin shared a leaf with three other tiles, with 300 ps
+of slew, and reached the tile 50 ps later than tile 10's own driver did,
+which adds to the ``scan_out`` miss.
