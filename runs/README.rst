@@ -35,6 +35,8 @@ top-t2     top        global rt.  -422      n/a        n/a        0         n/a 
 tile-f1    tile       sign-off    -17.7     -22.4      +7.4       0         0      19,362     2,334.2
 top-f0     top        sign-off    -382.0    -9,416     -17.1      0         0      35,179     4,420.5
 top-f1     top        sign-off    -56.5     -3,019     -13.8      0         0      34,445     4,386.3
+top-p1     top        IR study    n/a       n/a        n/a        n/a       n/a    n/a        n/a
+top-g1     top        global rt.  -90.7     n/a        +18.8      0         n/a    n/a        n/a
 =========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
 
 Records:
@@ -54,3 +56,5 @@ Records:
 * ``tile-f1.rst``: the tile to GDS and its whole sign-off run.
 * ``top-f0.rst``: the top with the one-stage error sum to GDS and sign-off.
 * ``top-f1.rst``: the top with the two-stage error sum to GDS and sign-off.
+* ``top-p1.rst``: static drop with the bump pads, and the grid of the next build.
+* ``top-g1.rst``: repair settings and per-tile clock drivers, to global routing.

@@ -3,9 +3,9 @@
    top-p1.rst : static drop of the top's grid, pads and grid candidates
    ==========================================================================
 
-=====================================================
+======================================================
 top-p1: static drop with pad feed points and new grids
-=====================================================
+======================================================
 
 Run top-f1 read 6.3% of drop on VDD and 5.8% on VSS against the top's share
 of 2%, with each bump fed as one 1.6 um point on its M9 strap. This study
