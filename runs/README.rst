@@ -37,6 +37,7 @@ top-f0     top        sign-off    -382.0    -9,416     -17.1      0         0   
 top-f1     top        sign-off    -56.5     -3,019     -13.8      0         0      34,445     4,386.3
 top-p1     top        IR study    n/a       n/a        n/a        n/a       n/a    n/a        n/a
 top-g1     top        global rt.  -90.7     n/a        +18.8      0         n/a    n/a        n/a
+top-k1     top        clock tree  +8.6      n/a        n/a        n/a       n/a    n/a        n/a
 =========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
 
 Records:
@@ -58,3 +59,4 @@ Records:
 * ``top-f1.rst``: the top with the two-stage error sum to GDS and sign-off.
 * ``top-p1.rst``: static drop with the bump pads, and the grid of the next build.
 * ``top-g1.rst``: repair settings and per-tile clock drivers, to global routing.
+* ``top-k1.rst``: tile clock pins measured after routing, and a balancing study.
