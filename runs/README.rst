@@ -37,7 +37,7 @@ top-f0     top        sign-off    -382.0    -9,416     -17.1      0         0   
 top-f1     top        sign-off    -56.5     -3,019     -13.8      0         0      34,445     4,386.3
 top-p1     top        IR study    n/a       n/a        n/a        n/a       n/a    n/a        n/a
 top-g1     top        global rt.  -90.7     n/a        +18.8      0         n/a    n/a        n/a
-top-k1     top        clock tree  +8.6      n/a        n/a        n/a       n/a    n/a        n/a
+top-k1     top        clock tree  n/a       n/a        n/a        n/a       n/a    n/a        n/a
 =========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
 
 Records:

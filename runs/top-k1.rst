@@ -3,9 +3,9 @@
    top-k1.rst : tile clock pins balanced on global-route parasitics
    ==========================================================================
 
-==========================================================
+===========================================================
 top-k1: tile clock pins balanced on global-route parasitics
-==========================================================
+===========================================================
 
 ``flow/cfr_top/tile_clocks.tcl`` aims every tile clock pin at the mean
 arrival of the top's registers less the tile's insertion delay (123.4 ps),
