@@ -1,28 +1,28 @@
 name,figure,value
-cfr_tile,cell_area_um2,2334.17
+cfr_tile,cell_area_um2,2336.2
 cfr_tile,core_area_um2,3342
 cfr_tile,die_area_um2,3685.97
 cfr_tile,excepted_endpoints,0
 cfr_tile,exceptions,2
-cfr_tile,hold_slack_ns,0.00738
+cfr_tile,hold_slack_ns,0.007918
 cfr_tile,period_ns,1
-cfr_tile,power_mw,12.7016
-cfr_tile,setup_slack_ns,-0.017675
+cfr_tile,power_mw,12.7357
+cfr_tile,setup_slack_ns,-0.018316
 cfr_tile,synth_cells,17563
 cfr_tile,timed_endpoints,4062
-cfr_tile,wire_length_um,76793.8
+cfr_tile,wire_length_um,77196.7
 cfr_top,bench_loop_latency_cycles,11
 cfr_top,bench_symbols_per_cycle,16
-cfr_top,cell_area_um2,4386.32
+cfr_top,cell_area_um2,4606.32
 cfr_top,core_area_um2,117607
 cfr_top,die_area_um2,119123
 cfr_top,excepted_endpoints,2158
 cfr_top,exceptions,9
-cfr_top,hold_slack_ns,-0.013832
+cfr_top,hold_slack_ns,-0.024408
 cfr_top,max_delays_ns,11
 cfr_top,period_ns,1
-cfr_top,power_mw,226.843
-cfr_top,setup_slack_ns,-0.090682
+cfr_top,power_mw,228.906
+cfr_top,setup_slack_ns,-0.141377
 cfr_top,synth_cells,27585
-cfr_top,timed_endpoints,19146
-cfr_top,wire_length_um,426522
+cfr_top,timed_endpoints,19126
+cfr_top,wire_length_um,424844
