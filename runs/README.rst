@@ -38,6 +38,8 @@ top-f1     top        sign-off    -56.5     -3,019     -13.8      0         0   
 top-p1     top        IR study    n/a       n/a        n/a        n/a       n/a    n/a        n/a
 top-g1     top        global rt.  -90.7     n/a        +18.8      0         n/a    n/a        n/a
 top-k1     top        clock tree  n/a       n/a        n/a        n/a       n/a    n/a        n/a
+tile-f2    tile       sign-off    -18.3     -25.4      +7.9       0         0      19,375     2,336.2
+top-f2     top        sign-off    -99.7     -6,157     -24.4      0         0      37,451     4,606.3
 =========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
 
 Records:
@@ -60,3 +62,5 @@ Records:
 * ``top-p1.rst``: static drop with the bump pads, and the grid of the next build.
 * ``top-g1.rst``: repair settings and per-tile clock drivers, to global routing.
 * ``top-k1.rst``: tile clock pins measured after routing, and a balancing study.
+* ``tile-f2.rst``: the tile of one ``make signoff`` from a clean checkout.
+* ``top-f2.rst``: the top of the same ``make signoff``, and its sign-off.

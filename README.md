@@ -10,50 +10,46 @@ new bursts with a sliding DFT or restores a known source from a context SRAM,
 and freezes the loop on a power transient. Two `fakeram7_256x32` macros hold
 the DFT window and the source contexts.
 
-The design is **not signed off**. Both levels have been taken to GDS and
-through `signoff`. The tile ends SIGNOFF OPEN with one output 17.7 ps short of
-its budget (run tile-f1). The top of the previous RTL ends SIGNOFF FAIL (run
-top-f0, -382 ps on the one-stage error sum), and the top of this RTL (run
-top-f1) fails setup by 56.5 ps, hold, clock skew at its port registers,
-static IR drop and, through one misplaced SRAM clock pin, the RTL and
-gate-level checks; its DRC check had not finished when this was written
-(see Status).
+The design is **not signed off**. One `make signoff` from a clean checkout of
+commit `65528b4` built both levels to GDS and ran `signoff` whole at both
+(runs tile-f2 and top-f2). The tile ends SIGNOFF OPEN with one output 18.3 ps
+short of its budget. The top ends SIGNOFF FAIL, because four rows of
+`signoff/pending` named checks that now pass (RTL comparison, equivalence,
+gate-level runs and IR drop); what it leaves open is setup and hold, skew at
+its port registers, slew on six pins and the tile's verdict (see Status).
 
-![cfr_top after routing, run top-f1](runs/cfr_top_final.png)
+![cfr_top after routing, run top-f2](runs/cfr_top_final.png)
 
-The picture shows the routed top (run top-f1): two columns of eight tiles,
+The picture shows the routed top (run top-f2): two columns of eight tiles,
 the west band with both SRAMs and the loop, DFT and register logic, and the
 power mesh over everything. The routed tile is in `runs/cfr_tile_final.png`.
 
 ## Targets and results
 
 Every figure names the run that made it, and the runs are described in
-`runs/`. Run tile-f1 built the tile of commit `5df3c0c`, whose RTL is unchanged
-since. Run top-f0 built the top of the same commit (error sum in one stage,
-loop latency 10); run top-f1 built the top with the RTL of commit `8fc5883` (error sum in two
-stages, loop latency 11), which is the RTL of this landing, and the flow of
-commit `5df3c0c`. Timing is from
-the sign-off command on the final layouts, with extracted parasitics, unless
-marked otherwise.
+`runs/`. Runs tile-f2 and top-f2 are the one `make signoff` of commit
+`65528b4`, from a clean checkout, with the RTL of commit `8fc5883` (error sum
+in two stages, loop latency 11). Timing is from the sign-off command on the
+final layouts, with extracted parasitics, unless marked otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput | 16 symbols per cycle | 16 | bench `workload`, `FIGURE symbols_per_cycle` |
 | loop latency | at most 22 cycles, constant | 11, equal for 3 phase steps | bench `workload`, `FIGURE loop_latency_cycles` |
 | data path latency | fixed, documented | 4 cycles (`pr_valid` 5 lines after `eq_valid`) | bench, every run |
-| tile setup at SS | 0 | -17.7 ps, the `red_err[10]` output (5 endpoints) | run tile-f1 |
-| tile hold at FF | 0 | +7.4 ps | run tile-f1 |
-| top setup at SS | 0 | -56.5 ps on the T6a partial sums (127 endpoints, 3.0 ns in all); `scan_out` ports -90.7 ps | run top-f1 |
-| top hold at FF | 0 | -13.8 ps, 58 endpoints, on scan serial inputs and tile `in_data` | run top-f1 |
-| stage balance | under 200 ps between loop stages, routed | 187.3 ps, flat timing of both levels: T4 -110.9 ps (tile to tile link) to T0 +76.5 ps | `make check-stage-slack`, run top-f1 |
-| fanout of loop flops | at most 16 loads after replication | every loop flop at most 16 loads but one tile T10 clone (`u_phasor_gen.sine[3]_rep13`, 17) | `make check-fanout`, runs tile-f1 and top-f1 |
-| tile 28.7%, top 13.4%, whole design 27.2% share | at most 32% of cells | tile 28.7%, top 13.4%, whole design 27.2% | `make check-slvt`, runs tile-f1 and top-f1 |
-| tile outline | 2:1, 60% utilization | 85.9 x 42.9 um, 60.1% at the floorplan, 70.3% final with clones and taps | run tile-f1 |
-| top core | 3:2, 54%, channels at most 12 um | 279.9 x 420.1 um, 54.0% at the floorplan, 54.5% final, every channel within 12 um | run top-f1 |
-| static IR drop | 1% tile, 2% top | tile 0.32%; top 6.3% VDD and 5.8% VSS, fed from bumps on a 50 um grid | run tile-f1, run top-f1 |
-| power, bench workload at TT | none | tile 12.7 mW; top 228.3 mW with the tiles at 12.7 mW each | run tile-f1, run top-f0 |
-| tile size | 26,000 cells planned | 17,563 synthesized, 19,362 in the layout | run tile-f1 |
-| top size | 19,000 cells planned | 27,585 synthesized, 34,445 in the layout (`DFT_BINS` = 4) | run top-f1 |
+| tile setup at SS | 0 | -18.3 ps, the `red_err[10]` output (4 endpoints) | run tile-f2 |
+| tile hold at FF | 0 | +7.9 ps | run tile-f2 |
+| top setup at SS | 0 | -99.7 ps on register paths (the `red_power` partial sums, 195 endpoints, 6.2 ns in all); `scan_out` ports -141.4 ps | run top-f2 |
+| top hold at FF | 0 | -24.4 ps, 38 endpoints, on tile `in_data` inputs | run top-f2 |
+| stage balance | under 200 ps between loop stages, routed | 178.4 ps, flat timing of both levels: T4 -146.9 ps (tile to tile link) to T8 +31.5 ps | `make check-stage-slack`, run top-f2 |
+| fanout of loop flops | at most 16 loads after replication | at most 16 at both levels | `make check-fanout`, runs tile-f2 and top-f2 |
+| SLVT share | at most 32% of cells | tile 28.7%, top 12.7%, whole design 26.9% | `make check-slvt`, runs tile-f2 and top-f2 |
+| tile outline | 2:1, 60% utilization | 85.9 x 42.9 um, 60.1% at the floorplan, 69.9% final with clones and taps | run tile-f2 |
+| top core | 3:2, 54%, channels at most 12 um | 279.9 x 420.1 um, 54.0% at the floorplan, 54.7% final, every channel within 12 um | run top-f2 |
+| static IR drop | 1% tile, 2% top | tile 0.36%; top 1.54% VDD and 1.77% VSS, fed from 16 um bump pads on a 50 um grid | runs tile-f2 and top-f2 |
+| power, bench workload at TT | none | tile 12.7 mW; top 228.9 mW with the tiles at 12.7 mW each | runs tile-f2 and top-f2 |
+| tile size | 26,000 cells planned | 17,563 synthesized, 19,375 in the layout | run tile-f2 |
+| top size | 19,000 cells planned | 27,585 synthesized, 37,451 in the layout (`DFT_BINS` = 4) | run top-f2 |
 
 ## Status
 
@@ -70,70 +66,67 @@ Closed:
 - Benches `tb/cfr_top_tb.sv` (12 runs) and `tb/cfr_tile_tb.sv` (3 runs, all 16
   lane indices). Bench, coverage (98.8% lines, 98.0% branches at the top) and
   mutants pass at both levels.
-- Flow of both levels to GDS (`make signoff`): scan flop swap, designed
-  floorplan, pins by edge, power grids, placement, replication of the broadcast
-  and high-fanout loop registers (`flow/cfr_top/replicate.tcl`), scan chains
+- Flow of both levels to GDS: scan flop swap, designed floorplan, pins by
+  edge, power grids, placement, replication of the broadcast and
+  high-fanout loop registers (`flow/cfr_top/replicate.tcl`), scan chains
   stitched by location (`flow/common/scan_stitch.tcl`), clock trees with the
   SRAM clocks hung on the register tree and the tile clock pins driven early
   by the tile's insertion delay (`flow/cfr_top/tile_clocks.tcl`), routing,
   fill and GDS. The tile's views are written from its routed database, one
   corner a session.
+- `make signoff` from a clean checkout of commit `65528b4` built both levels,
+  ran `signoff` whole at both (runs tile-f2 and top-f2, with `--record`),
+  the scan shift of both levels and the project checks. At the top it
+  passed, among others, the RTL comparison, equivalence, gate-level runs,
+  crossings, power, static IR drop (1.54% and 1.77%), routing, DRC and LVS.
 - Scan: 2 chains of 457 and 456 flops in each tile, 44 chains at the top, each
-  flushed by `scripts/scan_shift.py`. The four-state reset run
-  (`make reset-x`) shows no unknown control output after reset.
-- Whole `signoff` runs at both levels (runs tile-f1 and top-f0), and every
-  check but DRC on run top-f1.
-- Project checks (`make check-project`): stage slack, flat timing, fanout,
-  tile 28.7%, top 13.4%, whole design 27.2% share, utilization and channels, bench figures, each seen to fail on
-  bad inputs (`tests/checks`).
+  flushed by `scripts/scan_shift.py` (PASS on the placed netlists of both
+  levels in runs tile-f2 and top-f2). The four-state reset run (`make reset-x`) shows no unknown control
+  output after reset.
+- Project checks (`make check-project`), each seen to fail on bad inputs
+  (`tests/checks`): stage balance, fanout, SLVT share, utilization and
+  channels and the bench figures pass on runs tile-f2 and top-f2. The
+  fanout check passes since repair no longer clones gates.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- Top setup (run top-f1): the T6a partial sums miss by 56.5 ps, because the
-  row-pair adders sit between tiles up to 100 um apart on routed M2 and M3;
-  the tiles' `scan_out` paths to the north-edge ports miss their functional
-  budget by 90.7 ps; T7 reads -40.9 ps from the register-port request
-  registers under the crossing bound. Flat timing adds the lane-to-lane link
-  (T4, -110.9 ps) and the broadcast into the far tiles (T9, -51.4 ps).
-- Top hold at FF: -13.8 ps on 58 scan serial inputs and tile inputs.
-- In run top-f1 the window SRAM's clock pin was hung on a gated leaf of the
-  tree, so `signoff`'s RTL comparison (macro input `clk`) and the gate-level
-  `registers` run fail, and so does the equivalence check on that pin.
-  `flow/cfr_top/post_cts.tcl` now accepts only leaves
-  fed through buffers from the SRAM's own clock net; the top has not been
-  rebuilt with it.
-- Clock skew at the port registers (66 ps at the pr bank against 50 ps, run
-  top-f1) and clock slew on a few pr flops.
-- Slew over 320 ps on some top nets into the tiles, whose Liberty views carry
-  no slew limit, and `scan_in[32]` and `scan_in[43]` reach logic without a
-  buffer.
-- Static IR drop at the top: 6.3% (VDD) and 5.8% (VSS) against 2%, with bumps
-  on a 50 um grid. The grid below M7 needs strengthening.
-- The tile's `red_err[10]` output is 17.7 ps short of its 860 ps budget. A
-  scripted ECO was tried and could not repair it at global-routing
-  parasitics; with the two-stage T6 the budget can be relaxed in the next
-  tile build.
-- One tile clone (`u_phasor_gen.sine[3]_rep13`) drives 17 loads.
-- Flat timing of both levels (`make check-flat-timing`, runs tile-f1 and
-  top-f1) fails: setup -110.9 ps at SS on the lane-to-lane link inside the
-  tiles (the tile alone reads +9.1 ps against its `link_in` budget), hold
-  -25.6 ps at FF inside the tiles (+7.4 ps alone), and 196 ps of clock skew
-  between the registers of both levels at SS.
-- `make signoff` has not yet been run end to end from a clean checkout. The
-  recorded runs were built with `scripts/build_level.sh`; run top-f1's
-  detailed routing was killed once for lack of memory and restarted by hand
-  from its global-routing database, and the constraints and
-  `replicate.tcl` changed after its build (shift-mode reset hold, clone ties),
-  so the next `make signoff` rebuilds the top.
+- The top's verdict in run top-f2 is FAIL only because `signoff/pending`
+  still held rows for the RTL comparison, equivalence, gate-level runs and IR
+  drop, which that run passed. The rows are removed; the layout has not been
+  signed off again since.
+- Top setup (run top-f2): -99.7 ps on register paths, worst on the
+  `red_power` partial sums of the power monitor, 195 endpoints; the tiles'
+  `scan_out` paths to the north-edge ports miss their functional budget by
+  141.4 ps. Top hold at FF: -24.4 ps on 38 tile `in_data` inputs.
+- The tile clock pins land off their target after routing. The tree step
+  judges them on placement parasitics, which read long clock wires up to
+  160 ps early (run top-g1); in run top-f1 the routed pins spread from 74 ps
+  early to 102 ps late (run top-k1), and in run top-f2 tile 1's pin, padded
+  by two buffers, reads 449 ps at SS against about 325 ps. This drives the
+  worst setup and hold paths above and the skew across the levels. A
+  balancing step on global-route parasitics was tried on run top-f1's tree
+  only (run top-k1) and is not in the flow.
+- Clock skew at the top's port registers: 71.6 ps against 50 ps (run top-f2).
+- Slew at the top: 6 pins over the 320 ps limit at SS, up to 383 ps, on
+  placement buffers' long nets (run top-f2).
+- The tile's `red_err[10]` output is 18.3 ps short of its 860 ps budget (run
+  tile-f2): the scan flop has only QN, so an inverter, a placement buffer and
+  the port buffer follow it. A scripted ECO was tried on run tile-f1 and
+  could not repair it at global-routing parasitics.
+- Flat timing of both levels (`make check-flat-timing`, runs tile-f2 and
+  top-f2) fails: setup -147.0 ps at SS on the lane-to-lane link inside the
+  tiles, hold -30.7 ps at FF and -13.0 ps at SS inside the tiles, and
+  169.3 ps of clock skew between the registers of both levels at SS (196 ps
+  in run top-f1).
 - Review findings R13 (lane 0 takes the correction one cycle after the other
   lanes, by design) and R15 (loop stability at gear 0 near full-scale input)
   stay open.
 - Timing views of the SRAMs are typical only, so paths touching them are
   estimates.
 
-RTL freeze is declared at commit `8fc5883` (two-stage error sum). The runs of
-this pass call for no further RTL change: what remains open is in the layout,
-the flow and the power grid. A later RTL change must cite the report, review
+RTL freeze is declared at commit `8fc5883` (two-stage error sum). The runs
+since call for no RTL change: what remains open is in the layout and the
+flow. A later RTL change must cite the report, review
 finding or failing test that needs it.
 
 ## Using the repository
@@ -158,8 +151,10 @@ utilization check need a placed top and run with `make check-tests`.
     make signoff
 
 builds each level to GDS when the hash of its inputs changed
-(`scripts/build_level.sh`), then runs `signoff` whole at both levels and the
-project checks. It takes about two hours on 8 threads.
+(`scripts/build_level.sh`), then runs `signoff` whole at both levels, the
+scan shift of both levels and the project checks. From a clean checkout it
+took 142 minutes on 8 threads (runs tile-f2 and top-f2).
+`make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`.
 
 Flow stages, each rebuilt from the committed files:
 
