@@ -66,3 +66,9 @@ SLVT (whole design 26.9%), utilization and channels (top 54.7% final), the
 bench figures and the scan shift of both levels (placed netlists). Flat
 timing failed: setup -147.0 ps at SS on the lane link inside the tiles,
 hold -30.7 ps at FF, and 169.3 ps of clock skew across the levels.
+
+With the rows updated (commit ``2fd7e6e``), ``signoff run
+signoff/cfr_top.toml`` ran again on the same layout, without a rebuild:
+SIGNOFF OPEN, 26 checks passed, open slack, clocks, electrical and levels,
+and the ``record`` check found every main figure within 2% of the recorded
+ones.

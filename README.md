@@ -13,10 +13,11 @@ the DFT window and the source contexts.
 The design is **not signed off**. One `make signoff` from a clean checkout of
 commit `65528b4` built both levels to GDS and ran `signoff` whole at both
 (runs tile-f2 and top-f2). The tile ends SIGNOFF OPEN with one output 18.3 ps
-short of its budget. The top ends SIGNOFF FAIL, because four rows of
+short of its budget. The top ended SIGNOFF FAIL, because four rows of
 `signoff/pending` named checks that now pass (RTL comparison, equivalence,
-gate-level runs and IR drop); what it leaves open is setup and hold, skew at
-its port registers, slew on six pins and the tile's verdict (see Status).
+gate-level runs and IR drop). With those rows removed, `signoff` on the same
+layout ends SIGNOFF OPEN: setup and hold, skew at the port registers, slew
+on six pins and the tile's verdict stay open (see Status).
 
 ![cfr_top after routing, run top-f2](runs/cfr_top_final.png)
 
@@ -90,10 +91,11 @@ Closed:
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- The top's verdict in run top-f2 is FAIL only because `signoff/pending`
+- The top's verdict in run top-f2 was FAIL only because `signoff/pending`
   still held rows for the RTL comparison, equivalence, gate-level runs and IR
-  drop, which that run passed. The rows are removed; the layout has not been
-  signed off again since.
+  drop, which that run passed. With the rows removed, a second `signoff` run
+  on the same layout (commit `2fd7e6e`) ends SIGNOFF OPEN with 26 checks
+  passed.
 - Top setup (run top-f2): -99.7 ps on register paths, worst on the
   `red_power` partial sums of the power monitor, 195 endpoints; the tiles'
   `scan_out` paths to the north-edge ports miss their functional budget by
