@@ -82,8 +82,8 @@ Closed:
   crossings, power, static IR drop (1.54% and 1.77%), routing, DRC and LVS.
 - Scan: 2 chains of 457 and 456 flops in each tile, 44 chains at the top, each
   flushed by `scripts/scan_shift.py` (PASS on the placed netlists of both
-  levels in runs tile-f2 and top-f2). The four-state reset run (`make reset-x`) shows no unknown control
-  output after reset.
+  levels in runs tile-f2 and top-f2). The four-state reset run
+  (`make reset-x`) shows no unknown control output after reset.
 - Project checks (`make check-project`), each seen to fail on bad inputs
   (`tests/checks`): stage balance, fanout, SLVT share, utilization and
   channels and the bench figures pass on runs tile-f2 and top-f2. The
@@ -127,9 +127,10 @@ Open, each with its figure and cause in `signoff/pending`:
   estimates.
 
 RTL freeze is declared at commit `8fc5883` (two-stage error sum). The runs
-since call for no RTL change: what remains open is in the layout and the
-flow. A later RTL change must cite the report, review
-finding or failing test that needs it.
+since have shown no need for an RTL change: the worst paths start or end at
+tiles whose clock pins land late after routing, which is a matter of the
+layout and the flow (runs top-k1 and top-f2). A later RTL change must cite
+the report, review finding or failing test that needs it.
 
 ## Using the repository
 
