@@ -553,8 +553,9 @@ top's grid.
 9 Clock tree
 ============
 
-``clk`` enters on the north edge above the vertical channel. The top's tree is
-planned to drive the 16 tile clock pins early by each tile's insertion delay,
-so that tile and top flops share one mean arrival, and to hang the SRAM clock
-pins on the register tree after the tree is built. Neither level has a built
-tree yet; placement uses ideal clocks.
+``clk`` enters on the north edge above the vertical channel. The top's tree
+drives the 16 tile clock pins early by the tile's insertion delay (127 ps at
+SS in the routed view of run tile-f2), so that tile and top flops share one mean
+arrival. The SRAM clock pins are taken off the tree before it is built and
+hung on the nearest ungated leaf of the register tree afterwards. Both trees
+use LVT buffers, and their wires are estimated on M5.
