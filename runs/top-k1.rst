@@ -47,3 +47,26 @@ The scale factor is fitted to this one run, the flow's repair after the
 script still reads unscaled parasitics, fast-corner hold was not checked,
 and no layout with the script has been routed. It stays a study until a
 routed top confirms it.
+
+Run top-k2 then took run top-f2's clock-tree database, ran the script once
+on it in a session of its own (sourced as the flow's hook, the flow's
+repair right after it stopped with EST-0104), and continued the stock flow
+from global routing to fill in a variant of its own. The script left 15
+pins within 12.1 ps of the target and tile 8 at +47.6 ps. Detailed routing
+ended with no violation. ``signoff run --only slack,clocks,electrical`` on
+the filled database, with the configuration's files pointed at that
+variant, read the figures of the following table, in ps.
+
+==================================  ==========  ==========
+figure at sign-off                  top-f2      top-k2
+==================================  ==========  ==========
+setup WNS, SS, register paths       -99.7       -11.3
+failing register endpoints, SS      195         4
+setup WNS, SS, ``scan_out``         -141.4      -99.1
+hold WNS, FF                        -24.4       -6.1
+port-register skew, SS              71.6        62.9
+pins over the slew limit, SS        6           6
+==================================  ==========  ==========
+
+The other checks were not run on this layout, and the script is still not
+part of the flow.

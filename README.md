@@ -106,8 +106,11 @@ Open, each with its figure and cause in `signoff/pending`:
   early to 102 ps late (run top-k1), and in run top-f2 tile 1's pin, padded
   by two buffers, reads 449 ps at SS against about 325 ps. This drives the
   worst setup and hold paths above and the skew across the levels. A
-  balancing step on global-route parasitics was tried on run top-f1's tree
-  only (run top-k1) and is not in the flow.
+  balancing step on global-route parasitics (branch
+  `study-tile-clocks-grt`, not in the flow) took run top-f2's tree to a
+  routed layout whose register setup read -11.3 ps, `scan_out` -99.1 ps and
+  FF hold -6.1 ps at sign-off (run top-k2, in `runs/top-k1.rst`; the other
+  checks were not run).
 - Clock skew at the top's port registers: 71.6 ps against 50 ps (run top-f2).
 - Slew at the top: 6 pins over the 320 ps limit at SS, up to 383 ps, on
   placement buffers' long nets (run top-f2).
