@@ -174,6 +174,11 @@ if {$mode eq "shift"} {
   set_output_delay {*}$reg_clk_arrival -max $reg_clk_half $scan_reg_output
   set_output_delay {*}$reg_clk_arrival -min 0             $scan_reg_output
 
+  # scan_out is defined only in shift. In this mode it follows the last flop
+  # of each chain, which nothing outside samples, so it has no setup
+  # requirement here. Its hold check stays, as in shift mode.
+  set_false_path -setup -to [concat $scan_clk_outputs $scan_reg_output]
+
   # Resets, north edge, timed by the bound below
   set_input_delay  {*}$clk_arrival     0 [get_ports rst_n]
   set_input_delay  {*}$reg_clk_arrival 0 [get_ports reg_rst_n]

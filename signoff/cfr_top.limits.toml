@@ -61,13 +61,6 @@ modes = ["func"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
-[[timing.port]]
-name = ["scan_*"]
-modes = ["func"]
-input_pct = [0, 50]
-output_pct = [0, 50]
-optional = true
-
 # Every port in scan shift
 [[timing.port]]
 name = ["*"]
@@ -89,3 +82,8 @@ min = 16
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max = 22
+
+# Outline at 54% utilization, 3:2, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 120300
