@@ -174,9 +174,11 @@ if {$mode eq "shift"} {
   set_output_delay {*}$reg_clk_arrival -max $reg_clk_half $scan_reg_output
   set_output_delay {*}$reg_clk_arrival -min 0             $scan_reg_output
 
-  # scan_out is defined only in shift. In this mode it follows the last flop
-  # of each chain, which nothing outside samples, so it has no setup
-  # requirement here. Its hold check stays, as in shift mode.
+  # The chains are defined only in shift. Here scan_en is 0, so no flop
+  # samples scan_in, and scan_out follows the last flop of each chain with
+  # nothing outside sampling it. Neither has a setup requirement in this
+  # mode. Their hold checks stay, as in shift mode.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
   set_false_path -setup -to [concat $scan_clk_outputs $scan_reg_output]
 
   # Resets, north edge, timed by the bound below

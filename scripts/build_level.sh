@@ -28,7 +28,16 @@ fi
 
 make "$prefix-clean" "$@"
 make "$prefix-place" "$@"
-make "$prefix-cts" "$prefix-route" "$prefix-final" "$@"
+make "$prefix-cts" "$@"
+if [ "$level" = cfr_top ]; then
+  make top-tile-clocks "$@"
+fi
+make "$prefix-route" "$@"
+if [ "$level" = cfr_top ]; then
+  make top-eco "$@"
+  make top-clock-offsets "$@"
+fi
+make "$prefix-final" "$@"
 make "$prefix-final-image" "$@"
 if [ "$level" = cfr_tile ]; then
   make tile-abstract ABSTRACT_SOURCE=6_final "$@"

@@ -118,6 +118,10 @@ export POST_DETAIL_PLACE_TCL = $(REPO_ROOT)/flow/common/connect_supplies.tcl
 # on scan and tile inputs (run top-f1)
 export HOLD_SLACK_MARGIN  = 20
 
+# The routed ECO repairs hold on extracted parasitics, which read within a
+# few ps of sign-off
+export ECO_HOLD_MARGIN    = 5
+
 # Routed slews came out up to 10% over the ones that repair had met
 export SLEW_MARGIN        = 10
 export SKIP_REPORT_METRICS ?= 1

@@ -1,5 +1,5 @@
 # ============================================================================
-# post_cts.tcl : SRAM clocks on the register tree, then timing repair
+# post_cts.tcl : SRAM, tile and port clocks, then timing repair
 # ============================================================================
 
 # Each SRAM clock pin joins the leaf net of the register tree whose driver
@@ -62,6 +62,7 @@ foreach entry $::sram_clock_pins {
 # Clock arrivals exist only with the tree's propagated clocks
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
+uplevel #0 [list source $::env(REPO_ROOT)/flow/cfr_top/port_clocks.tcl]
 uplevel #0 [list source $::env(REPO_ROOT)/flow/cfr_top/tile_clocks.tcl]
 
 source $::env(REPO_ROOT)/flow/common/post_cts.tcl
