@@ -163,8 +163,8 @@ address  name          type  fields                                         rese
 0x00     ID            RO    31:8 ``0x434652``, 7:0 ``DFT_BINS``            0x43465204
 0x01     CONTROL       RW    0 DFT polarization (0 X, 1 Y)                  0x00000000
 0x02     GEAR_DWELL    RW    15:0 valid error cycles for each gear          0x00000100
-0x03     GEAR_KP       RW    4g+3:4g proportional shift of gear g           0x55443321
-0x04     GEAR_KI       RW    4g+3:4g integral shift of gear g               0xBA987654
+0x03     GEAR_KP       RW    4g+3:4g proportional shift of gear g           0x77665544
+0x04     GEAR_KI       RW    4g+3:4g integral shift of gear g               0xBA988776
 0x05     FREEZE        RW    3:0 threshold shift (0 off), 31:16 hold        0x00400002
 0x06     FREQ          RW    21:0 read ``F``, write ``I``                   0
 0x07     GEAR          RW    2:0 gear                                       0

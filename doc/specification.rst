@@ -287,15 +287,47 @@ The reset gains are listed in the following table.
 ====  ==================  ==================
 gear  kp (proportional)   ki (integral)
 ====  ==================  ==================
-0     1                   4
-1     2                   5
-2     3                   6
-3     3                   7
-4     4                   8
-5     4                   9
-6     5                   10
-7     5                   11
+0     4                   6
+1     4                   7
+2     5                   7
+3     5                   8
+4     6                   8
+5     6                   9
+6     7                   10
+7     7                   11
 ====  ==================  ==================
+
+The loop holds lock at every gear for inputs from 34 to 68 per component,
+3 dB either side of the nominal level of 48. Each lane error is the product of
+two fourth powers, so up to about 54 per component the error sum for one LSB
+of residual frequency grows with the eighth power of the amplitude, from 0.039
+at 34 to 0.63 at 48. Above that the squares and fourth powers saturate, and
+the error sum stays near 2.0 per LSB on average, with up to 3.6 at some
+carrier phases. The proportional term sets the stability limit. The reset
+gains were chosen in the model, with the gear held, the noise of the vector
+runs, carrier phases across a quarter turn and amplitudes from 34 to full
+scale (127). Every gear stays in lock there with its error sum scaled by 1.25,
+and gear 0 also with it scaled by 4. Gear 0 has the largest gains that keep
+this margin, because it sets the settling time at burst start.
+
+The following table gives the cycles in which the mean of 32 model runs with
+the gear held falls to a tenth of a 384-LSB frequency step. At 34 per
+component the integral steps of gears 5 to 7 round to zero for errors of this
+size, so these gears keep the frequency word but do not correct the step
+within 40,000 cycles.
+
+====  ================  ================  ================
+gear  34 per component  48 per component  68 per component
+====  ================  ================  ================
+0     3,600             250               90
+1     7,300             510               160
+2     7,600             480               150
+3     20,000            940               290
+4     19,000            900               270
+5     none              1,900             590
+6     none              3,700             1,200
+7     none              8,100             2,400
+====  ================  ================  ================
 
 3.7 Power monitor and freeze
 ----------------------------
@@ -483,10 +515,6 @@ bin 0, and with noise a residual near the edge can load the wrong edge bin. A
 wider acquisition range needs 8 bins. The planned sizes are corrected to about
 18,000 cells for a tile and 27,000 synthesized (33,000 placed) for the top's
 own logic, about 325,000 placed cells in all (runs tile-r2 and top-r4).
-
-The loop gains are set for the nominal input level of 48 per component. With
-the gear held at 0 and inputs near 56 per component or more, the loop reaches
-its stability limit.
 
 7 Floorplan
 ===========

@@ -266,6 +266,10 @@ ADDRESS_CTX_INDEX = 0x09
 ADDRESS_CTX_DATA = 0x0A
 ADDRESS_POWER = 0x0B
 
+# Gear table after reset, gear g in bits 4g+3:4g
+GEAR_KP_RESET = 0x77665544
+GEAR_KI_RESET = 0xBA988776
+
 STATE_IDLE = 0
 STATE_WRITE = 1
 STATE_READ = 2
@@ -402,8 +406,8 @@ class CfrTop:
         self.ack = 0
         self.control = 0
         self.gear_dwell = 0x0100
-        self.gear_kp = 0x55443321
-        self.gear_ki = 0xBA987654
+        self.gear_kp = GEAR_KP_RESET
+        self.gear_ki = GEAR_KI_RESET
         self.freeze_threshold = 2
         self.freeze_hold = 0x0040
         self.ctx_index = 0

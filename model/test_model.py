@@ -7,6 +7,7 @@ import filecmp
 import math
 import os
 import random
+import re
 import sys
 from fractions import Fraction
 
@@ -15,7 +16,7 @@ import pytest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import generate_vectors as vectors
-from cfr_model import (DEFAULT_DFT_BINS, CfrTop, Tile, TopInputs, rne, sat, usat, unpack_sample, phasor, SINE_TABLE, LANES,
+from cfr_model import (DEFAULT_DFT_BINS, GEAR_KI_RESET, GEAR_KP_RESET, CfrTop, Tile, TopInputs, rne, sat, usat, unpack_sample, phasor, SINE_TABLE, LANES,
                        LOOP_LATENCY, ADDRESS_ID, ADDRESS_CONTROL,
                        ADDRESS_GEAR_DWELL, ADDRESS_GEAR_KP, ADDRESS_GEAR_KI, ADDRESS_FREEZE,
                        ADDRESS_FREQ, ADDRESS_CTX_INDEX, ADDRESS_CTX_DATA)
@@ -455,6 +456,26 @@ def test_reset_repeats_the_held_access():
     pins = unpack_top_inputs(bench.in_lines[repeat - 3])
     assert pins.reg_req and pins.reg_addr == ADDRESS_FREQ
     assert 'freq_write' not in bench.events
+
+
+# ----------------------------------------------------------------------------
+# Input level range
+# ----------------------------------------------------------------------------
+
+def test_reset_gear_table_matches_the_documents():
+    with open(os.path.join(vectors.REPOSITORY, 'doc', 'specification.rst')) as handle:
+        section = handle.read().split('3.6 Gear sequencer')[1].split('3.7 Power monitor')[0]
+    rows = re.findall(r'^(\d)\s+(\d+)\s+(\d+)$', section, re.M)[:8]
+    assert [int(gear) for gear, _, _ in rows] == list(range(8))
+    assert sum(int(kp) << 4 * int(gear) for gear, kp, _ in rows) == GEAR_KP_RESET
+    assert sum(int(ki) << 4 * int(gear) for gear, _, ki in rows) == GEAR_KI_RESET
+
+    with open(os.path.join(vectors.REPOSITORY, 'doc', 'interface.rst')) as handle:
+        register_map = handle.read()
+    assert re.search(r'^0x03\s+GEAR_KP\s.*\s0x%08X$' % GEAR_KP_RESET, register_map, re.M)
+    assert re.search(r'^0x04\s+GEAR_KI\s.*\s0x%08X$' % GEAR_KI_RESET, register_map, re.M)
+    model = CfrTop()
+    assert (model.gear_kp, model.gear_ki) == (GEAR_KP_RESET, GEAR_KI_RESET)
 
 
 # ----------------------------------------------------------------------------
