@@ -176,7 +176,7 @@ module csr #(
 
   always_ff @(posedge kp_clk) begin
     if (!rst_n) begin
-      gear_kp <= 32'h5544_3321;
+      gear_kp <= 32'h7766_5544;
     end else begin
       gear_kp <= request_wdata;
     end
@@ -191,7 +191,7 @@ module csr #(
 
   always_ff @(posedge ki_clk) begin
     if (!rst_n) begin
-      gear_ki <= 32'hBA98_7654;
+      gear_ki <= 32'hBA98_8776;
     end else begin
       gear_ki <= request_wdata;
     end
