@@ -186,10 +186,24 @@ are left out of the table.
        per component), the loop gain reaches the stability limit and F swings
        by about 130,000 LSBs.
      - medium
-     - Open. The specification now gives the nominal input level (48 per
-       component). Raising gear 0's proportional shift to 2 is the candidate
-       fix and changes a reset value.
-     - none yet
+     - The reset gear table is changed (``GEAR_KP`` 0x77665544, ``GEAR_KI``
+       0xBA988776), and the loop data path is not. Gear 0 takes shifts of 4
+       and 6, the later gears are no faster, and the tail keeps the former
+       integral shifts of 10 and 11. In the model, with the gear held, gear
+       0 of the former table loses lock above 54 per component and every
+       gear of the new one stays in lock from 34 to 127 with the error sum
+       scaled by 1.25. The candidate fix, a proportional shift of 2 with the
+       integral shift of 4, loses lock at that margin. At 34 per component
+       gears 5 to 7 keep the frequency word but correct no step, because
+       their integral steps round to zero, as with the former table. The
+       specification states the level range, 34 to 68 per component, and
+       its derivation (section 3.6).
+     - run ``power_step``, its bursts at 34 per component (the 256-line
+       mean comes within 64 LSBs 2,928 lines after a 384-LSB step) and at
+       68 (within 256 lines), each at gear 0 from a DFT load and through
+       gears 1 to 7; model tests
+       ``test_level_range_settles_before_the_judged_lines`` and
+       ``test_level_check_fails_on_the_former_gear_table``
    * - R16
      - The T6 error sum adds the 16 lane errors into one 20-bit register, and
        the tiles span about 420 um north-south. After placement it missed by

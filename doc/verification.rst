@@ -131,9 +131,9 @@ bits        field
 Each run starts with both resets asserted for at least 100 cycles. Symbols are
 QPSK of amplitude 48 in each component, rotated by the carrier phase of their
 lane and cycle, with a small noise, rounded and saturated to 8 bits. Only
-valid cycles advance the carrier phase. Runs ``freq_step`` and ``dft_peak``
-differ where their entries say so. The top-level runs are listed in the
-following table, each selected by ``+test=NAME``.
+valid cycles advance the carrier phase. Runs ``freq_step``, ``dft_peak`` and
+``power_step`` differ where their entries say so. The top-level runs are listed
+in the following table, each selected by ``+test=NAME``.
 
 =============  ===============================================================
 run            content
@@ -154,7 +154,15 @@ pullin         ``FREQ`` written to 40000, then a new source whose carrier is at
 restore        sources A and B announced and pulled in, then A again, restored
                from the context memory; an announcement during a sequence
 power_step     a step of the input amplitude up and later down, freezing the
-               loop, with a short ``FREEZE`` hold
+               loop, with a short ``FREEZE`` hold; then the two ends of the
+               input level range, each a burst of its own: amplitude 34
+               with a carrier offset of +180 and amplitude 68 with -180,
+               each with ``GEAR_DWELL`` written to zero, a pull-in from a
+               held frequency of zero, 1,024 lines at gear 0, a ``FREQ``
+               write 384 LSBs further from zero than the offset, 6,144 lines
+               (2,048 at 68) at gear 0 from its edge, then a
+               ``GEAR_DWELL`` of 64 through gears 1 to 7 and 1,024 lines at
+               gear 7
 collide        ``CTX_DATA`` reads and writes against announcements, ``FREQ`` and
                ``GEAR`` writes against loop updates, restores and DFT loads
 registers      every register written and read, unmapped addresses, the gear
@@ -173,6 +181,18 @@ dft_peak       six single decimated samples, each after a DFT clear, that put
                ``STATUS``; a pull-in from a tone on lanes 6 to 9 alone; a
                pull-in with the residual midway between bins -1 and 0
 =============  ===============================================================
+
+The generator judges ``fb_freq`` in three stretches of each level-range burst
+of ``power_step``, which together cover every line from the second after the
+DFT load's edge to the end of the burst. The first ends on the second line
+after the ``FREQ`` write's edge, and the second at the ``GEAR_DWELL`` write.
+In each stretch the mean of ``fb_freq`` over its last 1,024 lines must lie
+within 64 LSBs (half a DFT bin) of the carrier offset, and every line within
+2,048. A loop that loses lock or does not settle therefore fails to generate
+the run. The former reset gains (``GEAR_KP`` 0x55443321, ``GEAR_KI``
+0xBA987654) fail this check at amplitude 68 on the stretch after the DFT load,
+with a largest error of 314,363 LSBs (model test
+``test_level_check_fails_on_the_former_gear_table``).
 
 2.2 Tile runs
 -------------

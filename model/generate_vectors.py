@@ -948,13 +948,130 @@ def run_reset_both(bench):
         bench.run(rng.randint(10, 40))
 
 
+# ----------------------------------------------------------------------------
+# Input level range
+# ----------------------------------------------------------------------------
+
+# Windows of the level runs around the carrier offset, in frequency LSBs: the
+# mean of fb_freq over the last LEVEL_MEAN_LINES lines of a stretch, and every
+# line of it
+LEVEL_MEAN_WINDOW = 64
+LEVEL_MEAN_LINES = 1024
+LEVEL_SWING_WINDOW = 2048
+
+# FREQ step away from the offset, three DFT bins
+LEVEL_STEP = 384
+LEVEL_TRACK_LINES = 1024
+LEVEL_DWELL = 64
+
+
+def fb_freq_error(bench, line, offset):
+    # fb_freq shows F one edge after F takes the integrator, two after a load
+    value = (int(bench.out_lines[line], 16) >> 513) & 0x3FFFFF
+    return (value ^ 0x200000) - 0x200000 - offset
+
+
+def check_level(bench, first, last, offset, what):
+    # fb_freq on lines first to last - 1 must lie within both windows
+    errors = [fb_freq_error(bench, line, offset) for line in range(first, last)]
+    tail = errors[-LEVEL_MEAN_LINES:]
+    mean = sum(tail) / len(tail)
+    swing = max(abs(error) for error in errors)
+    if len(tail) < LEVEL_MEAN_LINES or abs(mean) > LEVEL_MEAN_WINDOW or swing > LEVEL_SWING_WINDOW:
+        raise BenchError('%s: fb_freq not settled %s, mean error %.1f over the last %d lines, '
+                         'largest error %d from line %d' % (bench.name, what, mean, len(tail),
+                                                            swing, first))
+    return {'mean': mean, 'swing': swing}
+
+
+def settling_lines(bench, first, last, offset, span=256):
+    # Lines from first until the mean error over the preceding span lines
+    # stays within the mean window up to line last
+    errors = [fb_freq_error(bench, line, offset) for line in range(first, last)]
+    settled = None
+    for end in range(span, len(errors) + 1):
+        if abs(sum(errors[end - span:end]) / span) > LEVEL_MEAN_WINDOW:
+            settled = None
+        elif settled is None:
+            settled = end
+    return settled
+
+
+def run_level(bench, amplitude, offset, settle, source_name, gains=None):
+    # A burst with gear 0 held from the DFT load, a FREQ step, then the
+    # sequencer through every gear, each stretch judged against the level windows
+    source = bench.source
+    source.amplitude = amplitude
+    source.offset = offset
+    source.base = bench.rng.uniform(0, 2 * math.pi)
+    source.y_offset = math.radians(35)
+    source.valid_mode = 'always'
+    direction = 1 if offset > 0 else -1
+    if gains is not None:
+        bench.write(ADDRESS_GEAR_KP, gains[0])
+        bench.write(ADDRESS_GEAR_KI, gains[1])
+    bench.write(ADDRESS_GEAR_DWELL, 0)
+    bench.wait_host()
+    bench.run(20)
+
+    # Pull-in from a held frequency of zero; APPLY lands one edge ahead of the write
+    start = bench.line
+    bench.write(ADDRESS_FREQ, 0, on_start=lambda b, line: b.announce(source_name, line + 7))
+    bench.wait_host()
+    bench.run_until(lambda b: b.first_event_line('dft_load', start) is not None, 1500, 'DFT load')
+    load_line = bench.first_event_line('dft_load', start)
+    bench.run(load_line + 2 + LEVEL_TRACK_LINES - bench.line)
+
+    # FREQ step at gear 0
+    bench.write(ADDRESS_FREQ, to_unsigned(offset + direction * LEVEL_STEP, 22))
+    bench.wait_host()
+    step_line = bench.events['freq_write'][-1]
+    bench.run(settle - (bench.line - step_line))
+    gear_0_end = bench.line
+    if bench.model.gear != 0:
+        raise BenchError('%s: gear %d, not held at 0' % (bench.name, bench.model.gear))
+    results = {'amplitude': amplitude,
+               'load_line': load_line,
+               'residual': bench.integrator_history[load_line] - offset,
+               'burst_start': check_level(bench, load_line + 2, step_line + 2, offset,
+                                          'after the DFT load'),
+               'step_line': step_line,
+               'gear_0_end': gear_0_end,
+               'gear_0': check_level(bench, step_line + 2, gear_0_end, offset,
+                                     'after the FREQ step'),
+               'settling': settling_lines(bench, step_line + 2, gear_0_end, offset)}
+
+    # Every gear in turn
+    bench.write(ADDRESS_GEAR_DWELL, LEVEL_DWELL)
+    bench.run_until(lambda b: b.model.gear == 7, 8 * LEVEL_DWELL + 300, 'gear 7')
+    bench.run(LEVEL_MEAN_LINES)
+    results['end_line'] = bench.line
+    results['gears'] = check_level(bench, gear_0_end, bench.line, offset, 'through gears 1 to 7')
+    return results
+
+
+# Amplitude, carrier offset and lines from the FREQ write to the sequencer
+LEVEL_RANGE = ((34, 180, 6144), (68, -180, 2048))
+
+
+def run_level_range(bench):
+    # Both ends of the level range, each a burst of its own, follow the
+    # power steps; the bench allows no further run of its own.
+    bench.results['levels'] = [run_level(bench, amplitude, offset, settle, 0x2B + index)
+                               for index, (amplitude, offset, settle) in enumerate(LEVEL_RANGE)]
+
+
+def run_power_step_and_level_range(bench):
+    run_power_step(bench)
+    run_level_range(bench)
+
 TOP_RUNS = (
     ('workload', run_workload, 11),
     ('gaps', run_gaps, 12),
     ('freq_step', run_freq_step, 21),
     ('pullin', run_pullin, 13),
     ('restore', run_restore, 14),
-    ('power_step', run_power_step, 15),
+    ('power_step', run_power_step_and_level_range, 15),
     ('collide', run_collide, 16),
     ('registers', run_registers, 17),
     ('reset_core', run_reset_core, 18),

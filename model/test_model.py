@@ -478,6 +478,27 @@ def test_reset_gear_table_matches_the_documents():
     assert (model.gear_kp, model.gear_ki) == (GEAR_KP_RESET, GEAR_KI_RESET)
 
 
+@pytest.mark.parametrize('index', [0, 1])
+def test_level_range_settles_before_the_judged_lines(index):
+    bench = top_run('power_step')
+    results = bench.results['levels'][index]
+    assert results['amplitude'] == vectors.LEVEL_RANGE[index][0]
+    assert results['gear_0']['swing'] >= vectors.LEVEL_STEP
+    first = results['step_line'] + 2
+    assert results['settling'] is not None
+    assert first + results['settling'] < results['gear_0_end'] - vectors.LEVEL_MEAN_LINES
+    steps = [line for line in bench.events['gear_step']
+             if results['gear_0_end'] < line <= results['end_line']]
+    assert len(steps) == 7
+
+
+def test_level_check_fails_on_the_former_gear_table():
+    bench = vectors.TopBench('level_former_table', 24)
+    bench.power_on()
+    with pytest.raises(vectors.BenchError, match='not settled after the DFT load'):
+        vectors.run_level(bench, 68, -180, 2048, 0x2B, gains=(0x55443321, 0xBA987654))
+
+
 # ----------------------------------------------------------------------------
 # Register port and parameters
 # ----------------------------------------------------------------------------
