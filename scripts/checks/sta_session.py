@@ -79,6 +79,7 @@ class Session:
     libraries: list
     out: Path
     clock_tree: bool = True
+    register_paths: bool = False
     block_spef: Path = None
     report: dict = field(default_factory=dict)
 
@@ -100,6 +101,7 @@ class Session:
             "CHECK_SDC": str(self.sdc),
             "CHECK_LIBS": " ".join(str(library) for library in self.libraries),
             "CHECK_CLOCK_TREE": "1" if self.clock_tree else "0",
+            "CHECK_REGISTER_PATHS": "1" if self.register_paths else "0",
             "CHECK_REPORT": str(self.report_path),
             "CHECK_REGISTERS": str(REGISTER_TABLE),
             "CHECK_CORNER": self.corner,

@@ -75,6 +75,12 @@ if {$tree_built} {
 # set later wrongly until the SPEF is read again.
 read_parasitics
 
+# Register-to-register figures only. In shift mode the reset bypass opens
+# paths from rst_n to every register, with half the shift period as budget.
+if {[setting CHECK_REGISTER_PATHS 0]} {
+  set_false_path -from [all_inputs -no_clocks]
+}
+
 # ----------------------------------------------------------------------------
 # Parasitics read
 # ----------------------------------------------------------------------------

@@ -3,7 +3,8 @@
 # ============================================================================
 # One flop stands for each loop stage, named as in loop_registers.txt, so
 # that timing.tcl finds every stage. A chain of buffers in front of one
-# stage's flop makes the bad cases. Every net gets a lumped capacitance in
+# stage's flop, or from an input port to a further T8 flop, makes the bad
+# cases. Every net gets a lumped capacitance in
 # the SPEF, so that the checks find all of them annotated.
 
 import re
@@ -118,7 +119,7 @@ def tile(stage_chains):
     return netlist
 
 
-def top(stage_chains):
+def top(stage_chains, port_chain=0):
     ports = {"clk": "I", "rst_n": "I", "eq_data": "I"}
     ports.update({f"pr_data[{lane}]": "O" for lane in range(TILES)})
     netlist = Netlist("cfr_top", ports, stage_chains)
@@ -131,6 +132,8 @@ def top(stage_chains):
     integrator = netlist.flop("T7", "u_loop_filter.integrator[0]$_SDFFE_PN0P_", error_sum)
     frequency = netlist.flop("T8", "u_nco.freq[0]$_SDFF_PN0_", integrator)
     netlist.flop("T8", "u_nco.phase[4]$_SDFF_PN0_", frequency, "phase")
+    if port_chain:
+        netlist.flop("T8", "u_nco.phase[5]$_SDFF_PN0_", netlist.chain("eq_data", port_chain))
     for lane in range(TILES):
         pins = {"clk": "clk", "rst_n": "rst_n", "in_data": e1, "link_in": wrap if lane == 0 else links[lane - 1],
                 "bc_phase": "phase", "out_data": f"pr_data[{lane}]", "link_out": links[lane],
@@ -139,11 +142,11 @@ def top(stage_chains):
     return netlist
 
 
-def write(folder, tile_chains=None, top_chains=None):
+def write(folder, tile_chains=None, top_chains=None, port_chain=0):
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     tile_netlist = tile(tile_chains or {})
-    top_netlist = top(top_chains or {})
+    top_netlist = top(top_chains or {}, port_chain)
     tile_ports = "".join(f"  {'input' if direction == 'I' else 'output'} {port};\n"
                          for port, direction in TILE_PORTS.items())
     top_ports = "  input clk;\n  input rst_n;\n  input eq_data;\n  output [15:0] pr_data;\n"

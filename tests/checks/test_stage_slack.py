@@ -2,6 +2,8 @@
 # test_stage_slack.py : stage balance check on reports and a small design
 # ============================================================================
 
+import re
+
 import pytest
 
 import synthetic_design
@@ -51,3 +53,60 @@ def test_slow_stage_fails(tmp_path):
     assert code != 0, output
     assert "tightest T6b" in output
     assert "STAGE SLACK FAIL: stages T6b and" in output
+
+
+def test_port_path_counts_by_default(tmp_path):
+    inputs = synthetic_design.write(tmp_path / "design", port_chain=25)
+    code, output = python_check("stage_slack.py", *flags(inputs), "--ideal-clocks", "--out", tmp_path / "out")
+    assert code != 0, output
+    assert "tightest T8" in output
+    assert "u_nco.phase[5]$_SDFF_PN0_/D, eq_data" in output
+
+
+def test_register_paths_leave_out_ports(tmp_path):
+    inputs = synthetic_design.write(tmp_path / "design", port_chain=25)
+    code, output = python_check("stage_slack.py", *flags(inputs), "--ideal-clocks", "--register-paths",
+                                "--out", tmp_path / "out")
+    assert code == 0, output
+    assert "eq_data" not in output
+    assert "STAGE SLACK PASS" in output
+
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+def test_report_of_both_modes(tmp_path):
+    inputs = synthetic_design.write(tmp_path / "design")
+    report = tmp_path / "stage_slack.rst"
+    code, output = python_check("stage_slack.py", *flags(inputs), "--ideal-clocks", "--mode", "func",
+                                "--mode", "shift", "--rst", report, "--run", "tile-x1/top-x1",
+                                "--out", tmp_path / "out")
+    assert code == 0, output
+    text = report.read_text()
+    assert "databases of run tile-x1/top-x1" in text
+    assert "1 Functional mode" in text and "2 Shift mode" in text
+    assert text.count("``u_nco.freq[0]$_SDFF_PN0_/D``") == 2
+    assert re.search(r"^T6a .*``u_err_reduce.group_sum\[0\]\[0\]\$_SDFF_PN0_/D`` .* T5$", text, re.MULTILINE)
+    assert "Verdict: STAGE SLACK PASS." in text
+
+
+def test_report_of_slow_stage_fails(tmp_path):
+    inputs = synthetic_design.write(tmp_path / "design", top_chains={"T6b": 25})
+    report = tmp_path / "stage_slack.rst"
+    code, output = python_check("stage_slack.py", *flags(inputs), "--ideal-clocks", "--rst", report,
+                                "--out", tmp_path / "out")
+    assert code != 0, output
+    text = report.read_text()
+    assert "The tightest stage is T6b" in text
+    assert "over the bound of 200 ps" in text
+    assert "Verdict: STAGE SLACK FAIL." in text
+
+
+def test_report_without_shift_mode_fails(tmp_path):
+    report = tmp_path / "stage_slack.rst"
+    code, output = python_check("stage_slack.py", "--report", CASES / "stages_balanced.rpt", "--mode", "func",
+                                "--mode", "shift", "--rst", report)
+    assert code != 0, output
+    assert "no report in shift mode" in output
+    assert "Verdict: STAGE SLACK FAIL." in report.read_text()
