@@ -192,3 +192,40 @@ signoff:
 # ----------------------------------------------------------------------------
 
 include scripts/checks.mk
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Views of both levels from the databases and GDS that the sign-off
+# configurations name, with sign-off's parasitics and constraints, into
+# build/handoff with a MANIFEST. RUN and TILE_RUN name the runs that built
+# the top and the tile, else the run_name stamp beside each level's results.
+
+HANDOFF_TILE_SIGNOFF ?= build/signoff/cfr_tile
+HANDOFF_TOP_SIGNOFF  ?= build/signoff/cfr_top
+HANDOFF_OUT          ?= build/handoff
+HANDOFF_REPORT       ?= build/reports/stage_slack.rst
+
+handoff_run = $(or $(1),$(shell cat $(call results,$(2))/run_name 2>/dev/null))
+HANDOFF_RUN      = $(call handoff_run,$(RUN),cfr_top)
+HANDOFF_TILE_RUN = $(call handoff_run,$(TILE_RUN),cfr_tile)
+
+handoff_script = python3 scripts/handoff/handoff.py \
+	--tile-signoff $(HANDOFF_TILE_SIGNOFF) --top-signoff $(HANDOFF_TOP_SIGNOFF) \
+	$(if $(HANDOFF_RUN),--run $(HANDOFF_RUN)) $(if $(HANDOFF_TILE_RUN),--tile-run $(HANDOFF_TILE_RUN))
+
+.PHONY: handoff stage-slack-report
+
+# A failed balance still gives a report; handoff fails only on a report
+# without figures
+handoff:
+	$(handoff_script) --inputs-only
+	$(MAKE) --no-print-directory stage-slack-report || echo "handoff: stage-slack-report failed, see $(HANDOFF_REPORT)"
+	$(handoff_script) --stage-report $(HANDOFF_REPORT) --out $(HANDOFF_OUT)
+
+# Loop stage setup slack of the routed netlists at SS, in both modes
+stage-slack-report:
+	rm -f $(HANDOFF_REPORT)
+	$(call checks_python,stage_slack.py) $(checks_timing) --mode func --mode shift --register-paths \
+		--run $(or $(HANDOFF_TILE_RUN),unnamed)/$(or $(HANDOFF_RUN),unnamed) \
+		--out $(CHECK_OUT)/stage_slack_report --rst $(CURDIR)/$(HANDOFF_REPORT)
