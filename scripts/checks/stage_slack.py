@@ -10,6 +10,7 @@
 # worst figure of its levels.
 
 import argparse
+import os
 import re
 import subprocess
 import sys
@@ -152,7 +153,7 @@ def paragraph(text):
 
 
 def shown(path):
-    path = Path(path).resolve()
+    path = Path(os.path.abspath(path))
     try:
         return str(path.relative_to(ROOT))
     except ValueError:
