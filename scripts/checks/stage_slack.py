@@ -110,10 +110,10 @@ def judge(mode, reports, wanted):
 
 def print_mode(result):
     print(f"{result['mode']} mode")
-    print(f"{'stage':6} {'level':6} {'endpoints':>9} {'slack ps':>9}  worst endpoint, from")
+    print(f"{'stage':6} {'level':6} {'endpoints':>9} {'untimed':>7} {'slack ps':>9}  worst endpoint, from")
     for row in result["rows"]:
         slack = row["slack_ps"]
-        print(f"{row['stage']:6} {row['level']:6} {row['endpoints']:9d} "
+        print(f"{row['stage']:6} {row['level']:6} {row['endpoints']:9d} {row['unconstrained']:7d} "
               f"{'unconstrained' if slack is None else f'{slack:9.1f}':>9}  {row['worst']}, {row['start']}")
     figures = result["figures"]
     if result["balance"]:
@@ -190,7 +190,8 @@ def write_rst(path, options, results, failures, table_rows):
     scope = ("Paths launched at input ports are left out, so every figure is register to register. "
              if options.register_paths else "")
     lines += paragraph("A stage's figure is the worst setup slack over the data pins of the loop registers "
-                       f"that ``scripts/checks/loop_registers.txt`` names. {scope}The launch stage is the "
+                       f"that ``scripts/checks/loop_registers.txt`` names, and untimed counts those pins "
+                       f"without a setup check. {scope}The launch stage is the "
                        "loop stage of the register that starts the worst path, or a dash for a register "
                        "outside the loop. The spread between the tightest and the loosest stage must stay "
                        f"below {BALANCE_LIMIT_PS:.0f} ps.")
@@ -207,9 +208,9 @@ def write_rst(path, options, results, failures, table_rows):
                                                                float("inf") if row["slack_ps"] is None
                                                                else row["slack_ps"])):
                 slack = "unconstrained" if row["slack_ps"] is None else f"{row['slack_ps']:+.1f}"
-                body.append([row["stage"], row["level"], str(row["endpoints"]), slack, f"``{row['worst']}``",
-                             f"``{row['start']}``", launch_stage(row["start"], table_rows)])
-            lines += table(["stage", "level", "endpoints", "slack ps", "worst endpoint", "launched by",
+                body.append([row["stage"], row["level"], str(row["endpoints"]), str(row["unconstrained"]), slack,
+                             f"``{row['worst']}``", f"``{row['start']}``", launch_stage(row["start"], table_rows)])
+            lines += table(["stage", "level", "endpoints", "untimed", "slack ps", "worst endpoint", "launched by",
                             "launch stage"], body)
             lines.append("")
         if result["balance"]:

@@ -258,20 +258,23 @@ foreach stage $stages {
       continue
     }
     set count 0
+    set unconstrained 0
     set worst_slack ""
     set worst_pin ""
     foreach pin $endpoints($stage,$level) {
       incr count
       set slack [pin_slack $pin max]
-      if {$slack ne "" && ($worst_slack eq "" || $slack < $worst_slack)} {
+      if {$slack eq ""} {
+        incr unconstrained
+      } elseif {$worst_slack eq "" || $slack < $worst_slack} {
         set worst_slack $slack
         set worst_pin [get_full_name $pin]
       }
     }
     if {$worst_slack eq ""} {
-      puts $out "stage $stage $level unconstrained $count - -"
+      puts $out "stage $stage $level unconstrained $count - - $unconstrained"
     } else {
-      puts $out "stage $stage $level [ps $worst_slack] $count $worst_pin [startpoint $worst_pin]"
+      puts $out "stage $stage $level [ps $worst_slack] $count $worst_pin [startpoint $worst_pin] $unconstrained"
     }
   }
 }

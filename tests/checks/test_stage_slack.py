@@ -110,3 +110,13 @@ def test_report_without_shift_mode_fails(tmp_path):
     assert code != 0, output
     assert "no report in shift mode" in output
     assert "Verdict: STAGE SLACK FAIL." in report.read_text()
+
+
+def test_report_counts_untimed_pins(tmp_path):
+    lines = (CASES / "stages_balanced.rpt").read_text().splitlines()
+    lines = [line[:-1] + "3" if line.startswith("stage T7 top ") else line for line in lines]
+    (tmp_path / "stages.rpt").write_text("\n".join(lines) + "\n")
+    report = tmp_path / "stage_slack.rst"
+    code, output = python_check("stage_slack.py", "--report", tmp_path / "stages.rpt", "--rst", report)
+    assert code == 0, output
+    assert re.search(r"^T7 +top +21 +3 +\+30\.0 ", report.read_text(), re.MULTILINE)
