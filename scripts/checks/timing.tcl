@@ -75,6 +75,12 @@ if {$tree_built} {
 # set later wrongly until the SPEF is read again.
 read_parasitics
 
+# Register-to-register figures only. In shift mode the reset bypass opens
+# paths from rst_n to every register, with half the shift period as budget.
+if {[setting CHECK_REGISTER_PATHS 0]} {
+  set_false_path -from [all_inputs -no_clocks]
+}
+
 # ----------------------------------------------------------------------------
 # Parasitics read
 # ----------------------------------------------------------------------------
@@ -252,20 +258,23 @@ foreach stage $stages {
       continue
     }
     set count 0
+    set unconstrained 0
     set worst_slack ""
     set worst_pin ""
     foreach pin $endpoints($stage,$level) {
       incr count
       set slack [pin_slack $pin max]
-      if {$slack ne "" && ($worst_slack eq "" || $slack < $worst_slack)} {
+      if {$slack eq ""} {
+        incr unconstrained
+      } elseif {$worst_slack eq "" || $slack < $worst_slack} {
         set worst_slack $slack
         set worst_pin [get_full_name $pin]
       }
     }
     if {$worst_slack eq ""} {
-      puts $out "stage $stage $level unconstrained $count - -"
+      puts $out "stage $stage $level unconstrained $count - - $unconstrained"
     } else {
-      puts $out "stage $stage $level [ps $worst_slack] $count $worst_pin [startpoint $worst_pin]"
+      puts $out "stage $stage $level [ps $worst_slack] $count $worst_pin [startpoint $worst_pin] $unconstrained"
     }
   }
 }
