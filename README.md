@@ -202,7 +202,7 @@ largest values are 32,760 and 2,048).
 
 | path | content |
 |---|---|
-| `doc/` | specification, interface, verification plan, design review |
+| `doc/` | specification, interface, verification plan, design review, integration notes |
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `tb/` | testbenches, scan shift and four-state reset benches |
 | `model/` | Python model, vector generator and model tests |
