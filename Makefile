@@ -158,6 +158,31 @@ reset-x:
 	bash scripts/reset_x.sh
 
 # ----------------------------------------------------------------------------
+# Latency report
+# ----------------------------------------------------------------------------
+# The table of every lane's loop latency and the data path latency, from the
+# workload run of the top bench. LATENCY_SIGNOFF names a sign-off output
+# folder to read instead of running the bench here.
+
+LATENCY_SIGNOFF ?=
+LATENCY_BUILD   := build/latency
+LATENCY_REPORT  := build/reports/latency.rst
+LATENCY_SOURCES := $(sort $(wildcard rtl/*.sv)) tb/cfr_top_tb.sv scripts/checks/bench_cells.sv \
+	$(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x32.v
+
+.PHONY: latency-report
+latency-report:
+ifeq ($(LATENCY_SIGNOFF),)
+	mkdir -p $(LATENCY_BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module cfr_top_tb \
+		-Mdir $(LATENCY_BUILD)/obj $(LATENCY_SOURCES) > $(LATENCY_BUILD)/build.log 2>&1
+	$(LATENCY_BUILD)/obj/Vcfr_top_tb +test=workload +period_ns=1 > $(LATENCY_BUILD)/run.log
+	python3 scripts/latency_report.py --log $(LATENCY_BUILD)/run.log --out $(LATENCY_REPORT)
+else
+	python3 scripts/latency_report.py --signoff $(LATENCY_SIGNOFF) --out $(LATENCY_REPORT)
+endif
+
+# ----------------------------------------------------------------------------
 # Checks of every landing
 # ----------------------------------------------------------------------------
 

@@ -142,7 +142,8 @@ workload       sustained traffic (``eq_valid`` always set) with a carrier
                offset, an announcement of a new source and its pull-in, then
                tracking; then a latency probe: ``GEAR``, ``GEAR_DWELL`` and ``FREQ`` written to
                zero, constant symbols on every lane, and three phase steps of
-               the input, each after at least 40 constant cycles
+               the input, each after at least 40 constant cycles; then the
+               lane latency probes of ``top_latency`` (section 2.4)
 gaps           random ``eq_valid`` gaps during tracking with a carrier offset,
                then one valid cycle in four and one in three
 freq_step      an unmodulated carrier without noise turning 5.625 degrees a
@@ -205,6 +206,8 @@ independently of the vectors:
   cycles from the first change of ``pr_data`` after the step to the next
   change, which must be equal for every step and at most 22, printed as
   ``FIGURE loop_latency_cycles``;
+* in ``workload``, the data path latency and the loop latency of every lane
+  from the latency probes (section 2.4);
 * in ``gaps``, that every value of ``fb_freq`` in a stretch of at least 40
   valid lines with one valid line in p (p of 2 or more) is used by a valid
   group, and that two such stretches of different p occur;
@@ -220,3 +223,84 @@ polarizations. It must lie within a bound of one table step (two half steps
 of 360/1024 degrees), twice the largest angle error of the rounded table
 entries (0.141 degrees), and the angle of half an LSB in each component of
 each output symbol.
+
+2.4 Latency of every lane
+-------------------------
+
+The loop latency of a lane is counted from the edge at which a sample enters
+the tile's input register T0 to the first edge at which that tile's phasor
+register holds a correction containing the error of that sample. The data
+path latency is counted from E0 to PR. Both are measured at the ports, by
+changing one sample and comparing the outputs with those of the unchanged
+traffic.
+
+The vectors of ``top_latency`` follow the workload vectors in run
+``workload``, from a ``reg_clk`` period boundary. They hold seven probes. A
+probe is two passes of 190 traffic lines, each behind 110 lines with both
+resets asserted. The second pass repeats the first except on one valid line,
+on which lane k is turned by 22.5 degrees times k and lane 0 by 90 degrees.
+The fourth powers of every two neighbouring lanes then part by 90 degrees, so
+the error sum of that sample moves by about fifteen lane errors at full scale,
+which turns even lane 1's phasor by several table steps. Lane 0's turn
+changes its symbols but not its fourth power. Invalid lines carry symbols
+too, so a new phasor shows on a sample without ``eq_valid``. The generator
+checks in the model that the loop is neither held nor frozen around the
+changed sample, and that every change of a lane's phasor reaches ``pr_data``
+on the first line that it can.
+
+The probes are listed in the following table, with the lines after the
+changed one that carry ``eq_valid`` low.
+
+=====  ===========================  ========================================
+probe  traffic                      ``eq_valid`` low on lines after it
+=====  ===========================  ========================================
+0, 1   continuous                   none, at two positions in the pass
+2      gapped                       1 to 3
+3      gapped                       11
+4      gapped                       11 to 13
+5      one valid line in four       1 to 3, 5 to 7 and so on
+6      gapped                       11 to 22
+=====  ===========================  ========================================
+
+The bench finds the passes at the rising edges of ``rst_n``, pairs them in
+order and checks that each pair has equal inputs except for the ``eq_data``
+of one valid line M, on which every lane differs. For each lane it finds the
+first two ``pr_data`` lines, d and c, on which the passes differ. Line d
+shows the changed sample and line c the first phasor with the correction.
+The lines are converted to edges with the corrections in the following
+table, so the data path latency is d - M - 1 and the loop latency is
+c - M - 5.
+
+==================  =====  ====================================================
+step                lines  reason
+==================  =====  ====================================================
+line M to E0        1      E0 captures the inputs of line M at edge M+1
+E0 to T0            2      E1, then T0
+phasor to pr_data   2      the phasor registered at edge e derotates the sample
+                           in T0 at e, which reaches PR at e+2
+==================  =====  ====================================================
+
+The expected values are those of the *Ixworth-CFR functional and physical
+specification*, sections 3.2, 3.3 and 3.5. The data path takes 4 cycles. Lanes
+1 to 15 take 11 cycles whatever the traffic. Lane 0 takes 12 cycles plus one
+for each invalid line from line M+11 up to the next valid one, because ``P``
+steps only behind a valid sample. The run fails on any other figure, on a
+lane that does not differ twice, and when the probes lack either continuous
+or gapped traffic.
+
+The run prints a ``LATENCY PROBE`` line for each probe and a ``LATENCY LANE``
+line for each lane of it, and the figures ``data_path_latency_cycles``,
+``loop_latency_worst_cycles`` (the largest latency of any lane in any probe)
+and ``loop_latency_spread_cycles`` (the widest range of one lane over the
+probes). A lane above 22 cycles, or with more than one latency, is printed as
+a ``LATENCY MISS`` with its range. Such a miss does not fail the run when its
+figures are the specified ones. The sign-off goals of the top bound the worst
+figure at 22 and the spread at 0, and carry the miss to the verdict.
+
+``make latency-report`` runs the workload run in Verilator and writes the
+table of every lane's latency to ``build/reports/latency.rst`` with
+``scripts/latency_report.py``. With ``LATENCY_SIGNOFF`` set to a sign-off
+output folder it reads that folder's workload log instead. The script fails
+when the log is missing, when the run did not pass, on a ``LATENCY`` or
+``FIGURE`` line that it cannot read, on a probe without all 16 lanes, and on
+figures or misses that disagree with the lane lines.

@@ -948,6 +948,143 @@ def run_reset_both(bench):
         bench.run(rng.randint(10, 40))
 
 
+# ----------------------------------------------------------------------------
+# Loop latency of every lane
+# ----------------------------------------------------------------------------
+
+# Each probe is two passes of equal length from the same reset, the base
+# traffic and then the same traffic with one sample turned. A probe gives the
+# line of that sample after the reset, its traffic and the eq lines after it
+# that carry eq_valid low.
+LATENCY_PASS_LINES = 300
+LATENCY_OFFSET = 200
+LATENCY_PROBES = (
+    (120, 'always', ()),
+    (137, 'always', ()),
+    (128, 'always', (1, 2, 3)),
+    (131, 'always', (11,)),
+    (125, 'always', (11, 12, 13)),
+    (140, 'quarter', ()),
+    (122, 'always', tuple(range(11, 23))),
+)
+LATENCY_WINDOW = 45
+
+
+def latency_turn(lane):
+    # Lane k turns by 22.5 degrees times k, so the fourth powers of every
+    # neighbouring pair part by 90 degrees and the lane errors of lanes 1 to
+    # 15 move together. Lane 0 turns by 90 degrees, which leaves its fourth
+    # power alone but still changes its symbols.
+    return math.radians(90.0 if lane == 0 else 22.5 * lane)
+
+
+def latency_traffic(rng, lines, pattern, gaps, sample_line):
+    base = rng.uniform(0, 2 * math.pi)
+    step = 2 * math.pi * LATENCY_OFFSET / (1 << 22)
+    y_offset = math.radians(20)
+    traffic = []
+    for line in range(lines):
+        if pattern == 'quarter':
+            valid = int((line - sample_line) % 4 == 0)
+        else:
+            valid = int(line - sample_line not in gaps)
+        symbols = []
+        for lane in range(LANES):
+            carrier = cmath.exp(1j * (base + step * lane))
+            for rotation in (carrier, carrier * cmath.exp(1j * y_offset)):
+                point = complex(rng.choice((48, -48)), rng.choice((48, -48))) * rotation
+                symbols.append(point + complex(rng.gauss(0.0, 2.0), rng.gauss(0.0, 2.0)))
+        traffic.append((valid, symbols))
+        if valid:
+            base = math.fmod(base + 16 * step, 2 * math.pi)
+    return traffic
+
+
+def latency_word(symbols, turn=0.0):
+    values = []
+    for point in symbols:
+        point *= cmath.exp(1j * turn)
+        values.append(sat(round(point.real), 8))
+        values.append(sat(round(point.imag), 8))
+    return pack_sample(*values)
+
+
+def latency_pass(bench, traffic, turned_line=None):
+    # Both resets for the whole reset stretch, then the traffic. Each pass
+    # records the lane phasors and the freeze so that the probe can be judged.
+    quiet = (0, [0] * LANES)
+    bench.injected = [quiet] * RESET_LINES
+    for line, (valid, symbols) in enumerate(traffic):
+        words = []
+        for lane in range(LANES):
+            turn = latency_turn(lane) if line == turned_line else 0.0
+            words.append(latency_word(symbols[2 * lane:2 * lane + 2], turn))
+        bench.injected.append((valid, words))
+    record = {'start': bench.line + RESET_LINES, 'phasors': [], 'pr': [], 'loop': []}
+
+    def watch(bench, line):
+        model = bench.model
+        record['phasors'].append([(tile.cos, tile.sin) for tile in model.tiles])
+        record['pr'].append(list(model.pr_data))
+        record['loop'].append((model.frozen, model.hold, model.gear, model.wrap_loaded))
+
+    bench.reset_plan[bench.line] = (0, 0)
+    bench.reset_plan[bench.line + RESET_LINES] = (1, 1)
+    bench.probes.append(watch)
+    bench.run(RESET_LINES + len(traffic))
+    bench.probes.remove(watch)
+    return record
+
+
+def first_departure(reference, turned, lane, start):
+    for line in range(start, len(reference)):
+        if reference[line][lane] != turned[line][lane]:
+            return line
+    return None
+
+
+def judge_latency_probe(name, reference, turned, sample_line):
+    # The turned sample is in T0 at line sample_line + 3 of the record, and a
+    # phasor registered at edge e reaches pr_data at e + 2.
+    offset = RESET_LINES
+    sample_t0 = offset + sample_line + 3
+    last = offset + sample_line + LATENCY_WINDOW
+    for line in range(sample_t0 - 3, last + 1):
+        frozen, hold, gear, wrap_loaded = reference['loop'][line]
+        if frozen or hold or gear != 0 or not wrap_loaded:
+            raise BenchError('%s: loop not free at line %d of the pass' % (name, line))
+    latencies = []
+    for lane in range(LANES):
+        data = first_departure(reference['pr'], turned['pr'], lane, offset)
+        if data != sample_t0 + 2:
+            raise BenchError('%s: lane %d sample shows on line %s' % (name, lane, data))
+        phasor_line = first_departure(reference['phasors'], turned['phasors'], lane, offset)
+        output_line = first_departure(reference['pr'], turned['pr'], lane, data + 1)
+        if phasor_line is None or phasor_line > last:
+            raise BenchError('%s: lane %d phasor unchanged' % (name, lane))
+        if output_line != phasor_line + 2:
+            raise BenchError('%s: lane %d phasor change at %d hidden until %s'
+                             % (name, lane, phasor_line, output_line))
+        latencies.append(phasor_line - sample_t0)
+    return latencies
+
+
+def run_latency(bench):
+    bench.traffic_on = False
+    probes = []
+    for index, (sample_line, pattern, gaps) in enumerate(LATENCY_PROBES):
+        traffic = latency_traffic(bench.rng, LATENCY_PASS_LINES - RESET_LINES, pattern, gaps,
+                                  sample_line)
+        if not traffic[sample_line][0]:
+            raise BenchError('latency: probe %d turns an invalid sample' % index)
+        reference = latency_pass(bench, traffic)
+        turned = latency_pass(bench, traffic, sample_line)
+        name = 'latency probe %d' % index
+        probes.append({'sample_line': turned['start'] + sample_line, 'pattern': pattern, 'gaps': gaps,
+                       'latencies': judge_latency_probe(name, reference, turned, sample_line)})
+    bench.results['probes'] = probes
+
+
 TOP_RUNS = (
     ('workload', run_workload, 11),
     ('gaps', run_gaps, 12),
@@ -961,6 +1098,7 @@ TOP_RUNS = (
     ('reset_reg', run_reset_reg, 19),
     ('reset_both', run_reset_both, 20),
     ('dft_peak', run_dft_peak, 22),
+    ('latency', run_latency, 23),
 )
 
 

@@ -259,6 +259,23 @@ def test_loop_latency_is_the_specified_constant():
         assert step['first_change'] == step['step_line'] + 5
 
 
+
+def test_latency_probes_follow_the_lane_rules():
+    # Lanes 1 to 15 take the correction at the loop latency. Lane 0 takes it
+    # one edge later, and one more for each invalid sample from the 11th on.
+    probes = top_run('latency').results['probes']
+    assert {probe['pattern'] for probe in probes} == {'always', 'quarter'}
+    for probe in probes:
+        def valid(offset):
+            if probe['pattern'] == 'quarter':
+                return offset % 4 == 0
+            return offset not in probe['gaps']
+        skipped = 0
+        while not valid(LOOP_LATENCY + skipped):
+            skipped += 1
+        assert probe['latencies'][0] == LOOP_LATENCY + 1 + skipped
+        assert probe['latencies'][1:] == [LOOP_LATENCY] * (LANES - 1)
+
 def test_freeze_zeroes_errors_from_the_sample_after_the_trip():
     bench = vectors.TopBench('freeze', 43)
     history = []

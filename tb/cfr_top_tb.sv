@@ -14,9 +14,20 @@ module cfr_top_tb;
   localparam int WatchdogLines  = 1000;
   localparam int Lanes          = 16;
   localparam int RegClockLines  = 20;
-  localparam int DataLatency    = 5;
   localparam int LatencyLimit   = 22;
   localparam int StepQuietLines = 30;
+
+  // Lines from an eq line to pr_data. E0 captures the inputs of line M at
+  // edge M+1 and T0 at M+3. The phasor registered at edge e derotates the
+  // sample in T0 at e, which reaches pr_data at e+2 through T1 and PR.
+  localparam int InputLines     = 3;
+  localparam int DerotatorLines = 2;
+  localparam int DataLatency    = InputLines + DerotatorLines;
+
+  // The specification's latencies: the data path from E0 to PR, and the
+  // loop from T0 to the phasor register of lanes 1 to 15
+  localparam int DataPathCycles = 4;
+  localparam int LoopLatency    = 11;
 
   // A sample reaches pr_valid unharmed only if no core reset acted on the
   // two synchronizer flops or the five pipeline registers behind it.
@@ -25,6 +36,9 @@ module cfr_top_tb;
   // reg_rst_n clears reg_ack regardless of reg_req, so the handshake order is
   // judged only once the port has been out of reset for four reg_clk periods.
   localparam int RegQuietLines  = 4 * RegClockLines;
+
+  // Shortest reset of the interface specification, ahead of each latency pass
+  localparam int MinResetLines  = 4 * RegClockLines;
 
   // Loop timing seen from the ports. The group applied on eq line M is
   // derotated with the frequency that fb_freq shows on line M+2, and the
@@ -108,6 +122,8 @@ module cfr_top_tb;
 
   string        test_name;
   int           lines;
+  int           segment_end;
+  int           latency_first;
   int           watchdog_lines;
   longint       period_ps;
   bit           failed;
@@ -140,27 +156,48 @@ module cfr_top_tb;
   // Vector files
   // ==========================================================================
 
-  task automatic load_vectors();
+  task automatic load_case(input string name, input int first, output int count);
     string base;
 
-    base = {"tests/cases/top_", test_name};
+    base = {"tests/cases/top_", name};
     length_word[0] = '0;
     $readmemh({base, ".len"}, length_word);
-    lines = int'(length_word[0]);
-    if (lines < 1 || lines > MaxLines) begin
-      fail($sformatf("%s.len gives %0d lines, outside 1 to %0d", base, lines, MaxLines));
+    count = int'(length_word[0]);
+    if (count < 1 || first + count > MaxLines) begin
+      fail($sformatf("%s.len gives %0d lines, outside 1 to %0d", base, count, MaxLines - first));
       return;
     end
 
     // The padding bits of the last line stay set if a file is short
-    stimulus[lines - 1] = '1;
-    expected[lines - 1] = '1;
-    $readmemh({base, ".in"}, stimulus, 0, lines - 1);
-    $readmemh({base, ".out"}, expected, 0, lines - 1);
-    if (stimulus[lines - 1][567:566] != 2'b00)
-      fail($sformatf("%s.in holds fewer than %0d lines", base, lines));
-    if (expected[lines - 1][575:574] != 2'b00 || expected[lines - 1][571:569] != 3'b000)
-      fail($sformatf("%s.out holds fewer than %0d lines", base, lines));
+    stimulus[first + count - 1] = '1;
+    expected[first + count - 1] = '1;
+    $readmemh({base, ".in"}, stimulus, first, first + count - 1);
+    $readmemh({base, ".out"}, expected, first, first + count - 1);
+    if (stimulus[first + count - 1][567:566] != 2'b00)
+      fail($sformatf("%s.in holds fewer than %0d lines", base, count));
+    if (expected[first + count - 1][575:574] != 2'b00
+        || expected[first + count - 1][571:569] != 3'b000)
+      fail($sformatf("%s.out holds fewer than %0d lines", base, count));
+  endtask
+
+  // The workload run goes on with the latency probes from a reg_clk period
+  // boundary. The lines between repeat the probes' first line, in reset.
+  task automatic load_vectors();
+    int count;
+
+    load_case(test_name, 0, count);
+    lines = count;
+    segment_end = count;
+    latency_first = count;
+    if (failed || test_name != "workload")
+      return;
+    latency_first = (lines + RegClockLines - 1) / RegClockLines * RegClockLines;
+    load_case("latency", latency_first, count);
+    for (int line = lines; line < latency_first; line++) begin
+      stimulus[line] = stimulus[latency_first];
+      expected[line] = '0;
+    end
+    lines = latency_first + count;
   endtask
 
   // ==========================================================================
@@ -258,7 +295,7 @@ module cfr_top_tb;
     length = 0;
     best_start = 0;
     best_length = 0;
-    for (int line = 0; line + DataLatency < lines; line++) begin
+    for (int line = 0; line + DataLatency < segment_end; line++) begin
       if (stimulus[line][512] && core_quiet[line + DataLatency]
           && expected[line + DataLatency][572]) begin
         if (length == 0)
@@ -301,7 +338,7 @@ module cfr_top_tb;
   // A step holds its new value while the response is measured, which keeps
   // the first traffic after a constant stretch from counting as a step.
   function automatic bit held_after(input int line);
-    for (int later = line + 1; later < lines && later <= line + DataLatency + LatencyLimit;
+    for (int later = line + 1; later < segment_end && later <= line + DataLatency + LatencyLimit;
          later++)
       if (stimulus[later][511:0] != stimulus[line][511:0])
         return 1'b0;
@@ -318,7 +355,7 @@ module cfr_top_tb;
     constant_lines = 1;
     steps = 0;
     latency = 0;
-    for (int line = 1; line < lines; line++) begin
+    for (int line = 1; line < segment_end; line++) begin
       if (stimulus[line][511:0] == stimulus[line - 1][511:0]) begin
         constant_lines++;
         continue;
@@ -328,7 +365,7 @@ module cfr_top_tb;
 
         // First change of pr_data carries the step itself
         first_change = line + 1;
-        while (first_change < lines && !pr_data_changed[first_change])
+        while (first_change < segment_end && !pr_data_changed[first_change])
           first_change++;
         if (first_change != line + DataLatency) begin
           fail($sformatf("phase step on line %0d: first pr_data change on line %0d, expected %0d",
@@ -338,10 +375,10 @@ module cfr_top_tb;
 
         // Next change carries the loop correction
         next_change = first_change + 1;
-        while (next_change < lines && next_change <= first_change + LatencyLimit
+        while (next_change < segment_end && next_change <= first_change + LatencyLimit
                && !pr_data_changed[next_change])
           next_change++;
-        if (next_change >= lines || next_change > first_change + LatencyLimit) begin
+        if (next_change >= segment_end || next_change > first_change + LatencyLimit) begin
           fail($sformatf("phase step on line %0d: no loop correction within %0d lines of line %0d",
                          line, LatencyLimit, first_change));
           return;
@@ -372,6 +409,239 @@ module cfr_top_tb;
       return;
     end
     $display("FIGURE loop_latency_cycles %0d", latency);
+  endtask
+
+  // ==========================================================================
+  // Loop latency of every lane
+  // ==========================================================================
+
+  // A probe is a pair of passes, each behind a reset, whose inputs are equal
+  // but for the eq_data of one valid line. The first pr_data line on which a
+  // lane differs carries the changed sample itself, and the next one the
+  // first phasor of that lane that holds the correction from it.
+
+  function automatic bit lane_differs(input int first, input int second, input int lane);
+    return pr_data_seen[first][32*lane +: 32] !== pr_data_seen[second][32*lane +: 32];
+  endfunction
+
+  // Lane 0's phasor is the base phase alone. The correction is in F from the
+  // edge before lanes 1 to 15 take it, and P steps by F at edge e only when
+  // the sample entering T0 at e+1 is valid, for use at e+2.
+  function automatic int lane0_expected(input int sample);
+    int skipped;
+
+    skipped = 0;
+    while (sample + LoopLatency + skipped < lines
+           && !stimulus[sample + LoopLatency + skipped][512])
+      skipped++;
+    return LoopLatency + 1 + skipped;
+  endfunction
+
+  // Offsets from the changed line of the eq lines without eq_valid, as ranges
+  function automatic string invalid_offsets(input int sample, input int last);
+    string text;
+    int    offset;
+    int    run_end;
+
+    text = "";
+    offset = 1;
+    while (offset <= last) begin
+      if (stimulus[sample + offset][512]) begin
+        offset++;
+        continue;
+      end
+      run_end = offset;
+      while (run_end + 1 <= last && !stimulus[sample + run_end + 1][512])
+        run_end++;
+      if (text != "")
+        text = {text, ","};
+      text = {text, run_end == offset ? $sformatf("%0d", offset)
+                                      : $sformatf("%0d-%0d", offset, run_end)};
+      offset = run_end + 1;
+    end
+    return text == "" ? "none" : text;
+  endfunction
+
+  task automatic find_passes(output int starts [$], output int lengths [$]);
+    int low_lines;
+
+    low_lines = 0;
+    for (int line = latency_first; line < lines; line++) begin
+      if (!stimulus[line][565]) begin
+        low_lines++;
+        continue;
+      end
+      if (line > latency_first && !stimulus[line - 1][565]) begin
+        if (low_lines < MinResetLines) begin
+          fail($sformatf("latency: the pass on line %0d follows a reset of %0d lines", line,
+                         low_lines));
+          return;
+        end
+        starts.push_back(line);
+        lengths.push_back(0);
+      end
+      if (lengths.size() > 0)
+        lengths[lengths.size() - 1]++;
+      low_lines = 0;
+    end
+  endtask
+
+  // The one changed line of a pair, which must be valid and change every lane
+  function automatic int changed_line(input int first, input int second, input int length);
+    int found;
+
+    found = -1;
+    for (int offset = 0; offset < length; offset++) begin
+      if (stimulus[first + offset][567:512] != stimulus[second + offset][567:512])
+        return -2;
+      if (stimulus[first + offset][511:0] == stimulus[second + offset][511:0])
+        continue;
+      if (found >= 0 || !stimulus[first + offset][512])
+        return -2;
+      for (int lane = 0; lane < Lanes; lane++)
+        if (stimulus[first + offset][32*lane +: 32] == stimulus[second + offset][32*lane +: 32])
+          return -2;
+      found = offset;
+    end
+    return found;
+  endfunction
+
+  task automatic report_lane_latency();
+    int    starts [$];
+    int    lengths [$];
+    int    lowest [Lanes];
+    int    highest [Lanes];
+    int    probes;
+    int    gapped_probes;
+    int    first;
+    int    second;
+    int    offset;
+    int    data_line;
+    int    loop_line;
+    int    last;
+    int    latency;
+    int    expected_latency;
+    int    data_cycles [Lanes];
+    int    loop_cycles [Lanes];
+    bit    gapped;
+    string traffic;
+    string cause;
+    int    overall_max;
+    int    spread;
+
+    find_passes(starts, lengths);
+    if (failed)
+      return;
+    if (starts.size() < 2 || starts.size() % 2 != 0) begin
+      fail($sformatf("latency: %0d passes found, pairs expected", starts.size()));
+      return;
+    end
+    for (int lane = 0; lane < Lanes; lane++) begin
+      lowest[lane] = 1 << 30;
+      highest[lane] = 0;
+    end
+
+    probes = 0;
+    gapped_probes = 0;
+    for (int pair = 0; pair < starts.size(); pair += 2) begin
+      first = starts[pair];
+      second = starts[pair + 1];
+      if (lengths[pair] != lengths[pair + 1] || (second - first) % RegClockLines != 0) begin
+        fail($sformatf("latency: passes on lines %0d and %0d differ in length or reg_clk phase",
+                       first, second));
+        return;
+      end
+      offset = changed_line(first, second, lengths[pair]);
+      if (offset < 0) begin
+        fail($sformatf("latency: passes on lines %0d and %0d are not equal but for one valid sample",
+                       first, second));
+        return;
+      end
+
+      // Each lane departs from the other pass twice, with the sample and
+      // then with its correction
+      last = 0;
+      for (int lane = 0; lane < Lanes; lane++) begin
+        data_line = offset;
+        while (data_line < lengths[pair] && !lane_differs(first + data_line, second + data_line, lane))
+          data_line++;
+        loop_line = data_line + 1;
+        while (loop_line < lengths[pair] && !lane_differs(first + loop_line, second + loop_line, lane))
+          loop_line++;
+        if (loop_line >= lengths[pair]) begin
+          fail($sformatf("latency: line %0d changed, lane %0d shows no correction by line %0d",
+                         second + offset, lane, second + lengths[pair] - 1));
+          return;
+        end
+        for (int line = offset; line <= loop_line; line++)
+          if (!core_quiet[first + line] || !core_quiet[second + line]) begin
+            fail($sformatf("latency: line %0d or %0d is in reset", first + line, second + line));
+            return;
+          end
+        data_cycles[lane] = data_line - offset - 1;
+        loop_cycles[lane] = loop_line - offset - DataLatency;
+        if (loop_line - offset > last)
+          last = loop_line - offset;
+      end
+
+      // Against the specification
+      gapped = 1'b0;
+      traffic = "continuous";
+      for (int line = 0; line <= offset + last; line++)
+        if (!stimulus[second + line][512]) begin
+          gapped = 1'b1;
+          traffic = "gapped";
+        end
+      $display("LATENCY PROBE %0d line %0d traffic %s invalid %s", probes, second + offset, traffic,
+               invalid_offsets(second + offset, last));
+      for (int lane = 0; lane < Lanes; lane++) begin
+        $display("LATENCY LANE %0d %0d data %0d loop %0d", probes, lane, data_cycles[lane],
+                 loop_cycles[lane]);
+        if (data_cycles[lane] != DataPathCycles) begin
+          fail($sformatf("latency: line %0d lane %0d: data path %0d cycles, the specification gives %0d",
+                         second + offset, lane, data_cycles[lane], DataPathCycles));
+          return;
+        end
+        expected_latency = lane == 0 ? lane0_expected(second + offset) : LoopLatency;
+        if (loop_cycles[lane] != expected_latency) begin
+          fail($sformatf("latency: line %0d lane %0d: loop latency %0d cycles, the specification gives %0d",
+                         second + offset, lane, loop_cycles[lane], expected_latency));
+          return;
+        end
+        if (loop_cycles[lane] < lowest[lane])
+          lowest[lane] = loop_cycles[lane];
+        if (loop_cycles[lane] > highest[lane])
+          highest[lane] = loop_cycles[lane];
+      end
+      probes++;
+      gapped_probes += gapped;
+    end
+    if (gapped_probes == 0 || gapped_probes == probes) begin
+      fail($sformatf("latency: %0d of %0d probes gapped, both kinds of traffic needed",
+                     gapped_probes, probes));
+      return;
+    end
+
+    // Against the bound of 22 cycles, constant. A miss is reported with its
+    // figure and passes the run, because the figures carry it to the goals.
+    overall_max = 0;
+    spread = 0;
+    for (int lane = 0; lane < Lanes; lane++) begin
+      if (highest[lane] > overall_max)
+        overall_max = highest[lane];
+      if (highest[lane] - lowest[lane] > spread)
+        spread = highest[lane] - lowest[lane];
+      if (highest[lane] <= LatencyLimit && highest[lane] == lowest[lane])
+        continue;
+      cause = "";
+      if (lane == 0)
+        cause = "; lane 0 follows the base phase, which steps only behind a valid sample";
+      $display("LATENCY MISS lane %0d: %0d to %0d cycles over %0d probes, against at most %0d and constant%s",
+               lane, lowest[lane], highest[lane], probes, LatencyLimit, cause);
+    end
+    $display("FIGURE data_path_latency_cycles %0d", DataPathCycles);
+    $display("FIGURE loop_latency_worst_cycles %0d", overall_max);
+    $display("FIGURE loop_latency_spread_cycles %0d", spread);
   endtask
 
   // ==========================================================================
@@ -680,6 +950,8 @@ module cfr_top_tb;
       report_throughput();
     if (!failed && test_name == "workload")
       report_loop_latency();
+    if (!failed && test_name == "workload")
+      report_lane_latency();
     if (!failed && test_name == "gaps")
       check_periodic_gaps();
     if (!failed && test_name == "freq_step")
