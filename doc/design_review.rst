@@ -169,10 +169,20 @@ are left out of the table.
        one edge after the other lanes. Its correction arrives 12 cycles after
        its sample, and later when the next sample is invalid.
      - medium
-     - Open. The specification states the loop latency as measured at the
-       ports (11 cycles, the first derotated lane that changes) and lane 0's
-       12. A phase step from the new frequency would cost a 22-bit add in T8.
-     - bench ``workload``, ``FIGURE loop_latency_cycles``
+     - Open, a miss against the bound of 22 cycles, constant. The latency
+       probes of run ``workload`` on commit ``293d09b`` (signoff run
+       ``bench_top``, ``runs/latency.rst``) give a data path of 4 cycles
+       and 11 cycles on lanes 1 to 15 in all seven probes. Lane 0 takes 12
+       with continuous traffic and one more for each invalid sample from the
+       11th after its own, 13, 15 and 24 in the gapped probes, so its
+       latency is neither constant nor bounded while ``eq_valid`` is low.
+       The specification states this rule, and the RTL follows it. A phase
+       step from the new frequency, a 22-bit add in T8, would by reasoning
+       remove only the edge of continuous traffic, because ``P`` still
+       steps behind valid samples alone. The goals on ``loop_latency_worst_cycles`` (24) and
+       ``loop_latency_spread_cycles`` (12) fail and are listed as open.
+     - run ``workload``, latency probes and their figures; model test
+       ``test_latency_probes_follow_the_lane_rules``; ``make latency-report``
    * - R14
      - The stage table puts the DFT partial sums in T6, so a per-stage report
        that counts every T6 endpoint would mix a branch outside the loop into

@@ -64,3 +64,4 @@ Records:
 * ``top-k1.rst``: tile clock pins measured after routing, and a balancing study.
 * ``tile-f2.rst``: the tile of one ``make signoff`` from a clean checkout.
 * ``top-f2.rst``: the top of the same ``make signoff``, and its sign-off.
+* ``latency.rst``: the loop latency of every lane from the bench's latency probes.

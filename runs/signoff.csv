@@ -11,7 +11,10 @@ cfr_tile,setup_slack_ns,-0.018316
 cfr_tile,synth_cells,17563
 cfr_tile,timed_endpoints,4062
 cfr_tile,wire_length_um,77196.7
+cfr_top,bench_data_path_latency_cycles,4
 cfr_top,bench_loop_latency_cycles,11
+cfr_top,bench_loop_latency_spread_cycles,12
+cfr_top,bench_loop_latency_worst_cycles,24
 cfr_top,bench_symbols_per_cycle,16
 cfr_top,cell_area_um2,4606.32
 cfr_top,core_area_um2,117607
