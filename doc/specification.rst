@@ -581,9 +581,40 @@ top's grid.
 9 Clock tree
 ============
 
-``clk`` enters on the north edge above the vertical channel. The top's tree
-drives the 16 tile clock pins early by the tile's insertion delay (127 ps at
-SS in the routed view of run tile-f2), so that tile and top flops share one mean
-arrival. The SRAM clock pins are taken off the tree before it is built and
-hung on the nearest ungated leaf of the register tree afterwards. Both trees
-use LVT buffers, and their wires are estimated on M5.
+``clk`` enters on the north edge above the vertical channel. Three kinds of
+sinks are clocked in different ways, as listed in the following table.
+
+=====================  ==================================================
+sinks                  clock structure
+=====================  ==================================================
+top registers          the tree builder's tree, LVT buffers, wires
+                       estimated on M5
+port registers         a tree of their own in each band (``port_clocks.tcl``)
+16 tile clock pins     a distribution of their own (``tile_clocks.tcl``)
+SRAM clock pins        the nearest ungated leaf of the register tree
+=====================  ==================================================
+
+The tile clock pins sit in the horizontal channels beside the vertical
+channel, one west and one east pin in each tile row. Their distribution runs
+from the port down the vertical channel to the middle of the tile stack, then
+as a binary tree along the channel to one tap in each tile row, and from each
+tap over two equal branches to a driver beside each pin. Every pin is the
+same number of stages and about the same wire from the port. The long nets
+take a rule of twice the width and spacing. A pad of buffers ahead of the
+root sets the common delay, so that each pin is earlier than the mean arrival
+at the top's registers by the tile's insertion delay (``max_clock_tree_path``
+of the tile's view, times the late derate of 1.05), and the size of each
+pin's driver trims the pin. The tree builder never sees the tiles, so it
+does not use that arc.
+
+The registers of the equalizer, feedback, recovery and framer ports stand in
+three bands, along the west edge, in the vertical channel and along the east
+edge. Each band's registers are halved along the band the same number of
+times, with a leaf driver for every group of at most 40 and a buffer at every
+split, and a pad ahead of each band's root brings the band's mean to the
+mean arrival of all registers, from which the port budgets count.
+
+The pads and drivers are set three times: after the tree on placement
+parasitics, in a stage of their own on global-route parasitics, and in the
+routed ECO stage on extracted parasitics, each time against that stage's
+mean register arrival.

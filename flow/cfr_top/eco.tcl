@@ -57,9 +57,11 @@ tile_clock::report_ports trimmed
 # Slew, setup and hold
 # ----------------------------------------------------------------------------
 
-repair_design -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp -skip_gate_cloning
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+if {$::env(ECO_REPAIR)} {
+  repair_design -slew_margin $::env(SLEW_MARGIN)
+  repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp -skip_gate_cloning
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
 report_worst_slack -max
 report_worst_slack -min
 
