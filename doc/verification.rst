@@ -260,13 +260,23 @@ probe is two passes of 190 traffic lines, each behind 110 lines with both
 resets asserted. The second pass repeats the first except on one valid line,
 on which lane k is turned by 22.5 degrees times k and lane 0 by 90 degrees.
 The fourth powers of every two neighbouring lanes then part by 90 degrees, so
-the error sum of that sample moves by about fifteen lane errors at full scale,
-which turns even lane 1's phasor by several table steps. Lane 0's turn
+the error sum of that sample moves by about fifteen lane errors. Lane 0's turn
 changes its symbols but not its fourth power. Invalid lines carry symbols
 too, so a new phasor shows on a sample without ``eq_valid``. The generator
 checks in the model that the loop is neither held nor frozen around the
 changed sample, and that every change of a lane's phasor reaches ``pr_data``
 on the first line that it can.
+
+The changed line is also raised from 48 to 68 per component, the top of the
+input level range, where the fourth powers saturate. No register is written,
+so the loop runs with the reset gear table and gear 0 has a proportional
+shift of 4. With the changed line at 48, the first correction turns lane 1's
+phasor by one or two table steps, and in probe 0 the rounding of ``pr_data``
+hides that step for one line, so the bench would count a latency of 12 for
+lane 1 (model test ``test_latency_probe_fails_with_the_turned_sample_at_48``).
+At 68 the first correction turns lane 1's phasor by 4 to 10 table steps over
+the seven probes, and ``test_latency_probes_follow_the_lane_rules`` requires
+at least 4.
 
 The probes are listed in the following table, with the lines after the
 changed one that carry ``eq_valid`` low.

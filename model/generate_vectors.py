@@ -1076,6 +1076,14 @@ def run_power_step_and_level_range(bench):
 # that carry eq_valid low.
 LATENCY_PASS_LINES = 300
 LATENCY_OFFSET = 200
+LATENCY_AMPLITUDE = 48
+
+# The turned sample is raised to the top of the input level range, where its
+# fourth powers saturate. At 48 its error can turn lane 1's phasor by less
+# than one table step under gear 0's reset gain, and the rounding of pr_data
+# then hides that lane's first correction.
+LATENCY_TURNED_AMPLITUDE = 68
+
 LATENCY_PROBES = (
     (120, 'always', ()),
     (137, 'always', ()),
@@ -1110,7 +1118,8 @@ def latency_traffic(rng, lines, pattern, gaps, sample_line):
         for lane in range(LANES):
             carrier = cmath.exp(1j * (base + step * lane))
             for rotation in (carrier, carrier * cmath.exp(1j * y_offset)):
-                point = complex(rng.choice((48, -48)), rng.choice((48, -48))) * rotation
+                point = complex(rng.choice((LATENCY_AMPLITUDE, -LATENCY_AMPLITUDE)),
+                                rng.choice((LATENCY_AMPLITUDE, -LATENCY_AMPLITUDE))) * rotation
                 symbols.append(point + complex(rng.gauss(0.0, 2.0), rng.gauss(0.0, 2.0)))
         traffic.append((valid, symbols))
         if valid:
@@ -1118,16 +1127,16 @@ def latency_traffic(rng, lines, pattern, gaps, sample_line):
     return traffic
 
 
-def latency_word(symbols, turn=0.0):
+def latency_word(symbols, turn=0.0, gain=1.0):
     values = []
     for point in symbols:
-        point *= cmath.exp(1j * turn)
+        point *= gain * cmath.exp(1j * turn)
         values.append(sat(round(point.real), 8))
         values.append(sat(round(point.imag), 8))
     return pack_sample(*values)
 
 
-def latency_pass(bench, traffic, turned_line=None):
+def latency_pass(bench, traffic, turned_line=None, turned_amplitude=LATENCY_TURNED_AMPLITUDE):
     # Both resets for the whole reset stretch, then the traffic. Each pass
     # records the lane phasors and the freeze so that the probe can be judged.
     quiet = (0, [0] * LANES)
@@ -1135,8 +1144,12 @@ def latency_pass(bench, traffic, turned_line=None):
     for line, (valid, symbols) in enumerate(traffic):
         words = []
         for lane in range(LANES):
-            turn = latency_turn(lane) if line == turned_line else 0.0
-            words.append(latency_word(symbols[2 * lane:2 * lane + 2], turn))
+            lane_symbols = symbols[2 * lane:2 * lane + 2]
+            if line == turned_line:
+                words.append(latency_word(lane_symbols, latency_turn(lane),
+                                          turned_amplitude / LATENCY_AMPLITUDE))
+            else:
+                words.append(latency_word(lane_symbols))
         bench.injected.append((valid, words))
     record = {'start': bench.line + RESET_LINES, 'phasors': [], 'pr': [], 'loop': []}
 
@@ -1159,6 +1172,14 @@ def first_departure(reference, turned, lane, start):
         if reference[line][lane] != turned[line][lane]:
             return line
     return None
+
+
+def phasor_turn(reference, turned, line, lane):
+    # In table steps of 360/1024 degrees
+    cos_a, sin_a = reference[line][lane]
+    cos_b, sin_b = turned[line][lane]
+    angle = math.atan2(cos_a * sin_b - sin_a * cos_b, cos_a * cos_b + sin_a * sin_b)
+    return round(angle * 1024 / (2 * math.pi))
 
 
 def judge_latency_probe(name, reference, turned, sample_line):
@@ -1187,7 +1208,7 @@ def judge_latency_probe(name, reference, turned, sample_line):
     return latencies
 
 
-def run_latency(bench):
+def run_latency(bench, turned_amplitude=LATENCY_TURNED_AMPLITUDE):
     bench.traffic_on = False
     probes = []
     for index, (sample_line, pattern, gaps) in enumerate(LATENCY_PROBES):
@@ -1196,10 +1217,14 @@ def run_latency(bench):
         if not traffic[sample_line][0]:
             raise BenchError('latency: probe %d turns an invalid sample' % index)
         reference = latency_pass(bench, traffic)
-        turned = latency_pass(bench, traffic, sample_line)
+        turned = latency_pass(bench, traffic, sample_line, turned_amplitude)
         name = 'latency probe %d' % index
+        latencies = judge_latency_probe(name, reference, turned, sample_line)
+        lane_1_line = first_departure(reference['phasors'], turned['phasors'], 1, RESET_LINES)
         probes.append({'sample_line': turned['start'] + sample_line, 'pattern': pattern, 'gaps': gaps,
-                       'latencies': judge_latency_probe(name, reference, turned, sample_line)})
+                       'latencies': latencies,
+                       'lane_1_turn': phasor_turn(reference['phasors'], turned['phasors'],
+                                                  lane_1_line, 1)})
     bench.results['probes'] = probes
 
 

@@ -276,6 +276,14 @@ def test_latency_probes_follow_the_lane_rules():
             skipped += 1
         assert probe['latencies'][0] == LOOP_LATENCY + 1 + skipped
         assert probe['latencies'][1:] == [LOOP_LATENCY] * (LANES - 1)
+    assert min(abs(probe['lane_1_turn']) for probe in probes) >= 4
+
+
+def test_latency_probe_fails_with_the_turned_sample_at_48():
+    bench = vectors.TopBench('latency_at_48', 23)
+    with pytest.raises(vectors.BenchError, match='lane 1 phasor change at 244 hidden until 247'):
+        vectors.run_latency(bench, vectors.LATENCY_AMPLITUDE)
+
 
 def test_freeze_zeroes_errors_from_the_sample_after_the_trip():
     bench = vectors.TopBench('freeze', 43)
