@@ -95,12 +95,22 @@ if {$mode eq "shift"} {
   # adder tree. Placed with looser budgets, they gave 175 ps from clock
   # to pin and the top missed T6 and the lane 7 to 8 link by 60 to 70 ps.
 
+  # Once the tree is built, the flow repairs the outputs to budgets 10 ps
+  # tighter, so that sign-off finds some headroom. The out_ and link_out
+  # registers are cloned loop registers that stay by their logic, 25 to 50 um
+  # from their pins, and the flow's estimates read those nets up to 29 ps
+  # faster than extraction (run tile-f2), so they get 25 ps. Sign-off's modes
+  # keep the budgets.
+  set repairing   [expr {$mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built}]
+  set margin      [expr {$repairing ? 10 : 0}]
+  set long_margin [expr {$repairing ? 25 : 0}]
+
   # Derotated symbols to the pr register in the east band
-  set_output_delay {*}$outside -max 800 [get_ports {out_valid out_data[*]}]
+  set_output_delay {*}$outside -max [expr {800 + $long_margin}] [get_ports {out_valid out_data[*]}]
 
   # Lane error, DFT share and power to the top's T6 sums
-  set_output_delay {*}$outside -max 860 [get_ports {red_*}]
+  set_output_delay {*}$outside -max [expr {860 + $margin}] [get_ports {red_*}]
 
   # Fourth power to the neighbouring tile's T4 register
-  set_output_delay {*}$outside -max 845 [get_ports {link_out_valid link_out[*]}]
+  set_output_delay {*}$outside -max [expr {845 + $long_margin}] [get_ports {link_out_valid link_out[*]}]
 }

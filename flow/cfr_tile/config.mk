@@ -80,10 +80,12 @@ export MAX_ROUTING_LAYER     = M6
 
 export GPL_TIMING_DRIVEN     = 1
 
-# Loop registers with more than 16 loads are cloned from the placed timing,
-# then every flop, clones included, is stitched by location.
+# Loop registers with more than 16 loads are cloned from the placed timing.
+# The register behind each output then takes the SLVT flop, and one that
+# drives its output alone moves beside the pin. Every flop, clones included,
+# is stitched by location last.
 export SCAN_CHAINS           = clk:2
-export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DESIGN)/post_global_place.tcl
 export REPLICATE_TCL         = $(PROJECT_ROOT)/flow/cfr_top/replicate.tcl
 export TIE_LOW_CELL          = $(TIELO_CELL_AND_PORT)
 export CLONE_LOAD_LIMIT      = 15
