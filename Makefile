@@ -140,7 +140,7 @@ $(eval $(call level,cfr_top,top,check_top_floorplan))
 # Stages of the top's own
 # ----------------------------------------------------------------------------
 
-.PHONY: top-tile-clocks top-eco top-clock-offsets
+.PHONY: top-tile-clocks top-clock-offsets
 
 # Tile and port clocks balanced on global-route parasitics, between the
 # tree and global routing. It starts from the tree stage's database each
@@ -150,15 +150,9 @@ top-tile-clocks: $(call results,cfr_top)/4_1_cts.odb
 	$(call orfs,cfr_top) run RUN_SCRIPT=$(CURDIR)/flow/cfr_top/tile_clocks_grt.tcl \
 		RUN_LOG_NAME_STEM=4_2_tile_clocks
 
-# Clock trims, slew and hold repair on the routed database, written back as
-# 5_route.odb ahead of the final stage
-top-eco: $(call results,cfr_top)/5_route.odb
-	$(call orfs,cfr_top) run RUN_SCRIPT=$(CURDIR)/flow/cfr_top/eco.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco
-
-# Tile pin and port register offsets on extracted parasitics, one corner a
-# session, for the ECO's input and output
-OFFSETS_STAGES ?= 5_route_before_eco 5_route
+# Tile pin and port register offsets on extracted parasitics of the routed
+# database, one corner a session
+OFFSETS_STAGES ?= 5_route
 top-clock-offsets:
 	set -e; for stage in $(OFFSETS_STAGES); do for corner in slow fast; do \
 		$(call orfs,cfr_top) run RUN_SCRIPT=$(CURDIR)/flow/cfr_top/clock_offsets.tcl \

@@ -614,7 +614,7 @@ times, with a leaf driver for every group of at most 40 and a buffer at every
 split, and a pad ahead of each band's root brings the band's mean to the
 mean arrival of all registers, from which the port budgets count.
 
-The pads and drivers are set three times: after the tree on placement
-parasitics, in a stage of their own on global-route parasitics, and in the
-routed ECO stage on extracted parasitics, each time against that stage's
-mean register arrival.
+The pads and drivers are set twice: after the tree on placement parasitics,
+and in a stage of their own on global-route parasitics, each time against
+that stage's mean register arrival. The routed database is then measured on
+extracted parasitics at SS and FF (``make top-clock-offsets``).

@@ -34,7 +34,6 @@ if [ "$level" = cfr_top ]; then
 fi
 make "$prefix-route" "$@"
 if [ "$level" = cfr_top ]; then
-  make top-eco "$@"
   make top-clock-offsets "$@"
 fi
 make "$prefix-final" "$@"

@@ -118,12 +118,6 @@ export POST_DETAIL_PLACE_TCL = $(REPO_ROOT)/flow/common/connect_supplies.tcl
 # on scan and tile inputs (run top-f1)
 export HOLD_SLACK_MARGIN  = 20
 
-# The routed ECO sets the clock pads and drivers on extracted parasitics.
-# Its slew, setup and hold repair is off: with it, 1,948 hold buffers went in
-# at once and the detailed route that followed began with over 500,000
-# violations (run top-h1). The repair runs at global routing instead.
-export ECO_HOLD_MARGIN    = 5
-export ECO_REPAIR        ?= 0
 
 # Routed slews came out up to 10% over the ones that repair had met
 export SLEW_MARGIN        = 10
