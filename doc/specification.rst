@@ -600,7 +600,7 @@ from the port down the vertical channel to the middle of the tile stack, then
 as a binary tree along the channel to one tap in each tile row, and from each
 tap over two equal branches to a driver beside each pin. Every pin is the
 same number of stages and about the same wire from the port. The long nets
-take a rule of twice the width and spacing. A pad of buffers ahead of the
+take a rule of twice the spacing. A pad of buffers ahead of the
 root sets the common delay, so that each pin is earlier than the mean arrival
 at the top's registers by the tile's insertion delay (``max_clock_tree_path``
 of the tile's view, times the late derate of 1.05), and the size of each

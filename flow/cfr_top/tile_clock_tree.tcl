@@ -12,7 +12,7 @@ namespace eval tile_clock {
   variable leaf_master  BUFx8_ASAP7_75t_L
   variable pad_masters  {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
   variable leaf_masters {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-  variable ndr          tile_clock_wide
+  variable ndr          tile_clock_spaced
 }
 
 # Insertion delay of the tile in one of its Liberty views
@@ -62,7 +62,7 @@ proc tile_clock::tiles {} {
   return $result
 }
 
-# One buffer at a location, driving a new clock net with the wide rule
+# One buffer at a location, driving a new clock net with the spaced rule
 proc tile_clock::add_buffer {master name input x y {wide 1}} {
   variable ndr
   set block [ord::get_db_block]
@@ -74,6 +74,12 @@ proc tile_clock::add_buffer {master name input x y {wide 1}} {
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
   if {$wide} {
+    # Double spacing for the long nets. Double width as well put wide M5
+    # wires on them, which broke the kit's rectangle-only rule where they
+    # bend (6 violations left after detailed routing, run top-h1).
+    if {[$block findNonDefaultRule $ndr] eq "NULL"} {
+      create_ndr -name $ndr -spacing {*2}
+    }
     $output setNonDefaultRule [$block findNonDefaultRule $ndr]
   }
   return $inst

@@ -14,9 +14,6 @@ source [file join [file dirname [info script]] tile_clock_tree.tcl]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Wide rule for the distribution's long nets
-create_ndr -name $tile_clock::ndr -width {*2} -spacing {*2}
-
 # ----------------------------------------------------------------------------
 # Tile rows
 # ----------------------------------------------------------------------------
