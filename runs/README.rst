@@ -40,6 +40,7 @@ top-g1     top        global rt.  -90.7     n/a        +18.8      0         n/a 
 top-k1     top        clock tree  n/a       n/a        n/a        n/a       n/a    n/a        n/a
 tile-f2    tile       sign-off    -18.3     -25.4      +7.9       0         0      19,375     2,336.2
 top-f2     top        sign-off    -99.7     -6,157     -24.4      0         0      37,451     4,606.3
+top-h1     top        routed      n/a       n/a        n/a        0         6      n/a        n/a
 =========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
 
 Records:
@@ -64,4 +65,5 @@ Records:
 * ``top-k1.rst``: tile clock pins measured after routing, and a balancing study.
 * ``tile-f2.rst``: the tile of one ``make signoff`` from a clean checkout.
 * ``top-f2.rst``: the top of the same ``make signoff``, and its sign-off.
+* ``top-h1.rst``: own clock distributions for the tile pins and port registers, and a routed ECO that did not route.
 * ``latency.rst``: the loop latency of every lane from the bench's latency probes.
