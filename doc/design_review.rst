@@ -207,7 +207,10 @@ are left out of the table.
        gears 5 to 7 keep the frequency word but correct no step, because
        their integral steps round to zero, as with the former table. The
        specification states the level range, 34 to 68 per component, and
-       its derivation (section 3.6).
+       its derivation (section 3.6). The change was then reviewed
+       independently, with only the statement of work, the specification
+       and the interface specification given. Its findings are R15.1 to
+       R15.3 (section 4).
      - run ``power_step``, its bursts at 34 per component (the 256-line
        mean comes within 64 LSBs 2,928 lines after a 384-LSB step) and at
        68 (within 256 lines), each at gear 0 from a DFT load and through
@@ -283,7 +286,100 @@ NCO. Both were checked against the specification, the model and the RTL.
        ``fb_freq`` used by a valid group); model test
        ``test_proportional_term_reaches_valid_groups_across_gaps``
 
-4 Noted risk
+4 Review of the gear table change
+=================================
+
+The review of the R15 change built its own bit- and cycle-level model of the
+loop from the equations of the specification, and a linear model of the loop
+with its delay. It confirmed the reset values of ``GEAR_KP`` and ``GEAR_KI``,
+the loop gain at 34 and 48 per component, the saturation near 54 and the
+average gain of 2.0 above it. It also confirmed stability at every gear from
+34 to 68 per component with the error sum scaled by 1.25, the settling at 68
+per component and at 48 for gears 0 to 5 on a clean input, the widths and
+saturation of the loop path, and the stop of the dwell counter and clear of
+``prop`` under freeze and hold. Its three findings are listed in the following
+table. The figures in it are those of the review's models, not of a project
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R15.1
+     - Gear held, clean input, a 384-LSB step, 32 runs. The integral step
+       ``rne(s6, ki)`` is zero while the magnitude of ``s6`` is at most
+       ``2**(ki-1)``. At 34 per component the mean ``s6`` is about 15, and
+       after a 64-LSB pull-in residual about 2.6. Gear 0 reaches a tenth of
+       the step in 3,834 cycles, gears 1 and 2 stall near 193 LSBs and gears
+       3 to 7 stay at 384. At 48, gear 6 stalls near 55 LSBs and gear 7 is
+       at 381 after 10,000 cycles. A restore at gear 7 onto a source moved
+       by 384 LSBs leaves 380 LSBs after 20,000 cycles at 48. The settling
+       table did not state its noise level, which changes these results
+       (with noise of standard deviation 5, gear 7 at 48 settles in 8,058
+       cycles).
+     - high
+     - Open. Integrator fraction bits (``s6`` shifted left by ``11 - ki``
+       into an integrator 11 bits wider, with ``F`` from its integer part)
+       or a loop gain normalized by the power monitor's long average ``L``
+       would remove the fault, but either changes the loop data path and is
+       not made in this release. The specification narrows the claim to
+       stability at every gear from 34 to 68 per component and above, states
+       that which gears correct a residual depends on level and noise, gives
+       the noise of the settling table and the clean-input figures of the
+       review, and names the gears that hold the frequency without
+       correcting a residual (section 3.6).
+     - none. Run ``power_step`` judges 34 per component at the noise of the
+       vector runs only. A 64-LSB pull-in at 34 on a clean input with the
+       default ``GEAR_DWELL``, and a gear 7 restore with a 384-LSB offset at
+       34 and 48, are not run.
+   * - R15.2
+     - The derivation gave a peak gain of 3.6 per LSB, a gear 0 margin of 4
+       and the proportional term as the limit. At 68 per component the peak
+       is about 4.2 (carrier phase near 25 degrees, where ``zq`` clips at
+       -2048), and 3.6 is the peak near 66. With the delay of 11 cycles (12
+       on lane 0), gear 0 is stable up to a gain of 9.82, a margin of about
+       2.3. The integral term alone limits gears 0, 2 and 4 (9.5, 19 and 38),
+       below the proportional term alone (16, 32 and 64). Gear 0 held at 68
+       and 25 degrees on a clean input gives 56 LSBs rms, 155 with the error
+       sum scaled by 2.3, 290 at 2.6 and a sustained limit cycle at 4 (638
+       rms, peaks of 3,610). From 100 to 112 per component the peak is 7.5
+       to 7.95, a margin of 1.24 to 1.3.
+     - medium
+     - Fixed in the specification (section 3.6), which gives the peak of
+       4.2, the limit of each gear from the integral term and the delay, and
+       a gear 0 margin of 2.3. The reset table is kept. Shifts of 5 and 7
+       for gear 0 would raise its margin to 4.7, but gear 2, which has them,
+       settles in 451 cycles against gear 0's 211 at 48 per component on a
+       clean input, so the settling at burst start would suffer.
+     - run ``power_step`` at 68 per component, at the actual gain only;
+       model test ``test_level_check_fails_on_the_former_gear_table``
+   * - R15.3
+     - ``GEAR_KP`` and ``GEAR_KI`` are writable without a stated bound.
+       Against the peak gain of 4.2 scaled by 1.25 (5.25), every gear with a
+       kp of 2 or less is unstable, and so is a kp of 3 with a ki of 5 or
+       less. Writing the former gear 0 (kp 1, ki 4) brings back R15. The
+       review proposed a bound of a kp of at least 4 with a ki of at least 5,
+       or a kp of 3 with a ki of at least 6.
+     - low
+     - Fixed in the specification (section 3.6) and in the interface
+       specification at ``GEAR_KP``. Written values must give every gear in
+       use a ki of at least 6 with a kp of at least 3, or a kp of 4 with a
+       ki of 5. This is narrower than the proposal, because the review's
+       linear model, swept over every pair of 4-bit shifts, also puts a kp
+       of 5 or more with a ki of 5 below 5.25 (limits of 4.76 to 5.11), and
+       every ki of 4 or less far below it. The RTL accepts every value.
+     - none
+
+The review also noted a result that is not counted as a fault. At 68 per
+component gear 0 holds ``fb_freq`` within 79 LSBs rms (peaks of 301) on a
+clean input, which is wider than the 64-LSB accuracy of the DFT.
+
+5 Noted risk
 ============
 
 One further risk was noted and not counted as a fault. The freeze reaches the

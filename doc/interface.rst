@@ -175,6 +175,9 @@ address  name          type  fields                                         rese
 =======  ============  ====  =============================================  ==============
 
 Each register keeps only the fields listed, and the other bits read zero.
+Written ``GEAR_KP`` and ``GEAR_KI`` values must meet the bound on the shifts
+of every gear in use given in section 3.6 of the *Ixworth-CFR functional and
+physical specification*, or the loop can become unstable.
 A ``CTX_DATA`` read of a word that was never written since power-up returns
 undefined bits 24:0.
 A ``FREQ`` read returns ``F`` sign-extended to 32 bits. A ``FREQ`` write loads

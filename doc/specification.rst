@@ -297,24 +297,72 @@ gear  kp (proportional)   ki (integral)
 7     7                   11
 ====  ==================  ==================
 
-The loop holds lock at every gear for inputs from 34 to 68 per component,
-3 dB either side of the nominal level of 48. Each lane error is the product of
-two fourth powers, so up to about 54 per component the error sum for one LSB
-of residual frequency grows with the eighth power of the amplitude, from 0.039
-at 34 to 0.63 at 48. Above that the squares and fourth powers saturate, and
-the error sum stays near 2.0 per LSB on average, with up to 3.6 at some
-carrier phases. The proportional term sets the stability limit. The reset
-gains were chosen in the model, with the gear held, the noise of the vector
-runs, carrier phases across a quarter turn and amplitudes from 34 to full
-scale (127). Every gear stays in lock there with its error sum scaled by 1.25,
-and gear 0 also with it scaled by 4. Gear 0 has the largest gains that keep
-this margin, because it sets the settling time at burst start.
+The loop is stable at every gear for inputs from 34 to 68 per component,
+3 dB either side of the nominal level of 48, and above. Each lane error is the
+product of two fourth powers, so up to about 54 per component the error sum
+for one LSB of residual frequency, the loop gain G, grows with the eighth power
+of the amplitude, from 0.039 at 34 to 0.63 at 48. Above that the squares and
+fourth powers saturate, and G stays near 2.0 on average. G also depends on the
+carrier phase. Its peak in the level range is about 4.2, at 68 per component
+and a carrier phase near 25 degrees, where ``zq`` clips at -2048. Between 100
+and 112 per component the peak rises to 7.5 to 7.95. These peaks, the limits
+and margins below and the clean-input figures of this section come from the
+linear and the bit- and cycle-level loop models of the review of the gear
+table (the *Ixworth-CFR design review*, section 4), not from a project run.
+
+The correction from a sample's error reaches the derotation 11 cycles later,
+and 12 cycles later on lane 0 (section 3.3). With this delay the integral term
+alone is stable up to a G of 9.5 at a ki of 6, and the proportional term alone
+up to 16 at a kp of 4. Each limit doubles with each step of its shift. The integral term
+therefore sets the limit for gears 0, 2 and 4, and the proportional term for
+the other gears. The following table gives the limit of G for each gear with
+both terms, from a linear model of the loop with this delay, and its margin
+against the peak of 4.2.
+
+====  ==========  ======
+gear  limit of G  margin
+====  ==========  ======
+0     9.8         2.3
+1     13.6        3.2
+2     19.6        4.7
+3     27.2        6.5
+4     39.3        9.4
+5     54.4        13
+6     109         26
+7     121         29
+====  ==========  ======
+
+Gear 0 has the smallest margin, about 2.3, and takes the largest gains of the
+table because it sets the settling time at burst start. In the bit- and
+cycle-level model at 68 per component and 25 degrees, with gear 0
+held and a clean input, the rms frequency error is 56 LSBs, 155 LSBs with the
+error sum scaled by 2.3 and 290 LSBs with it scaled by 2.6. Scaled by 4, the
+loop is in a sustained limit cycle (638 LSBs rms, peaks of 3,610). From 34 to
+68 per component every gear holds with the error sum scaled by 1.25. Between
+100 and 112 per component the margin of gear 0 is only 1.24 to 1.3.
+
+The level range and these margins hold for the reset gains. Written
+``GEAR_KP`` and ``GEAR_KI`` values keep the margin of 1.25 at the peak of 4.2
+only when every gear in use has a ki of at least 6 with a kp of at least 3, or
+a kp of 4 with a ki of 5. Any gear with a kp of 2 or less or a ki of 4 or less
+is unstable at the peak gain, and so is the former gear 0 (kp 1, ki 4).
+
+Stability does not make every gear correct a residual. The integral step
+``rne(s6, ki)`` is zero whenever the magnitude of ``s6`` is at most
+``2**(ki-1)``, which is 32 for gear 0 and 1,024 for gear 7. At 34 per
+component a residual of 384 LSBs gives a mean ``s6`` of about 15, so the
+integral step of every gear rounds to zero, and the 64-LSB residual that a DFT
+pull-in can leave gives about 2.6, below the threshold of both terms of every
+gear. At 48 per component a 384-LSB residual gives a mean ``s6`` of about 242,
+below the thresholds of gears 5 to 7 (256 to 1,024). Noise on the input
+spreads ``s6`` across the rounding threshold, so which gears correct a
+residual depends on the level and on the noise.
 
 The following table gives the cycles in which the mean of 32 model runs with
-the gear held falls to a tenth of a 384-LSB frequency step. At 34 per
-component the integral steps of gears 5 to 7 round to zero for errors of this
-size, so these gears keep the frequency word but do not correct the step
-within 40,000 cycles.
+the gear held falls to a tenth of a 384-LSB frequency step. The input carries
+the noise of the vector runs, Gaussian with a standard deviation of 2 per
+component. At 34 per component gears 5 to 7 hold the frequency word but do not
+correct the step within 40,000 cycles.
 
 ====  ================  ================  ================
 gear  34 per component  48 per component  68 per component
@@ -328,6 +376,36 @@ gear  34 per component  48 per component  68 per component
 6     none              3,700             1,200
 7     none              8,100             2,400
 ====  ================  ================  ================
+
+On a clean input fewer gears correct a residual. The following table gives the
+same figure from the bit- and cycle-level model, with 32 runs and a clean
+input. Where the mean does not reach a tenth, the table gives the
+residual at which it stays.
+
+====  ================  ===================  ================
+gear  34 per component  48 per component     68 per component
+====  ================  ===================  ================
+0     3,834             211                  44
+1     stays near 193    438                  134
+2     stays near 193    451                  130
+3     stays at 384      958                  242
+4     stays at 384      958                  260
+5     stays at 384      1,593                575
+6     stays at 384      stays near 55        1,220
+7     stays at 384      381 after 10,000     2,114
+====  ================  ===================  ================
+
+Gears 5 to 7 at 34 per component, and gears 6 and 7 at 48 on a clean input,
+therefore hold the frequency without correcting a residual. The same model
+gives two cases that follow from this. After a DFT pull-in at 34 per component
+that leaves 64 LSBs, the default ``GEAR_DWELL`` of 256 ends with a residual of
+56 LSBs on a clean input, 42 LSBs with noise of standard deviation 2 and
+18 LSBs with 5. A context restore at gear 7 onto a source that has moved by
+384 LSBs leaves 380 LSBs after 20,000 cycles at 48 per component on a clean
+input, and 384, 384 and 365 LSBs at 34 per component with noise of standard
+deviation 0, 2 and 5. At 68 per component gear 0 holds ``fb_freq`` within
+79 LSBs rms (peaks of 301) on a clean input, which is wider than the 64-LSB
+accuracy of the DFT.
 
 3.7 Power monitor and freeze
 ----------------------------
