@@ -40,6 +40,7 @@ top-g1     top        global rt.  -90.7     n/a        +18.8      0         n/a 
 top-k1     top        clock tree  n/a       n/a        n/a        n/a       n/a    n/a        n/a
 tile-f2    tile       sign-off    -18.3     -25.4      +7.9       0         0      19,375     2,336.2
 top-f2     top        sign-off    -99.7     -6,157     -24.4      0         0      37,451     4,606.3
+tile-f3    tile       sign-off    +4.7      0          +9.0       0         0      19,344     2,333.0
 =========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
 
 Records:
@@ -64,3 +65,4 @@ Records:
 * ``top-k1.rst``: tile clock pins measured after routing, and a balancing study.
 * ``tile-f2.rst``: the tile of one ``make signoff`` from a clean checkout.
 * ``top-f2.rst``: the top of the same ``make signoff``, and its sign-off.
+* ``tile-f3.rst``: SLVT output registers at their pins, and the tile's first sign-off pass.

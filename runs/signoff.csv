@@ -1,16 +1,16 @@
 name,figure,value
-cfr_tile,cell_area_um2,2336.2
+cfr_tile,cell_area_um2,2332.99
 cfr_tile,core_area_um2,3342
 cfr_tile,die_area_um2,3685.97
 cfr_tile,excepted_endpoints,0
 cfr_tile,exceptions,2
-cfr_tile,hold_slack_ns,0.007918
+cfr_tile,hold_slack_ns,0.009044
 cfr_tile,period_ns,1
-cfr_tile,power_mw,12.7357
-cfr_tile,setup_slack_ns,-0.018316
+cfr_tile,power_mw,12.7391
+cfr_tile,setup_slack_ns,0.00474
 cfr_tile,synth_cells,17563
 cfr_tile,timed_endpoints,4062
-cfr_tile,wire_length_um,77196.7
+cfr_tile,wire_length_um,77435.2
 cfr_top,bench_loop_latency_cycles,11
 cfr_top,bench_symbols_per_cycle,16
 cfr_top,cell_area_um2,4606.32
