@@ -407,6 +407,10 @@ and an abstract LEF, which leaves the following estimated or unchecked.
 7 Open items
 ============
 
+This section and section 2.3 still give runs tile-f2 and top-f2. The
+closing run of this round (runs tile-f4 and top-f3) signed the tile off and
+left the top open, as given in ``runs/top-f3.rst`` and the README.
+
 The items open at this release are given in the following table. Each
 follows a row of ``signoff/pending`` or the open list of the README, and
 each figure is read at sign-off unless the row says otherwise.

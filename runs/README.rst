@@ -42,6 +42,8 @@ tile-f2    tile       sign-off    -18.3     -25.4      +7.9       0         0   
 top-f2     top        sign-off    -99.7     -6,157     -24.4      0         0      37,451     4,606.3
 tile-f3    tile       sign-off    +4.7      0          +9.0       0         0      19,344     2,333.0
 top-h1     top        routed      n/a       n/a        n/a        0         6      n/a        n/a
+tile-f4    tile       sign-off    +4.7      0          +9.0       0         0      19,344     2,333.0
+top-f3     top        sign-off    -15.8     -105.5     -28.4      0         0      38,870     4,674.8
 =========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
 
 Records:
@@ -67,5 +69,6 @@ Records:
 * ``tile-f2.rst``: the tile of one ``make signoff`` from a clean checkout.
 * ``top-f2.rst``: the top of the same ``make signoff``, and its sign-off.
 * ``tile-f3.rst``: SLVT output registers at their pins, and the tile's first sign-off pass.
+* ``top-f3.rst``: the closing ``make signoff`` (runs tile-f4 and top-f3).
 * ``top-h1.rst``: own clock distributions for the tile pins and port registers, and a routed ECO that did not route.
 * ``latency.rst``: the loop latency of every lane from the bench's latency probes.

@@ -10,47 +10,49 @@ new bursts with a sliding DFT or restores a known source from a context SRAM,
 and freezes the loop on a power transient. Two `fakeram7_256x32` macros hold
 the DFT window and the source contexts.
 
-The design is **not signed off**. One `make signoff` from a clean checkout of
-commit `65528b4` built both levels to GDS and ran `signoff` whole at both
-(runs tile-f2 and top-f2). The tile ends SIGNOFF OPEN with one output 18.3 ps
-short of its budget. The top ended SIGNOFF FAIL, because four rows of
-`signoff/pending` named checks that now pass (RTL comparison, equivalence,
-gate-level runs and IR drop). With those rows removed, `signoff` on the same
-layout ends SIGNOFF OPEN: setup and hold, skew at the port registers, slew
-on six pins and the tile's verdict stay open (see Status).
+The design is **not signed off**. The closing `make signoff` from a clean
+checkout (commit `c536c7f`, signed off at `0738826`, whose build inputs are
+the same; runs tile-f4 and top-f3) gave **SIGNOFF PASS at the tile**. The
+top is not signed off: setup misses by 15.8 ps on 15 equalizer inputs, hold
+by 28.4 ps at FF between the equalizer banks, the port-register skew is
+56.1 ps against 50, 136 clock pins exceed the 60 ps slew limit at TT, five
+data pins exceed 320 ps at SS, and 32 `scan_in` paths read as unlisted
+crossings (see Status). No release has been made.
 
-![cfr_top after routing, run top-f2](runs/cfr_top_final.png)
+![cfr_top after routing, run top-f3](runs/cfr_top_final.png)
 
-The picture shows the routed top (run top-f2): two columns of eight tiles,
+The picture shows the routed top (run top-f3): two columns of eight tiles,
 the west band with both SRAMs and the loop, DFT and register logic, and the
 power mesh over everything. The routed tile is in `runs/cfr_tile_final.png`.
 
 ## Targets and results
 
 Every figure names the run that made it, and the runs are described in
-`runs/`. Runs tile-f2 and top-f2 are the one `make signoff` of commit
-`65528b4`, from a clean checkout, with the RTL of commit `8fc5883` (error sum
-in two stages, loop latency 11). Timing is from the sign-off command on the
-final layouts, with extracted parasitics, unless marked otherwise.
+`runs/`. Runs tile-f4 and top-f3 are the closing `make signoff`, from a clean
+checkout of commit `c536c7f` (the build inputs of commit `0738826`). Timing
+is from the sign-off command on the final layouts, with extracted
+parasitics, unless marked otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput | 16 symbols per cycle | 16 | bench `workload`, `FIGURE symbols_per_cycle` |
-| loop latency | at most 22 cycles, constant | 11, equal for 3 phase steps | bench `workload`, `FIGURE loop_latency_cycles` |
-| data path latency | fixed, documented | 4 cycles (`pr_valid` 5 lines after `eq_valid`) | bench, every run |
-| tile setup at SS | 0 | -18.3 ps, the `red_err[10]` output (4 endpoints) | run tile-f2 |
-| tile hold at FF | 0 | +7.9 ps | run tile-f2 |
-| top setup at SS | 0 | -99.7 ps on register paths (the `red_power` partial sums, 195 endpoints, 6.2 ns in all); `scan_out` ports -141.4 ps | run top-f2 |
-| top hold at FF | 0 | -24.4 ps, 38 endpoints, on tile `in_data` inputs | run top-f2 |
-| stage balance | under 200 ps between loop stages, routed | 178.4 ps, flat timing of both levels: T4 -146.9 ps (tile to tile link) to T8 +31.5 ps | `make check-stage-slack`, run top-f2 |
-| fanout of loop flops | at most 16 loads after replication | at most 16 at both levels | `make check-fanout`, runs tile-f2 and top-f2 |
-| SLVT share | at most 32% of cells | tile 28.7%, top 12.7%, whole design 26.9% | `make check-slvt`, runs tile-f2 and top-f2 |
-| tile outline | 2:1, 60% utilization | 85.9 x 42.9 um, 60.1% at the floorplan, 69.9% final with clones and taps | run tile-f2 |
-| top core | 3:2, 54%, channels at most 12 um | 279.9 x 420.1 um, 54.0% at the floorplan, 54.7% final, every channel within 12 um | run top-f2 |
-| static IR drop | 1% tile, 2% top | tile 0.36%; top 1.54% VDD and 1.77% VSS, fed from 16 um bump pads on a 50 um grid | runs tile-f2 and top-f2 |
-| power, bench workload at TT | none | tile 12.7 mW; top 228.9 mW with the tiles at 12.7 mW each | runs tile-f2 and top-f2 |
-| tile size | 26,000 cells planned | 17,563 synthesized, 19,375 in the layout | run tile-f2 |
-| top size | 19,000 cells planned | 27,585 synthesized, 37,451 in the layout (`DFT_BINS` = 4) | run top-f2 |
+| loop latency | at most 22 cycles, constant | lanes 1 to 15: 11 in every probe; lane 0: 12 with continuous traffic, 12 to 24 behind gaps (missed, R13) | bench `workload` latency probes, `runs/latency.rst` |
+| data path latency | fixed, documented | 4 cycles in every lane and probe | bench `workload` |
+| tile setup at SS | 0 | +4.7 ps | run tile-f4 (`SIGNOFF PASS`) |
+| tile hold at FF | 0 | +9.0 ps | run tile-f4 |
+| top setup at SS | 0 | -15.8 ps, 15 endpoints (equalizer inputs) | run top-f3 |
+| top hold at FF | 0 | -28.4 ps, 215 endpoints (`e0_data` to `e1_data`) | run top-f3 |
+| port-register skew | at most 50 ps | 56.1 ps at SS | run top-f3 |
+| tile clock pins | within 15 ps of target | +22.8 to +37.1 ps at SS, +3.7 to +14.7 ps at FF, routed | `make top-clock-offsets`, run top-f3 |
+| stage balance | under 200 ps between loop stages, routed, every stage at or above 0 | 136.5 ps (PASS), but T9 -49.3 ps (NCO phase into tile 9) and T4 -31.9 ps (wrap register into tile 0) in flat timing | `make check-stage-slack`, runs tile-f4 and top-f3 |
+| fanout of loop flops | at most 16 loads after replication | at most 16 at both levels (PASS) | `make check-fanout`, runs tile-f4 and top-f3 |
+| SLVT share | at most 32% of cells | PASS | `make check-slvt`, runs tile-f4 and top-f3 |
+| tile outline | 2:1, 60% utilization, at most 3,725 um2 | 85.9 x 42.9 um (3,686 um2), 69.8% final | run tile-f4 |
+| top core | 3:2, 54%, channels at most 12 um, at most 120,300 um2 | 282.1 x 422.3 um die (119,123 um2) | run top-f3 |
+| static IR drop | 1% tile, 2% top | tile 0.32%; top 1.77% | runs tile-f4, top-f3 |
+| power, bench workload at TT | none | tile 12.74 mW; top 230.0 mW with the tiles | runs tile-f4, top-f3 |
+| tile size | 26,000 cells planned | 17,563 synthesized, 19,344 in the layout | run tile-f4 |
+| top size | 19,000 cells planned | 38,870 in the layout without taps and fill, 6,007 of them hold buffers | run top-f3 |
 
 ## Status
 
@@ -58,29 +60,28 @@ Closed:
 
 - Specification, interface specification, verification plan and design review
   in `doc/`, with the cases of a second review of the plan (R17, R18).
-- Bit-exact, cycle-accurate Python model of both levels in `model/`, 36 tests,
+- Bit-exact, cycle-accurate Python model of both levels in `model/`, its tests,
   and the generator of the bench vectors in `tests/cases/`.
 - RTL of both levels at full size in `rtl/`. The proportional term holds
   through invalid errors (R18), and the T6 error sum is registered in two
   stages, row-pair partial sums and then the total (R16), which makes the loop
   latency 11 cycles.
-- Benches `tb/cfr_top_tb.sv` (12 runs) and `tb/cfr_tile_tb.sv` (3 runs, all 16
+- Benches `tb/cfr_top_tb.sv` (12 runs, with latency probes in `workload`) and `tb/cfr_tile_tb.sv` (3 runs, all 16
   lane indices). Bench, coverage (98.8% lines, 98.0% branches at the top) and
   mutants pass at both levels.
 - Flow of both levels to GDS: scan flop swap, designed floorplan, pins by
   edge, power grids, placement, replication of the broadcast and
   high-fanout loop registers (`flow/cfr_top/replicate.tcl`), scan chains
   stitched by location (`flow/common/scan_stitch.tcl`), clock trees with the
-  SRAM clocks hung on the register tree and the tile clock pins driven early
-  by the tile's insertion delay (`flow/cfr_top/tile_clocks.tcl`), routing,
+  SRAM clocks hung on the register tree, routing,
   fill and GDS. The tile's views are written from its routed database, one
   corner a session.
-- `make signoff` from a clean checkout of commit `65528b4` built both levels,
+- The earlier `make signoff` from a clean checkout of commit `65528b4` built both levels,
   ran `signoff` whole at both (runs tile-f2 and top-f2, with `--record`),
   the scan shift of both levels and the project checks. At the top it
   passed, among others, the RTL comparison, equivalence, gate-level runs,
   crossings, power, static IR drop (1.54% and 1.77%), routing, DRC and LVS.
-- Scan: 2 chains of 457 and 456 flops in each tile, 44 chains at the top, each
+- Scan: 2 chains of 474 and 473 flops in each tile, 44 chains at the top, each
   flushed by `scripts/scan_shift.py` (PASS on the placed netlists of both
   levels in runs tile-f2 and top-f2). The four-state reset run
   (`make reset-x`) shows no unknown control output after reset.
@@ -89,51 +90,69 @@ Closed:
   channels and the bench figures pass on runs tile-f2 and top-f2. The
   fanout check passes since repair no longer clones gates.
 
-Open, each with its figure and cause in `signoff/pending`:
+Closed in this round:
 
-- The top's verdict in run top-f2 was FAIL only because `signoff/pending`
-  still held rows for the RTL comparison, equivalence, gate-level runs and IR
-  drop, which that run passed. With the rows removed, a second `signoff` run
-  on the same layout (commit `2fd7e6e`) ends SIGNOFF OPEN with 26 checks
-  passed.
-- Top setup (run top-f2): -99.7 ps on register paths, worst on the
-  `red_power` partial sums of the power monitor, 195 endpoints; the tiles'
-  `scan_out` paths to the north-edge ports miss their functional budget by
-  141.4 ps. Top hold at FF: -24.4 ps on 38 tile `in_data` inputs.
-- The tile clock pins land off their target after routing. The tree step
-  judges them on placement parasitics, which read long clock wires up to
-  160 ps early (run top-g1); in run top-f1 the routed pins spread from 74 ps
-  early to 102 ps late (run top-k1), and in run top-f2 tile 1's pin, padded
-  by two buffers, reads 449 ps at SS against about 325 ps. This drives the
-  worst setup and hold paths above and the skew across the levels. A
-  balancing step on global-route parasitics (branch
-  `study-tile-clocks-grt`, not in the flow) took run top-f2's tree to a
-  routed layout whose register setup read -11.3 ps, `scan_out` -99.1 ps and
-  FF hold -6.1 ps at sign-off (run top-k2, in `runs/top-k1.rst`; the other
-  checks were not run).
-- Clock skew at the top's port registers: 71.6 ps against 50 ps (run top-f2).
-- Slew at the top: 6 pins over the 320 ps limit at SS, up to 383 ps, on
-  placement buffers' long nets (run top-f2).
-- The tile's `red_err[10]` output is 18.3 ps short of its 860 ps budget (run
-  tile-f2): the scan flop has only QN, so an inverter, a placement buffer and
-  the port buffer follow it. A scripted ECO was tried on run tile-f1 and
-  could not repair it at global-routing parasitics.
-- Flat timing of both levels (`make check-flat-timing`, runs tile-f2 and
-  top-f2) fails: setup -147.0 ps at SS on the lane-to-lane link inside the
-  tiles, hold -30.7 ps at FF and -13.0 ps at SS inside the tiles, and
-  169.3 ps of clock skew between the registers of both levels at SS (196 ps
-  in run top-f1).
-- Review findings R13 (lane 0 takes the correction one cycle after the other
-  lanes, by design) and R15 (loop stability at gear 0 near full-scale input)
-  stay open.
+- The locked limits were renewed (die-area goals at RTL freeze, no
+  functional budget on the scan ports).
+- Review finding R15: a new reset gear table (`GEAR_KP` 0x77665544,
+  `GEAR_KI` 0xBA988776) keeps the loop stable at every gear from 34 to 68
+  per component and above, with two bench cases at 34 and 68 in the
+  `power_step` run. An independent review of the change found three faults;
+  R15.2 and R15.3 are fixed in the specification, R15.1 stays open (below).
+  This is the one RTL change since the freeze at `8fc5883`: reset values in
+  `rtl/csr.sv`.
+- Review finding R13 is measured: every lane's loop latency under
+  continuous and gapped traffic (`make latency-report`, `runs/latency.rst`).
+- The tile signs off (runs tile-f3 and tile-f4): the registers behind the
+  outputs are SLVT and stand at their pins, and `red_*` drive their ports
+  from their inverters.
+- The top's tile clock pins and port registers have clock distributions of
+  their own, balanced by construction and set on placement and global-route
+  parasitics (`flow/cfr_top/tile_clocks.tcl`, `port_clocks.tcl`,
+  `tile_clocks_grt.tcl`; run top-h1). The tile pins now spread over 14 ps
+  routed, against 152 ps in run top-f2.
+- `make handoff` builds the hand-off views with a manifest, and the
+  stage-slack report gives every loop stage per mode (`runs/stage_slack.rst`,
+  on runs tile-f2 and top-f2). The integration notes are in
+  `doc/integration.rst`.
+
+Open, each with its figure and cause in `signoff/pending` where it is a
+sign-off item:
+
+- Top setup -15.8 ps and hold -28.4 ps (run top-f3): the west band's port
+  tree is up to 56 ps early and its leaves differ.
+- Top clocks: port-register skew 56.1 ps; 136 clock pins over 60 ps of slew
+  at TT, on the port trees' small leaf drivers and on upper register-tree
+  nets that drive registers directly.
+- Top slew: 5 pins over 320 ps at SS on the replicated NCO phase registers.
+- Top crossings: `scan_in` lost its functional setup requirement with the
+  lock change, so sign-off reads 32 `scan_in` paths as asynchronous; its
+  budget must come back in `func`, with only `scan_out` released.
+- Tile clock pins routed 23 to 37 ps late at SS. A routed ECO stage that
+  trims them on extracted parasitics (branch `study-routed-eco`) was tried
+  and left out: its detailed route started over on every net (run top-h1).
+- R13: lane 0's loop latency is 12 cycles and grows behind gaps (up to 24
+  in the probes), so it is neither constant nor bounded; the two latency
+  goals fail and are listed.
+- R15.1: at 34 per component, and at gears 6 and 7 at 48, the integral step
+  rounds to zero, so those gears hold the frequency without correcting a
+  residual. The fix (integrator fraction bits or gain normalization by the
+  power monitor) changes the loop data path and is not made.
+- In the closing run the scan shift of both levels (44 top chains, 18,560
+  flops), the stage balance (136.5 ps), fanout, SLVT and utilization checks
+  passed. The flat timing check was still running when this was recorded;
+  its last result is from runs tile-f2 and top-f2 (FAIL). Flat timing shows
+  T9 at -49.3 ps and T4 at -31.9 ps on paths from the top into the tiles,
+  which the late tile pins cause.
+- Issue of the release: no release 1.0 has been made, since the top is not
+  signed off and the release run was not started.
+- CI: a clean clone of commit `7f29c85` (the code of this round before the
+  clock-net rule change) passed `.ci/run` with an empty HOME, 11 passed, in
+  24 min 47 s while the closing run used 8 threads beside it; the top's
+  function check alone took 21.5 minutes, above the 20-minute aim, because
+  the workload run grew with the latency probes.
 - Timing views of the SRAMs are typical only, so paths touching them are
   estimates.
-
-RTL freeze is declared at commit `8fc5883` (two-stage error sum). The runs
-since have shown no need for an RTL change: the worst paths start or end at
-tiles whose clock pins land late after routing, which is a matter of the
-layout and the flow (runs top-k1 and top-f2). A later RTL change must cite
-the report, review finding or failing test that needs it.
 
 ## Using the repository
 
