@@ -16,16 +16,16 @@ cfr_top,bench_loop_latency_cycles,11
 cfr_top,bench_loop_latency_spread_cycles,12
 cfr_top,bench_loop_latency_worst_cycles,24
 cfr_top,bench_symbols_per_cycle,16
-cfr_top,cell_area_um2,4606.32
+cfr_top,cell_area_um2,4674.74
 cfr_top,core_area_um2,117607
 cfr_top,die_area_um2,119123
-cfr_top,excepted_endpoints,2158
-cfr_top,exceptions,9
-cfr_top,hold_slack_ns,-0.024408
+cfr_top,excepted_endpoints,2238
+cfr_top,exceptions,11
+cfr_top,hold_slack_ns,-0.028366
 cfr_top,max_delays_ns,11
 cfr_top,period_ns,1
-cfr_top,power_mw,228.906
-cfr_top,setup_slack_ns,-0.141377
-cfr_top,synth_cells,27585
-cfr_top,timed_endpoints,19126
-cfr_top,wire_length_um,424844
+cfr_top,power_mw,230.003
+cfr_top,setup_slack_ns,-0.015755
+cfr_top,synth_cells,27741
+cfr_top,timed_endpoints,19022
+cfr_top,wire_length_um,432671
