@@ -140,7 +140,7 @@ $(eval $(call level,cfr_top,top,check_top_floorplan))
 # Stages of the top's own
 # ----------------------------------------------------------------------------
 
-.PHONY: top-tile-clocks top-clock-offsets
+.PHONY: top-tile-clocks top-clock-trim top-clock-offsets
 
 # Tile and port clocks balanced on global-route parasitics, between the
 # tree and global routing. It starts from the tree stage's database each
@@ -150,9 +150,18 @@ top-tile-clocks: $(call results,cfr_top)/4_1_cts.odb
 	$(call orfs,cfr_top) run RUN_SCRIPT=$(CURDIR)/flow/cfr_top/tile_clocks_grt.tcl \
 		RUN_LOG_NAME_STEM=4_2_tile_clocks
 
+# Port-register bands trimmed by cell flavour on extracted parasitics of the
+# routed database, at SS. It starts from the router's database each time,
+# so that a rerun gives the same result.
+top-clock-trim: $(call results,cfr_top)/5_3_fillcell.odb
+	$(call orfs,cfr_top) do-5_route
+	$(call orfs,cfr_top) run RUN_SCRIPT=$(CURDIR)/flow/cfr_top/clock_trim.tcl \
+		RUN_LOG_NAME_STEM=5_4_clock_trim CORNERS=slow
+
 # Tile pin and port register offsets on extracted parasitics of the routed
-# database, one corner a session
-OFFSETS_STAGES ?= 5_route
+# database before the trim (5_3_fillcell) and after it (5_route), one
+# corner a session
+OFFSETS_STAGES ?= 5_3_fillcell 5_route
 top-clock-offsets:
 	set -e; for stage in $(OFFSETS_STAGES); do for corner in slow fast; do \
 		$(call orfs,cfr_top) run RUN_SCRIPT=$(CURDIR)/flow/cfr_top/clock_offsets.tcl \

@@ -174,11 +174,12 @@ if {$mode eq "shift"} {
   set_output_delay {*}$reg_clk_arrival -max $reg_clk_half $scan_reg_output
   set_output_delay {*}$reg_clk_arrival -min 0             $scan_reg_output
 
-  # The chains are defined only in shift. Here scan_en is 0, so no flop
-  # samples scan_in, and scan_out follows the last flop of each chain with
-  # nothing outside sampling it. Neither has a setup requirement in this
-  # mode. Their hold checks stay, as in shift mode.
-  set_false_path -setup -from [get_ports {scan_in[*]}]
+  # scan_out is defined only in shift (Interface specification, section 1):
+  # here it follows the last flop of each chain with nothing outside
+  # sampling it, so it has no setup requirement in this mode. Its hold check
+  # stays, as in shift mode. scan_in keeps its budget above: it is a
+  # synchronous input of clk (or reg_clk for chain 43) in both modes, and
+  # unconstrained it would read as an asynchronous input into the tiles.
   set_false_path -setup -to [concat $scan_clk_outputs $scan_reg_output]
 
   # Resets, north edge, timed by the bound below

@@ -34,6 +34,7 @@ if [ "$level" = cfr_top ]; then
 fi
 make "$prefix-route" "$@"
 if [ "$level" = cfr_top ]; then
+  make top-clock-trim "$@"
   make top-clock-offsets "$@"
 fi
 make "$prefix-final" "$@"

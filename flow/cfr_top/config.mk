@@ -119,8 +119,10 @@ export POST_DETAIL_PLACE_TCL = $(REPO_ROOT)/flow/common/connect_supplies.tcl
 export HOLD_SLACK_MARGIN  = 20
 
 
-# Routed slews came out up to 10% over the ones that repair had met
-export SLEW_MARGIN        = 10
+# Routed slews came out up to 10% over the ones that repair had met (run
+# top-f1), and up to 13% over on the NCO phase replicas' long nets with a
+# margin of 10 (362 ps against 320, run top-f3)
+export SLEW_MARGIN        = 20
 export SKIP_REPORT_METRICS ?= 1
 
 # ----------------------------------------------------------------------------

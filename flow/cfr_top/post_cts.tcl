@@ -59,6 +59,48 @@ foreach entry $::sram_clock_pins {
   utl::info FLW 912 "[$inst getName] clocked from [$best_net getName], [expr {$best_dist / 1000.0}] um from its pin."
 }
 
+# The tree builder hangs a few registers on nets of its upper levels, beside
+# the buffers of the next level: wrap_loaded read 243 ps of clock slew at TT
+# on such a net in run top-f3, against 60 ps. Each such net gets a leaf
+# buffer of its own at its registers.
+source [file join $::env(REPO_ROOT) flow cfr_top tile_clock_tree.tcl]
+set upper_sinks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set registers {}
+  set branches 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend registers $iterm
+    } elseif {[string match BUF* [$master getName]]} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        incr branches
+      }
+    }
+  }
+  if {$branches == 0 || [llength $registers] == 0} continue
+  set x 0.0
+  set y 0.0
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x}]
+    set y [expr {$y + $inst_y}]
+  }
+  set count [llength $registers]
+  set buffer [tile_clock::add_buffer BUFx4_ASAP7_75t_L clock_sink_$upper_sinks $net \
+    [expr {$x / $count}] [expr {$y / $count}] 0]
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect [[$buffer findITerm Y] getNet]
+  }
+  utl::info FLW 915 "$count registers on [$net getName], beside $branches tree buffers, moved behind [$buffer getName]."
+  incr upper_sinks
+}
+
 # Clock arrivals exist only with the tree's propagated clocks
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)

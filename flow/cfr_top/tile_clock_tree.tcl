@@ -12,6 +12,9 @@ namespace eval tile_clock {
   variable leaf_master  BUFx8_ASAP7_75t_L
   variable pad_masters  {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
   variable leaf_masters {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  # A port leaf drives up to 40 registers: BUFx4 and BUFx5 leaves there gave
+  # 60 to 70 ps of clock slew at TT in run top-f3, against 60 ps
+  variable port_leaf_masters {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
   variable ndr          tile_clock_spaced
 }
 
@@ -375,10 +378,10 @@ proc tile_clock::report_ports {stem} {
 # tried on all leaves at once, keeping for each leaf the size that brings
 # its registers' mean nearest the mean of all registers
 proc tile_clock::size_port_leaves {} {
-  variable leaf_masters
+  variable port_leaf_masters
   set leaves [instances port_clock_*_leaf_*]
   set best {}
-  foreach master $leaf_masters {
+  foreach master $port_leaf_masters {
     edit {
       foreach leaf $leaves {
         $leaf swapMaster [[ord::get_db] findMaster $master]

@@ -1,0 +1,200 @@
+# ============================================================================
+# clock_trim.tcl : port-register bands trimmed on the routed database
+# ============================================================================
+
+# The port registers' bands are balanced on global-route parasitics
+# (tile_clocks_grt.tcl), but the estimate does not see the double spacing of
+# their long nets: on the routed database of run top-f3 a feed net of 120 um
+# extracted at 10.5 fF against about 20 fF in the estimate, with the same
+# resistance. The bands came out 21 to 41 ps off the register mean at SS
+# on extracted parasitics, where the estimate had them within 9 ps.
+#
+# This stage measures them on extracted parasitics of the routed database,
+# at SS (the corner of the port-skew limit), and trims each band by the
+# threshold voltage of its buffers. The low, regular and super-low flavours
+# of a cell share one footprint and one set of pin shapes, so a swap moves
+# no cell and no wire, and the routing stays as the router left it. Each
+# band's common stages (feed, pad, root) and each level of its nodes are
+# swapped one flavour at a time, the swap that brings the band's mean
+# nearest the register mean kept first, until none improves it. Each leaf
+# then takes the flavour that brings its own registers nearest the mean.
+#
+# The tile clock pins are measured and reported here, and not trimmed: a
+# faster tile feed would take from the top-to-tile paths at SS, which flat
+# timing shows short already.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source [file join $::env(REPO_ROOT) flow cfr_top tile_clock_tree.tcl]
+
+if {$::env(CORNERS) ne "slow"} {
+  utl::error FLW 960 "The trim runs at the slow corner alone, not at $::env(CORNERS)."
+}
+
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/trim_5_route_slow.spef
+read_spef $::env(RESULTS_DIR)/trim_5_route_slow.spef
+
+namespace eval clock_trim {
+  # Flavours from the slowest to the fastest
+  variable flavours {R L SL}
+  variable tolerance 2.0
+}
+
+proc clock_trim::flavour {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {_75t_(L|R|SL)$} $name -> flavour]} {
+    utl::error FLW 961 "[$inst getName] is a $name, which has no flavour suffix."
+  }
+  return $flavour
+}
+
+# Moves every cell of a stage one flavour slower (step 1) or faster (-1).
+# Returns 0, changing nothing, when any cell has no flavour that way.
+proc clock_trim::step {cells direction} {
+  variable flavours
+  set masters {}
+  foreach inst $cells {
+    set index [expr {[lsearch $flavours [flavour $inst]] - $direction}]
+    if {$index < 0 || $index >= [llength $flavours]} {
+      return 0
+    }
+    set name [regsub {_75t_(L|R|SL)$} [[$inst getMaster] getName] _75t_[lindex $flavours $index]]
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+      return 0
+    }
+    lappend masters $inst $master
+  }
+  foreach {inst master} $masters {
+    $inst swapMaster $master
+  }
+  return 1
+}
+
+# Stages of a band whose swaps move all of its registers alike: each
+# common cell on its own, and each level of nodes as one
+proc clock_trim::band_stages {band} {
+  set stages {}
+  foreach pattern {feed_* pad_* root} {
+    foreach inst [tile_clock::instances port_clock_${band}_$pattern] {
+      lappend stages [list $inst]
+    }
+  }
+  set levels {}
+  foreach inst [tile_clock::instances port_clock_${band}_node_*] {
+    regexp {_node_([01]+)$} [$inst getName] -> path
+    dict lappend levels [string length $path] $inst
+  }
+  foreach level [lsort -integer [dict keys $levels]] {
+    lappend stages [dict get $levels $level]
+  }
+  return $stages
+}
+
+proc clock_trim::trim_band {band} {
+  variable tolerance
+  set stages [band_stages $band]
+  set offset [tile_clock::port_offset $band]
+  set swaps 0
+  while {abs($offset) > $tolerance} {
+    set direction [expr {$offset < 0 ? 1 : -1}]
+    set best ""
+    set best_offset $offset
+    foreach stage $stages {
+      if {![step $stage $direction]} continue
+      set trial [tile_clock::port_offset $band]
+      step $stage [expr {-$direction}]
+      if {abs($trial) < abs($best_offset) - 0.1} {
+        set best $stage
+        set best_offset $trial
+      }
+    }
+    if {$best eq ""} break
+    step $best $direction
+    set offset $best_offset
+    incr swaps
+  }
+  utl::info FLW 962 [format "port_clock_%s: %d stage swaps, band mean %+.1f ps from the register mean." $band $swaps $offset]
+}
+
+# Each leaf takes the flavour that brings its registers nearest the mean,
+# all leaves tried in each flavour at once
+proc clock_trim::trim_leaves {} {
+  variable flavours
+  set leaves [tile_clock::instances port_clock_*_leaf_*]
+  set registers {}
+  set original {}
+  foreach leaf $leaves {
+    set sinks {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks [$iterm getInst]
+      }
+    }
+    dict set registers [$leaf getName] $sinks
+    dict set original [$leaf getName] [[$leaf getMaster] getName]
+  }
+  set best {}
+  foreach flavour $flavours {
+    foreach leaf $leaves {
+      set name [regsub {_75t_(L|R|SL)$} [dict get $original [$leaf getName]] _75t_$flavour]
+      $leaf swapMaster [[ord::get_db] findMaster $name]
+    }
+    set mean [tile_clock::register_mean]
+    foreach leaf $leaves {
+      set offset [expr {abs([tile_clock::mean_arrival [dict get $registers [$leaf getName]]] - $mean)}]
+      if {![dict exists $best [$leaf getName]] || $offset < [lindex [dict get $best [$leaf getName]] 1]} {
+        dict set best [$leaf getName] [list [[$leaf getMaster] getName] $offset]
+      }
+    }
+  }
+  set changed 0
+  foreach leaf $leaves {
+    set master [lindex [dict get $best [$leaf getName]] 0]
+    $leaf swapMaster [[ord::get_db] findMaster $master]
+    if {$master ne [dict get $original [$leaf getName]]} {
+      incr changed
+    }
+  }
+  utl::info FLW 963 "$changed of [llength $leaves] port leaves changed flavour."
+}
+
+set bands {}
+foreach inst [tile_clock::instances port_clock_*_root] {
+  regexp {^port_clock_(.+)_root$} [$inst getName] -> band
+  lappend bands $band
+}
+if {[llength $bands] == 0} {
+  utl::error FLW 964 "No port_clock_*_root found."
+}
+
+set insertion [expr {1.05 * [tile_clock::insertion $::env(TILE_SLOW_LIB)]}]
+set target [expr {[tile_clock::register_mean] - $insertion}]
+tile_clock::report $target "before trim slow"
+tile_clock::report_ports "before trim slow"
+foreach band $bands {
+  utl::info FLW 965 [format "port_clock_%s before trim: band mean %+.1f ps from the register mean." $band [tile_clock::port_offset $band]]
+}
+
+for {set round 0} {$round < 2} {incr round} {
+  foreach band $bands {
+    clock_trim::trim_band $band
+  }
+  clock_trim::trim_leaves
+}
+
+set target [expr {[tile_clock::register_mean] - $insertion}]
+tile_clock::report $target "after trim slow"
+tile_clock::report_ports "after trim slow"
+
+# Flavours now in use on the port distribution
+set counts {}
+foreach inst [tile_clock::instances port_clock_*] {
+  dict incr counts [clock_trim::flavour $inst]
+}
+utl::info FLW 966 "Port distribution flavours: $counts."
+
+write_db $::env(RESULTS_DIR)/5_route.odb
