@@ -165,22 +165,43 @@ if {$mode eq "shift"} {
   set_output_delay {*}$reg_clk_arrival -min 0             $register_outputs
 
   # Scan, north edge
-  set_input_delay  {*}$clk_arrival     -max $clk_half     $scan_clk_inputs
-  set_input_delay  {*}$clk_arrival     -min 0             $scan_clk_inputs
   set_output_delay {*}$clk_arrival     -max $clk_half     $scan_clk_outputs
   set_output_delay {*}$clk_arrival     -min 0             $scan_clk_outputs
-  set_input_delay  {*}$reg_clk_arrival -max $reg_clk_half $scan_reg_input
-  set_input_delay  {*}$reg_clk_arrival -min 0             $scan_reg_input
   set_output_delay {*}$reg_clk_arrival -max $reg_clk_half $scan_reg_output
   set_output_delay {*}$reg_clk_arrival -min 0             $scan_reg_output
 
   # scan_out is defined only in shift (Interface specification, section 1):
   # here it follows the last flop of each chain with nothing outside
   # sampling it, so it has no setup requirement in this mode. Its hold check
-  # stays, as in shift mode. scan_in keeps its budget above: it is a
-  # synchronous input of clk (or reg_clk for chain 43) in both modes, and
-  # unconstrained it would read as an asynchronous input into the tiles.
+  # stays, as in shift mode.
   set_false_path -setup -to [concat $scan_clk_outputs $scan_reg_output]
+
+  if {$mode eq "flow"} {
+    # The flow keeps the shift budgets on scan_in, so that the chains get
+    # hold repair
+    set_input_delay  {*}$clk_arrival     -max $clk_half     $scan_clk_inputs
+    set_input_delay  {*}$clk_arrival     -min 0             $scan_clk_inputs
+    set_input_delay  {*}$reg_clk_arrival -max $reg_clk_half $scan_reg_input
+    set_input_delay  {*}$reg_clk_arrival -min 0             $scan_reg_input
+  } else {
+    set scan_controls     [get_ports {scan_en scan_mode}]
+    set scan_clk_chains   {}
+    foreach port $scan_clk_inputs {
+      if {[string match scan_in* [get_full_name $port]]} {
+        lappend scan_clk_chains $port
+      }
+    }
+    set_input_delay  {*}$clk_arrival     -max $clk_half     $scan_controls
+    set_input_delay  {*}$clk_arrival     -min 0             $scan_controls
+
+    # scan_in has no budget in func, because no flop samples it while
+    # scan_en is held at 0. It is listed as a static crossing, and its wire
+    # is bounded to one clk period instead of timing a capture edge.
+    set_input_delay  {*}$clk_arrival     0 $scan_clk_chains
+    set_input_delay  {*}$reg_clk_arrival 0 $scan_reg_input
+    set_max_delay $clk_period -ignore_clock_latency -from [concat $scan_clk_chains $scan_reg_input]
+    set_false_path -hold -from [concat $scan_clk_chains $scan_reg_input]
+  }
 
   # Resets, north edge, timed by the bound below
   set_input_delay  {*}$clk_arrival     0 [get_ports rst_n]

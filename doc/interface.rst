@@ -56,11 +56,10 @@ clocks, resets, scan   north
 
 The scan ports are specified in mode ``shift``, where every port has half
 the 10 ns shift period as its budget. In mode ``func`` ``scan_en`` and
-``scan_mode`` are held at 0 and ``scan_in`` is not sampled, but ``scan_in``
-stays a synchronous input of its chain's clock with half the clock period as
-its budget, the same rule as ``scan_en`` and ``scan_mode``. ``scan_out`` is
-not defined in ``func`` and has no setup requirement there. Its hold check
-stays, with the same budget as in ``shift``.
+``scan_mode`` are held at 0, so no flop samples ``scan_in``. It has no budget
+there and is a static input, whose wire is bounded to one ``clk`` period.
+``scan_out`` is not defined in ``func`` and has no setup requirement there.
+Its hold check stays, with the same budget as in ``shift``.
 
 Chains 0 to 31 are the tiles' own, two for each tile (lane k on chains 2k and
 2k+1), and are connected in the RTL. Chains 32 to 42 hold the top's ``clk``
