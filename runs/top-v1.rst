@@ -67,5 +67,46 @@ Timing read by the project's own STA session on the same parasitics
   ``BUFx16f`` repeaters (47.7, 107.2 and 138.8 ps), and
   ``u_pwr_monitor.group_sum[2][13]`` (-10.1 ps).
 
-Not run: the final stage and sign-off on this database. The figures of the
-full flow with the stage in place are those of run top-f4.
+Flavour ECO
+===========
+
+The second step of the stage (``flow/cfr_top/vt_eco.tcl``) ran on the
+trimmed database with the same parasitics at both corners. It made 30
+cells one flavour faster on three setup paths (the three ``BUFx16f``
+repeaters and the inverter of ``u_nco.phase[19]_rep1`` among them) and 20
+cells slower on hold paths (eleven ``e0_data`` registers, seven data
+buffers, one port leaf and one ``e1_data`` register made faster), in
+52 s. The project's timing went from setup -13.2 ps and hold -11.4 ps to
++4.2 ps and +3.4 ps.
+
+Sign-off on the study database
+==============================
+
+The ORFS final stage (``do-finish do-gds``, 4 min 44 s) then ran on the
+database, and ``signoff run signoff/cfr_top.toml --only`` judged it, with
+the constraints of commit ``ce54a39`` (``scan_in`` without a functional
+budget) for the second run:
+
+==========================  ==============  ==============  ==============
+item                        top-f3          top-v1          source
+==========================  ==============  ==============  ==============
+setup, func, SS             -15.8 ps        +4.2 ps         ``--only sdc,slack,constrained,crossings``
+hold, func, FF              -28.4 ps        +3.4 ps         same
+port-register skew, SS      56.1 ps         38.7 ps         ``--only timing``
+clock slew, TT              243.0 ps        243.0 ps        same
+data slew over 320 ps, SS   5 pins          5 pins          same
+crossings                   32 unlisted     pass            ``--only sdc,slack,constrained,crossings``
+==========================  ==============  ==============  ==============
+
+``make check-flat-timing`` on the same database (with the tile of run
+tile-f4) read flat setup at SS of -31.9 ps, against -49.3 ps on top-f3,
+with T4 at -31.9 ps (``wrap_z[8]`` into tile 0's ``forward_t4``) and T9 at
+-16.7 ps (``u_nco.freq[4]_rep1`` into tile 9's phasor generator). Flat hold
+at FF was +3.4 ps. Both paths pass at the top against the tile's timing
+views, so the views read these top-to-tile paths about 30 ps better than
+flat timing does. The cause was not found in this run.
+
+The clock slew and the data slews are those of the top-f3 layout, which
+has the small port leaves, the register on an upper tree net and a slew
+margin of 10. Their fixes are in the flow of run top-f4. The checks that
+were not named with ``--only`` were not run on this database.
