@@ -37,8 +37,8 @@ port               dir    bits  clock     function
 ``reg_rdata``      out    32    reg_clk   read data
 ``scan_en``        in     1     clk       scan shift enable
 ``scan_mode``      in     1               test mode, static
-``scan_in``        in     44    clk       scan chain inputs
-``scan_out``       out    44    clk       scan chain outputs
+``scan_in``        in     44    clk       scan chain inputs, chain 43 on ``reg_clk``
+``scan_out``       out    44    clk       scan chain outputs, chain 43 on ``reg_clk``
 =================  =====  ====  ========  =====================================
 
 The input and output budgets in mode ``func`` are listed below.
@@ -51,12 +51,15 @@ interface              edge        input       output
 ``pr_``                east                    450 ps
 ``fr_``                north       500 ps
 ``reg_``               north       10 ns       10 ns
-clocks, resets, scan   north
+``scan_en``            north       held at 0
+``scan_in``            north       none
+``scan_out``           north                   none
+clocks, resets         north
 =====================  ==========  ==========  ===========
 
 The scan ports are specified in mode ``shift``, where every port has half
-the 10 ns shift period as its budget. In mode ``func`` ``scan_en`` and
-``scan_mode`` are held at 0, so no flop samples ``scan_in``. It has no budget
+the shift period of 10 ns as its budget. In mode ``func`` ``scan_en`` and
+the static ``scan_mode`` are held at 0, so no flop samples ``scan_in``. It has no budget
 there and is a static input, whose wire is bounded to one ``clk`` period.
 ``scan_out`` is not defined in ``func`` and has no setup requirement there.
 Its hold check stays, with the same budget as in ``shift``.
