@@ -44,6 +44,9 @@ tile-f3    tile       sign-off    +4.7      0          +9.0       0         0   
 top-h1     top        routed      n/a       n/a        n/a        0         6      n/a        n/a
 tile-f4    tile       sign-off    +4.7      0          +9.0       0         0      19,344     2,333.0
 top-f3     top        sign-off    -15.8     -105.5     -28.4      0         0      38,870     4,674.8
+top-v1     top        sign-off    +4.2      0          +3.4       n/a       n/a    n/a        n/a
+tile-f5    tile       sign-off    +4.7      0          +9.0       0         0      19,344     2,333.0
+top-f4     top        sign-off    +5.4      0          -7.6       0         fail   n/a        4,720.8
 =========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
 
 Records:
@@ -71,4 +74,6 @@ Records:
 * ``tile-f3.rst``: SLVT output registers at their pins, and the tile's first sign-off pass.
 * ``top-f3.rst``: the closing ``make signoff`` (runs tile-f4 and top-f3).
 * ``top-h1.rst``: own clock distributions for the tile pins and port registers, and a routed ECO that did not route.
+* ``top-v1.rst``: the port-band trim and the flavour ECO on the routed top-f3 database.
+* ``top-f4.rst``: the closing ``make signoff`` of ``ce54a39`` (runs tile-f5 and top-f4).
 * ``latency.rst``: the loop latency of every lane from the bench's latency probes.

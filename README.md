@@ -10,14 +10,16 @@ new bursts with a sliding DFT or restores a known source from a context SRAM,
 and freezes the loop on a power transient. Two `fakeram7_256x32` macros hold
 the DFT window and the source contexts.
 
-The design is **not signed off**. The closing `make signoff` from a clean
-checkout (commit `c536c7f`, signed off at `0738826`, whose build inputs are
-the same; runs tile-f4 and top-f3) gave **SIGNOFF PASS at the tile**. The
-top is not signed off: setup misses by 15.8 ps on 15 equalizer inputs, hold
-by 28.4 ps at FF between the equalizer banks, the port-register skew is
-56.1 ps against 50, 136 clock pins exceed the 60 ps slew limit at TT, five
-data pins exceed 320 ps at SS, and 32 `scan_in` paths read as unlisted
-crossings (see Status). No release has been made.
+The design is **not signed off**, and no release has been made. The closing
+`make signoff` from a clean checkout of commit `ce54a39` (runs tile-f5 and
+top-f4, `runs/top-f4.rst`) gave **SIGNOFF PASS at the tile**, also with
+`--release`. The top ends **SIGNOFF FAIL**: setup (+5.4 ps), crossings,
+port-register skew and data slew now pass, but the new post-route stage
+`top-clock-trim` left routing, DRC and LVS violations on a layout that the
+router had finished clean, 19 port-register clock pins read up to 70 ps of
+slew at TT, hold misses by 7.6 ps in shift, and flat timing and the two
+latency goals fail (see Status). The figures below are from runs top-f3 and
+tile-f4 unless a row names top-f4.
 
 ![cfr_top after routing, run top-f3](runs/cfr_top_final.png)
 
@@ -40,10 +42,10 @@ parasitics, unless marked otherwise.
 | data path latency | fixed, documented | 4 cycles in every lane and probe | bench `workload` |
 | tile setup at SS | 0 | +4.7 ps | run tile-f4 (`SIGNOFF PASS`) |
 | tile hold at FF | 0 | +9.0 ps | run tile-f4 |
-| top setup at SS | 0 | -15.8 ps, 15 endpoints (equalizer inputs) | run top-f3 |
-| top hold at FF | 0 | -28.4 ps, 215 endpoints (`e0_data` to `e1_data`) | run top-f3 |
-| port-register skew | at most 50 ps | 56.1 ps at SS | run top-f3 |
-| tile clock pins | within 15 ps of target | +22.8 to +37.1 ps at SS, +3.7 to +14.7 ps at FF, routed | `make top-clock-offsets`, run top-f3 |
+| top setup at SS | 0 | +5.4 ps | run top-f4 |
+| top hold at FF | 0 | -7.6 ps in shift, 2 endpoints (`rst_n`); func hold passes | run top-f4 |
+| port-register skew | at most 50 ps | PASS at every corner; -9.4 to +7.8 ps of the mean at SS in the flow's own extraction | run top-f4 |
+| tile clock pins | within 15 ps of target | +23.0 to +34.2 ps at SS, +5.7 to +13.8 ps at FF, routed (missed at SS) | `make top-clock-offsets`, run top-f4 |
 | stage balance | under 200 ps between loop stages, routed, every stage at or above 0 | 136.5 ps (PASS), but T9 -49.3 ps (NCO phase into tile 9) and T4 -31.9 ps (wrap register into tile 0) in flat timing | `make check-stage-slack`, runs tile-f4 and top-f3 |
 | fanout of loop flops | at most 16 loads after replication | at most 16 at both levels (PASS) | `make check-fanout`, runs tile-f4 and top-f3 |
 | SLVT share | at most 32% of cells | PASS | `make check-slvt`, runs tile-f4 and top-f3 |
@@ -116,41 +118,44 @@ Closed in this round:
   on runs tile-f2 and top-f2). The integration notes are in
   `doc/integration.rst`.
 
+Closed in the last round (commits `f370542` to `ce54a39`):
+
+- Stage `top-clock-trim` after routing: the port bands are trimmed by cell
+  flavour on extracted parasitics (`flow/cfr_top/clock_trim.tcl`), then the
+  last setup and hold misses are mended by flavour (`vt_eco.tcl`). On the
+  top-f3 layout this gave setup +4.2 ps and hold +3.4 ps at sign-off (study
+  run top-v1), and in run top-f4 setup +5.4 ps.
+- `scan_in` has no functional budget, is bounded to one `clk` period and is
+  listed as a static crossing. Crossings pass.
+- Port leaves of BUFx8 and up, an own leaf buffer for registers on upper
+  tree nets, and a slew margin of 20: the data slews pass and the clock slew
+  fell from 243 ps to 70 ps.
+- CI: a clean clone of `ce54a39` passed `.ci/run` with an empty HOME, 11
+  passed, in 14 min 4 s beside the closing run.
+
 Open, each with its figure and cause in `signoff/pending` where it is a
 sign-off item:
 
-- Top setup -15.8 ps and hold -28.4 ps (run top-f3): the west band's port
-  tree is up to 56 ps early and its leaves differ.
-- Top clocks: port-register skew 56.1 ps; 136 clock pins over 60 ps of slew
-  at TT, on the port trees' small leaf drivers and on upper register-tree
-  nets that drive registers directly.
-- Top slew: 5 pins over 320 ps at SS on the replicated NCO phase registers.
-- Top crossings: `scan_in` lost its functional setup requirement with the
-  lock change, so sign-off reads 32 `scan_in` paths as asynchronous; its
-  budget must come back in `func`, with only `scan_out` released.
-- Tile clock pins routed 23 to 37 ps late at SS. A routed ECO stage that
-  trims them on extracted parasitics (branch `study-routed-eco`) was tried
-  and left out: its detailed route started over on every net (run top-h1).
-- R13: lane 0's loop latency is 12 cycles and grows behind gaps (up to 24
-  in the probes), so it is neither constant nor bounded; the two latency
-  goals fail and are listed.
-- R15.1: at 34 per component, and at gears 6 and 7 at 48, the integral step
-  rounds to zero, so those gears hold the frequency without correcting a
-  residual. The fix (integrator fraction bits or gain normalization by the
-  power monitor) changes the loop data path and is not made.
-- In the closing run the scan shift of both levels (44 top chains, 18,560
-  flops), the stage balance (136.5 ps), fanout, SLVT and utilization checks
-  passed. The flat timing check was still running when this was recorded;
-  its last result is from runs tile-f2 and top-f2 (FAIL). Flat timing shows
-  T9 at -49.3 ps and T4 at -31.9 ps on paths from the top into the tiles,
-  which the late tile pins cause.
-- Issue of the release: no release 1.0 has been made, since the top is not
-  signed off and the release run was not started.
-- CI: a clean clone of commit `7f29c85` (the code of this round before the
-  clock-net rule change) passed `.ci/run` with an empty HOME, 11 passed, in
-  24 min 47 s while the closing run used 8 threads beside it; the top's
-  function check alone took 21.5 minutes, above the 20-minute aim, because
-  the workload run grew with the latency probes.
+- Routing, DRC and LVS of the top fail in run top-f4 after `top-clock-trim`
+  (corner spacing on M2 to M4, 6 wires missing from the GDS), where the
+  router had ended clean. The flavour swaps are the suspected cause, not
+  confirmed; the stage must be fixed or taken out before the next run.
+- Top hold -7.6 ps in shift (2 endpoints) and clock slew 70 ps at TT on 19
+  west-band registers.
+- Tile clock pins +23.0 to +34.2 ps late at SS (aim 15 ps).
+- Flat timing: setup -26.0 ps at SS on top-to-tile paths. The tile's views
+  are written by `write_timing_model`, which leaves out
+  `set_timing_derate`, so the top times paths into the tiles without the
+  tile's 5% derate.
+- R13: lane 0's loop latency is 12 cycles and up to 24 behind gaps; the two
+  latency goals fail.
+- R15.1: the integrator fraction fix is on branch `r151` (model, RTL,
+  vectors, bench 16/16, coverage and mutants pass), reviewed once (findings
+  R15.4 to R15.8, all low, on that branch). It is not merged and the
+  physical flow has not been run with it.
+- Release 1.0, `make handoff` on the closing databases, the integration
+  notes' figures (still runs tile-f2 and top-f2) and the latency and
+  stage-slack reports from this run are not done.
 - Timing views of the SRAMs are typical only, so paths touching them are
   estimates.
 
