@@ -65,9 +65,11 @@ Regression
 The detailed router ended with 0 violations, but sign-off finds corner
 spacing violations on M2 to M4, minimum-area violations on M2 and 6
 database wires missing from the GDS. The trim and the ECO swap cell
-flavours on the routed database, and the kit's LEF was compared between
-flavours for ``BUFx12f`` only. The cause is suspected there and not
-confirmed. The study run top-v1 did not run the routing, DRC or LVS checks,
+flavours on the routed database. A later comparison of the kit's three standard-cell LEFs
+found the pin shapes of all 212 cells equal across the low, regular and
+super-low flavours, so the swaps do not change a pin. The cause is not
+found; the write of the database by the stage's sessions is the next
+suspect. The study run top-v1 did not run the routing, DRC or LVS checks,
 so it did not show this.
 
 Scan shift of both levels, stage balance, fanout, SLVT share, floorplan and

@@ -138,8 +138,9 @@ sign-off item:
 
 - Routing, DRC and LVS of the top fail in run top-f4 after `top-clock-trim`
   (corner spacing on M2 to M4, 6 wires missing from the GDS), where the
-  router had ended clean. The flavour swaps are the suspected cause, not
-  confirmed; the stage must be fixed or taken out before the next run.
+  router had ended clean. The cause is not found (the kit's pin shapes are
+  equal across flavours); the stage must be fixed or taken out before the
+  next run.
 - Top hold -7.6 ps in shift (2 endpoints) and clock slew 70 ps at TT on 19
   west-band registers.
 - Tile clock pins +23.0 to +34.2 ps late at SS (aim 15 ps).
