@@ -150,17 +150,26 @@ top-tile-clocks: $(call results,cfr_top)/4_1_cts.odb
 	$(call orfs,cfr_top) run RUN_SCRIPT=$(CURDIR)/flow/cfr_top/tile_clocks_grt.tcl \
 		RUN_LOG_NAME_STEM=4_2_tile_clocks
 
-# Port-register bands trimmed by cell flavour on extracted parasitics of the
-# routed database, at SS, then the last setup and hold misses mended by cell
-# flavour on the same parasitics at both corners. Neither moves a cell or a
-# wire. It starts from the router's database each time, so that a rerun
-# gives the same result.
+# Parasitics of the router's database extracted at SS in a session that
+# writes no database (extraction drops the router's patches), then the
+# port-register bands trimmed by cell flavour on them, then the last setup
+# and hold misses mended by cell flavour on the same parasitics at both
+# corners, in the flow's merged mode, then for the reset ports in shift,
+# then in the merged mode again. None of them moves a cell or a wire. It
+# starts from the router's database each time, so that a rerun gives the
+# same result.
 top-clock-trim: $(call results,cfr_top)/5_3_fillcell.odb
 	$(call orfs,cfr_top) do-5_route
+	$(call orfs,cfr_top) run RUN_SCRIPT=$(CURDIR)/flow/cfr_top/route_extract.tcl \
+		RUN_LOG_NAME_STEM=5_4_extract CORNERS=slow
 	$(call orfs,cfr_top) run RUN_SCRIPT=$(CURDIR)/flow/cfr_top/clock_trim.tcl \
 		RUN_LOG_NAME_STEM=5_4_clock_trim CORNERS=slow
 	$(call orfs,cfr_top) run RUN_SCRIPT=$(CURDIR)/flow/cfr_top/vt_eco.tcl \
 		RUN_LOG_NAME_STEM=5_4_vt_eco
+	$(call orfs,cfr_top) run RUN_SCRIPT=$(CURDIR)/flow/cfr_top/vt_eco.tcl \
+		RUN_LOG_NAME_STEM=5_4_vt_eco_shift VT_ECO_MODE=shift
+	$(call orfs,cfr_top) run RUN_SCRIPT=$(CURDIR)/flow/cfr_top/vt_eco.tcl \
+		RUN_LOG_NAME_STEM=5_4_vt_eco_after_shift
 
 # Tile pin and port register offsets on extracted parasitics of the routed
 # database before the trim (5_3_fillcell) and after it (5_route), one

@@ -32,14 +32,25 @@ if {$::env(CORNERS) ne "slow"} {
 
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/trim_5_route_slow.spef
-read_spef $::env(RESULTS_DIR)/trim_5_route_slow.spef
+
+# Parasitics from the session before (route_extract.tcl). This session must
+# not extract, because extraction drops the router's patches from the
+# database that it writes. A flavour swap moves no wire, so the parasitics
+# stay those of the database.
+set spef $::env(RESULTS_DIR)/trim_5_route_slow.spef
+if {![file exists $spef]} {
+  utl::error FLW 968 "No parasitics of the routed database: $spef."
+}
+read_spef $spef
 
 namespace eval clock_trim {
   # Flavours from the slowest to the fastest
   variable flavours {R L SL}
+  # A port leaf drives up to 40 registers. Leaves that the trim had moved to
+  # the regular flavour gave up to 70 ps of clock slew at TT on 19 registers
+  # in run top-f4, against the limit of 60, so leaves keep the two faster
+  # flavours.
+  variable leaf_flavours {L SL}
   variable tolerance 2.0
 }
 
@@ -120,10 +131,10 @@ proc clock_trim::trim_band {band} {
   utl::info FLW 962 [format "port_clock_%s: %d stage swaps, band mean %+.1f ps from the register mean." $band $swaps $offset]
 }
 
-# Each leaf takes the flavour that brings its registers nearest the mean,
-# all leaves tried in each flavour at once
+# Each leaf takes the flavour, of the low and super-low ones, that brings
+# its registers nearest the mean, all leaves tried in each flavour at once
 proc clock_trim::trim_leaves {} {
-  variable flavours
+  variable leaf_flavours
   set leaves [tile_clock::instances port_clock_*_leaf_*]
   set registers {}
   set original {}
@@ -138,7 +149,7 @@ proc clock_trim::trim_leaves {} {
     dict set original [$leaf getName] [[$leaf getMaster] getName]
   }
   set best {}
-  foreach flavour $flavours {
+  foreach flavour $leaf_flavours {
     foreach leaf $leaves {
       set name [regsub {_75t_(L|R|SL)$} [dict get $original [$leaf getName]] _75t_$flavour]
       $leaf swapMaster [[ord::get_db] findMaster $name]

@@ -21,14 +21,37 @@
 # is no worse than before or above the margin.
 #
 # The parasitics are those that the trim stage extracted from the same
-# routes (clock_trim.tcl). The kit has one set of extraction rules, so they
+# routes (route_extract.tcl). The kit has one set of extraction rules, so they
 # serve both corners.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+#
+# VT_ECO_MODE=shift runs the hold part alone in the shift mode of the SDC.
+# The flow times one merged mode with scan_mode held at 0, so it never sees
+# the reset bypass from rst_n and reg_rst_n, which sign-off times in shift:
+# in run top-f4 two endpoints from rst_n missed hold by 7.6 ps at FF there.
+# In that mode only paths from the reset ports are mended: first by making
+# slower the cells that lie in the reset ports' own cone (reached from no
+# register), which carry in the functional mode only the bounded reset wire
+# to the synchronizers, then by making the capturing register faster, then
+# the path's other data cells slower. The last two change functional paths
+# that this mode does not time, so a flow-mode pass runs again after this
+# one and mends any setup or hold miss that they made.
+set mode [expr {[info exists ::env(VT_ECO_MODE)] ? $::env(VT_ECO_MODE) : "flow"}]
+set ::clock_tree_built 1
+if {$mode eq "flow"} {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design 5_route.odb 5_route.sdc
+  source $::env(FLOW_SDC_FILE)
+} elseif {$mode eq "shift"} {
+  source $::env(SCRIPTS_DIR)/util.tcl
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/5_route.odb
+  set ::env(SIGNOFF_MODE) shift
+  read_sdc $::env(CONSTRAINTS_SDC)
+} else {
+  utl::error FLW 980 "Unknown VT_ECO_MODE $mode."
+}
 source [file join $::env(REPO_ROOT) flow cfr_top tile_clock_tree.tcl]
 
-set ::clock_tree_built 1
-source $::env(FLOW_SDC_FILE)
 set spef $::env(RESULTS_DIR)/trim_5_route_slow.spef
 if {![file exists $spef]} {
   utl::error FLW 970 "No parasitics from the trim stage: $spef."
@@ -77,6 +100,37 @@ proc vt_eco::slack {pin side} {
   return $value
 }
 
+# Whether an instance lies in the cone of the input ports alone: every
+# input of it is driven, through combinational cells, from ports only
+proc vt_eco::port_cone {inst {depth 0}} {
+  variable cone
+  set name [$inst getName]
+  if {[info exists cone($name)]} {
+    return $cone($name)
+  }
+  set result 1
+  if {$depth > 40} {
+    set result 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {!$result} break
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set master [[$driver getInst] getMaster]
+      if {[$master isSequential] || [$master isBlock]
+          || ![port_cone [$driver getInst] [expr {$depth + 1}]]} {
+        set result 0
+        break
+      }
+    }
+  }
+  set cone($name) $result
+  return $result
+}
+
 set block [ord::get_db_block]
 set swapped 0
 set kept_paths 0
@@ -84,7 +138,7 @@ set hold_before [sta::worst_slack_cmd min]
 utl::info FLW 972 [format "Before: setup %.1f ps, hold %.1f ps." \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {$hold_before * 1e12}]]
 
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$mode eq "flow" && $round < 4} {incr round} {
   # Endpoint pins and cells first: the path objects do not outlive the
   # next timing update, the network's pins do
   set misses {}
@@ -150,6 +204,37 @@ for {set round 0} {$round < 4} {incr round} {
   foreach path_end [find_timing_paths -path_delay min -group_path_count 500 \
                       -endpoint_path_count 1 -slack_max $margin] {
     set endpoint [[$path_end vertex] pin]
+    if {$mode eq "shift"} {
+      # Paths from the reset ports, and their cells in the ports' own cone
+      # The path's pins run from the endpoint back to the startpoint
+      set start_pin [lindex [[$path_end path] pins] end]
+      if {![$start_pin is_top_level_port]
+          || [get_full_name $start_pin] ni {rst_n reg_rst_n}} continue
+      set cells {}
+      set others {}
+      foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port] || [sta::is_clock $pin]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL"} continue
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock]} continue
+        if {[vt_eco::port_cone $inst]} {
+          dict set cells [$inst getName] $inst
+        } else {
+          dict set others [$inst getName] $inst
+        }
+      }
+      set capture {}
+      if {![$endpoint is_top_level_port]} {
+        set inst [sta::sta_to_db_inst [$endpoint instance]]
+        if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+          set capture [list $inst]
+        }
+      }
+      lappend misses [list $endpoint [list [dict values $cells] slower $capture faster \
+                                            [dict values $others] slower] {}]
+      continue
+    }
     set capture NULL
     if {![$endpoint is_top_level_port]} {
       set capture [sta::sta_to_db_inst [$endpoint instance]]
@@ -181,16 +266,17 @@ for {set round 0} {$round < 4} {incr round} {
       }
     }
     set capture [expr {$capture eq "NULL" || [[$capture getMaster] isBlock] ? {} : [list $capture]}]
-    lappend misses [list $endpoint [dict values $cells] $launch $capture $leaf]
+    lappend misses [list $endpoint [list [dict values $cells] slower $launch slower \
+                                          $capture faster $leaf slower] $leaf]
   }
   if {[llength $misses] == 0} break
   set changed 0
   foreach miss $misses {
-    lassign $miss endpoint cells launch capture leaf
+    lassign $miss endpoint groups leaf
     # Data cells and the launching register slower, the capturing register
     # faster (a shorter hold time), the launching register's port leaf
     # slower while its registers stay within 40 ps of the mean at SS
-    foreach {group direction} [list $cells slower $launch slower $capture faster $leaf slower] {
+    foreach {group direction} $groups {
       set before [vt_eco::slack $endpoint min]
       if {$before >= $margin} break
       set hold_tns [sta::total_negative_slack_cmd min]
@@ -198,6 +284,9 @@ for {set round 0} {$round < 4} {incr round} {
       foreach inst $group {
         set master [vt_eco::${direction}_master $inst]
         if {$master eq ""} continue
+        # A port leaf keeps the two faster flavours: regular ones gave 70 ps
+        # of clock slew at TT in run top-f4, against the limit of 60
+        if {$group eq $leaf && [string match *_75t_R [$master getName]]} continue
         lappend undo $inst [$inst getMaster]
         $inst swapMaster $master
       }
@@ -239,4 +328,5 @@ for {set round 0} {$round < 4} {incr round} {
 utl::info FLW 978 [format "After hold: %d cells one flavour slower; setup %.1f ps, hold %.1f ps." \
   $swapped [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
+utl::info FLW 981 "Mode $mode done."
 write_db $::env(RESULTS_DIR)/5_route.odb
