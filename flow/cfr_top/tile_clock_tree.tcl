@@ -15,6 +15,10 @@ namespace eval tile_clock {
   # A port leaf drives up to 40 registers: BUFx4 and BUFx5 leaves there gave
   # 60 to 70 ps of clock slew at TT in run top-f3, against 60 ps
   variable port_leaf_masters {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  # A BUFx8 leaf with 34 registers gave 70 ps of clock slew at TT in runs
+  # top-f4 and top-f5, against 60, so each size takes a bounded number of
+  # registers, in proportion to its drive with some margin
+  variable port_leaf_loads {BUFx8_ASAP7_75t_L 24 BUFx10_ASAP7_75t_L 30 BUFx12f_ASAP7_75t_L 36}
   variable ndr          tile_clock_spaced
 }
 
@@ -379,7 +383,9 @@ proc tile_clock::report_ports {stem} {
 # its registers' mean nearest the mean of all registers
 proc tile_clock::size_port_leaves {} {
   variable port_leaf_masters
+  variable port_leaf_loads
   set leaves [instances port_clock_*_leaf_*]
+  set largest [lindex $port_leaf_masters end]
   set best {}
   foreach master $port_leaf_masters {
     edit {
@@ -395,6 +401,7 @@ proc tile_clock::size_port_leaves {} {
           lappend registers [$iterm getInst]
         }
       }
+      if {[llength $registers] > [dict get $port_leaf_loads $master] && $master ne $largest} continue
       set offset [expr {abs([mean_arrival $registers] - $mean)}]
       set name [$leaf getName]
       if {![dict exists $best $name] || $offset < [lindex [dict get $best $name] 1]} {

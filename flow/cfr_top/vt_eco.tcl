@@ -40,13 +40,11 @@ set ::clock_tree_built 1
 if {$mode eq "flow"} {
   source $::env(SCRIPTS_DIR)/load.tcl
   load_design 5_route.odb 5_route.sdc
-  source $::env(FLOW_SDC_FILE)
 } elseif {$mode eq "shift"} {
   source $::env(SCRIPTS_DIR)/util.tcl
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   read_db $::env(RESULTS_DIR)/5_route.odb
   set ::env(SIGNOFF_MODE) shift
-  read_sdc $::env(CONSTRAINTS_SDC)
 } else {
   utl::error FLW 980 "Unknown VT_ECO_MODE $mode."
 }
@@ -56,9 +54,31 @@ set spef $::env(RESULTS_DIR)/trim_5_route_slow.spef
 if {![file exists $spef]} {
   utl::error FLW 970 "No parasitics from the trim stage: $spef."
 }
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+namespace eval vt_eco {}
+proc vt_eco::read_parasitics {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks from the timing it sees. Read before the parasitics,
+# it picked another register than sign-off does: in run top-f5 this
+# session read +5.5 ps of shift hold from rst_n where sign-off read -7.8.
+# So the parasitics come first, then the SDC, then the parasitics again.
+vt_eco::read_parasitics $spef
+if {$mode eq "flow"} {
+  source $::env(FLOW_SDC_FILE)
+} else {
+  read_sdc $::env(CONSTRAINTS_SDC)
+
+  # OpenSTA passes no clock edge through an ICG whose test enable is held
+  # at 1, so with scan_en held the registers behind the clock gates are
+  # untimed here, while sign-off times them (rst_n to u_csr.gear_ki in run
+  # top-f5). Left free, scan_en times their D and SI inputs both.
+  unset_case_analysis [get_ports scan_en]
+}
+vt_eco::read_parasitics $spef
 
 # Endpoints below this slack (ps) are mended, so that a few ps of difference
 # between this session's timing and sign-off's leave them met
