@@ -270,6 +270,11 @@ ADDRESS_POWER = 0x0B
 GEAR_KP_RESET = 0x77665544
 GEAR_KI_RESET = 0xBA988776
 
+# Integrator fraction below the 22-bit frequency, and its value after a load
+FRACTION_BITS = 11
+FRACTION_HALF = 1 << (FRACTION_BITS - 1)
+INTEGRATOR_BITS = 22 + FRACTION_BITS
+
 STATE_IDLE = 0
 STATE_WRITE = 1
 STATE_READ = 2
@@ -279,6 +284,13 @@ PORT_IDLE = 0
 PORT_REQUEST = 1
 PORT_ACK = 2
 PORT_DONE = 3
+
+
+def integrator_step(integer, fraction, s6, ki):
+    # One loop update, returning the new integer part and fraction
+    step = rne(s6 << FRACTION_BITS, ki)
+    total = sat((integer << FRACTION_BITS) + fraction + step, INTEGRATOR_BITS)
+    return total >> FRACTION_BITS, total & ((1 << FRACTION_BITS) - 1)
 
 
 class TopInputs:
@@ -361,6 +373,7 @@ class CfrTop:
 
         # loop_filter
         self.integrator = 0
+        self.integrator_fraction = FRACTION_HALF
         self.prop = 0
         self.gear = 0
         self.dwell_count = 0
@@ -689,6 +702,10 @@ class CfrTop:
         elif v6:
             self.prop = 0 if frozen_t6 else rne(s6, kp)
 
+        # F is the floor of the integrator, and every load sets the fraction to
+        # one half, so that the floor rounds the value that was loaded.
+        if restore or dft_load or freq_write:
+            self.integrator_fraction = FRACTION_HALF
         if restore:
             self.integrator = to_signed(word, 22)
             events.add('restore')
@@ -698,7 +715,8 @@ class CfrTop:
         elif freq_write:
             self.integrator = to_signed(wdata, 22)
         elif update:
-            self.integrator = sat(integrator + rne(s6, ki), 22)
+            self.integrator, self.integrator_fraction = integrator_step(
+                integrator, self.integrator_fraction, s6, ki)
             events.add('loop_update')
         if freq_write:
             events.add('freq_write')

@@ -19,7 +19,8 @@ import generate_vectors as vectors
 from cfr_model import (DEFAULT_DFT_BINS, GEAR_KI_RESET, GEAR_KP_RESET, CfrTop, Tile, TopInputs, rne, sat, usat, unpack_sample, phasor, SINE_TABLE, LANES,
                        LOOP_LATENCY, ADDRESS_ID, ADDRESS_CONTROL,
                        ADDRESS_GEAR_DWELL, ADDRESS_GEAR_KP, ADDRESS_GEAR_KI, ADDRESS_FREEZE,
-                       ADDRESS_FREQ, ADDRESS_CTX_INDEX, ADDRESS_CTX_DATA)
+                       ADDRESS_FREQ, ADDRESS_GEAR, ADDRESS_CTX_INDEX, ADDRESS_CTX_DATA,
+                       FRACTION_BITS, FRACTION_HALF, integrator_step, pack_sample)
 
 
 _RUNS = {}
@@ -285,6 +286,14 @@ def test_latency_probe_fails_with_the_turned_sample_at_48():
         vectors.run_latency(bench, vectors.LATENCY_AMPLITUDE)
 
 
+def integrator_value(entry):
+    return entry['integrator'], entry['fraction']
+
+
+def updated_integrator(entry, ki):
+    return integrator_step(entry['integrator'], entry['fraction'], entry['s6'], ki)
+
+
 def test_freeze_zeroes_errors_from_the_sample_after_the_trip():
     bench = vectors.TopBench('freeze', 43)
     history = []
@@ -302,6 +311,7 @@ def test_freeze_zeroes_errors_from_the_sample_after_the_trip():
                         'gear': model.gear,
                         'dwell': model.dwell_count,
                         'integrator': model.integrator,
+                        'fraction': model.integrator_fraction,
                         'prop': model.prop})
 
     bench.probes.append(probe)
@@ -334,7 +344,7 @@ def test_freeze_zeroes_errors_from_the_sample_after_the_trip():
     before_trip = history[t + 6]
     ki = (bench.model.gear_ki >> (4 * before_trip['gear'])) & 0xF
     assert before_trip['v6'] and not before_trip['hold']
-    assert history[t + 7]['integrator'] == sat(before_trip['integrator'] + rne(before_trip['s6'], ki), 22)
+    assert integrator_value(history[t + 7]) == updated_integrator(before_trip, ki)
     assert history[t + 7]['dwell'] == before_trip['dwell'] + 1
 
     # the loop ignores the error of the tripping sample
@@ -343,8 +353,8 @@ def test_freeze_zeroes_errors_from_the_sample_after_the_trip():
     ki = (bench.model.gear_ki >> (4 * trip_sample['gear'])) & 0xF
     assert trip_sample['v6'] and not trip_sample['hold']
     assert rne(trip_sample['s6'], kp) != 0
-    assert rne(trip_sample['s6'], ki) != 0
-    assert history[t + 8]['integrator'] == trip_sample['integrator']
+    assert updated_integrator(trip_sample, ki) != integrator_value(trip_sample)
+    assert integrator_value(history[t + 8]) == integrator_value(trip_sample)
     assert history[t + 8]['prop'] == 0
 
     # the loop stands still while frozen and resumes after the release
@@ -353,7 +363,7 @@ def test_freeze_zeroes_errors_from_the_sample_after_the_trip():
     dwell = trip_sample['dwell']
     assert trip_sample['gear'] < 7 and dwell + 2 < bench.model.gear_dwell
     for line in range(t + 8, release + 3):
-        assert history[line]['integrator'] == trip_sample['integrator']
+        assert integrator_value(history[line]) == integrator_value(trip_sample)
         assert history[line]['prop'] == 0
         assert history[line]['dwell'] == dwell
     for line in range(release + 3, release + 5):
@@ -361,7 +371,7 @@ def test_freeze_zeroes_errors_from_the_sample_after_the_trip():
         ki = (bench.model.gear_ki >> (4 * before['gear'])) & 0xF
         kp = (bench.model.gear_kp >> (4 * before['gear'])) & 0xF
         assert before['v6'] and not before['hold']
-        assert history[line]['integrator'] == sat(before['integrator'] + rne(before['s6'], ki), 22)
+        assert integrator_value(history[line]) == updated_integrator(before, ki)
         assert history[line]['prop'] == rne(before['s6'], kp)
         assert history[line]['dwell'] == before['dwell'] + 1
 
@@ -522,6 +532,194 @@ def test_level_check_fails_on_the_former_gear_table():
     bench.power_on()
     with pytest.raises(vectors.BenchError, match='not settled after the DFT load'):
         vectors.run_level(bench, 68, -180, 2048, 0x2B, gains=(0x55443321, 0xBA987654))
+
+
+# ----------------------------------------------------------------------------
+# Integrator resolution
+# ----------------------------------------------------------------------------
+
+def exact_integrator_step(integer, fraction, s6, ki):
+    # The step in units of 2**-11, rounded half to even, then the 22-bit clamp
+    value = Fraction(integer) + Fraction(fraction, 1 << FRACTION_BITS)
+    step = Fraction(s6, 1 << ki) * (1 << FRACTION_BITS)
+    units = math.floor(step)
+    if step - units > Fraction(1, 2) or (step - units == Fraction(1, 2) and units % 2):
+        units += 1
+    value += Fraction(units, 1 << FRACTION_BITS)
+    value = min(max(value, Fraction(-(1 << 21))), Fraction(1 << 21) - Fraction(1, 1 << FRACTION_BITS))
+    scaled = value * (1 << FRACTION_BITS)
+    assert scaled.denominator == 1
+    return math.floor(value), int(scaled) % (1 << FRACTION_BITS)
+
+
+def test_integrator_step_keeps_the_fraction():
+    rng = random.Random(151)
+    cases = [((1 << 21) - 1, 2047, 1, 0), (-(1 << 21), 0, -1, 0), (5, 0, 3, 12), (5, 0, 1, 12),
+             (-3, 1024, -(1 << 19), 0), ((1 << 21) - 2, 1024, (1 << 19) - 1, 0)]
+    for _ in range(4000):
+        cases.append((rng.randint(-(1 << 21), (1 << 21) - 1), rng.randrange(1 << FRACTION_BITS),
+                      rng.randint(-(1 << 19), (1 << 19) - 1), rng.randrange(16)))
+    for integer, fraction, s6, ki in cases:
+        assert integrator_step(integer, fraction, s6, ki) == exact_integrator_step(integer, fraction, s6, ki)
+
+    # An error sum of 1 moves the fraction at every gear of the reset table
+    for gear in range(8):
+        ki = (GEAR_KI_RESET >> (4 * gear)) & 0xF
+        assert integrator_step(0, FRACTION_HALF, 1, ki) != (0, FRACTION_HALF)
+
+
+# Loop gain per LSB of residual frequency (specification, section 3.6), and
+# the cycles after a step at which each level is judged
+LOOP_GAIN = {34: 0.039, 48: 0.63}
+SETTLE_CYCLES = {34: 8192, 48: 4096}
+STEP = 384
+MEAN_SPAN = 256
+
+
+class CleanSource:
+    # QPSK without noise, both polarizations on one carrier
+    def __init__(self, seed, amplitude, offset):
+        self.rng = random.Random(seed)
+        self.amplitude = amplitude
+        self.offset = offset
+        self.base = self.rng.uniform(0, 2 * math.pi)
+
+    def next(self):
+        step = 2 * math.pi * self.offset / (1 << 22)
+        words = []
+        for lane in range(LANES):
+            carrier = cmath.exp(1j * (self.base + step * lane))
+            signs = self.rng.getrandbits(4)
+            values = []
+            for bit in range(4):
+                component = self.amplitude if (signs >> bit) & 1 else -self.amplitude
+                values.append(component)
+            x = complex(values[0], values[1]) * carrier
+            y = complex(values[2], values[3]) * carrier
+            words.append(pack_sample(sat(round(x.real), 8), sat(round(x.imag), 8),
+                                     sat(round(y.real), 8), sat(round(y.imag), 8)))
+        self.base = math.fmod(self.base + 16 * step, 2 * math.pi)
+        return 1, words
+
+
+def clean_bench(name, seed, amplitude, offset):
+    bench = vectors.TopBench(name, seed)
+    bench.source = CleanSource(seed, amplitude, offset)
+    bench.power_on()
+    return bench
+
+
+def decay_cycles(amplitude, gear):
+    # Time constant of a residual under the gear's integral and proportional terms
+    gain = LOOP_GAIN[amplitude]
+    kp = (GEAR_KP_RESET >> (4 * gear)) & 0xF
+    ki = (GEAR_KI_RESET >> (4 * gear)) & 0xF
+    return (1 << ki) * (1 + gain / (1 << kp)) / gain
+
+
+def mean_residual(bench, offset, end):
+    return sum(bench.freq_history[end - MEAN_SPAN:end]) / MEAN_SPAN - offset
+
+
+def expected_residual(start, stretches, end):
+    # Mean over the span before end of a residual that decays from start
+    # through stretches of (first line, time constant)
+    total = 0.0
+    for line in range(end - MEAN_SPAN, end):
+        exponent = 0.0
+        for index, (first, cycles) in enumerate(stretches):
+            last = stretches[index + 1][0] if index + 1 < len(stretches) else line
+            exponent += max(0, min(line, last) - first) / cycles
+        total += start * math.exp(-exponent)
+    return total / MEAN_SPAN
+
+
+def assert_decay(measured, start, expected):
+    # Within 5% of the starting residual and 4 LSBs of the linear loop
+    assert abs(measured - expected) <= 0.05 * abs(start) + 4, \
+        'residual %.1f LSBs against %.1f' % (measured, expected)
+
+
+def step_with_gear_held(amplitude, gear):
+    offset = 180
+    bench = clean_bench('step_%d_%d' % (amplitude, gear), 60 + gear, amplitude, offset)
+    bench.write(ADDRESS_GEAR_DWELL, 0)
+    bench.write(ADDRESS_GEAR, gear)
+    bench.write(ADDRESS_FREQ, offset + STEP)
+    bench.wait_host()
+    step_line = bench.events['freq_write'][-1]
+    end = step_line + 1 + SETTLE_CYCLES[amplitude]
+    bench.run(end - bench.line)
+    assert bench.freq_history[step_line + 1] == offset + STEP
+    assert bench.model.gear == gear
+    measured = mean_residual(bench, offset, end)
+    expected = expected_residual(STEP, [(step_line + 1, decay_cycles(amplitude, gear))], end)
+    return measured, expected
+
+
+@pytest.mark.parametrize('amplitude', sorted(LOOP_GAIN))
+@pytest.mark.parametrize('gear', range(8))
+def test_step_settles_with_gear_held(amplitude, gear):
+    measured, expected = step_with_gear_held(amplitude, gear)
+    assert_decay(measured, STEP, expected)
+
+
+def gear_7_restore(amplitude):
+    # The context word holds the frequency of a source that has since moved by
+    # the step, at gear 7
+    stored = 180
+    offset = stored + STEP
+    bench = clean_bench('restore_%d' % amplitude, 70, amplitude, offset)
+    bench.write(ADDRESS_CTX_INDEX, 0x5C)
+    bench.write(ADDRESS_CTX_DATA, 1 << 31 | 7 << 22 | stored)
+    bench.wait_host()
+    bench.announce(0x5C)
+    bench.run_until(lambda b: 'restore' in b.events, 20, 'restore')
+    restore_line = bench.events['restore'][-1]
+    end = restore_line + 1 + SETTLE_CYCLES[amplitude]
+    bench.run(end - bench.line)
+    assert bench.freq_history[restore_line + 1] == stored
+    assert bench.model.gear == 7 and not bench.model.hold
+    measured = mean_residual(bench, offset, end)
+    expected = expected_residual(-STEP, [(restore_line + 1, decay_cycles(amplitude, 7))], end)
+    return measured, expected
+
+
+@pytest.mark.parametrize('amplitude', sorted(LOOP_GAIN))
+def test_gear_7_restore_corrects_a_moved_source(amplitude):
+    measured, expected = gear_7_restore(amplitude)
+    assert_decay(measured, STEP, expected)
+
+
+PULLIN_TAIL = 16384
+
+
+def pullin_at_34():
+    # Bin 1 is the nearest to a residual of 192, and its load leaves -64
+    amplitude = 34
+    offset = 192
+    bench = clean_bench('pullin_34', 71, amplitude, offset)
+    start = bench.line
+    bench.write(ADDRESS_FREQ, 0, on_start=lambda b, line: b.announce(0x2C, line + 7))
+    bench.wait_host()
+    bench.run_until(lambda b: b.first_event_line('dft_load', start) is not None, 1500, 'DFT load')
+    load_line = bench.first_event_line('dft_load', start)
+    assert bench.integrator_history[load_line] == 128
+    bench.run_until(lambda b: b.model.gear == 7, 8 * bench.model.gear_dwell + 100, 'gear 7')
+    end = bench.line + PULLIN_TAIL
+    bench.run(end - bench.line)
+    steps = [line for line in bench.events['gear_step'] if line > load_line]
+    assert len(steps) == 7 and bench.model.gear_dwell == 256
+    stretches = [(line + 1, decay_cycles(amplitude, gear))
+                 for gear, line in enumerate([load_line] + steps)]
+    start_residual = bench.integrator_history[load_line] - offset
+    return mean_residual(bench, offset, end), expected_residual(start_residual, stretches, end)
+
+
+def test_pullin_residual_at_34_keeps_settling_through_the_gears():
+    measured, expected = pullin_at_34()
+    assert_decay(measured, 64, expected)
+    assert abs(measured) < 0.6 * 64
 
 
 # ----------------------------------------------------------------------------
