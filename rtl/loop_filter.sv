@@ -34,6 +34,8 @@ module loop_filter (
   output logic [2:0]  gear
 );
 
+  localparam logic [10:0] FRACTION_HALF = 11'h400;
+
   logic [3:0]  kp_shift;
   logic [3:0]  ki_shift;
   logic        frozen_t6a;
@@ -42,9 +44,10 @@ module loop_filter (
   logic [34:0] kp_aligned;
   logic [34:0] ki_aligned;
   logic [19:0] kp_term;
-  logic [19:0] ki_term;
-  logic [22:0] integrator_sum;
-  logic [21:0] integrator_step;
+  logic [30:0] ki_term;
+  logic [32:0] integrator_value;
+  logic [33:0] integrator_sum;
+  logic [32:0] integrator_step;
   logic [22:0] pulled_sum;
   logic [21:0] integrator_pulled;
   logic [15:0] dwell_count;
@@ -72,7 +75,9 @@ module loop_filter (
   assign update   = error_valid & ~hold & ~frozen_t6;
 
   // Shift by a variable amount with one fixed rounding stage: the error is
-  // moved left by 15 minus the shift, then rounded at bit 15.
+  // moved left by 15 minus the shift, then rounded at bit 15 for the
+  // proportional term and at bit 4 for the integral step, which keeps 11
+  // fraction bits.
   assign kp_aligned = {{15{error_sum[19]}}, error_sum} << (4'd15 - kp_shift);
   assign ki_aligned = {{15{error_sum[19]}}, error_sum} << (4'd15 - ki_shift);
 
@@ -88,21 +93,21 @@ module loop_filter (
 
   cfr_round_sat #(
     .IN_WIDTH  (35),
-    .SHIFT     (15),
-    .OUT_WIDTH (20),
+    .SHIFT     (4),
+    .OUT_WIDTH (31),
     .SIGNED    (1'b1)
   ) u_ki_round (
     .value  (ki_aligned),
     .result (ki_term)
   );
 
-  // Integrator step and DFT load, saturated to 22 bits
-  assign integrator_sum = {integrator[21], integrator} + {{3{ki_term[19]}}, ki_term};
+  // Integrator step and DFT load, saturated to 22 integer bits
+  assign integrator_sum = {integrator_value[32], integrator_value} + {{3{ki_term[30]}}, ki_term};
 
   cfr_round_sat #(
-    .IN_WIDTH  (23),
+    .IN_WIDTH  (34),
     .SHIFT     (0),
-    .OUT_WIDTH (22),
+    .OUT_WIDTH (33),
     .SIGNED    (1'b1)
   ) u_integrator_sat (
     .value  (integrator_sum),
@@ -147,19 +152,23 @@ module loop_filter (
   );
 
   // Integrator
+  // The frequency is the integer part, and every load sets the fraction to
+  // one half, so that taking the integer part rounds the stored value.
   always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
-      integrator <= '0;
+      integrator_value <= {22'd0, FRACTION_HALF};
     end else if (restore) begin
-      integrator <= restore_freq;
+      integrator_value <= {restore_freq, FRACTION_HALF};
     end else if (dft_load) begin
-      integrator <= integrator_pulled;
+      integrator_value <= {integrator_pulled, FRACTION_HALF};
     end else if (freq_write) begin
-      integrator <= freq_wdata;
+      integrator_value <= {freq_wdata, FRACTION_HALF};
     end else if (update) begin
-      integrator <= integrator_step;
+      integrator_value <= integrator_step;
     end
   end
+
+  assign integrator = integrator_value[32:11];
 
   // Gear sequencer
   always_ff @(posedge bank_clk) begin
