@@ -298,8 +298,8 @@ average gain of 2.0 above it. It also confirmed stability at every gear from
 per component and at 48 for gears 0 to 5 on a clean input, the widths and
 saturation of the loop path, and the stop of the dwell counter and clear of
 ``prop`` under freeze and hold. Its three findings are listed in the following
-table. The figures in it are those of the review's models, not of a project
-run.
+table. The figures of the failing cases are those of the review's models, not
+of a project run.
 
 .. list-table::
    :header-rows: 1
@@ -323,20 +323,25 @@ run.
        (with noise of standard deviation 5, gear 7 at 48 settles in 8,058
        cycles).
      - high
-     - Open. Integrator fraction bits (``s6`` shifted left by ``11 - ki``
-       into an integrator 11 bits wider, with ``F`` from its integer part)
-       or a loop gain normalized by the power monitor's long average ``L``
-       would remove the fault, but either changes the loop data path and is
-       not made in this release. The specification narrows the claim to
-       stability at every gear from 34 to 68 per component and above, states
-       that which gears correct a residual depends on level and noise, gives
-       the noise of the settling table and the clean-input figures of the
-       review, and names the gears that hold the frequency without
-       correcting a residual (section 3.6).
-     - none. Run ``power_step`` judges 34 per component at the noise of the
-       vector runs only. A 64-LSB pull-in at 34 on a clean input with the
-       default ``GEAR_DWELL``, and a gear 7 restore with a 384-LSB offset at
-       34 and 48, are not run.
+     - Fixed in the model, the RTL and the specification (sections 3.5 and
+       3.6). The integrator has 11 fraction bits below its 22-bit integer
+       part (33 bits), and the integral step is ``rne(s6 * 2**11, ki)``,
+       rounded half to even in the RTL as in the model. ``F``, the ``FREQ``
+       read and the context word take the integer part, and reset and every
+       load set the fraction to one half. The T7 adder is 34 bits wide
+       instead of 23, and the pipeline and the loop latency are unchanged.
+       Every gear now corrects a residual at the rate of the linear loop,
+       which for gear 7 at 34 per component is a time constant of about
+       52,500 cycles.
+     - model tests ``test_step_settles_with_gear_held`` (every gear at 34
+       and 48 per component), ``test_gear_7_restore_corrects_a_moved_source``
+       (34 and 48), ``test_pullin_residual_at_34_keeps_settling_through_the_gears``
+       and ``test_integrator_step_keeps_the_fraction``, 13 of which fail on
+       the former model. The twelve top bench runs replay the renewed
+       vectors, in which the integrator carries its fraction through every
+       loop update, and run ``power_step`` judges the level range at 34 and
+       68. No bench run holds a gear through a 384-LSB step, and settling
+       with noise or at 68 per component has not been rerun.
    * - R15.2
      - The derivation gave a peak gain of 3.6 per LSB, a gear 0 margin of 4
        and the proportional term as the limit. At 68 per component the peak

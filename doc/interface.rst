@@ -185,7 +185,9 @@ physical specification*, or the loop can become unstable.
 A ``CTX_DATA`` read of a word that was never written since power-up returns
 undefined bits 24:0.
 A ``FREQ`` read returns ``F`` sign-extended to 32 bits. A ``FREQ`` write loads
-the integrator. The ``STATUS`` fields are gear (2:0), ``acquired`` (3),
+the integer part of the integrator and sets its 11 fraction bits to one half.
+The fraction is not visible at the register port, and ``CTX_DATA`` holds the
+integer part only. The ``STATUS`` fields are gear (2:0), ``acquired`` (3),
 ``frozen`` (4), sequence busy (5), ``hold`` (6), source active (7), active
 source (15:8) and the peak bin index ``k`` as a signed 4-bit value (19:16).
 Bits 31:20 read zero.

@@ -50,7 +50,8 @@ used throughout.
   clamps to ``[0, 2**N-1]``.
 
 Intermediate sums and products are exact, with no overflow, before rounding
-and saturation.
+and saturation. Every rounding stage of the RTL rounds half to even, as
+``rne`` does.
 
 The following table lists the working formats.
 
@@ -134,7 +135,7 @@ T4     tile     the two cross products of each polarization, DFT share
 T5     tile     difference and polarization sum, lane error ``red_err``
 T6a    top      error partial sums ``pe``; DFT partial sums
 T6b    top      error sum ``s6``; DFT input sum
-T7     top      integrator ``I``, proportional term ``prop``, gear
+T7     top      integrator ``A``, proportional term ``prop``, gear
 T8     top      frequency ``F``, base phase ``P`` (broadcast registers)
 T9     tile     lane phase in carry-select form
 T10    tile     carry select, quarter-wave table, phasor ``c``, ``s``
@@ -224,9 +225,16 @@ T7
    ``kp`` and ``ki`` are the 4-bit fields of the current gear in
    ``GEAR_KP`` and ``GEAR_KI``.
    The loop update is ``u = v6 and not hold and not frozen_t6``.
-   The integrator ``I`` (22 bits) takes the first that applies: reset to 0;
-   a context restore; a DFT load; a ``FREQ`` register write;
-   ``u`` gives ``I <= sat22(I + rne(s6, ki))``; otherwise ``I`` is kept.
+   The integrator ``A`` (33 bits) holds the frequency ``I`` in its upper 22
+   bits over 11 fraction bits, so ``I = floor(A / 2**11)``. It takes the
+   first that applies: reset to ``I = 0``; a context restore; a DFT load; a
+   ``FREQ`` register write; ``u`` gives
+   ``A <= sat33(A + rne(s6 * 2**11, ki))``; otherwise ``A`` is kept.
+   Reset and every load set the fraction to one half
+   (``A = I * 2**11 + 2**10``), so that ``I`` is the loaded frequency plus
+   the integral steps since, rounded to the nearest integer. The step is
+   exact for a ki of 11 or less and rounded for 12 to 15. The sum is formed
+   in 34 bits, and ``sat33`` keeps ``I`` within its 22-bit range.
    The proportional term ``prop`` (22 bits) takes the first row of the
    following table that applies, with ``hold`` as it is before the edge.
 
@@ -305,10 +313,12 @@ of the amplitude, from 0.039 at 34 to 0.63 at 48. Above that the squares and
 fourth powers saturate, and G stays near 2.0 on average. G also depends on the
 carrier phase. Its peak in the level range is about 4.2, at 68 per component
 and a carrier phase near 25 degrees, where ``zq`` clips at -2048. Between 100
-and 112 per component the peak rises to 7.5 to 7.95. These peaks, the limits
-and margins below and the clean-input figures of this section come from the
-linear and the bit- and cycle-level loop models of the review of the gear
-table (the *Ixworth-CFR design review*, section 4), not from a project run.
+and 112 per component the peak rises to 7.5 to 7.95. These peaks and the
+limits and margins below come from the linear and the bit- and cycle-level
+loop models of the review of the gear table (the *Ixworth-CFR design review*,
+section 4), not from a project run. The review's bit- and cycle-level
+figures were made with the former integrator, which had no fraction bits,
+and have not been rerun.
 
 The correction from a sample's error reaches the derotation 11 cycles later,
 and 12 cycles later on lane 0 (section 3.3). With this delay the integral term
@@ -347,65 +357,51 @@ only when every gear in use has a ki of at least 6 with a kp of at least 3, or
 a kp of 4 with a ki of 5. Any gear with a kp of 2 or less or a ki of 4 or less
 is unstable at the peak gain, and so is the former gear 0 (kp 1, ki 4).
 
-Stability does not make every gear correct a residual. The integral step
-``rne(s6, ki)`` is zero whenever the magnitude of ``s6`` is at most
-``2**(ki-1)``, which is 32 for gear 0 and 1,024 for gear 7. At 34 per
-component a residual of 384 LSBs gives a mean ``s6`` of about 15, so the
-integral step of every gear rounds to zero, and the 64-LSB residual that a DFT
-pull-in can leave gives about 2.6, below the threshold of both terms of every
-gear. At 48 per component a 384-LSB residual gives a mean ``s6`` of about 242,
-below the thresholds of gears 5 to 7 (256 to 1,024). Noise on the input
-spreads ``s6`` across the rounding threshold, so which gears correct a
-residual depends on the level and on the noise.
+Stability does not by itself make a gear correct a residual. Because the
+integral step keeps 11 fraction bits (section 3.5), every error sum that is
+not zero moves the integrator. At 34 per component a residual of 384 LSBs
+gives a mean ``s6`` of about 15, and one of 64 LSBs about 2.6, which a step of
+``rne(s6, ki)`` would round to zero at most gears. With the gear held, a
+residual decays as ``exp(-t / tau)``, with ``tau = 2**ki * (1 + G / 2**kp) / G``
+cycles.
 
-The following table gives the cycles in which the mean of 32 model runs with
-the gear held falls to a tenth of a 384-LSB frequency step. The input carries
-the noise of the vector runs, Gaussian with a standard deviation of 2 per
-component. At 34 per component gears 5 to 7 hold the frequency word but do not
-correct the step within 40,000 cycles.
+The following table gives tau and the residual of a 384-LSB frequency step
+with the gear held on a clean input, from the model test
+``test_step_settles_with_gear_held``. The residual is the mean of ``F`` less
+the carrier offset over the 256 cycles that end 8,192 cycles after the step at
+34 per component, and 4,096 cycles after it at 48. Beside it is the value of
+the linear loop with a G of 0.039 and 0.63, which the test requires to within
+23.2 LSBs (5% of the step and 4 LSBs).
 
-====  ================  ================  ================
-gear  34 per component  48 per component  68 per component
-====  ================  ================  ================
-0     3,600             250               90
-1     7,300             510               160
-2     7,600             480               150
-3     20,000            940               290
-4     19,000            900               270
-5     none              1,900             590
-6     none              3,700             1,200
-7     none              8,100             2,400
-====  ================  ================  ================
+====  ========  =========  ==========  ========  =========  ==========
+gear  tau, 34   model, 34  linear, 34  tau, 48   model, 48  linear, 48
+====  ========  =========  ==========  ========  =========  ==========
+0     1,645     -0.2       2.9         106       -0.1       0.0
+1     3,290     29.7       33.1        211       0.0        0.0
+2     3,286     29.4       33.0        207       -0.5       0.0
+3     6,572     108.2      112.6       414       0.4        0.0
+4     6,568     108.3      112.5       410       -0.7       0.0
+5     13,136    204.6      207.9       821       2.0        3.1
+6     26,264    280.5      282.5       1,633     33.1       33.9
+7     52,529    328.1      329.4       3,267     112.9      114.0
+====  ========  =========  ==========  ========  =========  ==========
 
-On a clean input fewer gears correct a residual. The following table gives the
-same figure from the bit- and cycle-level model, with 32 runs and a clean
-input. Where the mean does not reach a tenth, the table gives the
-residual at which it stays.
+Gear 7 is therefore slow at the low end of the level range. A context restore
+at gear 7 onto a source that has moved by 384 LSBs leaves -329.0 LSBs after
+8,192 cycles at 34 per component (linear loop -329.4) and -114.2 LSBs after
+4,096 cycles at 48 (linear loop -114.0), from the model test
+``test_gear_7_restore_corrects_a_moved_source``. At 34 per component the
+linear loop takes about 121,000 cycles to bring such a source within a tenth
+of the step, which no model run has covered. A DFT pull-in at 34 per
+component that leaves -64 LSBs, followed by the default ``GEAR_DWELL`` of 256
+through gears 0 to 6 and 16,384 cycles at gear 7, ends at -31.5 LSBs (linear
+loop -30.9), from the model test
+``test_pullin_residual_at_34_keeps_settling_through_the_gears``.
 
-====  ================  ===================  ================
-gear  34 per component  48 per component     68 per component
-====  ================  ===================  ================
-0     3,834             211                  44
-1     stays near 193    438                  134
-2     stays near 193    451                  130
-3     stays at 384      958                  242
-4     stays at 384      958                  260
-5     stays at 384      1,593                575
-6     stays at 384      stays near 55        1,220
-7     stays at 384      381 after 10,000     2,114
-====  ================  ===================  ================
-
-Gears 5 to 7 at 34 per component, and gears 6 and 7 at 48 on a clean input,
-therefore hold the frequency without correcting a residual. The same model
-gives two cases that follow from this. After a DFT pull-in at 34 per component
-that leaves 64 LSBs, the default ``GEAR_DWELL`` of 256 ends with a residual of
-56 LSBs on a clean input, 42 LSBs with noise of standard deviation 2 and
-18 LSBs with 5. A context restore at gear 7 onto a source that has moved by
-384 LSBs leaves 380 LSBs after 20,000 cycles at 48 per component on a clean
-input, and 384, 384 and 365 LSBs at 34 per component with noise of standard
-deviation 0, 2 and 5. At 68 per component gear 0 holds ``fb_freq`` within
-79 LSBs rms (peaks of 301) on a clean input, which is wider than the 64-LSB
-accuracy of the DFT.
+Settling with noise on the input and at 68 per component has not been rerun
+with the fraction bits. With the former integrator the review found that at
+68 per component gear 0 holds ``fb_freq`` within 79 LSBs rms (peaks of 301) on
+a clean input, which is wider than the 64-LSB accuracy of the DFT.
 
 3.7 Power monitor and freeze
 ----------------------------
@@ -461,8 +457,10 @@ gear while the loop is frozen, with the priorities of sections 3.5 and 3.6.
 ------------------
 
 The context memory is a 256x32 SRAM with one word for each source. A word
-holds the integrator frequency in bits 21:0 and the gear in bits 24:22. The
-SRAM is not reset, so each entry has a valid flop, cleared by the core reset.
+holds the integrator frequency ``I`` in bits 21:0 and the gear in bits 24:22.
+The fraction of the integrator is not stored, and a restore sets it to one
+half (section 3.5). The SRAM is not reset, so each entry has a valid flop,
+cleared by the core reset.
 
 4.2 Announcement sequence
 -------------------------

@@ -195,6 +195,14 @@ the run. The former reset gains (``GEAR_KP`` 0x55443321, ``GEAR_KI``
 with a largest error of 314,363 LSBs (model test
 ``test_level_check_fails_on_the_former_gear_table``).
 
+The settling of a residual with each gear held, a gear 7 restore onto a
+source that has moved and a pull-in at 34 per component are judged in the
+model alone, on a clean input, by the model tests named in section 3.6 of the
+*Ixworth-CFR functional and physical specification*. Each residual must lie
+within 5% of its starting value and 4 LSBs of the linear loop. The bench has
+no run for them, because it already has the twelve runs that the sign-off
+allows.
+
 2.2 Tile runs
 -------------
 
