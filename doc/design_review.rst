@@ -341,7 +341,8 @@ of a project run.
        vectors, in which the integrator carries its fraction through every
        loop update, and run ``power_step`` judges the level range at 34 and
        68. No bench run holds a gear through a 384-LSB step, and settling
-       with noise or at 68 per component has not been rerun.
+       with noise or at 68 per component has not been rerun. No layout has
+       been built with the wider T7 adder, so its setup slack is not known.
    * - R15.2
      - The derivation gave a peak gain of 3.6 per LSB, a gear 0 margin of 4
        and the proportional term as the limit. At 68 per component the peak
