@@ -337,7 +337,8 @@ of a project run.
        and 48 per component), ``test_gear_7_restore_corrects_a_moved_source``
        (34 and 48), ``test_pullin_residual_at_34_keeps_settling_through_the_gears``
        and ``test_integrator_step_keeps_the_fraction``, 13 of which fail on
-       the former model. The twelve top bench runs replay the renewed
+       the former model, and ``test_rtl_integrator_matches_the_model``, which
+       compares the RTL's integrator with the model's at every shift. The twelve top bench runs replay the renewed
        vectors, in which the integrator carries its fraction through every
        loop update, and run ``power_step`` judges the level range at 34 and
        68. No bench run holds a gear through a 384-LSB step, and settling

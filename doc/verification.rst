@@ -201,7 +201,13 @@ model alone, on a clean input, by the model tests named in section 3.6 of the
 *Ixworth-CFR functional and physical specification*. Each residual must lie
 within 5% of its starting value and 4 LSBs of the linear loop. The bench has
 no run for them, because it already has the twelve runs that the sign-off
-allows.
+allows. The model test ``test_rtl_integrator_matches_the_model`` runs
+``loop_filter`` alone in Verilator (``tb/loop_filter_tb.sv``) for 100,000
+cycles of random error sums, ``FREQ`` writes, gears and ``GEAR_KI`` tables,
+and compares the integrator with its fraction in every cycle with the model.
+It requires every shift from 0 to 15, and more than 1,000 rounding ties and
+1,000 clamps at the 22-bit bounds. With ties rounded up instead of to even it
+fails.
 
 2.2 Tile runs
 -------------

@@ -8,6 +8,7 @@ import math
 import os
 import random
 import re
+import subprocess
 import sys
 from fractions import Fraction
 
@@ -20,7 +21,8 @@ from cfr_model import (DEFAULT_DFT_BINS, GEAR_KI_RESET, GEAR_KP_RESET, CfrTop, T
                        LOOP_LATENCY, ADDRESS_ID, ADDRESS_CONTROL,
                        ADDRESS_GEAR_DWELL, ADDRESS_GEAR_KP, ADDRESS_GEAR_KI, ADDRESS_FREEZE,
                        ADDRESS_FREQ, ADDRESS_GEAR, ADDRESS_CTX_INDEX, ADDRESS_CTX_DATA,
-                       FRACTION_BITS, FRACTION_HALF, integrator_step, pack_sample)
+                       FRACTION_BITS, FRACTION_HALF, integrator_step, pack_sample, to_signed,
+                       to_unsigned)
 
 
 _RUNS = {}
@@ -720,6 +722,84 @@ def test_pullin_residual_at_34_keeps_settling_through_the_gears():
     measured, expected = pullin_at_34()
     assert_decay(measured, 64, expected)
     assert abs(measured) < 0.6 * 64
+
+
+# Every rounding mode and clamp of the integral step, in the RTL against the
+# model: loop_filter alone under random inputs, all 16 shifts included
+LOOP_FILTER_CYCLES = 100000
+
+
+def loop_filter_stimulus(rng):
+    ki_table = GEAR_KI_RESET
+    words = []
+    for _ in range(LOOP_FILTER_CYCLES):
+        if rng.random() < 0.001:
+            ki_table = rng.getrandbits(32)
+        kind = rng.randrange(4)
+        if kind == 0:
+            s6 = rng.randint(-(1 << 19), (1 << 19) - 1)
+        elif kind == 1:
+            s6 = rng.randint(-32, 31)
+        elif kind == 2:
+            s6 = rng.choice((-(1 << 19), (1 << 19) - 1))
+        else:
+            s6 = rng.randint(-(1 << 16), (1 << 16) - 1)
+        entry = {'s6': s6,
+                 'valid': int(rng.random() < 0.875),
+                 'freq_write': int(rng.random() < 1 / 300),
+                 'freq': rng.choice(((1 << 21) - 1 - rng.randrange(4), rng.getrandbits(22))),
+                 'gear_write': int(rng.random() < 0.02),
+                 'gear': rng.randrange(8),
+                 'ki_table': ki_table}
+        entry['word'] = (to_unsigned(s6, 20) | entry['valid'] << 20 | entry['freq_write'] << 21
+                         | entry['freq'] << 22 | entry['gear_write'] << 44 | entry['gear'] << 45
+                         | ki_table << 48)
+        words.append(entry)
+    return words
+
+
+def test_rtl_integrator_matches_the_model(tmp_path):
+    entries = loop_filter_stimulus(random.Random(1511))
+    stimulus = tmp_path / 'stimulus.hex'
+    stimulus.write_text(''.join('%020x\n' % entry['word'] for entry in entries))
+    sources = [os.path.join(vectors.REPOSITORY, name) for name in
+               ('tb/loop_filter_tb.sv', 'rtl/loop_filter.sv', 'rtl/cfr_round_sat.sv',
+                'rtl/cfr_clock_gate.sv', 'scripts/checks/bench_cells.sv')]
+    subprocess.run(['verilator', '--binary', '--timing', '-Wno-fatal', '-Wno-lint', '-Wno-style',
+                    '-j', '2', '--top-module', 'loop_filter_tb', '-Mdir', str(tmp_path / 'obj')]
+                   + sources, check=True, capture_output=True)
+    run = subprocess.run([str(tmp_path / 'obj' / 'Vloop_filter_tb'), '+stimulus=' + str(stimulus)],
+                         check=True, capture_output=True, text=True)
+    assert 'BENCH PASS' in run.stdout
+    trace = []
+    for line in run.stdout.splitlines():
+        if line.startswith('TRACE '):
+            value, gear = (int(field) for field in line.split()[1:])
+            trace.append((to_signed(value >> FRACTION_BITS, 22), value & ((1 << FRACTION_BITS) - 1), gear))
+    assert len(trace) == LOOP_FILTER_CYCLES + 1
+    assert trace[0] == (0, FRACTION_HALF, 0)
+
+    mismatches = []
+    ties = clamps = 0
+    shifts = set()
+    for line, entry in enumerate(entries):
+        integer, fraction, gear = trace[line]
+        ki = (entry['ki_table'] >> (4 * gear)) & 0xF
+        if entry['freq_write']:
+            expected = (to_signed(entry['freq'], 22), FRACTION_HALF)
+        elif entry['valid']:
+            expected = integrator_step(integer, fraction, entry['s6'], ki)
+            shifts.add(ki)
+            ties += ki > FRACTION_BITS and entry['s6'] % (1 << (ki - FRACTION_BITS)) == 1 << (ki - FRACTION_BITS - 1)
+            clamps += expected[0] in (-(1 << 21), (1 << 21) - 1)
+        else:
+            expected = (integer, fraction)
+        expected_gear = entry['gear'] if entry['gear_write'] else gear
+        if trace[line + 1] != expected + (expected_gear,):
+            mismatches.append((line, trace[line + 1], expected + (expected_gear,)))
+    assert mismatches == []
+    assert shifts == set(range(16))
+    assert ties > 1000 and clamps > 1000
 
 
 # ----------------------------------------------------------------------------
