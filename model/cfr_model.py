@@ -702,8 +702,8 @@ class CfrTop:
         elif v6:
             self.prop = 0 if frozen_t6 else rne(s6, kp)
 
-        # F is the floor of the integrator, and every load sets the fraction to
-        # one half, so that the floor rounds the value that was loaded.
+        # The loop uses the integer part, which is a floor, so every load sets
+        # the fraction to one half to make the floor round.
         if restore or dft_load or freq_write:
             self.integrator_fraction = FRACTION_HALF
         if restore:
