@@ -87,7 +87,9 @@ context restore or a DFT load until the next announcement or core reset.
 announcement starts the sequence of the specification's section 4.2, which
 takes four cycles from the F0 register. An announcement during a sequence is
 pending until the sequence ends, and a later one replaces it. While the core is
-in reset announcements are ignored.
+in reset announcements are ignored. A burst whose context is restored needs
+``eq_valid`` low for a guard of cycles around its announcement, which section
+4.2 of the specification gives.
 
 2 Tile ports
 ============
@@ -181,10 +183,16 @@ address  name          type  fields                                         rese
 Each register keeps only the fields listed, and the other bits read zero.
 Written ``GEAR_KP`` and ``GEAR_KI`` values must meet the bound on the shifts
 of every gear in use given in section 3.6 of the *Ixworth-CFR functional and
-physical specification*, or the loop can become unstable.
+physical specification*, or the loop can become unstable. The bound limits
+each ``GEAR_KI`` field in use to 11, because a larger shift rounds the
+integral step of a small error sum to zero and leaves a residual
+uncorrected.
 A ``CTX_DATA`` read of a word that was never written since power-up returns
 undefined bits 24:0.
-A ``FREQ`` read returns ``F`` sign-extended to 32 bits. A ``FREQ`` write loads
+A ``FREQ`` read returns ``F`` sign-extended to 32 bits, which is the integer
+part of the integrator plus the proportional term. The core samples ``F``
+once, as it is before the ``clk`` edge at which the core carries out the
+access, and ``reg_rdata`` returns that value. A ``FREQ`` write loads
 the integer part of the integrator and sets its 11 fraction bits to one half.
 The fraction is not visible at the register port, and ``CTX_DATA`` holds the
 integer part only. The ``STATUS`` fields are gear (2:0), ``acquired`` (3),

@@ -51,7 +51,8 @@ used throughout.
 
 Intermediate sums and products are exact, with no overflow, before rounding
 and saturation. Every rounding stage of the RTL rounds half to even, as
-``rne`` does.
+``rne`` does, except the integer part of the loop integrator, which rounds
+half up (section 3.5).
 
 The following table lists the working formats.
 
@@ -232,9 +233,21 @@ T7
    ``A <= sat33(A + rne(s6 * 2**11, ki))``; otherwise ``A`` is kept.
    Reset and every load set the fraction to one half
    (``A = I * 2**11 + 2**10``), so that ``I`` is the loaded frequency plus
-   the integral steps since, rounded to the nearest integer. The step is
-   exact for a ki of 11 or less and rounded for 12 to 15. The sum is formed
-   in 34 bits, and ``sat33`` keeps ``I`` within its 22-bit range.
+   the integral steps since, rounded to the nearest integer. A sum that ends
+   in exactly one half rounds up, not to even. This is the one exception to
+   the rounding rule of section 2, and it is kept because rounding to even
+   would need a rounder between ``A`` and every user of ``I`` (the T8 adder,
+   the context word and the ``FREQ`` read). The error is at most half an LSB
+   and only at such a tie. The sum is formed in 34 bits, and ``sat33`` keeps
+   ``I`` within its 22-bit range. After ``A`` saturates, the half offset is
+   lost, and ``I`` is not rounded to the nearest until the next load sets the
+   fraction again.
+
+   The step is exact for a ki of 11 or less. For a ki of 12 to 15 it equals
+   ``rne(s6, ki - 11)`` and is zero while the magnitude of ``s6`` is at most
+   ``2**(ki-12)``, so such a gear ignores a small residual. Written gains are
+   therefore bounded to a ki of 11 (section 3.6).
+
    The proportional term ``prop`` (22 bits) takes the first row of the
    following table that applies, with ``hold`` as it is before the edge.
 
@@ -277,6 +290,9 @@ delay given for lane 0 in section 3.3.
 Feedback
    ``fb_freq <= F``, ``fb_valid <= acquired`` (section 4).
 
+A ``FREQ`` read returns ``F``, not ``I``, as the *Ixworth-CFR interface
+specification* gives in section 3.2 with the edge at which it is sampled.
+
 3.6 Gear sequencer
 ------------------
 
@@ -313,12 +329,16 @@ of the amplitude, from 0.039 at 34 to 0.63 at 48. Above that the squares and
 fourth powers saturate, and G stays near 2.0 on average. G also depends on the
 carrier phase. Its peak in the level range is about 4.2, at 68 per component
 and a carrier phase near 25 degrees, where ``zq`` clips at -2048. Between 100
-and 112 per component the peak rises to 7.5 to 7.95. These peaks and the
-limits and margins below come from the linear and the bit- and cycle-level
-loop models of the review of the gear table (the *Ixworth-CFR design review*,
-section 4), not from a project run. The review's bit- and cycle-level
-figures were made with the former integrator, which had no fraction bits,
-and have not been rerun.
+and 112 per component the peak rises to 7.5 to 7.95. These peaks are
+estimates, and no project run has measured G. Each is the largest local
+gain, the mean error sum for a small residual over a few cycles, on a grid
+of carrier phase in the loop models of the review of the gear table (the
+*Ixworth-CFR design review*, section 4), whose window and grid are not
+recorded. The independent review of the integrator change (the same
+document, section 5) averaged 8 cycles at a residual of 100 LSBs on a grid
+of 2.5 degrees. It puts the peak at 4.8, near 20 degrees, at 68 per
+component, and at 8.0 to 8.95 between 100 and 112 per component, where G is
+also negative (about -0.16) from 12.5 to 27.5 degrees.
 
 The correction from a sample's error reaches the derotation 11 cycles later,
 and 12 cycles later on lane 0 (section 3.3). With this delay the integral term
@@ -326,8 +346,8 @@ alone is stable up to a G of 9.5 at a ki of 6, and the proportional term alone
 up to 16 at a kp of 4. Each limit doubles with each step of its shift. The integral term
 therefore sets the limit for gears 0, 2 and 4, and the proportional term for
 the other gears. The following table gives the limit of G for each gear with
-both terms, from a linear model of the loop with this delay, and its margin
-against the peak of 4.2.
+both terms, from the linear models of the loop with this delay of both
+reviews, which agree, and its margin against the peak of 4.2.
 
 ====  ==========  ======
 gear  limit of G  margin
@@ -343,19 +363,41 @@ gear  limit of G  margin
 ====  ==========  ======
 
 Gear 0 has the smallest margin, about 2.3, and takes the largest gains of the
-table because it sets the settling time at burst start. In the bit- and
-cycle-level model at 68 per component and 25 degrees, with gear 0
-held and a clean input, the rms frequency error is 56 LSBs, 155 LSBs with the
-error sum scaled by 2.3 and 290 LSBs with it scaled by 2.6. Scaled by 4, the
-loop is in a sustained limit cycle (638 LSBs rms, peaks of 3,610). From 34 to
-68 per component every gear holds with the error sum scaled by 1.25. Between
-100 and 112 per component the margin of gear 0 is only 1.24 to 1.3.
+table because it sets the settling time at burst start. At the peak of 4.8 its
+margin is 2.0. From 34 to 68 per component every gear holds with the error
+sum scaled by 1.25 in the models of both reviews. Between 100 and 112 per
+component the margin of gear 0 is only 1.24 to 1.3, and 1.10 at a peak of
+8.95.
+
+The following table gives the frequency error of gear 0 held at 68 per
+component on a clean input, from a run of the model with the 11 fraction
+bits that is not kept as a model test. The carrier is at 10,000 LSBs and
+``F`` starts on it. The carrier phase is that of the derotated constellation
+at the start, and the error sum is scaled to stand for a higher gain. Each
+entry is the rms of ``F`` less the carrier over 5,000 cycles after the first
+1,000, with the peak in parentheses, in LSBs.
+
+=====  ==========  ===========  =============  =============
+phase  scale 1     scale 2.3    scale 2.6      scale 4
+=====  ==========  ===========  =============  =============
+20     83 (274)    234 (911)    513 (1,320)    992 (2,937)
+25     85 (282)    233 (899)    472 (1,491)    907 (2,593)
+=====  ==========  ===========  =============  =============
+
+At 15 and 30 degrees the error sum is exactly zero with ``F`` on the
+carrier, so the loop stays at rest at every scale, and the error depends
+strongly on the phase. Scaled by 4, beyond the linear limit, the loop swings
+by up to about 2,900 LSBs and stays bounded over the run.
 
 The level range and these margins hold for the reset gains. Written
 ``GEAR_KP`` and ``GEAR_KI`` values keep the margin of 1.25 at the peak of 4.2
-only when every gear in use has a ki of at least 6 with a kp of at least 3, or
+only when every gear in use has a ki of 6 to 11 with a kp of at least 3, or
 a kp of 4 with a ki of 5. Any gear with a kp of 2 or less or a ki of 4 or less
-is unstable at the peak gain, and so is the former gear 0 (kp 1, ki 4).
+is unstable at the peak gain, and so is the former gear 0 (kp 1, ki 4). A ki
+of 12 to 15 is stable, but the integral step is zero while the magnitude of
+``s6`` is at most ``2**(ki-12)`` (section 3.5). That leaves a residual of up
+to ``2**(ki-12) / G`` uncorrected, about 205 LSBs for a ki of 15 at 34 per
+component. The RTL accepts every value.
 
 Stability does not by itself make a gear correct a residual. Because the
 integral step keeps 11 fraction bits (section 3.5), every error sum that is
@@ -365,12 +407,15 @@ gives a mean ``s6`` of about 15, and one of 64 LSBs about 2.6, which a step of
 residual decays as ``exp(-t / tau)``, with ``tau = 2**ki * (1 + G / 2**kp) / G``
 cycles.
 
-The following table gives tau and the residual of a 384-LSB frequency step
-with the gear held on a clean input, from the model test
-``test_step_settles_with_gear_held``. The residual is the mean of ``F`` less
-the carrier offset over the 256 cycles that end 8,192 cycles after the step at
-34 per component, and 4,096 cycles after it at 48. Beside it is the value of
-the linear loop with a G of 0.039 and 0.63, which the test requires to within
+Every residual below is ``F`` less the carrier offset, so a frequency word
+above the carrier gives a positive residual. The following table gives tau
+and the residual of a 384-LSB frequency step with the gear held on a clean
+input, from the model test ``test_step_settles_with_gear_held``. The carrier
+is at 180 LSBs, with a carrier phase drawn from the test's seed, and
+``FREQ`` is written to 564, so the residual starts at +384. It is given as
+its mean over the 256 cycles that end 8,192 cycles after the write at 34 per
+component, and 4,096 cycles after it at 48. Beside it is the value of the
+linear loop with a G of 0.039 and 0.63, which the test requires to within
 23.2 LSBs (5% of the step and 4 LSBs).
 
 ====  ========  =========  ==========  ========  =========  ==========
@@ -386,22 +431,27 @@ gear  tau, 34   model, 34  linear, 34  tau, 48   model, 48  linear, 48
 7     52,529    328.1      329.4       3,267     112.9      114.0
 ====  ========  =========  ==========  ========  =========  ==========
 
-Gear 7 is therefore slow at the low end of the level range. A context restore
-at gear 7 onto a source that has moved by 384 LSBs leaves -329.0 LSBs after
-8,192 cycles at 34 per component (linear loop -329.4) and -114.2 LSBs after
-4,096 cycles at 48 (linear loop -114.0), from the model test
-``test_gear_7_restore_corrects_a_moved_source``. At 34 per component the
-linear loop takes about 121,000 cycles to bring such a source within a tenth
-of the step, which no model run has covered. A DFT pull-in at 34 per
-component that leaves -64 LSBs, followed by the default ``GEAR_DWELL`` of 256
-through gears 0 to 6 and 16,384 cycles at gear 7, ends at -31.5 LSBs (linear
-loop -30.9), from the model test
-``test_pullin_residual_at_34_keeps_settling_through_the_gears``.
+Gear 7 is therefore slow at the low end of the level range. In the model
+test ``test_gear_7_restore_corrects_a_moved_source`` a context word stores
+180 LSBs at gear 7 and the source's carrier has moved up to 564, so the
+restore starts at a residual of -384. It leaves -329.0 LSBs after 8,192
+cycles at 34 per component (linear loop -329.4) and -114.2 LSBs after 4,096
+cycles at 48 (linear loop -114.0). At 34 per component the linear loop takes
+about 121,000 cycles to bring such a source within a tenth of the step, which
+no model run has covered. In the model test
+``test_pullin_residual_at_34_keeps_settling_through_the_gears`` the carrier
+is at 192 LSBs and the held frequency at 0. The DFT loads 128, which leaves
+-64 LSBs, and after the default ``GEAR_DWELL`` of 256 through gears 0 to 6
+and 16,384 cycles at gear 7 the residual is -31.5 LSBs (linear loop -30.9).
 
-Settling with noise on the input and at 68 per component has not been rerun
-with the fraction bits. With the former integrator the review found that at
-68 per component gear 0 holds ``fb_freq`` within 79 LSBs rms (peaks of 301) on
-a clean input, which is wider than the 64-LSB accuracy of the DFT.
+Every settling figure of this section is for a clean input, on which the
+QPSK data cancels exactly in the fourth power. A figure of merit under noise,
+the design noise level with the rms of ``F`` of each gear at it, is not yet
+given, and no settling with noise has been run with the fraction bits. In
+the models of the review of the integrator change (*Ixworth-CFR design
+review*, section 5), noise adds jitter to ``F`` that can exceed both the
+residuals above and the 64-LSB accuracy of the DFT. Even on a clean input, gear 0 at 68 per component holds
+``F`` only within about 85 LSBs rms (table above).
 
 3.7 Power monitor and freeze
 ----------------------------
@@ -445,10 +495,19 @@ Each earlier sample of a slower transient whose ``S`` did not trip still
 reaches the loop, because ``frozen_t6`` is still clear at t+6, when the error
 of the sample in T0 at t-1 is in ``s6``.
 
-When ``frozen`` clears at edge r, ``frozen_t6`` clears at r+2. The first
-error that is not zeroed is registered at r+1 and updates the loop at r+4.
+When ``frozen`` clears at edge r, ``frozen_t6`` clears at r+2. The update
+at r+3 therefore takes the zeroed error of the sample registered at r. It
+leaves ``A`` unchanged and ``prop`` at zero, but it is a loop update ``u``, and
+the dwell counter counts it when ``v6`` is set. The first error that is not
+zeroed is registered at r+1 and updates the loop at r+4.
 Register writes, context restores and DFT loads act on the integrator and
 gear while the loop is frozen, with the priorities of sections 3.5 and 3.6.
+
+After the core reset ``L`` is zero, so with the threshold field not zero the
+first valid sample trips the detector. For that sample in T0 at edge t,
+``frozen`` is set at t+5 and clears at t+6+``FREEZE.HOLD`` (65 cycles with
+the reset value), and ``L`` then starts from ``S``. The loop ignores the
+errors of the first valid samples after reset for that time.
 
 4 Burst start and pull-in
 =========================
@@ -483,6 +542,20 @@ loaded from the word, ``acquired <= 1``, ``loaded <= 1`` and ``hold <= 0``.
 Otherwise ``hold <= 1``, ``acquired <= 0`` and ``loaded <= 0``, and ``I`` keeps
 its value. In both cases the DFT is cleared and ``wrap_loaded`` is cleared. The
 WRITE step is skipped after reset, when no source is active.
+
+A restore does not clear the errors already in the loop. The error of a
+valid sample in T0 at edge t updates ``A`` at t+8, and the restored
+frequency derotates lanes 1 to 15 of the sample in T0 at APPLY+3 and lane 0
+of the next one. The samples in T0 from APPLY-7 to APPLY+3 are therefore
+measured against the previous frequency, at least on lane 0, and their
+errors update the restored integrator at APPLY+1 to APPLY+11. To keep them
+out, ``eq_valid`` must be low for these 11 samples. When the announcement
+finds the sequence in IDLE, they are the samples on the ``eq_`` pins from 5
+cycles before the cycle in which ``fr_burst`` is high to 5 cycles after it,
+and the new burst's first valid sample may follow 6 cycles after
+``fr_burst``. A pending announcement moves the window with its APPLY edge.
+Without a restore the rule is not needed, because ``hold`` blocks every loop
+update from APPLY+1.
 
 An announcement that arrives while a sequence runs is kept in a one-entry
 pending register, a later one replacing an earlier one. The pending
