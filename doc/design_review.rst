@@ -210,7 +210,8 @@ are left out of the table.
        its derivation (section 3.6). The change was then reviewed
        independently, with only the statement of work, the specification
        and the interface specification given. Its findings are R15.1 to
-       R15.3 (section 4).
+       R15.3 (section 4), and those of a review of the R15.1 fix are R15.4
+       to R15.12 (section 5).
      - run ``power_step``, its bursts at 34 per component (the 256-line
        mean comes within 64 LSBs 2,928 lines after a 384-LSB step) and at
        68 (within 256 lines), each at gear 0 from a DFT load and through
@@ -342,7 +343,8 @@ of a project run.
        vectors, in which the integrator carries its fraction through every
        loop update, and run ``power_step`` judges the level range at 34 and
        68. No bench run holds a gear through a 384-LSB step, and settling
-       with noise or at 68 per component has not been rerun. No layout has
+       with noise has not been rerun (R15.4). Gear 0 at 68 per component
+       has been rerun only outside the model tests (R15.5). No layout has
        been built with the wider T7 adder, so its setup slack is not known.
    * - R15.2
      - The derivation gave a peak gain of 3.6 per LSB, a gear 0 margin of 4
@@ -384,9 +386,189 @@ of a project run.
 
 The review also noted a result that is not counted as a fault. At 68 per
 component gear 0 holds ``fb_freq`` within 79 LSBs rms (peaks of 301) on a
-clean input, which is wider than the 64-LSB accuracy of the DFT.
+clean input, which is wider than the 64-LSB accuracy of the DFT. A run of the
+model replaces this figure with 86 LSBs rms for the former integrator and 85
+with the fraction bits (R15.5).
 
-5 Noted risk
+5 Review of the integrator change
+=================================
+
+An independent review of the change, given only the statement of work and
+the specification, built its own bit- and cycle-level model of the loop and
+a linear model of the loop with its delay from the specification alone, and
+ran them on clean dual-polarization QPSK and with added noise. The figures in
+this section are those of the review's models, not of a project run, unless
+a row says otherwise.
+
+The following results held. The linear limits of G with both terms are 9.82,
+13.60, 19.64, 27.19, 39.28, 54.38, 108.76 and 121.25 for gears 0 to 7, and
+the single-term limits 9.52 at a ki of 6 and 15.7 at a kp of 4, which confirm
+the margins and the rule for written gains. The linear loop leaves 2.8 to
+329.2 LSBs of a 384-LSB step at 34 per component and 0 to 113.0 at 48, and
+its gear 7 at 34 takes 120,912 cycles to a tenth of the step. The review's
+bit-level step table at 34 and 48 lies within the tests' 23.2 LSBs of the
+linear loop and within 6.4 LSBs of the project model's. G is 0.039 at 34 and
+0.63 at 48, and every gear holds with the error sum scaled by 1.25 from 34 to
+68 per component. A gear 7 restore onto a source moved by 384 LSBs leaves
+-329.6 LSBs at 34 after 8,192 cycles and -114.5 at 48 after 4,096. The
+pull-in at 34 loads bin +1 from a residual of +192 and ends at -35.0 (the
+project model -31.5), and loads bin -2 from -320 and ends at +24.0. The
+loop latency, the freeze timing, the widths of ``pe``, ``s6``, the
+integrator sum and ``prop``, the saturation of ``A`` without wrap, the
+rounding of ``rne`` and the store and restore of ``I`` within half an LSB
+agree with the specification. Its nine findings are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R15.4
+     - A 384-LSB step with the gear held, and gears 0, 4 and 7 held at a
+       carrier phase of 25 degrees, with noise at an Es/N0 of 10 to 25 dB.
+       The specification stated no noise level. At 48 per component the rms
+       of ``F`` less the carrier is 847, 367 and 123 LSBs for gears 0, 4 and
+       7 at 15 dB and 315, 134 and 40 at 20 dB. At about 12 dB the mean
+       residual of the step table is +283 to +1,043 LSBs for gears 0 to 5,
+       against 0 to -3 on a clean input. At 20 dB or less gears 0 to 4
+       jitter by more than the 64-LSB accuracy of the DFT, and by more than
+       the step at 48 to 68 per component.
+     - medium
+     - Open. The specification (section 3.6) now states that every settling
+       figure is for a clean input and that a figure of merit under noise is
+       not yet given. The design noise level, the rms of ``F`` of each gear
+       at it and runs of the step and pull-in tests with noise over several
+       seeds are still to be given. In the review's models the jitter
+       comes mainly from the proportional term and the detector, not from
+       the change.
+     - none
+   * - R15.5
+     - Gear 0 held at 68 per component and 25 degrees, clean input. Section
+       3.6 gave 56 LSBs rms in one paragraph and 79 (peaks of 301) in
+       another, both with the former integrator and without carrier, phase
+       or run length. With a carrier of 10,000 LSBs and 5,000 cycles after
+       1,000, the review's model gives 83.1 LSBs rms (peak 299) with the
+       former integrator and 82.7 (peak 282) with the new one, 230 and 470
+       with the error sum scaled by 2.3 and 2.6, and no error at 15 and 30
+       degrees, where the local G is zero.
+     - low to medium
+     - Fixed in the specification (section 3.6), which gives one table
+       with the fraction bits, its carrier, phases, scales and run length,
+       from a run of the project model set up as the review's. It gives
+       85 LSBs rms (peak 282) at 25 degrees, 233 and 472 scaled by 2.3 and
+       2.6, no error at 15 and 30 degrees, and scaled by 4 a bounded swing
+       of 907 rms (peak 2,593) rather than a limit cycle of 638 rms with
+       peaks of 3,610. The same run with the former integrator gives 86,
+       238, 481 and 849, so neither 56 nor 79 is reproduced.
+     - a run of the model outside the model tests
+   * - R15.6
+     - ``I`` loaded with 100, then one gear 0 update (ki 6) with ``s6`` of
+       32. The step is 1,024 units of ``2**-11``, so ``A`` becomes ``101 *
+       2**11`` and ``I`` 101, while 100.5 rounds half to even to 100.
+       Section 2 said that every rounding stage rounds half to even. After
+       ``A`` saturates, the half offset is lost.
+     - low
+     - Fixed in the specification (sections 2 and 3.5), which states the
+       exception, its reason (rounding to even would need a rounder between
+       ``A`` and every user of ``I``) and the loss of the offset after
+       saturation until the next load. The design is not changed.
+     - model tests ``test_integrator_step_keeps_the_fraction`` and
+       ``test_rtl_integrator_matches_the_model``
+   * - R15.7
+     - ``GEAR_KI`` written with shifts of 12 to 15. The step
+       ``rne(s6 * 2**11, ki)`` equals ``rne(s6, ki - 11)`` and is zero while
+       the magnitude of ``s6`` is at most ``2**(ki-12)``. At 34 per
+       component that leaves up to about 205 LSBs of residual at a ki of
+       15, 100 at 14 and 51 at 13. The rule for written gains allowed these
+       shifts. The review did not simulate the case.
+     - low
+     - Fixed in the specification (sections 3.5 and 3.6) and in the
+       interface specification at ``GEAR_KI``. Written values must keep the
+       ki of every gear in use at 11 or less, the largest of the reset
+       table, and the dead zone of larger shifts is stated. The integrator
+       keeps 11 fraction bits rather than 15, because the reset table needs
+       no more. The RTL accepts every value.
+     - none
+   * - R15.8
+     - The settling table gave +328.1 and +329.4 LSBs at gear 7 and 34 per
+       component, and the restore text -329.0 and -329.4 for the same decay,
+       without the direction of either step. The review's models give
+       -329.2 and -329.1 for a carrier 384 LSBs above ``F``.
+     - low
+     - Fixed in the specification (section 3.6). Every residual is ``F``
+       less the carrier. The step table's ``FREQ`` write puts ``F`` 384
+       above the carrier, and the restored source's carrier is 384 above its
+       stored frequency, so the two signs differ. Each figure names its
+       carrier and its model test.
+     - model tests ``test_step_settles_with_gear_held`` and
+       ``test_gear_7_restore_corrects_a_moved_source``
+   * - R15.9
+     - A gear 7 restore of source B, stored at 20,000 LSBs with its carrier
+       384 above, after source A at 50,000 LSBs from it, with B's first
+       sample in T0 at APPLY-3. The samples in T0 from APPLY-3 to APPLY+2
+       were derotated with A's frequency, and their errors update B's
+       restored integrator at APPLY+5 to APPLY+10. At 48 per component
+       ``I`` moves by 90 to 92 LSBs within 20 cycles, and the residual after
+       4,096 cycles is -141.2 and -88.2 LSBs against -114.5. At 34 the move
+       is about 6 LSBs. The specification gave no timing of ``fr_burst``
+       against the burst's data.
+     - medium where an announcement can meet the burst's first symbol,
+       otherwise low
+     - Fixed in the specification (section 4.2) and the interface
+       specification (section 1.2) as a rule of use, and the design is not
+       changed. ``eq_valid`` must be low for the 11 samples in T0 from
+       APPLY-7 to APPLY+3, which from IDLE are the samples on the pins from
+       5 cycles before ``fr_burst`` to 5 after it. A run of the project
+       model reproduces the case (88 and 92 LSBs, residuals of -141.3 and
+       -87.3). With the guard ``I`` moves by 1 LSB (residuals of -114.8 and
+       -114.1). With the new burst held back by 6 cycles but the previous
+       source's data running up to it, ``I`` still moves by up to 18. A DFT load or ``FREQ`` write takes errors of the same
+       source, which the loop corrects.
+     - a run of the model outside the model tests; no bench run
+   * - R15.10
+     - A ``FREQ`` read. Section 3.5 defined the write but not whether a
+       read returns ``I`` or ``F``, nor when it is sampled.
+     - low
+     - The interface specification (section 3.2) already stated that a read
+       returns ``F``. It now also states that ``F`` is sampled once, before
+       the ``clk`` edge at which the core carries out the access, as the
+       RTL does, and section 3.5 of the specification refers to it.
+     - run ``registers``, bit-exact against the model
+   * - R15.11
+     - A freeze released at edge r gives one update at r+3 with a zeroed
+       ``s6``, which the dwell counter counts and which keeps ``prop`` at
+       zero. After reset ``L`` is zero, so the first valid sample trips the
+       detector, and with a ``FREEZE.HOLD`` of 200 the loop was frozen from
+       edge 7 to 207. Section 3.7 stated neither.
+     - low
+     - Fixed in the specification (section 3.7), which describes both as
+       the RTL and the model do. In the model, with the reset ``FREEZE``, a
+       first valid sample in T0 at edge t trips the detector at t+5 and
+       releases it at t+70, and the update at r+3 has an ``s6`` of zero and
+       steps the dwell counter. ``L`` is not started from the first ``S``,
+       so that the design is not changed.
+     - every top bench run, which starts from reset and follows the model
+       through this freeze; run ``power_step``
+   * - R15.12
+     - Local G, the 8-cycle mean of ``s6`` at a residual of 100 LSBs on a
+       grid of 2.5 degrees, peaks at 4.8 near 20 degrees at 68 per
+       component against the 4.2 given, and at 8.0 to 8.95 between 100 and
+       112 per component against 7.5 to 7.95. The gear 0 margin there falls
+       to about 1.10. G is about -0.16 from 12.5 to 27.5 degrees at 100 to
+       112. From 34 to 68 the margins stay above 1.25 (2.0 at 4.8).
+     - low
+     - Fixed in the specification (section 3.6), which marks the peaks as
+       estimates, gives the method of each review as far as it is recorded
+       and states the margins at 4.8 and 8.95. What the band of negative G
+       does to a closed loop at 100 to 112 per component is not known.
+     - none
+
+6 Noted risk
 ============
 
 One further risk was noted and not counted as a fault. The freeze reaches the
