@@ -9,9 +9,9 @@ Ixworth-CFR integration notes
 
 Ixworth-CFR is handed over as one hard block, ``cfr_top``, built in two
 levels. Sixteen instances of the lane tile ``cfr_tile`` (85.860 x 42.930 um,
-run tile-f2) stand in two columns inside the top, together with two
+run tile-f6) stand in two columns inside the top, together with two
 ``fakeram7_256x32`` macros and the top's own logic. The top's die is
-282.096 x 422.280 um with a core of 279.936 x 420.120 um (run top-f2).
+282.096 x 422.280 um with a core of 279.936 x 420.120 um (run top-f5).
 Signals route on M2 to M7 inside the top and on M2 to M6 inside the tile.
 M8 and M9 carry only the top's power mesh.
 
@@ -29,17 +29,19 @@ SDC               constraints of mode ``func`` and of mode ``shift``
 ================  ==============================================================
 
 The corners are those of the kit's libraries, SS at 0.63 V and 100 C, TT at
-0.70 V and 25 C, and FF at 0.77 V and 0 C. Runs tile-f2 and top-f2 wrote
+0.70 V and 25 C, and FF at 0.77 V and 0 C. Runs tile-f6 and top-f5 wrote
 the tile's LEF and its Liberty at all three corners, but not the top's LEF
 and Liberty.
 
 The block is not signed off. The figures of these notes come from runs
-tile-f2 and top-f2, one ``make signoff`` of commit ``65528b4``, and will be
-renewed from the release run. The tile ends SIGNOFF OPEN. The second
-sign-off of run top-f2's layout ends SIGNOFF OPEN with 26 checks passed,
-among them the RTL comparison, equivalence, gate-level runs, crossings,
-static IR drop, routing, DRC and LVS. The open items are listed in
-section 7.
+tile-f6 and top-f5, one ``make signoff`` of commit ``eda9bf2`` on a clean
+checkout, unless a figure names another run, and will be renewed from the
+release run. The tile ends SIGNOFF PASS with 27 checks passed. The top
+ends SIGNOFF FAIL with 26 checks passed, among them setup, the RTL
+comparison, equivalence, gate-level runs, crossings, static IR drop,
+routing, DRC and LVS. It fails only because the clock slew item had been
+taken out of the sign-off configuration's pending list before the run, and
+with that item pending it is OPEN. The open items are listed in section 7.
 
 1 Pins and budgets
 ==================
@@ -49,9 +51,9 @@ section 7.
 
 Every budget counts from the mean clock arrival at the block's registers,
 not from the clock pin. The chip's clock tree must therefore include the
-block's insertion delay, which places that reference 448.2 ps after the
-``clk`` pin and 97.0 ps after the ``reg_clk`` pin at SS (section 2.2, run
-top-f2).
+block's insertion delay, which places that reference 395.3 ps after the
+``clk`` pin and 94.3 ps after the ``reg_clk`` pin at SS (section 2.2, run
+top-f5).
 
 An input budget is the latest arrival of the input after the reference. An
 output budget is the time that the block leaves to the receiver outside
@@ -66,7 +68,7 @@ modes.
 
 The ports are grouped by interface as listed below. The pins are
 0.024 x 0.24 um, on M4 at the west and east edges and on M5 at the north
-edge. Positions are pin centres in run top-f2's layout, measured from the
+edge. Positions are pin centres in run top-f5's layout, measured from the
 die's south-west corner, as y along the west and east edges and as x along
 the north edge. The budgets of mode ``func`` are those of the *Ixworth-CFR
 interface specification*, section 1. In mode ``shift`` both clocks run at
@@ -109,7 +111,7 @@ The data pins of each lane lie beside the tile row that takes the lane.
 Row r carries lane r in its upper half and lane 15-r in its lower half.
 ``eq_data`` and ``pr_data`` of one lane are at the same heights on the
 west and east edges, 32 pins at a pitch of 0.576 um with bit 0 lowest. The
-heights in run top-f2's layout are given in the following table.
+heights in run top-f5's layout are given in the following table.
 
 ===  ==================  ==========  ==================  ==========
 row  upper lane          y (um)      lower lane          y (um)
@@ -143,27 +145,27 @@ mode ``shift`` both run at 10 ns.
 --------------------
 
 The insertion delays of both levels are given in the following table, in
-ps. The tile's figures are the clock tree paths of its Liberty views and
-the mean arrival at its registers read by the sign-off command, both from
-run tile-f2. The top's figures are the clock latency figures of the
-sign-off command on run top-f2's layout, which time the tiles by their
-views.
+ps. The tile's figures are the rising clock tree paths of its Liberty views
+and the mean arrival at its registers read by the sign-off command, both
+from run tile-f6. The top's figures are the clock arrivals at its
+registers read by the sign-off command on run top-f5's layout, which times
+the tiles by their views.
 
 =============================================  =======  =======  =======  =========
 figure                                         SS       TT       FF       run
 =============================================  =======  =======  =======  =========
-tile, ``max_clock_tree_path`` of its view      126.8    94.3     76.0     tile-f2
-tile, ``min_clock_tree_path`` of its view      108.9    80.5     64.2     tile-f2
-tile, mean arrival at its registers            127.4    93.6     74.3     tile-f2
-top, ``clk``, mean arrival at its registers    448.2    349.2    292.5    top-f2
-top, ``clk``, earliest register                383.8    295.4    249.0    top-f2
-top, ``clk``, latest register                  520.5    405.3    344.4    top-f2
-top, ``reg_clk``, mean arrival                 97.0     70.5     55.3     top-f2
-target at each tile ``clk`` pin                321.4    254.9    216.5    both
+tile, ``max_clock_tree_path`` of its view      125.4    93.5     75.5     tile-f6
+tile, ``min_clock_tree_path`` of its view      107.9    79.9     63.8     tile-f6
+tile, mean arrival at its registers            126.0    92.5     73.5     tile-f6
+top, ``clk``, mean arrival at its registers    395.3    306.7    256.5    top-f5
+top, ``clk``, earliest register                360.8    284.8    230.7    top-f5
+top, ``clk``, latest register                  485.4    386.4    329.0    top-f5
+top, ``reg_clk``, mean arrival                 94.3     68.6     53.9     top-f5
+target at each tile ``clk`` pin                269.9    213.2    180.9    both
 =============================================  =======  =======  =======  =========
 
 The target is the top's mean less the tile's ``max_clock_tree_path``, from
-runs tile-f2 and top-f2.
+runs tile-f6 and top-f5.
 
 2.3 Tile clock pins
 -------------------
@@ -172,52 +174,54 @@ The top's tree must drive each tile's ``clk`` pin earlier than the top's
 registers by the tile's insertion delay, so that the registers of both
 levels are clocked together at one mean arrival. A late tile pin moves the
 whole tile late against the top, which costs setup on paths from the tile
-to the top and hold on paths from the top into the tile. The flow aims
-every pin at its target on placement parasitics right after the tree is
-built (``flow/cfr_top/tile_clocks.tcl``), and in run top-f2 it read every
-pin from 8.7 ps early to 41.0 ps late at that stage.
+to the top and hold on paths from the top into the tile. The tile pins get
+a distribution of their own after the tree is built
+(``flow/cfr_top/tile_clocks.tcl``), which is balanced again on
+global-route parasitics (``flow/cfr_top/tile_clocks_grt.tcl``). In run
+top-f5 the pins read 24.4 to 25.7 ps late at SS on global-route parasitics
+before that balance and 4.5 to 5.9 ps late after it.
 
-The routed pins were read in an OpenSTA session on run top-f2's routed
-database with the sign-off SPEF and the constraints of mode ``func``. The
-session takes the latest rising arrival with the constraints' derates, so
-its figures lie above the sign-off command's (477.7 ps against 448.2 ps
-for the top's registers at SS). Each offset is therefore taken against the
-same session's own target, the top's mean less the mean arrival at the
-tile's registers in a session of the same kind on run tile-f2 (137.6 ps at
-SS, 79.9 ps at FF). The targets are 340.1 ps at SS and 231.6 ps at FF. The
-arrivals and offsets are given in the following table, in ps, with a
-positive offset for a late pin.
+The flow's sessions time the clock with the constraints' late derate of
+1.05, so their register mean lies above the sign-off command's (415.4 ps
+against 395.3 ps at SS on the final layout of run top-f5). Their target is
+that mean less the tile's ``max_clock_tree_path`` times the same derate,
+that is less 131.7 ps at SS and 79.3 ps at FF. The routed pins were read
+by the flow on extracted parasitics of run top-f5's routed database, at SS
+and FF, before and after the trim stage. That stage trims the port registers'
+bands and mends the last setup and hold misses by cell flavour, and it
+does not trim the tile pins. The offsets from the target are given in the
+following table, in ps, with a positive offset for a late pin.
 
 ====  ========  ========  ========  ========
-tile  SS        offset    FF        offset
+tile  SS        SS        FF        FF
+      before    after     before    after
 ====  ========  ========  ========  ========
-0     334.7     -5.4      235.4     +3.8
-1     448.6     +108.5    294.5     +62.9
-2     432.6     +92.5     264.9     +33.3
-3     448.8     +108.7    301.2     +69.6
-4     297.1     -43.0     212.3     -19.3
-5     382.0     +41.9     276.3     +44.7
-6     373.0     +32.9     244.3     +12.7
-7     376.6     +36.5     271.2     +39.6
-8     409.8     +69.7     313.4     +81.8
-9     403.9     +63.8     307.6     +76.0
-10    372.1     +32.0     260.5     +28.9
-11    386.0     +45.9     290.4     +58.8
-12    405.6     +65.5     298.0     +66.4
-13    315.1     -25.0     208.5     -23.1
-14    340.0     -0.1      237.3     +5.7
-15    366.6     +26.5     260.6     +29.0
+0     +37.5     +31.6     +14.6     +12.1
+1     +33.5     +27.7     +11.2     +8.8
+2     +40.8     +34.9     +16.5     +14.1
+3     +39.1     +33.2     +15.4     +12.9
+4     +37.1     +31.2     +14.0     +11.6
+5     +38.1     +32.2     +15.1     +12.7
+6     +31.7     +25.8     +10.1     +7.7
+7     +29.6     +23.7     +8.3      +5.9
+8     +33.6     +27.7     +11.8     +9.4
+9     +31.7     +25.9     +10.2     +7.8
+10    +33.8     +28.0     +11.4     +9.0
+11    +34.9     +29.0     +12.2     +9.7
+12    +34.8     +29.0     +11.6     +9.2
+13    +37.3     +31.4     +13.4     +11.0
+14    +32.1     +26.3     +9.9      +7.5
+15    +33.1     +27.2     +10.6     +8.2
 ====  ========  ========  ========  ========
 
-In run top-f2 the routed pins therefore spread from 43.0 ps early to
-108.7 ps late at SS, and 12 of the 16 pins are late. This drives the
-worst setup and hold paths of section 7.
-
-Note that the flow's target uses the tile's ``max_clock_tree_path``
-(126.8 ps at SS), while the flow judges the top's registers with the
-derates, as the session above does. On that basis the tile's registers sit
-137.6 ps after its pin, so the flow aims every pin about 11 ps late at SS
-before any error of the placement parasitics.
+Every pin is late. The arrivals at the pins moved by at most 0.2 ps in the
+trim stage, and the offsets fell because the stage raised the register
+mean from 409.7 to 415.4 ps at SS and from 266.3 to 268.6 ps at FF. After
+the trim the pins lie 23.7 to 34.9 ps late at SS and 5.9 to 14.1 ps late at
+FF. The port registers lie within -9.8 to +6.7 ps of the mean at SS and
+-22.0 to -1.8 ps at FF, where they had spread from -43.8 to +37.5 ps and
+-36.4 to +9.7 ps before the trim. The sign-off command passes setup and
+hold in mode ``func`` on this layout (+5.4 ps at SS and +4.0 ps at FF).
 
 3 Resets
 ========
@@ -274,20 +278,20 @@ are the tiles' own, two for each tile (tile t on chains 2t and 2t+1), and
 chains 32 to 43 are the top's, stitched by location after placement. The
 scan flops have only an inverting output, so the data inverts at every
 stage, and a chain of odd length delivers its input inverted. The lengths
-read from the stitch reports of runs tile-f2 and top-f2 are given in the
+read from the stitch reports of runs tile-f6 and top-f5 are given in the
 following table.
 
-=====================  ===========  ==========  ============  ==========
-chains                 clock        flops each  at scan_out   run
-=====================  ===========  ==========  ============  ==========
-0, 2, ... 30           ``clk``      474         true          tile-f2
-1, 3, ... 31           ``clk``      473         inverted      tile-f2
-32, 34, 36 to 40       ``clk``      303         inverted      top-f2
-33, 35, 41, 42         ``clk``      302         true          top-f2
-43                     ``reg_clk``  83          inverted      top-f2
-=====================  ===========  ==========  ============  ==========
+============================  ===========  ==========  ============  ==========
+chains                        clock        flops each  at scan_out   run
+============================  ===========  ==========  ============  ==========
+0, 2, ... 30                  ``clk``      474         true          tile-f6
+1, 3, ... 31                  ``clk``      473         inverted      tile-f6
+32 to 34, 36, 37, 39 to 42    ``clk``      303         inverted      top-f5
+35, 38                        ``clk``      304         true          top-f5
+43                            ``reg_clk``  83          inverted      top-f5
+============================  ===========  ==========  ============  ==========
 
-That makes 947 flops in each tile and 3,412 in the top's own logic, 18,564
+That makes 947 flops in each tile and 3,418 in the top's own logic, 18,570
 in all. The top's chains are stitched again in every layout, so their
 members and lengths must be taken from the release run's stitch report
 (``3_3_scan_chains.rpt`` of each level).
@@ -317,13 +321,14 @@ Verilator at zero delay. The test flushes every chain with zeros, shifts
 128 random bits through all chains at once, and passes when every chain
 delivers the pattern after its stitched length, inverted when that length
 is odd. At the top each tile is a scan-only stand-in with the tile's
-stitched chain lengths. Both levels passed in runs tile-f2 (2 chains) and
-top-f2 (44 chains). The routed netlists were not shifted.
+stitched chain lengths. Both levels passed in runs tile-f6 (2 chains) and
+top-f5 (44 chains). The routed netlists were not shifted.
 
 Shift timing is covered by the sign-off command in mode ``shift``. At SS
-the setup slack was +4.16 ns in the tile (run tile-f2) and +3.82 ns at the
-top (run top-f2). The top's hold at FF misses by 24.4 ps on the same tile
-inputs as in mode ``func`` (section 7).
+the setup slack was +4.16 ns in the tile (run tile-f6) and +3.97 ns at the
+top (run top-f5). The top's hold at FF misses by 7.8 ps on two endpoints,
+from ``rst_n`` to ``u_csr.gear_ki[28]`` and ``u_csr.gear_kp[28]``
+(section 7).
 
 5 Power
 =======
@@ -361,7 +366,7 @@ The block is fed through flip-chip bumps on a 50 um grid for each rail,
 with the VSS grid offset by half a pitch in both directions (the
 *Ixworth-CFR functional and physical specification*, section 8). Each
 bump's 16 um pad lands on the nearest M9 strap of its rail. The sign-off
-configuration of run top-f2 gives 48 VDD pads and 40 VSS pads, each as 11
+configuration of run top-f5 gives 48 VDD pads and 40 VSS pads, each as 11
 feed points along its strap.
 
 5.3 Static drop
@@ -370,20 +375,20 @@ feed points along its strap.
 The static drop may reach 3% of the supply on each rail, shared as 1.0%
 inside a tile and 2.0% at the top. Each SRAM is counted at 3 mW. The
 analysis is static at 0.70 V, with the power of the bench workload at TT
-(12.7 mW for a tile, 228.9 mW for the block). The measured drops are given
-in the following table.
+(12.7 mW for a tile in run tile-f6 and 230.1 mW for the block in run
+top-f5). The measured drops are given in the following table.
 
 =======  =====  ===========  ==========  ==========  ==========
 level    rail   worst (mV)   drop        budget      run
 =======  =====  ===========  ==========  ==========  ==========
-tile     VDD    2.25         0.32%       1.0%        tile-f2
-tile     VSS    2.49         0.36%       1.0%        tile-f2
-top      VDD    10.8         1.54%       2.0%        top-f2
-top      VSS    12.4         1.77%       2.0%        top-f2
+tile     VDD    2.21         0.32%       1.0%        tile-f6
+tile     VSS    2.20         0.31%       1.0%        tile-f6
+top      VDD    10.8         1.55%       2.0%        top-f5
+top      VSS    12.4         1.77%       2.0%        top-f5
 =======  =====  ===========  ==========  ==========  ==========
 
 The tile's drop is not part of the top's analysis. Added, the worst drops
-are 1.86% on VDD and 2.13% on VSS against 3%.
+are 1.86% on VDD and 2.09% on VSS against 3%.
 
 6 SRAMs
 =======
@@ -407,47 +412,37 @@ and an abstract LEF, which leaves the following estimated or unchecked.
 7 Open items
 ============
 
-This section and section 2.3 still give runs tile-f2 and top-f2. The
-closing run of this round (runs tile-f4 and top-f3) signed the tile off and
-left the top open, as given in ``runs/top-f3.rst`` and the README.
-
-The items open at this release are given in the following table. Each
-follows a row of ``signoff/pending`` or the open list of the README, and
-each figure is read at sign-off unless the row says otherwise.
+The items open after runs tile-f6 and top-f5 are given in the following
+table. Each sign-off item follows a row of the sign-off configuration's
+pending list, and each figure is read at sign-off unless the row says
+otherwise. Setup, routing, DRC, LVS, crossings, static IR drop and the
+other checks pass.
 
 ===========================  =========================================  ==========================================  ===============
 item                         figure                                     cause                                       run
 ===========================  =========================================  ==========================================  ===============
-top register setup, SS       -99.7 ps, 195 endpoints, 6.16 ns in all,   tile clock pins land late after routing     top-f2
-                             worst from tile 1's ``red_power[1]`` to a  (section 2.3), tile 1's by 108.5 ps
-                             power-monitor partial sum
-top hold, FF                 -24.4 ps, 38 endpoints in ``func`` and 39  the same late tile pins, worst tile 1,      top-f2
-                             in ``shift``, on tile ``in_data`` inputs   whose capture clock is late
-top ``scan_out`` setup, SS   -141.4 ps on 15 ports, worst               ``scan_out`` has had no setup requirement   top-f2
-                             ``scan_out[15]`` from tile 7               in ``func`` since this run, and no
-                                                                        sign-off has yet been run without it
-top port-register skew       71.6 ps at SS (53 of 1,076 registers),     the wrap and equalizer registers land off   top-f2
-                             56.1 ps at TT, 51.8 ps at FF, against      the mean of the top's registers
-                             50 ps
-top slew                     6 pins over 320 ps at SS, up to 383 ps     placement buffers' long nets into output    top-f2
-                                                                        buffers and the equalizer bank
-tile output ``red_err[10]``  -18.3 ps at SS against its 860 ps budget,  the scan flop has only QN, so an inverter,  tile-f2
-                             4 endpoints, 25.4 ps in all                a placement buffer and the port buffer
-                                                                        follow it
-top verdict                  OPEN while the tile is OPEN                the tile's ``red_err[10]`` output           top-f2
-flat timing of both levels   setup -147.0 ps at SS on the lane link,    the tile clock pins' spread                 tile-f2, top-f2
-                             hold -30.7 ps at FF, 169.3 ps of clock
-                             skew across the levels at SS
-review finding R13           lane 0 corrected one cycle after the       by design                                   none
-                             other lanes
+top clock slew, TT           70.0 ps against 60 ps on 19 of 3,418       one port leaf, a BUFx8 that drives 34       top-f5
+                             clock pins, all ``e0_data`` registers of   registers. Its flavour is not the cause,
+                             one port leaf                              as the leaf is super-low in this run
+top hold in ``shift``, FF    -7.8 ps, 2 endpoints, 15.0 ps in all,      the path runs through the reset bypass      top-f5
+                             from ``rst_n`` to ``u_csr.gear_ki[28]``    into registers behind the CSR clock gate,
+                             and ``u_csr.gear_kp[28]``                  and the flow times ``shift`` with
+                                                                        ``scan_en`` held, which stops that clock
+top goal, worst loop         24 cycles against at most 22, on lane 0    review finding R13, lane 0's phasor is the  top-f5
+latency                      after a gap in the bench run ``workload``  base phase, which steps only behind a
+                                                                        valid sample
+top goal, loop latency       12 cycles against 0, lane 0 from 12 to 24  the same as above, lanes 1 to 15 take a     top-f5
+spread                       cycles over the 7 probes of the workload   correction after 11 cycles in every probe
+                             run
+top verdict                  SIGNOFF FAIL, and OPEN with the clock      the clock slew item had been taken out of   top-f5
+                             slew item pending                          the pending list before the run
+flat timing of both levels   setup -26.0 ps at SS on top-to-tile        the tile's views leave out the 5% derate    tile-f6, top-f5
+                             paths, T9 -25.2 ps and T4 -17.4 ps in the  inside the tile, so the top times these
+                             stage-slack check                          paths without it
 review finding R15           loop stability limit at gear 0 near        loop gains set for the nominal input        none
                              full-scale input                           level
 SRAM views                   typical only                               the kit's ``fakeram7_256x32`` (section 6)   all runs
 ===========================  =========================================  ==========================================  ===============
 
 Findings R13 and R15 are those of the *Ixworth-CFR design review*. The
-tile clock pins are the main open cause. A balancing step on
-global-route parasitics, kept outside the flow, took run top-f2's clock
-tree to a routed layout whose register setup read -11.3 ps, ``scan_out``
--99.1 ps and FF hold -6.1 ps at sign-off (run top-k2). Its other checks
-were not run.
+flat hold at FF was not recorded for runs tile-f6 and top-f5.
