@@ -438,11 +438,14 @@ top verdict                  SIGNOFF FAIL, and OPEN with the clock      the cloc
                              slew item pending                          the pending list before the run
 flat timing of both levels   setup -26.0 ps at SS on top-to-tile        the tile's views leave out the 5% derate    tile-f6, top-f5
                              paths, T9 -25.2 ps and T4 -17.4 ps in the  inside the tile, so the top times these
-                             stage-slack check                          paths without it
+                             stage-slack check, hold +4.0 ps at FF,     paths without it
+                             116.8 ps of clock skew across the levels
+                             at SS
 review finding R15           loop stability limit at gear 0 near        loop gains set for the nominal input        none
                              full-scale input                           level
 SRAM views                   typical only                               the kit's ``fakeram7_256x32`` (section 6)   all runs
 ===========================  =========================================  ==========================================  ===============
 
 Findings R13 and R15 are those of the *Ixworth-CFR design review*. The
-flat hold at FF was not recorded for runs tile-f6 and top-f5.
+flat timing check is the only project check of the closing run that
+failed.
