@@ -1,6 +1,6 @@
 ..
    ==========================================================================
-   latency.rst : loop latency of every lane, bench run of 293d09b
+   latency.rst : loop latency of every lane, release 1.0
    ==========================================================================
 
 ==========================================
@@ -8,12 +8,12 @@ latency: loop latency of every lane
 ==========================================
 
 The latency probes of the workload run (*Ixworth-CFR verification plan*,
-section 2.4) were run on the RTL of commit ``293d09b`` in Verilator 5.046,
-by ``signoff run signoff/cfr_top.toml --only bench --record`` (output folder
-``build/signoff/bench_top``, bench PASS, 16 of 16 items). The tables below
+section 2.4) ran on the RTL of release 1.0 (commit ``eda9bf2``) in Verilator
+5.046, in the bench check of the top's sign-off on run top-f5 (output folder
+``build/signoff/cfr_top_open``, bench PASS, 16 of 16 items). The tables below
 are an excerpt of ``build/reports/latency.rst``, written from that run's
-workload log by ``make latency-report LATENCY_SIGNOFF=build/signoff/bench_top``.
-``make latency-report`` on the bench built here gave the same tables.
+workload log by ``make latency-report LATENCY_SIGNOFF=build/signoff/cfr_top_open``.
+The bench run of commit ``293d09b`` had given the same tables.
 
 The loop latency of each lane over the seven probes is given in the
 following table, in cycles from T0 to the phasor register.

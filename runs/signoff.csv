@@ -21,7 +21,7 @@ cfr_top,core_area_um2,117607
 cfr_top,die_area_um2,119123
 cfr_top,excepted_endpoints,2282
 cfr_top,exceptions,12
-cfr_top,hold_slack_ns,-0.007571
+cfr_top,hold_slack_ns,-0.00778
 cfr_top,max_delays_ns,11
 cfr_top,period_ns,1
 cfr_top,power_mw,230.112

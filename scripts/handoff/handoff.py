@@ -349,7 +349,7 @@ def handoff(options):
         check_signed_inputs(level)
     if options.inputs_only:
         print(f"handoff: inputs of {tile.design} (run {tile.run}) and {top.design} (run {top.run}) "
-              f"are present and signed off")
+              f"are present and are the files that sign-off read")
         return 0
 
     out = project_path(options.out)
