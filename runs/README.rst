@@ -47,6 +47,9 @@ top-f3     top        sign-off    -15.8     -105.5     -28.4      0         0   
 top-v1     top        sign-off    +4.2      0          +3.4       n/a       n/a    n/a        n/a
 tile-f5    tile       sign-off    +4.7      0          +9.0       0         0      19,344     2,333.0
 top-f4     top        sign-off    +5.4      0          -7.6       0         fail   n/a        4,720.8
+tile-f6    tile       sign-off    +4.7      0          +9.0       0         0      19,344     2,333.0
+top-f5     top        sign-off    +5.4      0          -7.8       0         0      39,180     4,720.8
+top-x1     top        clock tree  -65.1     n/a        n/a        n/a       n/a    n/a        n/a
 =========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
 
 Records:
@@ -76,4 +79,7 @@ Records:
 * ``top-h1.rst``: own clock distributions for the tile pins and port registers, and a routed ECO that did not route.
 * ``top-v1.rst``: the port-band trim and the flavour ECO on the routed top-f3 database.
 * ``top-f4.rst``: the closing ``make signoff`` of ``ce54a39`` (runs tile-f5 and top-f4).
+* ``top-f5.rst``: the closing ``make signoff`` of ``eda9bf2`` (runs tile-f6 and top-f5), the build of release 1.0.
+* ``top-x1.rst``: the 33-bit integrator of R15.1 through the clock tree.
+* ``release-1.0.rst``: the release note of 1.0.
 * ``latency.rst``: the loop latency of every lane from the bench's latency probes.

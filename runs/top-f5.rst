@@ -53,7 +53,8 @@ LVS                          fail                pass
 static IR drop               1.77%               1.77%
 power, bench workload        230.1 mW            230.1 mW
 cell area                    4,720.8 um2         4,720.8 um2
-flat setup, SS               -26.0 ps            see below
+flat setup, SS               -26.0 ps            -26.0 ps (T9 -25.2, T4 -17.4)
+flat hold, FF                +4.0 ps             +4.0 ps
 ===========================  ==================  ==================
 
 The routed tile pins and port registers, in ps from their targets, from
@@ -102,7 +103,21 @@ each gives only a few ps, so a hold buffer will probably be needed.
 
 The two loop-latency goals (R13) stay open as listed.
 
-Scan shift of both levels, stage balance (T4 -17.4 ps inside tile 0 from
-``wrap_z[29]``), fanout, SLVT share, utilization and the floorplan checks
-ran as in run top-f4. The project check results are in the run table and
-the README.
+Project checks: scan shift of both levels (on the placed netlists, and
+also run afterwards on the final databases), stage balance (spread
+117.8 ps), fanout, SLVT share, utilization and the floorplan checks passed.
+Flat timing failed as in run top-f4, with setup -26.0 ps at SS on paths from
+the top into the tiles and hold +4.0 ps at FF:
+
+    mode   corner      setup     hold  tile setup  tile hold  alone setup  alone hold
+    func   slow        -26.0     25.5       -26.0       25.5          4.7        25.5
+    func   fast        157.5      4.0       237.9        9.0        285.9         9.0
+
+An OpenSTA session on the routed tile, timing each input port with and
+without the SDC's derates at SS, found that the derates take 22 to 38 ps
+from the ``bc_phase`` inputs, 28 to 39 ps from ``bc_freq`` and 46 to 49 ps
+from ``link_in``. The tile's views, written by ``write_timing_model``, carry
+none of it, which accounts for the 31 ps between the top's sign-off
+(+5.4 ps) and flat timing (-26.0 ps).
+
+The make ended 198 minutes after it started, on 8 threads beside other jobs.

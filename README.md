@@ -10,153 +10,136 @@ new bursts with a sliding DFT or restores a known source from a context SRAM,
 and freezes the loop on a power transient. Two `fakeram7_256x32` macros hold
 the DFT window and the source contexts.
 
-The design is **not signed off**, and no release has been made. The closing
-`make signoff` from a clean checkout of commit `ce54a39` (runs tile-f5 and
-top-f4, `runs/top-f4.rst`) gave **SIGNOFF PASS at the tile**, also with
-`--release`. The top ends **SIGNOFF FAIL**: setup (+5.4 ps), crossings,
-port-register skew and data slew now pass, but the new post-route stage
-`top-clock-trim` left routing, DRC and LVS violations on a layout that the
-router had finished clean, 19 port-register clock pins read up to 70 ps of
-slew at TT, hold misses by 7.6 ps in shift, and flat timing and the two
-latency goals fail (see Status). The figures below are from runs top-f3 and
-tile-f4 unless a row names top-f4.
+**Release 1.0** is the design and flow of commit `eda9bf2`, built by one
+`make signoff` from a clean checkout with an empty build folder (runs tile-f6
+and top-f5, `runs/top-f5.rst`), with the open items of commit `d3d84bf`
+(which changes no build input). Its note is `runs/release-1.0.rst`.
 
-![cfr_top after routing, run top-f3](runs/cfr_top_final.png)
+- The tile is **signed off**: SIGNOFF PASS, also with `--release`.
+- The top is **not signed off**. Its sign-off ends SIGNOFF OPEN: setup,
+  routing, DRC, LVS, crossings, port-register skew, power and IR drop pass,
+  and three items stay open. These are the clock slew of 70 ps at TT on 19
+  registers of one port leaf (limit 60 ps), a hold miss of 7.8 ps at FF in
+  shift mode on two CSR registers from `rst_n`, and the two loop-latency
+  goals of review finding R13. Flat timing across the levels fails by
+  26 ps at SS (see Status).
 
-The picture shows the routed top (run top-f3): two columns of eight tiles,
+Main has moved on since the release: the R15.1 integrator change (RTL) and
+three flow fixes for the open items are committed after it, and no physical
+run has been made with them (see Status).
+
+![cfr_top after routing, run top-f5](runs/cfr_top_final.png)
+
+The picture shows the routed top of run top-f5: two columns of eight tiles,
 the west band with both SRAMs and the loop, DFT and register logic, and the
 power mesh over everything. The routed tile is in `runs/cfr_tile_final.png`.
 
 ## Targets and results
 
 Every figure names the run that made it, and the runs are described in
-`runs/`. Runs tile-f4 and top-f3 are the closing `make signoff`, from a clean
-checkout of commit `c536c7f` (the build inputs of commit `0738826`). Timing
-is from the sign-off command on the final layouts, with extracted
-parasitics, unless marked otherwise.
+`runs/`. Runs tile-f6 and top-f5 are the closing `make signoff` of commit
+`eda9bf2`. Timing is from the sign-off command on the final layouts, with
+extracted parasitics, unless marked otherwise. Paths that touch the SRAMs are
+estimates, because their views are typical only.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput | 16 symbols per cycle | 16 | bench `workload`, `FIGURE symbols_per_cycle` |
-| loop latency | at most 22 cycles, constant | lanes 1 to 15: 11 in every probe; lane 0: 12 with continuous traffic, 12 to 24 behind gaps (missed, R13) | bench `workload` latency probes, `runs/latency.rst` |
-| data path latency | fixed, documented | 4 cycles in every lane and probe | bench `workload` |
-| tile setup at SS | 0 | +4.7 ps | run tile-f4 (`SIGNOFF PASS`) |
-| tile hold at FF | 0 | +9.0 ps | run tile-f4 |
-| top setup at SS | 0 | +5.4 ps | run top-f4 |
-| top hold at FF | 0 | -7.6 ps in shift, 2 endpoints (`rst_n`); func hold passes | run top-f4 |
-| port-register skew | at most 50 ps | PASS at every corner; -9.4 to +7.8 ps of the mean at SS in the flow's own extraction | run top-f4 |
-| tile clock pins | within 15 ps of target | +23.0 to +34.2 ps at SS, +5.7 to +13.8 ps at FF, routed (missed at SS) | `make top-clock-offsets`, run top-f4 |
-| stage balance | under 200 ps between loop stages, routed, every stage at or above 0 | 136.5 ps (PASS), but T9 -49.3 ps (NCO phase into tile 9) and T4 -31.9 ps (wrap register into tile 0) in flat timing | `make check-stage-slack`, runs tile-f4 and top-f3 |
-| fanout of loop flops | at most 16 loads after replication | at most 16 at both levels (PASS) | `make check-fanout`, runs tile-f4 and top-f3 |
-| SLVT share | at most 32% of cells | PASS | `make check-slvt`, runs tile-f4 and top-f3 |
-| tile outline | 2:1, 60% utilization, at most 3,725 um2 | 85.9 x 42.9 um (3,686 um2), 69.8% final | run tile-f4 |
-| top core | 3:2, 54%, channels at most 12 um, at most 120,300 um2 | 282.1 x 422.3 um die (119,123 um2) | run top-f3 |
-| static IR drop | 1% tile, 2% top | tile 0.32%; top 1.77% | runs tile-f4, top-f3 |
-| power, bench workload at TT | none | tile 12.74 mW; top 230.0 mW with the tiles | runs tile-f4, top-f3 |
-| tile size | 26,000 cells planned | 17,563 synthesized, 19,344 in the layout | run tile-f4 |
-| top size | 19,000 cells planned | 38,870 in the layout without taps and fill, 6,007 of them hold buffers | run top-f3 |
+| throughput | 16 symbols per cycle | 16 | bench `workload`, run top-f5 |
+| loop latency | at most 22 cycles, constant | lanes 1 to 15: 11 in every probe; lane 0: 12 with continuous traffic, 12 to 24 behind gaps (missed, R13) | bench `workload` latency probes, run top-f5, `runs/latency.rst` |
+| data path latency | fixed, documented | 4 cycles in every lane and probe | bench `workload`, run top-f5 |
+| tile setup at SS | 0 | +4.7 ps | run tile-f6 (`SIGNOFF PASS`) |
+| tile hold at FF | 0 | +9.0 ps | run tile-f6 |
+| top setup at SS | 0 | +5.4 ps | run top-f5 |
+| top hold at FF | 0 | func +4.0 ps; shift -7.8 ps on 2 endpoints (`rst_n` to `u_csr.gear_ki[28]`, `gear_kp[28]`) | run top-f5 |
+| clock slew at TT | at most 60 ps | 70.0 ps on 19 registers of one port leaf (missed) | run top-f5 |
+| port-register skew | at most 50 ps | PASS at every corner; -9.8 to +6.7 ps of the mean at SS in the flow's own extraction | run top-f5 |
+| tile clock pins | within 15 ps of target | +23.7 to +34.9 ps at SS, +5.9 to +14.1 ps at FF, routed (missed at SS) | `make top-clock-offsets`, run top-f5 |
+| stage balance | under 200 ps between loop stages, routed | spread 117.8 ps (PASS); T9 -25.2 ps and T4 -17.4 ps in flat timing | `make check-stage-slack`, runs tile-f6 and top-f5 |
+| flat timing | every path met across the levels | setup -26.0 ps at SS on paths from the top into the tiles (missed); hold +4.0 ps at FF | `make check-flat-timing`, runs tile-f6 and top-f5 |
+| fanout of loop flops | at most 16 loads after replication | PASS at both levels | `make check-fanout`, runs tile-f6 and top-f5 |
+| SLVT share | at most 32% of cells | PASS | `make check-slvt`, runs tile-f6 and top-f5 |
+| tile outline | 2:1, 60% utilization, at most 3,725 um2 | 85.9 x 42.9 um (3,686 um2), 69.8% final | run tile-f6 |
+| top core | 3:2, 54%, channels at most 12 um, at most 120,300 um2 | 282.1 x 422.3 um die (119,123 um2) | run top-f5 |
+| static IR drop | 1% tile, 2% top | tile 0.32%; top 1.77% | runs tile-f6, top-f5 |
+| power, bench workload at TT | none | tile 12.74 mW; top 230.1 mW with the tiles (215.5 mW of it in the tiles and SRAMs) | runs tile-f6, top-f5 |
+| routing, DRC, LVS | clean | clean at both levels | runs tile-f6, top-f5 |
+| tile size | 26,000 cells planned | 17,563 synthesized, 19,344 in the layout | run tile-f6 |
+| top size | 19,000 cells planned | 27,741 synthesized, 39,180 in the layout | run top-f5 |
 
 ## Status
 
 Closed:
 
 - Specification, interface specification, verification plan and design review
-  in `doc/`, with the cases of a second review of the plan (R17, R18).
+  in `doc/`, with the cases of a second review of the plan (R17, R18) and two
+  independent reviews of the loop gain changes (R15).
 - Bit-exact, cycle-accurate Python model of both levels in `model/`, its tests,
   and the generator of the bench vectors in `tests/cases/`.
-- RTL of both levels at full size in `rtl/`. The proportional term holds
-  through invalid errors (R18), and the T6 error sum is registered in two
-  stages, row-pair partial sums and then the total (R16), which makes the loop
-  latency 11 cycles.
-- Benches `tb/cfr_top_tb.sv` (12 runs, with latency probes in `workload`) and `tb/cfr_tile_tb.sv` (3 runs, all 16
-  lane indices). Bench, coverage (98.8% lines, 98.0% branches at the top) and
-  mutants pass at both levels.
+- RTL of both levels at full size in `rtl/`. The T6 error sum is registered in
+  two stages (R16), which makes the loop latency 11 cycles.
+- Benches `tb/cfr_top_tb.sv` (12 runs, with latency probes in `workload`) and
+  `tb/cfr_tile_tb.sv` (3 runs, all 16 lane indices). Bench, coverage (98.8%
+  lines, 98.0% branches at the top in run top-f5) and mutants pass at both
+  levels.
 - Flow of both levels to GDS: scan flop swap, designed floorplan, pins by
-  edge, power grids, placement, replication of the broadcast and
-  high-fanout loop registers (`flow/cfr_top/replicate.tcl`), scan chains
-  stitched by location (`flow/common/scan_stitch.tcl`), clock trees with the
-  SRAM clocks hung on the register tree, routing,
-  fill and GDS. The tile's views are written from its routed database, one
-  corner a session.
-- The earlier `make signoff` from a clean checkout of commit `65528b4` built both levels,
-  ran `signoff` whole at both (runs tile-f2 and top-f2, with `--record`),
-  the scan shift of both levels and the project checks. At the top it
-  passed, among others, the RTL comparison, equivalence, gate-level runs,
-  crossings, power, static IR drop (1.54% and 1.77%), routing, DRC and LVS.
+  edge, power grids, replication of the broadcast and high-fanout loop
+  registers, scan chains stitched by location, clock trees with the SRAM
+  clocks on the register tree, own clock distributions for the tile pins and
+  port registers balanced on global-route parasitics, routing, a post-route
+  trim and flavour ECO (`top-clock-trim`), fill and GDS. The tile's views are
+  written from its routed database, one corner a session, with the clock
+  port undriven.
+- Release 1.0 (runs tile-f6 and top-f5): routing, DRC and LVS pass at the top
+  again. The trim stage of run top-f4 had written its database after an
+  extraction, which drops the router's patches; the extraction now has a
+  session of its own (`flow/cfr_top/route_extract.tcl`).
+- Setup at the top (+5.4 ps), crossings, port-register skew, data slews,
+  power and IR drop pass. The tile passes every check, also with `--release`.
 - Scan: 2 chains of 474 and 473 flops in each tile, 44 chains at the top, each
-  flushed by `scripts/scan_shift.py` (PASS on the placed netlists of both
-  levels in runs tile-f2 and top-f2). The four-state reset run
-  (`make reset-x`) shows no unknown control output after reset.
+  flushed by `scripts/scan_shift.py` (PASS in runs tile-f6 and top-f5). The
+  four-state reset run (`make reset-x`) shows no unknown control output after
+  reset.
 - Project checks (`make check-project`), each seen to fail on bad inputs
   (`tests/checks`): stage balance, fanout, SLVT share, utilization and
-  channels and the bench figures pass on runs tile-f2 and top-f2. The
-  fanout check passes since repair no longer clones gates.
-
-Closed in this round:
-
-- The locked limits were renewed (die-area goals at RTL freeze, no
-  functional budget on the scan ports).
-- Review finding R15: a new reset gear table (`GEAR_KP` 0x77665544,
-  `GEAR_KI` 0xBA988776) keeps the loop stable at every gear from 34 to 68
-  per component and above, with two bench cases at 34 and 68 in the
-  `power_step` run. An independent review of the change found three faults;
-  R15.2 and R15.3 are fixed in the specification, R15.1 stays open (below).
-  This is the one RTL change since the freeze at `8fc5883`: reset values in
-  `rtl/csr.sv`.
-- Review finding R13 is measured: every lane's loop latency under
-  continuous and gapped traffic (`make latency-report`, `runs/latency.rst`).
-- The tile signs off (runs tile-f3 and tile-f4): the registers behind the
-  outputs are SLVT and stand at their pins, and `red_*` drive their ports
-  from their inverters.
-- The top's tile clock pins and port registers have clock distributions of
-  their own, balanced by construction and set on placement and global-route
-  parasitics (`flow/cfr_top/tile_clocks.tcl`, `port_clocks.tcl`,
-  `tile_clocks_grt.tcl`; run top-h1). The tile pins now spread over 14 ps
-  routed, against 152 ps in run top-f2.
+  channels and the bench figures pass on runs tile-f6 and top-f5.
+- Review finding R13 is measured in every lane under continuous and gapped
+  traffic (`make latency-report`, `runs/latency.rst`), and listed as a miss.
 - `make handoff` builds the hand-off views with a manifest, and the
-  stage-slack report gives every loop stage per mode (`runs/stage_slack.rst`,
-  on runs tile-f2 and top-f2). The integration notes are in
-  `doc/integration.rst`.
-
-Closed in the last round (commits `f370542` to `ce54a39`):
-
-- Stage `top-clock-trim` after routing: the port bands are trimmed by cell
-  flavour on extracted parasitics (`flow/cfr_top/clock_trim.tcl`), then the
-  last setup and hold misses are mended by flavour (`vt_eco.tcl`). On the
-  top-f3 layout this gave setup +4.2 ps and hold +3.4 ps at sign-off (study
-  run top-v1), and in run top-f4 setup +5.4 ps.
-- `scan_in` has no functional budget, is bounded to one `clk` period and is
-  listed as a static crossing. Crossings pass.
-- Port leaves of BUFx8 and up, an own leaf buffer for registers on upper
-  tree nets, and a slew margin of 20: the data slews pass and the clock slew
-  fell from 243 ps to 70 ps.
-- CI: a clean clone of `ce54a39` passed `.ci/run` with an empty HOME, 11
-  passed, in 14 min 4 s beside the closing run.
+  stage-slack report gives every loop stage per mode (`runs/stage_slack.rst`).
+  HANDOFF_STATUS
 
 Open, each with its figure and cause in `signoff/pending` where it is a
 sign-off item:
 
-- Routing, DRC and LVS of the top fail in run top-f4 after `top-clock-trim`
-  (corner spacing on M2 to M4, 6 wires missing from the GDS), where the
-  router had ended clean. The cause is not found (the kit's pin shapes are
-  equal across flavours); the stage must be fixed or taken out before the
-  next run.
-- Top hold -7.6 ps in shift (2 endpoints) and clock slew 70 ps at TT on 19
-  west-band registers.
-- Tile clock pins +23.0 to +34.2 ps late at SS (aim 15 ps).
-- Flat timing: setup -26.0 ps at SS on top-to-tile paths. The tile's views
-  are written by `write_timing_model`, which leaves out
-  `set_timing_derate`, so the top times paths into the tiles without the
-  tile's 5% derate.
+- Clock slew at the top: one port leaf, a BUFx8 with 34 registers, gives
+  70 ps at TT. Leaf sizing chose by arrival alone. Commit `50e8d03` bounds
+  each leaf size's register count; it has not been built.
+- Hold in shift at the top: `rst_n` reaches two CSR registers through the
+  reset bypass 7.8 ps too early at FF, because their clock comes through the
+  CSR clock gate 51 ps after the register that the port budgets count from.
+  The flow's shift pass did not time those registers (OpenSTA passes no clock
+  through a clock gate whose test enable is held). Commit `50e8d03` leaves
+  `scan_en` free there; a flavour change alone is probably too small, and a
+  hold buffer may be needed.
+- Flat timing: setup -26.0 ps at SS on paths from the top into the tiles
+  (T9 -25.2 ps from the NCO phase, T4 -17.4 ps from `wrap_z[29]`), hold
+  +4.0 ps at FF (runs tile-f6 and top-f5). The tile's views are written by
+  `write_timing_model`, which leaves out `set_timing_derate`, so the top
+  times paths into the tiles without the tile's 5% derate. On the routed
+  tile of run tile-f6 the derates take 22 to 38 ps from the `bc_phase`
+  inputs and 46 to 49 ps from `link_in` (an OpenSTA session with and
+  without them). The top has to see that amount, or the tile must leave it.
+- Tile clock pins +23.7 to +34.9 ps late at SS (aim 15 ps). They are not
+  trimmed, because a faster tile feed takes from the top-to-tile paths.
 - R13: lane 0's loop latency is 12 cycles and up to 24 behind gaps; the two
   latency goals fail.
-- R15.1: the integrator fraction fix is on branch `r151` (model, RTL,
-  vectors, bench 16/16, coverage and mutants pass), reviewed once (findings
-  R15.4 to R15.8, all low, on that branch). It is not merged and the
-  physical flow has not been run with it.
-- Release 1.0, `make handoff` on the closing databases, the integration
-  notes' figures (still runs tile-f2 and top-f2) and the latency and
-  stage-slack reports from this run are not done.
+- R15.1: the integrator has 11 fraction bits on main since the release
+  (model, RTL, vectors, specification). Model tests, benches (top 16/16,
+  tile 6/6), coverage, mutants and the four-state reset run passed on it,
+  and a fresh review found R15.4 to R15.12 (section 5 of the design review),
+  of which R15.4 (no noise figure) stays open. The physical flow ran with it
+  only to the clock tree (study run top-x1, T7 no worse); it is not in
+  release 1.0.
 - Timing views of the SRAMs are typical only, so paths touching them are
   estimates.
 
@@ -184,8 +167,19 @@ utilization check need a placed top and run with `make check-tests`.
 builds each level to GDS when the hash of its inputs changed
 (`scripts/build_level.sh`), then runs `signoff` whole at both levels, the
 scan shift of both levels and the project checks. From a clean checkout it
-took 142 minutes on 8 threads (runs tile-f2 and top-f2).
+took 198 minutes on 8 threads, beside other jobs (runs tile-f6 and top-f5).
 `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`.
+
+    make handoff RUN=top-f5 TILE_RUN=tile-f6
+
+then writes the hand-off views of both levels from the databases that
+sign-off read, into `build/handoff` with a `MANIFEST` (GDS, LEF, Liberty at
+SS, TT and FF, netlists with and without physical-only cells, SPEF, SDC of
+each mode, and the stage-slack report). `make latency-report
+LATENCY_SIGNOFF=build/signoff/cfr_top` writes the latency report from the
+sign-off bench run. Release 1.0 was rebuilt so: a clean checkout of
+`eda9bf2`, `make signoff`, `make handoff`, and `signoff run ... --release` at
+both levels, each with its own `--out`.
 
 Flow stages, each rebuilt from the committed files:
 
