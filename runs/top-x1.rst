@@ -20,14 +20,14 @@ placement parasitics and propagated clocks, against run top-f5's databases at
 the same stages (1 thread, ``report_checks`` to the integrator registers).
 The figures are the flow's estimate, not sign-off's.
 
-==========================================  ============  ============
-item                                        top-f5        top-x1
-==========================================  ============  ============
-worst setup, placement                      +10.0 ps      +4.1 ps
-worst setup, after the tile clock stage     -50.2 ps      -65.1 ps
-worst T7 path in ``clk``, same stage        -16.3 ps      -3.9 ps
-T7 start of that path                       ``target[0]``  ``announce``
-==========================================  ============  ============
+==========================================  ==============  ==============
+item                                        top-f5          top-x1
+==========================================  ==============  ==============
+worst setup, placement                      +10.0 ps        +4.1 ps
+worst setup, after the tile clock stage     -50.2 ps        -65.1 ps
+worst T7 path in ``clk``, same stage        -16.3 ps        -3.9 ps
+T7 start of that path                       ``target[0]``   ``announce``
+==========================================  ==============  ==============
 
 At this stage the worst T7 path in ``clk`` starts at a burst-context
 register in both builds, and the wider adder did not make T7 the worst

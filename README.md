@@ -106,7 +106,10 @@ Closed:
   traffic (`make latency-report`, `runs/latency.rst`), and listed as a miss.
 - `make handoff` builds the hand-off views with a manifest, and the
   stage-slack report gives every loop stage per mode (`runs/stage_slack.rst`).
-  HANDOFF_STATUS
+  For release 1.0, `make handoff RUN=top-f5 TILE_RUN=tile-f6` wrote 29
+  views with their manifest (HANDOFF PASS). Its stage-slack report fails on
+  the shift mode's spread of 321.5 ps at the 10 ns shift period; the
+  functional spread is 117.8 ps.
 
 Open, each with its figure and cause in `signoff/pending` where it is a
 sign-off item:
