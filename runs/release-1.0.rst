@@ -10,8 +10,10 @@ Ixworth-CFR 1.0
 Release 1.0 is the design, constraints and flow of commit ``eda9bf2``. It
 was built by ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` from a clean
 checkout with an empty build folder (runs tile-f6 and top-f5,
-``runs/top-f5.rst``). The sign-off verdicts were taken again at commit
-``d3d84bf``, which changes only the list of open items, on the same build.
+``runs/top-f5.rst``). The sign-off verdicts were taken again on the same
+build with the list of open items of commit ``d3d84bf``. Sign-off reads no
+flow script, so the flow changes of commit ``50e8d03``, which that checkout
+also holds, did not enter them.
 
 Verdicts
 ========
@@ -83,5 +85,5 @@ timing item). The scan shift of ``make signoff`` runs on the placed
 netlists; it was also run on the final databases of both levels
 (``scripts/scan_shift.py LEVEL --netlist .../6_final.odb``, PASS, 2 and 44
 chains), without timing. The R15.1
-integrator change and the flow fixes committed after ``d3d84bf`` are not part
-of this release.
+integrator change, merged after the release, and the flow fixes of commit
+``50e8d03`` are not part of this release.

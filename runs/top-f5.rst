@@ -34,8 +34,9 @@ The sign-off verdicts are:
 
 The clock-slew row had been taken out of ``signoff/pending`` before the
 run, on the guess that the leaves' flavours caused it. They do not, so the
-row went back with its cause in commit ``d3d84bf``, which changes no build
-input. ``signoff run signoff/cfr_top.toml`` on the same build then gave
+row went back with its cause in commit ``d3d84bf``. That checkout also holds
+the flow changes of commit ``50e8d03``, which sign-off does not read, and the
+build was not redone. ``signoff run signoff/cfr_top.toml`` on the same build then gave
 SIGNOFF OPEN, with the same figures (output ``build/signoff/cfr_top_open``).
 
 The figures against run top-f4 are given in the following table.

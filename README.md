@@ -12,8 +12,9 @@ the DFT window and the source contexts.
 
 **Release 1.0** is the design and flow of commit `eda9bf2`, built by one
 `make signoff` from a clean checkout with an empty build folder (runs tile-f6
-and top-f5, `runs/top-f5.rst`), with the open items of commit `d3d84bf`
-(which changes no build input). Its note is `runs/release-1.0.rst`.
+and top-f5, `runs/top-f5.rst`). Its sign-off verdicts were taken again on
+the same build with the open-items list of commit `d3d84bf`. Its note is
+`runs/release-1.0.rst`.
 
 - The tile is **signed off**: SIGNOFF PASS, also with `--release`.
 - The top is **not signed off**. Its sign-off ends SIGNOFF OPEN: setup,
@@ -25,8 +26,8 @@ and top-f5, `runs/top-f5.rst`), with the open items of commit `d3d84bf`
   26 ps at SS (see Status).
 
 Main has moved on since the release: the R15.1 integrator change (RTL) and
-three flow fixes for the open items are committed after it, and no physical
-run has been made with them (see Status).
+three flow fixes for the open items are committed after it, and no full
+physical run has been made with them (see Status).
 
 ![cfr_top after routing, run top-f5](runs/cfr_top_final.png)
 
@@ -137,7 +138,9 @@ sign-off item:
 - R13: lane 0's loop latency is 12 cycles and up to 24 behind gaps; the two
   latency goals fail.
 - R15.1: the integrator has 11 fraction bits on main since the release
-  (model, RTL, vectors, specification). Model tests, benches (top 16/16,
+  (model, RTL, vectors, specification), and a unit bench
+  (`tb/loop_filter_tb.sv`, run by the model tests) compares the loop filter
+  with the model over 100,000 random cycles. Model tests, benches (top 16/16,
   tile 6/6), coverage, mutants and the four-state reset run passed on it,
   and a fresh review found R15.4 to R15.12 (section 5 of the design review),
   of which R15.4 (no noise figure) stays open. The physical flow ran with it
