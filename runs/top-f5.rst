@@ -114,8 +114,8 @@ the top into the tiles and hold +4.0 ps at FF:
     func   slow        -26.0     25.5       -26.0       25.5          4.7        25.5
     func   fast        157.5      4.0       237.9        9.0        285.9         9.0
 
-An OpenSTA session on the routed tile, timing each input port with and
-without the SDC's derates at SS, found that the derates take 22 to 38 ps
+An OpenSTA session on the routed tile (``scripts/studies/derate_gap.tcl``),
+timing each input port with and without the SDC's derates at SS, found that the derates take 22 to 38 ps
 from the ``bc_phase`` inputs, 28 to 39 ps from ``bc_freq`` and 46 to 49 ps
 from ``link_in``. The tile's views, written by ``write_timing_model``, carry
 none of it, which accounts for the 31 ps between the top's sign-off
