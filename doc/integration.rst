@@ -441,11 +441,13 @@ flat timing of both levels   setup -26.0 ps at SS on top-to-tile        the tile
                              stage-slack check, hold +4.0 ps at FF,     paths without it
                              116.8 ps of clock skew across the levels
                              at SS
-review finding R15           loop stability limit at gear 0 near        loop gains set for the nominal input        none
-                             full-scale input                           level
+review finding R15.1         the integral step is zero for small        the integrator of release 1.0 has no        none
+                             errors, so at 34 per component gears 1     fraction bits; 11 of them are on the main
+                             to 7 correct a residual only in part or    line after the release, not yet built
+                             not at all                                 through the layout
 SRAM views                   typical only                               the kit's ``fakeram7_256x32`` (section 6)   all runs
 ===========================  =========================================  ==========================================  ===============
 
-Findings R13 and R15 are those of the *Ixworth-CFR design review*. The
+Findings R13 and R15.1 are those of the *Ixworth-CFR design review*. The
 flat timing check is the only project check of the closing run that
 failed.
