@@ -50,6 +50,7 @@ top-f4     top        sign-off    +5.4      0          -7.6       0         fail
 tile-f6    tile       sign-off    +4.7      0          +9.0       0         0      19,344     2,333.0
 top-f5     top        sign-off    +5.4      0          -7.8       0         0      39,180     4,720.8
 top-x1     top        clock tree  -65.1     n/a        n/a        n/a       n/a    n/a        n/a
+top-v2     top        sign-off    +4.6      n/a        +0.2       0         n/a    n/a        n/a
 =========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
 
 Records:
@@ -81,5 +82,6 @@ Records:
 * ``top-f4.rst``: the closing ``make signoff`` of ``ce54a39`` (runs tile-f5 and top-f4).
 * ``top-f5.rst``: the closing ``make signoff`` of ``eda9bf2`` (runs tile-f6 and top-f5), the build of release 1.0.
 * ``top-x1.rst``: the 33-bit integrator of R15.1 through the clock tree.
+* ``top-v2.rst``: the top built with port leaves sized by register count and the shift-aware flavour ECO.
 * ``release-1.0.rst``: the release note of 1.0.
 * ``latency.rst``: the loop latency of every lane from the bench's latency probes.

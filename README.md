@@ -26,8 +26,9 @@ the same build with the open-items list of commit `d3d84bf`. Its note is
   26 ps at SS (see Status).
 
 Main has moved on since the release: the R15.1 integrator change (RTL) and
-three flow fixes for the open items are committed after it, and no full
-physical run has been made with them (see Status).
+three flow fixes for the open items are committed after it. A study build
+of the top with the flow fixes (run top-v2) passed sign-off's slack and
+clock checks; no clean run has been made with either change (see Status).
 
 ![cfr_top after routing, run top-f5](runs/cfr_top_final.png)
 
@@ -117,14 +118,17 @@ sign-off item:
 
 - Clock slew at the top: one port leaf, a BUFx8 with 34 registers, gives
   70 ps at TT. Leaf sizing chose by arrival alone. Commit `50e8d03` bounds
-  each leaf size's register count; it has not been built.
+  each leaf size's register count. A study build of the top with it (run
+  top-v2, not from a clean checkout, `runs/top-v2.rst`) passed the clock and
+  slack checks of sign-off, with setup +4.6 ps and hold +0.2 ps; its
+  routing, DRC, LVS and project checks were not run.
 - Hold in shift at the top: `rst_n` reaches two CSR registers through the
   reset bypass 7.8 ps too early at FF, because their clock comes through the
   CSR clock gate 51 ps after the register that the port budgets count from.
   The flow's shift pass did not time those registers (OpenSTA passes no clock
   through a clock gate whose test enable is held). Commit `50e8d03` leaves
-  `scan_en` free there; a flavour change alone is probably too small, and a
-  hold buffer may be needed.
+  `scan_en` free there. In run top-v2 that pass saw the path at +0.7 ps and
+  took it to +4.2 ps with one slower cell.
 - Flat timing: setup -26.0 ps at SS on paths from the top into the tiles
   (T9 -25.2 ps from the NCO phase, T4 -17.4 ps from `wrap_z[29]`), hold
   +4.0 ps at FF (runs tile-f6 and top-f5). The tile's views are written by
