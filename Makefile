@@ -184,6 +184,27 @@ top-clock-offsets:
 # ----------------------------------------------------------------------------
 # Tile views for the top
 # ----------------------------------------------------------------------------
+# write_timing_model leaves the constraints' derates out of a view, and the
+# top's cell derate reaches only the view's delay arcs, not its setup and
+# hold arcs. For each corner, in a session of its own, the bare view goes to
+# cfr_tile_CORNER_model.lib, view_derates.tcl measures what the derates take
+# from each input's setup and hold slack, and derate_view.py adds that to
+# the checks in cfr_tile_CORNER.lib, the view that the top and sign-off read.
+
+TILE_VIEW_CORNERS := slow fast typical
+
+.PHONY: tile-views
+tile-views: $(call results,cfr_tile)/$(ABSTRACT_SOURCE).odb
+	set -e; for corner in $(TILE_VIEW_CORNERS); do \
+		rm -f $(call results,cfr_tile)/cfr_tile_$$corner.lib; \
+		$(call orfs,cfr_tile) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$$corner; \
+		mv $(call results,cfr_tile)/cfr_tile_$$corner.lib $(call results,cfr_tile)/cfr_tile_$${corner}_model.lib; \
+		$(call orfs,cfr_tile) run RUN_SCRIPT=$(CURDIR)/flow/cfr_tile/view_derates.tcl \
+			RUN_LOG_NAME_STEM=6_view_derates_$$corner CORNERS=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
+			VIEW_GAPS=$(call results,cfr_tile)/cfr_tile_$$corner.gaps; \
+		python3 flow/cfr_tile/derate_view.py --model $(call results,cfr_tile)/cfr_tile_$${corner}_model.lib \
+			--gaps $(call results,cfr_tile)/cfr_tile_$$corner.gaps --out $(call results,cfr_tile)/cfr_tile_$$corner.lib; \
+	done
 
 TILE_RESULTS   := $(call results,cfr_tile)
 TILE_LEF       := $(TILE_RESULTS)/cfr_tile.lef

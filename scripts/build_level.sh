@@ -40,6 +40,6 @@ fi
 make "$prefix-final" "$@"
 make "$prefix-final-image" "$@"
 if [ "$level" = cfr_tile ]; then
-  make tile-abstract ABSTRACT_SOURCE=6_final "$@"
+  make tile-views ABSTRACT_SOURCE=6_final "$@"
 fi
 echo "$hash" > "$stamp"
