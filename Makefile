@@ -202,7 +202,7 @@ tile-views: $(call results,cfr_tile)/$(ABSTRACT_SOURCE).odb
 		$(call orfs,cfr_tile) run RUN_SCRIPT=$(CURDIR)/flow/cfr_tile/view_derates.tcl \
 			RUN_LOG_NAME_STEM=6_view_derates_$$corner CORNERS=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
 			VIEW_GAPS=$(call results,cfr_tile)/cfr_tile_$$corner.gaps; \
-		python3 flow/cfr_tile/derate_view.py --model $(call results,cfr_tile)/cfr_tile_$${corner}_model.lib \
+		python3 flow/common/derate_view.py --model $(call results,cfr_tile)/cfr_tile_$${corner}_model.lib \
 			--gaps $(call results,cfr_tile)/cfr_tile_$$corner.gaps --out $(call results,cfr_tile)/cfr_tile_$$corner.lib; \
 	done
 

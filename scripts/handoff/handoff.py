@@ -206,6 +206,8 @@ def jobs(levels, out, logs):
                     "HANDOFF_LIBS": " ".join(libraries), "HANDOFF_ODB": str(level.odb),
                     "HANDOFF_SPEF": str(level.spef(corner)), "HANDOFF_SDC": str(level.sdc[0]),
                     "HANDOFF_SDC_OUT": str(logs / f"{level.design}_{corner}_read.sdc"),
+                    "HANDOFF_MODEL_OUT": str(logs / f"{level.design}_{corner}_model.lib"),
+                    "HANDOFF_GAPS_OUT": str(logs / f"{level.design}_{corner}.gaps"),
                     "HANDOFF_LIB_OUT": str(out / "lib" / f"{level.design}_{corner}.lib")}))
         planned.append(Job(
             name=f"{level.design} abstract and netlists", command=openroad("abstract.tcl"),
@@ -408,8 +410,8 @@ def handoff(options):
             expected.append(model)
             if model.is_file():
                 failures += check_timing_model(model, level.design, logs / f"{level.design}_{corner}_read.sdc")
-                entries.append((model, level.run, f"write_timing_model at {corner}, "
-                                                  f"{shown(level.spef(corner))}, {shown(level.sdc[0])}"))
+                entries.append((model, level.run, f"write_timing_model at {corner} with the derates added to "
+                                                  f"its checks, {shown(level.spef(corner))}, {shown(level.sdc[0])}"))
         logical = out / "verilog" / f"{level.design}.v"
         physical = out / "verilog" / f"{level.design}_physical.v"
         for path, source in ((out / "lef" / f"{level.design}.lef", "write_abstract_lef -bloat_occupied_layers"),

@@ -96,5 +96,19 @@ if {$unannotated} {
 # ----------------------------------------------------------------------------
 
 report_checks -path_delay max -group_path_count 1 -format end
-write_timing_model -library_name ${design}_[setting HANDOFF_CORNER] -cell_name $design [setting HANDOFF_LIB_OUT]
+write_timing_model -library_name ${design}_[setting HANDOFF_CORNER] -cell_name $design [setting HANDOFF_MODEL_OUT]
+
+# ----------------------------------------------------------------------------
+# Derates in the checks
+# ----------------------------------------------------------------------------
+
+# write_timing_model leaves set_timing_derate out, and a reader's own derate
+# reaches only the view's delay arcs, so the derates' share of each input's
+# setup and hold slack is added to its checks.
+source [file join [file dirname [info script]] .. .. flow common derate_gaps.tcl]
+lassign [derate_gaps::write [setting HANDOFF_GAPS_OUT] "$design at [setting HANDOFF_CORNER], sign-off parasitics"] \
+  count largest
+puts [format "timing_view.tcl: %d inputs, largest derate gap %.1f ps" $count $largest]
+exec python3 [file join [file dirname [info script]] .. .. flow common derate_view.py] \
+  --model [setting HANDOFF_MODEL_OUT] --gaps [setting HANDOFF_GAPS_OUT] --out [setting HANDOFF_LIB_OUT]
 puts "timing_view.tcl: wrote [setting HANDOFF_LIB_OUT]"
