@@ -51,6 +51,10 @@ tile-f6    tile       sign-off    +4.7      0          +9.0       0         0   
 top-f5     top        sign-off    +5.4      0          -7.8       0         0      39,180     4,720.8
 top-x1     top        clock tree  -65.1     n/a        n/a        n/a       n/a    n/a        n/a
 top-v2     top        sign-off    +4.6      n/a        +0.2       0         n/a    n/a        n/a
+tile-f7    tile       sign-off    +4.7      0          +9.0       0         0      19,344     2,333.0
+top-f6     top        sign-off    +5.1      0          +3.2       0         0      n/a        5,140.7
+tile-f8    tile       sign-off    +4.7      0          +9.0       0         0      19,344     2,333.0
+top-f7     top        sign-off    -0.6      -0.6       -10.1      0         0      n/a        4,754.3
 =========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
 
 Records:
@@ -83,5 +87,6 @@ Records:
 * ``top-f5.rst``: the closing ``make signoff`` of ``eda9bf2`` (runs tile-f6 and top-f5), the build of release 1.0.
 * ``top-x1.rst``: the 33-bit integrator of R15.1 through the clock tree.
 * ``top-v2.rst``: the top built with port leaves sized by register count and the shift-aware flavour ECO.
+* ``top-f6.rst``: runs top-f6 and top-f7, two closing ``make signoff`` runs, the second with the tile's views derated.
 * ``release-1.0.rst``: the release note of 1.0.
 * ``latency.rst``: the loop latency of every lane from the bench's latency probes.
