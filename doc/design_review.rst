@@ -181,8 +181,29 @@ are left out of the table.
        remove only the edge of continuous traffic, because ``P`` still
        steps behind valid samples alone. The goals on ``loop_latency_worst_cycles`` (24) and
        ``loop_latency_spread_cycles`` (12) fail and are listed as open.
+
+       A lane phase of ``P + (16 + k) * F``, which gives lane 0 the
+       frequency term as well, was checked and is not taken. Lane 0 then
+       turns from lane 15 of the group before by 16 times the new ``F``
+       less 15 times the old one, which is the false turn of R17. With this
+       rule the model gives 11 cycles on every lane in all seven probes, but
+       run ``freq_step`` turns lane 0 by 90 degrees at the first write,
+       against 5.6 for the new word. The turn acts as a derivative term in
+       lane 0's error. The linear loop with its delay, which gives the
+       limits of the specification (section 3.6) for the present rule,
+       puts the limit of G at 4.95 for gear 0 and 5.24 for gear 1, below
+       the peak of 4.2 scaled by 1.25. Gear 0 held at 68 per component on a
+       clean input, with the error sum scaled by 1.25, swings by up to
+       1,663 LSBs rms over 18 carrier phases, against 108 with the present
+       rule. A lane phase of ``P + (k + 1) * F`` keeps one ``F`` for every
+       symbol of a group, lane 0 included. By the same means it gives 11
+       cycles on every lane in all seven probes, limits within 0.2% of the
+       present ones and held figures within 15 LSBs rms of them. It needs
+       one more partial product in T9, as the rejected rule does, and has
+       not been built.
      - run ``workload``, latency probes and their figures; model test
-       ``test_latency_probes_follow_the_lane_rules``; ``make latency-report``
+       ``test_latency_probes_follow_the_lane_rules``; ``make latency-report``;
+       study ``scripts/studies/lane_term.py`` for both lane rules
    * - R14
      - The stage table puts the DFT partial sums in T6, so a per-stage report
        that counts every T6 endpoint would mix a branch outside the loop into
