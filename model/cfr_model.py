@@ -221,7 +221,9 @@ class Tile:
         self.cos, self.sin = phasor(self.ph9)
 
         # T9
-        self.ph9 = ((bc_phase + lane_id * bc_freq) & 0x3FFFFF) >> 12
+        # Lane k takes (k + 1) * F, so lane 0 takes a new F at the same edge
+        # as the other lanes (review finding R13).
+        self.ph9 = ((bc_phase + (lane_id + 1) * bc_freq) & 0x3FFFFF) >> 12
 
         # T0
         self.v0 = in_valid

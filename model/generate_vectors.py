@@ -440,10 +440,25 @@ def settle_constant(bench, quiet=40, tries=8):
     raise BenchError('%s: loop did not come to rest' % bench.name)
 
 
+# The constant of the phase steps sits at the top of the input level range.
+# At 48 per component the first correction can move a phasor by one table
+# step, which the rounding of pr_data hides for a cycle or more.
+STEP_AMPLITUDE = 68
+
+
 def measure_step(bench, degrees):
+    # The step is in T0 on line start + 3, and a phasor registered at edge e
+    # reaches pr_data at e + 2.
     start = bench.line
+    phasors = []
+
+    def watch(bench, line):
+        phasors.append([(tile.cos, tile.sin) for tile in bench.model.tiles])
+
     bench.source.rotate_constant(degrees)
+    bench.probes.append(watch)
     bench.run(40)
+    bench.probes.remove(watch)
     history = bench.pr_history
     changes = [line for line in range(start, bench.line) if history[line] != history[line - 1]]
     if len(changes) < 2:
@@ -451,10 +466,16 @@ def measure_step(bench, degrees):
     first, second = changes[0], changes[1]
     if first != start + 5:
         raise BenchError('%s: step at line %d reached pr_data at line %d' % (bench.name, start, first))
-    return {'step_line': start, 'first_change': first, 'latency': second - first}
+    moved = [start + offset for offset in range(1, len(phasors)) if phasors[offset] != phasors[offset - 1]]
+    if not moved:
+        raise BenchError('%s: step at line %d moved no phasor' % (bench.name, start))
+    if second != moved[0] + 2:
+        raise BenchError('%s: phasor change at %d hidden until %d' % (bench.name, moved[0], second))
+    return {'step_line': start, 'first_change': first, 'phasor_line': moved[0],
+            'latency': moved[0] - (start + 3)}
 
 
-def run_workload(bench):
+def run_workload(bench, step_amplitude=STEP_AMPLITUDE):
     source = bench.source
     source.offset = 330
     source.base = bench.rng.uniform(0, 2 * math.pi)
@@ -467,7 +488,7 @@ def run_workload(bench):
     bench.results['tracking_freq'] = bench.freq_history[-200:]
 
     # latency probe
-    source.set_constant(complex(48, 48))
+    source.set_constant(complex(step_amplitude, step_amplitude))
     bench.run(10)
     bench.write(ADDRESS_GEAR, 0)
     bench.write(ADDRESS_GEAR_DWELL, 0)
@@ -1079,7 +1100,7 @@ LATENCY_OFFSET = 200
 LATENCY_AMPLITUDE = 48
 
 # The turned sample is raised to the top of the input level range, where its
-# fourth powers saturate. At 48 its error can turn lane 1's phasor by less
+# fourth powers saturate. At 48 its error can turn lane 0's phasor by less
 # than one table step under gear 0's reset gain, and the rounding of pr_data
 # then hides that lane's first correction.
 LATENCY_TURNED_AMPLITUDE = 68
@@ -1220,11 +1241,11 @@ def run_latency(bench, turned_amplitude=LATENCY_TURNED_AMPLITUDE):
         turned = latency_pass(bench, traffic, sample_line, turned_amplitude)
         name = 'latency probe %d' % index
         latencies = judge_latency_probe(name, reference, turned, sample_line)
-        lane_1_line = first_departure(reference['phasors'], turned['phasors'], 1, RESET_LINES)
+        lane_0_line = first_departure(reference['phasors'], turned['phasors'], 0, RESET_LINES)
         probes.append({'sample_line': turned['start'] + sample_line, 'pattern': pattern, 'gaps': gaps,
                        'latencies': latencies,
-                       'lane_1_turn': phasor_turn(reference['phasors'], turned['phasors'],
-                                                  lane_1_line, 1)})
+                       'lane_0_turn': phasor_turn(reference['phasors'], turned['phasors'],
+                                                  lane_0_line, 0)})
     bench.results['probes'] = probes
 
 

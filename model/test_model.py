@@ -263,28 +263,25 @@ def test_loop_latency_is_the_specified_constant():
         assert step['first_change'] == step['step_line'] + 5
 
 
+def test_phase_step_check_fails_with_the_constant_at_48():
+    bench = vectors.TopBench('workload_at_48', 11)
+    with pytest.raises(vectors.BenchError, match='phasor change at 1485 hidden until 1489'):
+        vectors.run_workload(bench, 48)
+
 
 def test_latency_probes_follow_the_lane_rules():
-    # Lanes 1 to 15 take the correction at the loop latency. Lane 0 takes it
-    # one edge later, and one more for each invalid sample from the 11th on.
+    # Every lane takes the correction at the loop latency, whatever the gaps
     probes = top_run('latency').results['probes']
     assert {probe['pattern'] for probe in probes} == {'always', 'quarter'}
+    assert any(LOOP_LATENCY in probe['gaps'] for probe in probes)
     for probe in probes:
-        def valid(offset):
-            if probe['pattern'] == 'quarter':
-                return offset % 4 == 0
-            return offset not in probe['gaps']
-        skipped = 0
-        while not valid(LOOP_LATENCY + skipped):
-            skipped += 1
-        assert probe['latencies'][0] == LOOP_LATENCY + 1 + skipped
-        assert probe['latencies'][1:] == [LOOP_LATENCY] * (LANES - 1)
-    assert min(abs(probe['lane_1_turn']) for probe in probes) >= 4
+        assert probe['latencies'] == [LOOP_LATENCY] * LANES
+    assert min(abs(probe['lane_0_turn']) for probe in probes) >= 4
 
 
 def test_latency_probe_fails_with_the_turned_sample_at_48():
     bench = vectors.TopBench('latency_at_48', 23)
-    with pytest.raises(vectors.BenchError, match='lane 1 phasor change at 244 hidden until 247'):
+    with pytest.raises(vectors.BenchError, match='lane 0 phasor change at 244 hidden until 247'):
         vectors.run_latency(bench, vectors.LATENCY_AMPLITUDE)
 
 
@@ -413,9 +410,8 @@ def phasor_turns(bench):
 
 
 def test_lane_phasors_step_by_the_registered_frequency():
-    # After a FREQ write, lanes 1 to 15 of the first group at the new word
-    # step by it, and its lane 0 is still stepped from the group before by the
-    # old word. No symbol pair turns by anything else.
+    # After a FREQ write, the first group at the new word steps by it from
+    # lane 15 of the group before. No symbol pair turns by anything else.
     bench = top_run('freq_step')
     words = [0, vectors.FREQ_STEP, -vectors.FREQ_STEP]
     steps = [360.0 * word / (1 << 22) for word in words]
@@ -429,7 +425,7 @@ def test_lane_phasors_step_by_the_registered_frequency():
         assert index + 1 < len(steps), 'line %d turns %.3f degrees' % (line, turn)
         assert abs(wrapped_degrees(math.radians(turn - steps[index + 1]))) <= bound, \
             'line %d lane %d turns %.3f degrees' % (line, (lane_before + 1) % LANES, turn)
-        assert lane_before == 0
+        assert lane_before == LANES - 1
         index += 1
         used[index] += 1
         switches.append(line)
