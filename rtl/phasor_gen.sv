@@ -21,24 +21,32 @@ module phasor_gen (
     assign partial[weight] = lane_id[weight] ? 22'(frequency << weight) : '0;
   end
 
-  // Carry-save sum of the base phase and the partial products
+  // Carry-save sum of the base phase, the partial products and the frequency
+  // The frequency is a sixth term, so lane k takes (k + 1) times it and lane 0
+  // takes a new frequency at the same edge as the other lanes. Two
+  // compressors in the first level keep the tree at three levels, as T9 had
+  // with five terms.
   function automatic logic [21:0] majority(input logic [21:0] first, input logic [21:0] second, input logic [21:0] third);
     return (first & second) | (first & third) | (second & third);
   endfunction
 
-  logic [21:0] sum_one;
-  logic [21:0] carry_one;
+  logic [21:0] sum_one_a;
+  logic [21:0] carry_one_a;
+  logic [21:0] sum_one_b;
+  logic [21:0] carry_one_b;
   logic [21:0] sum_two;
   logic [21:0] carry_two;
   logic [21:0] sum_three;
   logic [21:0] carry_three;
 
-  assign sum_one     = base_phase ^ partial[0] ^ partial[1];
-  assign carry_one   = majority(base_phase, partial[0], partial[1]) << 1;
-  assign sum_two     = sum_one ^ carry_one ^ partial[2];
-  assign carry_two   = majority(sum_one, carry_one, partial[2]) << 1;
-  assign sum_three   = sum_two ^ carry_two ^ partial[3];
-  assign carry_three = majority(sum_two, carry_two, partial[3]) << 1;
+  assign sum_one_a   = base_phase ^ partial[0] ^ frequency;
+  assign carry_one_a = majority(base_phase, partial[0], frequency) << 1;
+  assign sum_one_b   = partial[1] ^ partial[2] ^ partial[3];
+  assign carry_one_b = majority(partial[1], partial[2], partial[3]) << 1;
+  assign sum_two     = sum_one_a ^ carry_one_a ^ carry_one_b;
+  assign carry_two   = majority(sum_one_a, carry_one_a, carry_one_b) << 1;
+  assign sum_three   = sum_two ^ carry_two ^ sum_one_b;
+  assign carry_three = majority(sum_two, carry_two, sum_one_b) << 1;
 
   // Prefix carries
   // Kogge-Stone levels, returning the group generate and propagate of each
