@@ -25,7 +25,7 @@ module cfr_top_tb;
   localparam int DataLatency    = InputLines + DerotatorLines;
 
   // The specification's latencies: the data path from E0 to PR, and the
-  // loop from T0 to the phasor register of lanes 1 to 15
+  // loop from T0 to the phasor register of every lane
   localparam int DataPathCycles = 4;
   localparam int LoopLatency    = 11;
 
@@ -373,7 +373,10 @@ module cfr_top_tb;
           return;
         end
 
-        // Next change carries the loop correction
+        // Next change carries the loop correction. The steps turn a constant
+        // of 68 per component, at which the first phasor to move changes
+        // pr_data at once. At 48 the rounding of pr_data hid it for up to two
+        // cycles, and the vector run now stops when a change is hidden.
         next_change = first_change + 1;
         while (next_change < segment_end && next_change <= first_change + LatencyLimit
                && !pr_data_changed[next_change])
@@ -422,19 +425,6 @@ module cfr_top_tb;
 
   function automatic bit lane_differs(input int first, input int second, input int lane);
     return pr_data_seen[first][32*lane +: 32] !== pr_data_seen[second][32*lane +: 32];
-  endfunction
-
-  // Lane 0's phasor is the base phase alone. The correction is in F from the
-  // edge before lanes 1 to 15 take it, and P steps by F at edge e only when
-  // the sample entering T0 at e+1 is valid, for use at e+2.
-  function automatic int lane0_expected(input int sample);
-    int skipped;
-
-    skipped = 0;
-    while (sample + LoopLatency + skipped < lines
-           && !stimulus[sample + LoopLatency + skipped][512])
-      skipped++;
-    return LoopLatency + 1 + skipped;
   endfunction
 
   // Offsets from the changed line of the eq lines without eq_valid, as ranges
@@ -519,13 +509,10 @@ module cfr_top_tb;
     int    data_line;
     int    loop_line;
     int    last;
-    int    latency;
-    int    expected_latency;
     int    data_cycles [Lanes];
     int    loop_cycles [Lanes];
     bit    gapped;
     string traffic;
-    string cause;
     int    overall_max;
     int    spread;
 
@@ -602,10 +589,9 @@ module cfr_top_tb;
                          second + offset, lane, data_cycles[lane], DataPathCycles));
           return;
         end
-        expected_latency = lane == 0 ? lane0_expected(second + offset) : LoopLatency;
-        if (loop_cycles[lane] != expected_latency) begin
+        if (loop_cycles[lane] != LoopLatency) begin
           fail($sformatf("latency: line %0d lane %0d: loop latency %0d cycles, the specification gives %0d",
-                         second + offset, lane, loop_cycles[lane], expected_latency));
+                         second + offset, lane, loop_cycles[lane], LoopLatency));
           return;
         end
         if (loop_cycles[lane] < lowest[lane])
@@ -622,8 +608,7 @@ module cfr_top_tb;
       return;
     end
 
-    // Against the bound of 22 cycles, constant. A miss is reported with its
-    // figure and passes the run, because the figures carry it to the goals.
+    // Figures for the goals
     overall_max = 0;
     spread = 0;
     for (int lane = 0; lane < Lanes; lane++) begin
@@ -631,13 +616,6 @@ module cfr_top_tb;
         overall_max = highest[lane];
       if (highest[lane] - lowest[lane] > spread)
         spread = highest[lane] - lowest[lane];
-      if (highest[lane] <= LatencyLimit && highest[lane] == lowest[lane])
-        continue;
-      cause = "";
-      if (lane == 0)
-        cause = "; lane 0 follows the base phase, which steps only behind a valid sample";
-      $display("LATENCY MISS lane %0d: %0d to %0d cycles over %0d probes, against at most %0d and constant%s",
-               lane, lowest[lane], highest[lane], probes, LatencyLimit, cause);
     end
     $display("FIGURE data_path_latency_cycles %0d", DataPathCycles);
     $display("FIGURE loop_latency_worst_cycles %0d", overall_max);
@@ -836,14 +814,14 @@ module cfr_top_tb;
                     + ($asin(0.7072 / size_before) + $asin(0.7072 / size_now)) * 180.0 / Pi;
 
             // The old word until the first group at the new one, whose lane 0
-            // is still stepped from the group before
+            // turns by the new word from lane 15 of the group before
             if (turn_matches(turn, step[index], bound)) begin
               used[index]++;
-            end else if (index + 1 < step.size() && lane_before == 0 && pol == 0
+            end else if (index + 1 < step.size() && lane_before == Lanes - 1 && pol == 0
                          && turn_matches(turn, step[index + 1], bound)) begin
               index++;
               used[index]++;
-              $display("freq steps: line %0d takes %.3f degrees a symbol from lane 1", line,
+              $display("freq steps: line %0d takes %.3f degrees a symbol from lane 0", line,
                        step[index]);
             end else begin
               fail($sformatf("freq steps: line %0d lane %0d pol %0d turns %.3f degrees, expected %.3f within %.3f",
