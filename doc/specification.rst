@@ -111,14 +111,11 @@ For the sample that is in T0 at edge t, stages T0 to T5 end in registers at
 edge t+n. The error sum takes two stages, T6a at edge t+6 and T6b at t+7, and
 each later stage Tn ends at edge t+n+1. The loop latency is 11 cycles. The
 correction formed from the sample in T0 at edge t is in the phasor register
-of lanes 1 to 15 at edge t+11, through the lane term ``k * F`` of T9, and
-derotates the sample in T0 at that edge. When that sample is invalid, ``I``
-and ``prop`` keep the correction and the next valid sample takes it. The bound
-is 22 cycles. Lane 0's phasor is the base phase alone, which takes the new
-frequency one edge later through the NCO step, so lane 0 is corrected at edge
-t+12 when the sample in T0 at t+11 is valid, and with the next valid sample
-otherwise. At the ports the latency is measured from the first derotated lane
-that changes, which gives 11.
+of every lane at edge t+11, through the lane term ``(k + 1) * F`` of T9, and
+derotates the sample in T0 at that edge, valid or not. When that sample is
+invalid, ``I`` and ``prop`` keep the correction and the next valid sample
+takes it. The bound is 22 cycles. At the ports the latency is measured from
+the first derotated lane that changes, which gives 11.
 
 The loop-path registers of each stage are those named in the table, and a
 stage's figure for the stage balance is the worst setup slack over them. The
@@ -152,8 +149,11 @@ T0
    ``v0 <= in_valid``, ``x <= in_data``.
 
 T9
-   The lane phase index is ``ph9 = ((bc_phase + k * bc_freq) mod 2**22) >> 12``
-   (10 bits). T9 registers it in carry-select form: both candidate sums of the
+   The lane phase index is
+   ``ph9 = ((bc_phase + (k + 1) * bc_freq) mod 2**22) >> 12`` (10 bits).
+   ``bc_freq`` is a sixth carry-save term beside ``bc_phase`` and the four
+   partial products of ``k * bc_freq``, and the tree has three levels.
+   T9 registers the index in carry-select form: both candidate sums of the
    upper 10 bits (with and without a carry from the lower 12 bits) and the
    group carries of the lower 12 bits.
 
@@ -281,11 +281,12 @@ only when that one is valid, so the phase advances only across valid samples
 and the symbols keep a continuous phase over gaps.
 
 T9 takes ``P`` and ``F`` from the same edge, and ``P`` steps behind a valid
-group by 16 times that same ``F``. Every symbol therefore turns from the one
-before it by one value of ``F``, lane 0 included. After a change of ``F``,
-lanes 1 to 15 of the first group turn by the new value while its lane 0 still
-turns by the old one from lane 15 of the group before, which is the edge of
-delay given for lane 0 in section 3.3.
+group by 16 times that same ``F``. Lane 15 of a group lies 16 ``F`` past its
+``P``, where the next valid group's ``P`` lies, and lane 0 of that group lies
+one of its own ``F`` beyond. Every symbol therefore turns from the one before it by
+one value of ``F``, lane 0 included. After a change of ``F``, every lane of
+the first group turns by the new value, lane 0 from lane 15 of the group
+before.
 
 Feedback
    ``fb_freq <= F``, ``fb_valid <= acquired`` (section 4).
@@ -340,23 +341,26 @@ of 2.5 degrees. It puts the peak at 4.8, near 20 degrees, at 68 per
 component, and at 8.0 to 8.95 between 100 and 112 per component, where G is
 also negative (about -0.16) from 12.5 to 27.5 degrees.
 
-The correction from a sample's error reaches the derotation 11 cycles later,
-and 12 cycles later on lane 0 (section 3.3). With this delay the integral term
-alone is stable up to a G of 9.5 at a ki of 6, and the proportional term alone
-up to 16 at a kp of 4. Each limit doubles with each step of its shift. The integral term
+The correction from a sample's error reaches the derotation of every lane 11
+cycles later (section 3.3). With this delay the integral term alone is stable
+up to a G of 9.6 at a ki of 6, and the proportional term alone up to 16 at a
+kp of 4. Each limit doubles with each step of its shift. The integral term
 therefore sets the limit for gears 0, 2 and 4, and the proportional term for
 the other gears. The following table gives the limit of G for each gear with
-both terms, from the linear models of the loop with this delay of both
-reviews, which agree, and its margin against the peak of 4.2.
+both terms, from a linear model of the loop with this delay, and its margin
+against the peak of 4.2. The model is that of the lane rule study of finding
+R13 (the *Ixworth-CFR design review*, section 2). The linear models of both
+reviews, which had lane 0 corrected one cycle later, agree with it to within
+0.3%.
 
 ====  ==========  ======
 gear  limit of G  margin
 ====  ==========  ======
 0     9.8         2.3
 1     13.6        3.2
-2     19.6        4.7
+2     19.7        4.7
 3     27.2        6.5
-4     39.3        9.4
+4     39.4        9.4
 5     54.4        13
 6     109         26
 7     121         29
@@ -388,6 +392,13 @@ At 15 and 30 degrees the error sum is exactly zero with ``F`` on the
 carrier, so the loop stays at rest at every scale, and the error depends
 strongly on the phase. Scaled by 4, beyond the linear limit, the loop swings
 by up to about 2,900 LSBs and stays bounded over the run.
+
+The table was made with the lane rule that corrected lane 0 one cycle after
+the other lanes. The lane rule study of finding R13 (the *Ixworth-CFR design
+review*, section 2) compares both rules over 18 carrier phases from 0 to 85
+degrees, with the carrier phase taken at the input. The worst rms is 86.9,
+109.5 and 254.6 LSBs with the present rule at scales 1, 1.25 and 2.3,
+against 85.7, 108.1 and 239.8 with the former one.
 
 The level range and these margins hold for the reset gains. Written
 ``GEAR_KP`` and ``GEAR_KI`` values keep the margin of 1.25 at the peak of 4.2
@@ -545,11 +556,13 @@ WRITE step is skipped after reset, when no source is active.
 
 A restore does not clear the errors already in the loop. The error of a
 valid sample in T0 at edge t updates ``A`` at t+8, and the restored
-frequency derotates lanes 1 to 15 of the sample in T0 at APPLY+3 and lane 0
-of the next one. The samples in T0 from APPLY-7 to APPLY+3 are therefore
-measured against the previous frequency, at least on lane 0, and their
-errors update the restored integrator at APPLY+1 to APPLY+11. To keep them
-out, ``eq_valid`` must be low for these 11 samples. When the announcement
+frequency derotates every lane of the sample in T0 at APPLY+3. The samples
+in T0 from APPLY-7 to APPLY+2 are therefore measured against the previous
+frequency, and their errors update the restored integrator at APPLY+1 to
+APPLY+10. To keep them out, ``eq_valid`` must be low for these samples and
+for the one at APPLY+3, 11 samples in all. The sample at APPLY+3 is measured
+against the restored frequency, and it is kept out to leave one sample of
+margin on the window. When the announcement
 finds the sequence in IDLE, they are the samples on the ``eq_`` pins from 5
 cycles before the cycle in which ``fr_burst`` is high to 5 cycles after it,
 and the new burst's first valid sample may follow 6 cycles after

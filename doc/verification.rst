@@ -140,10 +140,11 @@ run            content
 =============  ===============================================================
 workload       sustained traffic (``eq_valid`` always set) with a carrier
                offset, an announcement of a new source and its pull-in, then
-               tracking; then a latency probe: ``GEAR``, ``GEAR_DWELL`` and ``FREQ`` written to
-               zero, constant symbols on every lane, and three phase steps of
-               the input, each after at least 40 constant cycles; then the
-               lane latency probes of ``top_latency`` (section 2.4)
+               tracking; then a latency probe: ``GEAR``, ``GEAR_DWELL`` and
+               ``FREQ`` written to zero, constant symbols of 68 per component
+               on every lane, and three phase steps of the input, each after
+               at least 40 constant cycles; then the lane latency probes of
+               ``top_latency`` (section 2.4)
 gaps           random ``eq_valid`` gaps during tracking with a carrier offset,
                then one valid cycle in four and one in three
 freq_step      an unmodulated carrier without noise turning 5.625 degrees a
@@ -239,15 +240,20 @@ independently of the vectors:
   sustained part, and the loop latency of each phase step as the number of
   cycles from the first change of ``pr_data`` after the step to the next
   change, which must be equal for every step and at most 22, printed as
-  ``FIGURE loop_latency_cycles``;
+  ``FIGURE loop_latency_cycles``. The generator checks in the model that the
+  second change is the first phasor change of the correction. At 48 per
+  component the rounding of ``pr_data`` hid it for up to two lines, so the
+  steps hold 68 (model test
+  ``test_phase_step_check_fails_with_the_constant_at_48``);
 * in ``workload``, the data path latency and the loop latency of every lane
   from the latency probes (section 2.4);
 * in ``gaps``, that every value of ``fb_freq`` in a stretch of at least 40
   valid lines with one valid line in p (p of 2 or more) is used by a valid
   group, and that two such stretches of different p occur;
 * in ``freq_step``, that every symbol turns from the one before it by the
-  frequency word in force, with a new word first seen between lanes 0 and 1
-  of a group, and that each word is used by at least 32 groups.
+  frequency word in force, with a new word first seen between lane 15 of a
+  group and lane 0 of the next, and that each word is used by at least 32
+  groups.
 
 The group applied on ``eq_`` line M is derotated with the frequency shown on
 ``fb_freq`` on line M+2, and its error reaches ``fb_freq`` on line M+13, so a
@@ -284,13 +290,14 @@ on the first line that it can.
 The changed line is also raised from 48 to 68 per component, the top of the
 input level range, where the fourth powers saturate. No register is written,
 so the loop runs with the reset gear table and gear 0 has a proportional
-shift of 4. With the changed line at 48, the first correction turns lane 1's
-phasor by one or two table steps, and in probe 0 the rounding of ``pr_data``
-hides that step for one line, so the bench would count a latency of 12 for
-lane 1 (model test ``test_latency_probe_fails_with_the_turned_sample_at_48``).
-At 68 the first correction turns lane 1's phasor by 4 to 10 table steps over
-the seven probes, and ``test_latency_probes_follow_the_lane_rules`` requires
-at least 4.
+shift of 4. Lane 0 takes the smallest turn, one ``F`` (the *Ixworth-CFR
+functional and physical specification*, section 3.4). With the changed line
+at 48, the rounding of ``pr_data`` hides lane 0's first correction in probe 0
+for one line, so the bench would count a latency of 12 for lane 0 (model test
+``test_latency_probe_fails_with_the_turned_sample_at_48``). At 68 the first
+correction turns lane 0's phasor by 5 to 10 table steps over the seven
+probes, and ``test_latency_probes_follow_the_lane_rules`` requires at least
+4.
 
 The probes are listed in the following table, with the lines after the
 changed one that carry ``eq_valid`` low.
@@ -325,21 +332,17 @@ phasor to pr_data   2      the phasor registered at edge e derotates the sample
 ==================  =====  ====================================================
 
 The expected values are those of the *Ixworth-CFR functional and physical
-specification*, sections 3.2, 3.3 and 3.5. The data path takes 4 cycles. Lanes
-1 to 15 take 11 cycles whatever the traffic. Lane 0 takes 12 cycles plus one
-for each invalid line from line M+11 up to the next valid one, because ``P``
-steps only behind a valid sample. The run fails on any other figure, on a
-lane that does not differ twice, and when the probes lack either continuous
-or gapped traffic.
+specification*, sections 3.2, 3.3 and 3.5. The data path takes 4 cycles, and
+every lane takes 11 cycles whatever the traffic. The run fails on any other
+figure, on a lane that does not differ twice, and when the probes lack either
+continuous or gapped traffic.
 
 The run prints a ``LATENCY PROBE`` line for each probe and a ``LATENCY LANE``
 line for each lane of it, and the figures ``data_path_latency_cycles``,
 ``loop_latency_worst_cycles`` (the largest latency of any lane in any probe)
 and ``loop_latency_spread_cycles`` (the widest range of one lane over the
-probes). A lane above 22 cycles, or with more than one latency, is printed as
-a ``LATENCY MISS`` with its range. Such a miss does not fail the run when its
-figures are the specified ones. The sign-off goals of the top bound the worst
-figure at 22 and the spread at 0, and carry the miss to the verdict.
+probes). The sign-off goals of the top bound the worst figure at 22 and the
+spread at 0.
 
 ``make latency-report`` runs the workload run in Verilator and writes the
 table of every lane's latency to ``build/reports/latency.rst`` with
