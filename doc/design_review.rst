@@ -169,41 +169,56 @@ are left out of the table.
        one edge after the other lanes. Its correction arrives 12 cycles after
        its sample, and later when the next sample is invalid.
      - medium
-     - Open, a miss against the bound of 22 cycles, constant. The latency
-       probes of run ``workload`` on commit ``293d09b`` (signoff run
-       ``bench_top``, ``runs/latency.rst``) give a data path of 4 cycles
-       and 11 cycles on lanes 1 to 15 in all seven probes. Lane 0 takes 12
-       with continuous traffic and one more for each invalid sample from the
-       11th after its own, 13, 15 and 24 in the gapped probes, so its
-       latency is neither constant nor bounded while ``eq_valid`` is low.
-       The specification states this rule, and the RTL follows it. A phase
-       step from the new frequency, a 22-bit add in T8, would by reasoning
-       remove only the edge of continuous traffic, because ``P`` still
-       steps behind valid samples alone. The goals on ``loop_latency_worst_cycles`` (24) and
-       ``loop_latency_spread_cycles`` (12) fail and are listed as open.
+     - Fixed in the model, the RTL and the specification (sections 3.3 to
+       3.6 and 4.2). The lane phase is ``P + (k + 1) * F``, so every symbol of a
+       group turns from the one before it by one value of ``F``, lane 0
+       included, and every lane takes a new ``F`` at the same edge. T9 adds
+       ``F`` as a sixth carry-save term in a tree of three levels, two
+       compressors wide in the first. Its gate depth in a generic Yosys
+       mapping is 18, against 19 before, and 18 before and after without ABC
+       (``scripts/studies/t9_depth.py``). ABC's figure moved from 18 to 22
+       with the grouping of the six terms, so it shows only that the tree did
+       not deepen. No layout has been built with this T9, so its setup slack
+       is not known.
 
-       A lane phase of ``P + (16 + k) * F``, which gives lane 0 the
-       frequency term as well, was checked and is not taken. Lane 0 then
-       turns from lane 15 of the group before by 16 times the new ``F``
-       less 15 times the old one, which is the false turn of R17. With this
-       rule the model gives 11 cycles on every lane in all seven probes, but
-       run ``freq_step`` turns lane 0 by 90 degrees at the first write,
-       against 5.6 for the new word. The turn acts as a derivative term in
-       lane 0's error. The linear loop with its delay, which gives the
-       limits of the specification (section 3.6) for the present rule,
-       puts the limit of G at 4.95 for gear 0 and 5.24 for gear 1, below
-       the peak of 4.2 scaled by 1.25. Gear 0 held at 68 per component on a
-       clean input, with the error sum scaled by 1.25, swings by up to
-       1,663 LSBs rms over 18 carrier phases, against 108 with the present
-       rule. A lane phase of ``P + (k + 1) * F`` keeps one ``F`` for every
-       symbol of a group, lane 0 included. By the same means it gives 11
-       cycles on every lane in all seven probes, limits within 0.2% of the
-       present ones and held figures within 15 LSBs rms of them. It needs
-       one more partial product in T9, as the rejected rule does, and has
-       not been built.
-     - run ``workload``, latency probes and their figures; model test
-       ``test_latency_probes_follow_the_lane_rules``; ``make latency-report``;
-       study ``scripts/studies/lane_term.py`` for both lane rules
+       The latency probes of run ``workload`` (the bench check of signoff
+       run ``r13_top`` on commit ``6201da0``, and ``make latency-report`` on
+       the same RTL) give a data path of 4 cycles and 11 cycles on all 16
+       lanes in all seven probes, continuous and gapped. The goals read 11
+       for ``loop_latency_worst_cycles`` and 0 for
+       ``loop_latency_spread_cycles``. The phase steps of the same run read
+       11, 11 and 11. They now turn a constant of 68 per component, because
+       at 48 the first phasor change moved ``pr_data`` by less than its
+       rounding and the steps read 13, 11 and 12, although the phasors
+       changed at 11 in all three.
+
+       The linear loop with its delay puts the limit of G at 9.84 for gear 0
+       and within 0.3% of the former limits for every gear. Gear 0 held at
+       68 per component on a clean input swings by up to 86.9, 109.5 and
+       254.6 LSBs rms over 18 carrier phases with the error sum scaled by 1,
+       1.25 and 2.3, against 85.7, 108.1 and 239.8 with the former rule.
+       These figures are from the study's functions, run on commit
+       ``6201da0`` for both rules. The restore window of section 4.2 keeps
+       its 11 samples, of which the last is now measured against the
+       restored frequency.
+
+       A lane phase of ``P + (16 + k) * F`` also gives lane 0 the frequency
+       term and was not taken. Lane 0 then turns from lane 15 of the group
+       before by 16 times the new ``F`` less 15 times the old one, which is
+       the false turn of R17. With this rule the model gives 11 cycles on
+       every lane in all seven probes, but run ``freq_step`` turns lane 0 by
+       90 degrees at the first write, against 5.6 for the new word. The turn
+       acts as a derivative term in lane 0's error, and the linear loop puts
+       the limit of G at 4.95 for gear 0 and 5.24 for gear 1, below the peak
+       of 4.2 scaled by 1.25. Gear 0 held as above, scaled by 1.25, swings by
+       up to 1,663 LSBs rms.
+     - run ``workload``, latency probes and phase steps; model tests
+       ``test_latency_probes_follow_the_lane_rules``,
+       ``test_phase_step_check_fails_with_the_constant_at_48`` and
+       ``test_lane_phasors_step_by_the_registered_frequency``; run
+       ``freq_step``; ``make latency-report``; studies
+       ``scripts/studies/lane_term.py`` for the three lane rules and
+       ``scripts/studies/t9_depth.py``
    * - R14
      - The stage table puts the DFT partial sums in T6, so a per-stage report
        that counts every T6 endpoint would mix a branch outside the loop into
@@ -286,8 +301,8 @@ NCO. Both were checked against the specification, the model and the RTL.
        specification steps ``P`` by the ``F`` register before the edge
        (section 3.5, T8), and ``nco.sv`` and the model do the same. T9
        takes ``P`` and ``F`` from one edge, so a group and the step behind
-       it use one ``F``, and lane 0 takes a new ``F`` one edge after lanes 1
-       to 15 (section 3.3).
+       it use one ``F``. Since the fix of R13 lane 0 takes a new ``F`` at
+       the same edge as lanes 1 to 15 (section 3.5).
      - run ``freq_step`` (turn of every symbol pair, lane 0 included,
        against the written words); model test
        ``test_lane_phasors_step_by_the_registered_frequency``
@@ -372,9 +387,10 @@ of a project run.
        and the proportional term as the limit. At 68 per component the peak
        is about 4.2 (carrier phase near 25 degrees, where ``zq`` clips at
        -2048), and 3.6 is the peak near 66. With the delay of 11 cycles (12
-       on lane 0), gear 0 is stable up to a gain of 9.82, a margin of about
-       2.3. The integral term alone limits gears 0, 2 and 4 (9.5, 19 and 38),
-       below the proportional term alone (16, 32 and 64). Gear 0 held at 68
+       on lane 0 under the lane rule of that time), gear 0 is stable up to a
+       gain of 9.82, a margin of about 2.3. The integral term alone limits
+       gears 0, 2 and 4 (9.5, 19 and 38), below the proportional term alone
+       (16, 32 and 64). Gear 0 held at 68
        and 25 degrees on a clean input gives 56 LSBs rms, 155 with the error
        sum scaled by 2.3, 290 at 2.6 and a sustained limit cycle at 4 (638
        rms, peaks of 3,610). From 100 to 112 per component the peak is 7.5
@@ -385,7 +401,9 @@ of a project run.
        a gear 0 margin of 2.3. The reset table is kept. Shifts of 5 and 7
        for gear 0 would raise its margin to 4.7, but gear 2, which has them,
        settles in 451 cycles against gear 0's 211 at 48 per component on a
-       clean input, so the settling at burst start would suffer.
+       clean input, so the settling at burst start would suffer. Since the
+       fix of R13 every lane has the delay of 11 cycles, which puts gear 0's
+       limit at 9.84 and keeps its margin at 2.3.
      - run ``power_step`` at 68 per component, at the actual gain only;
        model test ``test_level_check_fails_on_the_former_gear_table``
    * - R15.3

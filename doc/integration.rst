@@ -451,3 +451,9 @@ SRAM views                   typical only                               the kit'
 Findings R13 and R15.1 are those of the *Ixworth-CFR design review*. The
 flat timing check is the only project check of the closing run that
 failed.
+
+R13 has since been fixed in the model and the RTL. Every lane takes 11
+cycles in every probe, and the two latency goals read 11 and 0 in the bench
+check of signoff run r13_top, which judged the RTL alone. T9 now takes
+``F`` as a sixth carry-save term, and no layout has been built with it, so
+the T9 figure of the flat timing row is that of the former T9.

@@ -29,6 +29,9 @@ Main has moved on since the release: the R15.1 integrator change (RTL) and
 three flow fixes for the open items are committed after it. A study build
 of the top with the flow fixes (run top-v2) passed sign-off's slack and
 clock checks; no clean run has been made with either change (see Status).
+The R13 fix, a lane phase of `P + (k + 1) * F` that gives every lane a loop
+latency of 11 cycles, is in the model, RTL and benches, and has not been
+built through the layout.
 
 ![cfr_top after routing, run top-f5](runs/cfr_top_final.png)
 
@@ -47,7 +50,7 @@ estimates, because their views are typical only.
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput | 16 symbols per cycle | 16 | bench `workload`, run top-f5 |
-| loop latency | at most 22 cycles, constant | lanes 1 to 15: 11 in every probe; lane 0: 12 with continuous traffic, 12 to 24 behind gaps (missed, R13) | bench `workload` latency probes, run top-f5, `runs/latency.rst` |
+| loop latency | at most 22 cycles, constant | release 1.0: lanes 1 to 15: 11 in every probe; lane 0: 12 with continuous traffic, 12 to 24 behind gaps (missed, R13). With the R13 fix: 11 on every lane in every probe | bench `workload` latency probes, run top-f5; with the fix, signoff run r13_top (RTL only) and `runs/latency.rst` |
 | data path latency | fixed, documented | 4 cycles in every lane and probe | bench `workload`, run top-f5 |
 | tile setup at SS | 0 | +4.7 ps | run tile-f6 (`SIGNOFF PASS`) |
 | tile hold at FF | 0 | +9.0 ps | run tile-f6 |
@@ -56,7 +59,7 @@ estimates, because their views are typical only.
 | clock slew at TT | at most 60 ps | 70.0 ps on 19 registers of one port leaf (missed) | run top-f5 |
 | port-register skew | at most 50 ps | PASS at every corner; -9.8 to +6.7 ps of the mean at SS in the flow's own extraction | run top-f5 |
 | tile clock pins | within 15 ps of target | +23.7 to +34.9 ps at SS, +5.9 to +14.1 ps at FF, routed (missed at SS) | `make top-clock-offsets`, run top-f5 |
-| stage balance | under 200 ps between loop stages, routed | spread 117.8 ps (PASS); T9 -25.2 ps and T4 -17.4 ps in flat timing | `make check-stage-slack`, runs tile-f6 and top-f5 |
+| stage balance | under 200 ps between loop stages, routed | spread 117.8 ps (PASS); T9 -25.2 ps and T4 -17.4 ps in flat timing. The T9 of the R13 fix has not been laid out | `make check-stage-slack`, runs tile-f6 and top-f5 |
 | flat timing | every path met across the levels | setup -26.0 ps at SS on paths from the top into the tiles (missed); hold +4.0 ps at FF | `make check-flat-timing`, runs tile-f6 and top-f5 |
 | fanout of loop flops | at most 16 loads after replication | PASS at both levels | `make check-fanout`, runs tile-f6 and top-f5 |
 | SLVT share | at most 32% of cells | PASS | `make check-slvt`, runs tile-f6 and top-f5 |
@@ -104,8 +107,11 @@ Closed:
 - Project checks (`make check-project`), each seen to fail on bad inputs
   (`tests/checks`): stage balance, fanout, SLVT share, utilization and
   channels and the bench figures pass on runs tile-f6 and top-f5.
-- Review finding R13 is measured in every lane under continuous and gapped
-  traffic (`make latency-report`, `runs/latency.rst`), and listed as a miss.
+- Review finding R13 is fixed in the model, RTL and benches after the
+  release: the lane phase is `P + (k + 1) * F`, and every lane takes 11
+  cycles under continuous and gapped traffic (`make latency-report`,
+  `runs/latency.rst`; goals 11 and 0 in signoff run r13_top). T9 takes `F` as
+  a sixth carry-save term and has not been laid out.
 - `make handoff` builds the hand-off views with a manifest, and the
   stage-slack report gives every loop stage per mode (`runs/stage_slack.rst`).
   For release 1.0, `make handoff RUN=top-f5 TILE_RUN=tile-f6` wrote 29
@@ -131,16 +137,15 @@ sign-off item:
   took it to +4.2 ps with one slower cell.
 - Flat timing: setup -26.0 ps at SS on paths from the top into the tiles
   (T9 -25.2 ps from the NCO phase, T4 -17.4 ps from `wrap_z[29]`), hold
-  +4.0 ps at FF (runs tile-f6 and top-f5). The tile's views are written by
-  `write_timing_model`, which leaves out `set_timing_derate`, so the top
-  times paths into the tiles without the tile's 5% derate. On the routed
-  tile of run tile-f6 the derates take 22 to 38 ps from the `bc_phase`
-  inputs and 46 to 49 ps from `link_in` (an OpenSTA session with and
-  without them). The top has to see that amount, or the tile must leave it.
+  +4.0 ps at FF (runs tile-f6 and top-f5). T9 has since taken `F` as a
+  sixth carry-save term for R13, and no layout has been built with it. The
+  tile's views are written by `write_timing_model`, which leaves out
+  `set_timing_derate`, so the top times paths into the tiles without the
+  tile's 5% derate. On the routed tile of run tile-f6 the derates take 22
+  to 38 ps from the `bc_phase` inputs and 46 to 49 ps from `link_in` (an
+  OpenSTA session with and without them). The top has to see that amount, or the tile must leave it.
 - Tile clock pins +23.7 to +34.9 ps late at SS (aim 15 ps). They are not
   trimmed, because a faster tile feed takes from the top-to-tile paths.
-- R13: lane 0's loop latency is 12 cycles and up to 24 behind gaps; the two
-  latency goals fail.
 - R15.1: the integrator has 11 fraction bits on main since the release
   (model, RTL, vectors, specification), and a unit bench
   (`tb/loop_filter_tb.sv`, run by the model tests) compares the loop filter
