@@ -25,51 +25,20 @@ the same build with the open-items list of commit `d3d84bf`. Its note is
   goals of review finding R13. Flat timing across the levels fails by
   26 ps at SS (see Status).
 
-Main has moved on since the release: the R15.1 integrator change (RTL) and
-three flow fixes for the open items are committed after it. A study build
-of the top with the flow fixes (run top-v2) passed sign-off's slack and
-clock checks; no clean run has been made with either change (see Status).
-The R13 fix, a lane phase of `P + (k + 1) * F` that gives every lane a loop
-latency of 11 cycles, is in the model, RTL and benches, and has not been
-built through the layout.
-
-![cfr_top after routing, run top-f5](runs/cfr_top_final.png)
-
-The picture shows the routed top of run top-f5: two columns of eight tiles,
-the west band with both SRAMs and the loop, DFT and register logic, and the
-power mesh over everything. The routed tile is in `runs/cfr_tile_final.png`.
-
-## Targets and results
-
-Every figure names the run that made it, and the runs are described in
-`runs/`. Runs tile-f6 and top-f5 are the closing `make signoff` of commit
-`eda9bf2`. Timing is from the sign-off command on the final layouts, with
-extracted parasitics, unless marked otherwise. Paths that touch the SRAMs are
-estimates, because their views are typical only.
-
-| target | specification | measured | source |
-|---|---|---|---|
-| throughput | 16 symbols per cycle | 16 | bench `workload`, run top-f5 |
-| loop latency | at most 22 cycles, constant | release 1.0: lanes 1 to 15: 11 in every probe; lane 0: 12 with continuous traffic, 12 to 24 behind gaps (missed, R13). With the R13 fix: 11 on every lane in every probe | bench `workload` latency probes, run top-f5; with the fix, signoff run r13_top (RTL only) and `runs/latency.rst` |
-| data path latency | fixed, documented | 4 cycles in every lane and probe | bench `workload`, run top-f5 |
-| tile setup at SS | 0 | +4.7 ps | run tile-f6 (`SIGNOFF PASS`) |
-| tile hold at FF | 0 | +9.0 ps | run tile-f6 |
-| top setup at SS | 0 | +5.4 ps | run top-f5 |
-| top hold at FF | 0 | func +4.0 ps; shift -7.8 ps on 2 endpoints (`rst_n` to `u_csr.gear_ki[28]`, `gear_kp[28]`) | run top-f5 |
-| clock slew at TT | at most 60 ps | 70.0 ps on 19 registers of one port leaf (missed) | run top-f5 |
-| port-register skew | at most 50 ps | PASS at every corner; -9.8 to +6.7 ps of the mean at SS in the flow's own extraction | run top-f5 |
-| tile clock pins | within 15 ps of target | +23.7 to +34.9 ps at SS, +5.9 to +14.1 ps at FF, routed (missed at SS) | `make top-clock-offsets`, run top-f5 |
-| stage balance | under 200 ps between loop stages, routed | spread 117.8 ps (PASS); T9 -25.2 ps and T4 -17.4 ps in flat timing. The T9 of the R13 fix has not been laid out | `make check-stage-slack`, runs tile-f6 and top-f5 |
-| flat timing | every path met across the levels | setup -26.0 ps at SS on paths from the top into the tiles (missed); hold +4.0 ps at FF | `make check-flat-timing`, runs tile-f6 and top-f5 |
-| fanout of loop flops | at most 16 loads after replication | PASS at both levels | `make check-fanout`, runs tile-f6 and top-f5 |
-| SLVT share | at most 32% of cells | PASS | `make check-slvt`, runs tile-f6 and top-f5 |
-| tile outline | 2:1, 60% utilization, at most 3,725 um2 | 85.9 x 42.9 um (3,686 um2), 69.8% final | run tile-f6 |
-| top core | 3:2, 54%, channels at most 12 um, at most 120,300 um2 | 282.1 x 422.3 um die (119,123 um2) | run top-f5 |
-| static IR drop | 1% tile, 2% top | tile 0.32%; top 1.77% | runs tile-f6, top-f5 |
-| power, bench workload at TT | none | tile 12.74 mW; top 230.1 mW with the tiles (215.5 mW of it in the tiles and SRAMs) | runs tile-f6, top-f5 |
-| routing, DRC, LVS | clean | clean at both levels | runs tile-f6, top-f5 |
-| tile size | 26,000 cells planned | 17,563 synthesized, 19,344 in the layout | run tile-f6 |
-| top size | 19,000 cells planned | 27,741 synthesized, 39,180 in the layout | run top-f5 |
+Main has moved on since the release. Two clean closing runs followed on
+2026-12-24 (`runs/top-f6.rst`), both with the R15.1 integrator and the flow
+of `50e8d03`: runs tile-f7 and top-f6 on commit `612e88d`, and runs tile-f8
+and top-f7 on commit `84bcbef`, whose tile views carry the tile's derates in
+their input checks. The tile signed off in both (SIGNOFF PASS, setup
++4.7 ps, hold +9.0 ps). The top FAILED in both: clock slew (145.9 ps in
+top-f7, 224.2 ps in top-f6, limit 60), one data slew (332.5 ps, limit 320)
+and, in top-f7, setup -0.6 ps on one tile-to-tile link and hold -10.1 ps on
+four `e0_data` to `e1_data` registers. Flat setup is -27.8 ps in top-f7
+(-109.6 ps in top-f6, on a scan path). The release 1.0 figures below stay
+the reference for the released build. The R13 fix (commit `e23bb59`), a
+lane phase of `P + (k + 1) * F` that gives every lane a loop latency of 11
+cycles, is in the model, RTL and benches, and has not been built through
+the layout.
 
 ## Status
 
@@ -122,28 +91,27 @@ Closed:
 Open, each with its figure and cause in `signoff/pending` where it is a
 sign-off item:
 
-- Clock slew at the top: one port leaf, a BUFx8 with 34 registers, gives
-  70 ps at TT. Leaf sizing chose by arrival alone. Commit `50e8d03` bounds
-  each leaf size's register count. A study build of the top with it (run
-  top-v2, not from a clean checkout, `runs/top-v2.rst`) passed the clock and
-  slack checks of sign-off, with setup +4.6 ps and hold +0.2 ps; its
-  routing, DRC, LVS and project checks were not run.
-- Hold in shift at the top: `rst_n` reaches two CSR registers through the
-  reset bypass 7.8 ps too early at FF, because their clock comes through the
-  CSR clock gate 51 ps after the register that the port budgets count from.
-  The flow's shift pass did not time those registers (OpenSTA passes no clock
-  through a clock gate whose test enable is held). Commit `50e8d03` leaves
-  `scan_en` free there. In run top-v2 that pass saw the path at +0.7 ps and
-  took it to +4.2 ps with one slower cell.
-- Flat timing: setup -26.0 ps at SS on paths from the top into the tiles
-  (T9 -25.2 ps from the NCO phase, T4 -17.4 ps from `wrap_z[29]`), hold
-  +4.0 ps at FF (runs tile-f6 and top-f5). T9 has since taken `F` as a
-  sixth carry-save term for R13, and no layout has been built with it. The
-  tile's views are written by `write_timing_model`, which leaves out
-  `set_timing_derate`, so the top times paths into the tiles without the
-  tile's 5% derate. On the routed tile of run tile-f6 the derates take 22
-  to 38 ps from the `bc_phase` inputs and 46 to 49 ps from `link_in` (an
-  OpenSTA session with and without them). The top has to see that amount, or the tile must leave it.
+- Clock slew at the top (run top-f7): the tree builder clustered register
+  `u_nco.phase[5]_rep1` with a leaf 49 um away, so its pin sees 146 ps at
+  TT. In run top-f6 a `pr_data` port leaf gave 224 ps and port skew failed
+  (69.7 ps at FF). Run top-v2 passed both with the same flow, so the leaves
+  are not steady from run to run, and no stage checks a leaf's wire after
+  the tree yet.
+- Hold at the top (run top-f7): `u_eq_bank.e0_data` to `e1_data`, 10.1 ps
+  at FF on four registers. The flavour ECO could not fix it without a setup
+  miss, and the routed stage adds no hold buffer yet. Setup -0.6 ps on one
+  tile-to-tile link and one data slew of 332.5 ps are open too. The shift
+  hold miss of release 1.0 (`rst_n` to the CSR registers) passed in both
+  new runs.
+- Flat timing: the tile's views are written by `write_timing_model`, which
+  leaves out `set_timing_derate`, so the top had timed paths into the tiles
+  without the tile's 5% derate. The tile views now carry the measured
+  derate share of each input's setup and hold slack (`make tile-views`,
+  `flow/common/derate_gaps.tcl`, `flow/common/derate_view.py`), and so do
+  the hand-off views. With them the paths into the tiles no longer lead
+  (run top-f7), but flat setup is still -27.8 ps on the tile 7 to tile 8
+  link, which sign-off reads at -0.6 ps, and flat hold is -10.1 ps on the
+  `e0_data` paths. The remaining gap on tile-to-tile paths was not measured.
 - Tile clock pins +23.7 to +34.9 ps late at SS (aim 15 ps). They are not
   trimmed, because a faster tile feed takes from the top-to-tile paths.
 - R15.1: the integrator has 11 fraction bits on main since the release
@@ -152,7 +120,7 @@ sign-off item:
   with the model over 100,000 random cycles. Model tests, benches (top 16/16,
   tile 6/6), coverage, mutants and the four-state reset run passed on it,
   and a fresh review found R15.4 to R15.12 (section 5 of the design review),
-  of which R15.4 (no noise figure) stays open. The physical flow ran with it
+  of which R15.4 (no noise figure) stays open on main. A design noise level of Es/N0 20 dB with gear jitter tables was worked out in the model on the rule before R13, and its tests fail after the R13 merge (peak 268 against 254 LSBs at gear 7, 68 per component), so it is not in the repository yet. The physical flow ran with it
   only to the clock tree (study run top-x1, T7 no worse); it is not in
   release 1.0.
 - Timing views of the SRAMs are typical only, so paths touching them are
