@@ -155,9 +155,10 @@ top-tile-clocks: $(call results,cfr_top)/4_1_cts.odb
 # port-register bands trimmed by cell flavour on them, then the last setup
 # and hold misses mended by cell flavour on the same parasitics at both
 # corners, in the flow's merged mode, then for the reset ports in shift,
-# then in the merged mode again. None of them moves a cell or a wire. It
-# starts from the router's database each time, so that a rerun gives the
-# same result.
+# then in the merged mode again. None of them moves a cell or a wire. Last,
+# route_eco.tcl adds hold buffers and slew repair where flavours could not
+# mend them, and routes the nets that they touch. It starts from the
+# router's database each time, so that a rerun gives the same result.
 top-clock-trim: $(call results,cfr_top)/5_3_fillcell.odb
 	$(call orfs,cfr_top) do-5_route
 	$(call orfs,cfr_top) run RUN_SCRIPT=$(CURDIR)/flow/cfr_top/route_extract.tcl \
@@ -170,6 +171,8 @@ top-clock-trim: $(call results,cfr_top)/5_3_fillcell.odb
 		RUN_LOG_NAME_STEM=5_4_vt_eco_shift VT_ECO_MODE=shift
 	$(call orfs,cfr_top) run RUN_SCRIPT=$(CURDIR)/flow/cfr_top/vt_eco.tcl \
 		RUN_LOG_NAME_STEM=5_4_vt_eco_after_shift
+	$(call orfs,cfr_top) run RUN_SCRIPT=$(CURDIR)/flow/cfr_top/route_eco.tcl \
+		RUN_LOG_NAME_STEM=5_4_route_eco
 
 # Tile pin and port register offsets on extracted parasitics of the routed
 # database before the trim (5_3_fillcell) and after it (5_route), one
@@ -193,6 +196,13 @@ top-clock-offsets:
 
 TILE_VIEW_CORNERS := slow fast typical
 
+# The view's checks hold for the edge of the tile's own input driver only.
+# The top delivered edges up to 643 ps to the tiles' input buffers at SS
+# (bc_dft_pol of tile 8, run top-f7), past the kit's 320 ps limit, which
+# neither the flow nor sign-off saw at a view's pin. Each data input takes
+# that limit, so that the top's repair keeps the edges within it.
+TILE_VIEW_MAX_TRANSITION := 320
+
 .PHONY: tile-views
 tile-views: $(call results,cfr_tile)/$(ABSTRACT_SOURCE).odb
 	set -e; for corner in $(TILE_VIEW_CORNERS); do \
@@ -203,7 +213,8 @@ tile-views: $(call results,cfr_tile)/$(ABSTRACT_SOURCE).odb
 			RUN_LOG_NAME_STEM=6_view_derates_$$corner CORNERS=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
 			VIEW_GAPS=$(call results,cfr_tile)/cfr_tile_$$corner.gaps; \
 		python3 flow/common/derate_view.py --model $(call results,cfr_tile)/cfr_tile_$${corner}_model.lib \
-			--gaps $(call results,cfr_tile)/cfr_tile_$$corner.gaps --out $(call results,cfr_tile)/cfr_tile_$$corner.lib; \
+			--gaps $(call results,cfr_tile)/cfr_tile_$$corner.gaps --out $(call results,cfr_tile)/cfr_tile_$$corner.lib \
+			--max-transition $(TILE_VIEW_MAX_TRANSITION); \
 	done
 
 TILE_RESULTS   := $(call results,cfr_tile)

@@ -771,10 +771,21 @@ does not use that arc.
 
 The registers of the equalizer, feedback, recovery and framer ports stand in
 three bands, along the west edge, in the vertical channel and along the east
-edge. Each band's registers are halved along the band the same number of
-times, with a leaf driver for every group of at most 40 and a buffer at every
-split, and a pad ahead of each band's root brings the band's mean to the
-mean arrival of all registers, from which the port budgets count.
+edge. Each band's registers are halved the same number of times, with a
+leaf driver for every group and a buffer at every split, and a pad ahead of
+each band's root brings the band's mean to the mean arrival of all
+registers, from which the port budgets count. A group holds at most 40
+registers. The halving goes deeper while a group spans more than 30 um and
+still holds 8 or more, and each cut falls in the widest gap of the middle
+third, because the registers stand in clusters near their data and a group
+cut by count alone spread over 180 um.
+
+A register more than 30 um from its leaf driver, on either kind of tree,
+moves to the nearest leaf of the same tree and depth when that one is 10 um
+nearer. Where there is none, it gets a driver of its own beside it, fed from
+the net that feeds its leaf, so that its stage count stays the same. A
+register that the tree builder hangs on an upper net moves to a leaf within
+30 um or gets a driver of its own on that net.
 
 The pads and drivers are set twice: after the tree on placement parasitics,
 and in a stage of their own on global-route parasitics, each time against

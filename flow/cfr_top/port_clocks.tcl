@@ -16,6 +16,7 @@ source [file join [file dirname [info script]] tile_clock_tree.tcl]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set group_limit 40
+set span_limit  30.0
 
 # Bands: the port registers stand in strips along the west edge, in the
 # vertical channel and along the east edge. A gap of more than 20 um
@@ -46,6 +47,54 @@ proc centre {sinks} {
   return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
 }
 
+# Halves of a group along its longer side. The cut goes to the widest gap
+# between neighbours in the middle third, so that a leaf does not span two
+# clusters: port registers stand where their data is, and in run top-f6 a
+# leaf cut by count alone spread over 180 um (clock slew 224 ps at TT).
+proc split_group {sinks} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width > $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set count [llength $sorted]
+  set cut [expr {$count / 2}]
+  set widest 0
+  for {set index [expr {max(1, int(ceil($count / 3.0)))}]} {$index <= min($count - 1, int($count * 2 / 3.0))} {incr index} {
+    set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$gap > $widest || ($gap == $widest && abs($index - $count / 2.0) < abs($cut - $count / 2.0))} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+}
+
+# Largest half-perimeter of a leaf's registers, in um, at a depth
+proc leaf_span {sinks levels} {
+  if {$levels == 0 || [llength $sinks] < 2} {
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+      lappend xs [lindex $sink 1]
+      lappend ys [lindex $sink 2]
+    }
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])
+                  / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  }
+  set span 0.0
+  foreach half [split_group $sinks] {
+    set span [expr {max($span, [leaf_span $half [expr {$levels - 1}]])}]
+  }
+  return $span
+}
+
 proc build_group {prefix sinks input levels path} {
   lassign [centre $sinks] x y
   if {$levels == 0} {
@@ -59,18 +108,9 @@ proc build_group {prefix sinks input levels path} {
     set node [tile_clock::add_buffer $tile_clock::node_master ${prefix}_node_$path $input $x $y]
     set input [[$node findITerm Y] getNet]
   }
-  set xs {}
-  set ys {}
-  foreach sink $sinks {
-    lappend xs [lindex $sink 1]
-    lappend ys [lindex $sink 2]
-  }
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -real -index [expr {$width > $height ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  build_group $prefix [lrange $sorted 0 [expr {$half - 1}]] $input [expr {$levels - 1}] ${path}0
-  build_group $prefix [lrange $sorted $half end] $input [expr {$levels - 1}] ${path}1
+  lassign [split_group $sinks] lower upper
+  build_group $prefix $lower $input [expr {$levels - 1}] ${path}0
+  build_group $prefix $upper $input [expr {$levels - 1}] ${path}1
 }
 
 # ----------------------------------------------------------------------------
@@ -85,6 +125,11 @@ dict for {band sinks} $bands {
   if {[llength $sinks] == 0} continue
   set prefix port_clock_$band
   set depth [expr {max(0, int(ceil(log(double([llength $sinks]) / $group_limit) / log(2))))}]
+
+  # Deeper while a leaf spans more than span_limit um and keeps 8 registers
+  while {[leaf_span $sinks $depth] > $span_limit && [llength $sinks] >= (16 << $depth)} {
+    incr depth
+  }
   lassign [centre $sinks] root_x root_y
 
   # Along the north margin to above the root, then down the band
@@ -108,7 +153,15 @@ dict for {band sinks} $bands {
   }
   set root [tile_clock::add_buffer $tile_clock::node_master ${prefix}_root $net $root_x $root_y]
   build_group $prefix $sinks [[$root findITerm Y] getNet] $depth ""
-  utl::info FLW 953 "Band $band: [llength $sinks] port registers on [expr {1 << $depth}] leaf drivers, $depth levels below the root."
+  utl::info FLW 953 [format "Band %d: %d port registers on %d leaf drivers, %d levels below the root, leaves up to %.1f um across." \
+    $band [llength $sinks] [expr {1 << $depth}] $depth [leaf_span $sinks $depth]]
+}
+
+# Outliers of a band to a nearer leaf of the same band
+dict for {band sinks} $bands {
+  set nets [lmap leaf [tile_clock::instances port_clock_${band}_leaf_*] {[$leaf findITerm Y] getNet}]
+  set moved [tile_clock::reassign_far_sinks $nets $span_limit]
+  utl::info FLW 954 "Band $band: $moved port registers moved to a nearer leaf."
 }
 
 detailed_placement

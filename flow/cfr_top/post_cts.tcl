@@ -59,47 +59,99 @@ foreach entry $::sram_clock_pins {
   utl::info FLW 912 "[$inst getName] clocked from [$best_net getName], [expr {$best_dist / 1000.0}] um from its pin."
 }
 
-# The tree builder hangs a few registers on nets of its upper levels, beside
-# the buffers of the next level: wrap_loaded read 243 ps of clock slew at TT
-# on such a net in run top-f3, against 60 ps. Each such net gets a leaf
-# buffer of its own at its registers.
+# Registers of the tree by leaf. The tree builder hangs a few registers on
+# nets of its upper levels, beside the buffers of the next level
+# (wrap_loaded read 243 ps of clock slew at TT on such a net in run top-f3),
+# and clusters a few with a far leaf (u_nco.phase[5]_rep1, 49 um from its
+# leaf driver and 146 ps of slew at TT in run top-f7). Both move to the
+# nearest leaf under the same gate. Registers on an upper net with no such
+# leaf within 30 um get a leaf buffer of their own.
 source [file join $::env(REPO_ROOT) flow cfr_top tile_clock_tree.tcl]
-set upper_sinks 0
+
+proc gate_root {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+set leaves {}
+set upper {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
   set registers {}
   set branches 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    set inst   [$iterm getInst]
-    set master [$inst getMaster]
+    set master [[$iterm getInst] getMaster]
     if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
       lappend registers $iterm
     } elseif {[string match BUF* [$master getName]]} {
-      set output [$inst findITerm Y]
+      set output [[$iterm getInst] findITerm Y]
       if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
         incr branches
       }
     }
   }
-  if {$branches == 0 || [llength $registers] == 0} continue
-  set x 0.0
-  set y 0.0
-  foreach iterm $registers {
-    lassign [[$iterm getInst] getLocation] inst_x inst_y
-    set x [expr {$x + $inst_x}]
-    set y [expr {$y + $inst_y}]
+  if {[llength $registers] == 0} continue
+  if {$branches == 0} {
+    dict lappend leaves [gate_root $net] $net
+  } else {
+    lappend upper [list $net $registers]
   }
-  set count [llength $registers]
-  set buffer [tile_clock::add_buffer BUFx4_ASAP7_75t_L clock_sink_$upper_sinks $net \
-    [expr {$x / $count}] [expr {$y / $count}] 0]
+}
+
+set upper_sinks 0
+foreach entry $upper {
+  lassign $entry net registers
+  set root [gate_root $net]
+  set orphans {}
   foreach iterm $registers {
+    if {![dict exists $leaves $root]} {
+      lappend orphans $iterm
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set best_net NULL
+    set best 1e30
+    foreach leaf [dict get $leaves $root] {
+      lassign [[$leaf getFirstOutput] getAvgXY] found leaf_x leaf_y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set best_net $leaf
+      }
+    }
+    if {$best > 30.0 * [$block getDbUnitsPerMicron]} {
+      lappend orphans $iterm
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best_net
+    utl::info FLW 917 [format "%s moved from upper net %s to leaf %s, %.1f um away." \
+      [[$iterm getInst] getName] [$net getName] [$best_net getName] [expr {$best / 1000.0}]]
+  }
+  foreach iterm $orphans {
+    lassign [[$iterm getInst] getLocation] x y
+    set buffer [tile_clock::add_buffer BUFx4_ASAP7_75t_L clock_sink_$upper_sinks $net $x $y 0]
     $iterm disconnect
     $iterm connect [[$buffer findITerm Y] getNet]
+    utl::info FLW 915 "[[$iterm getInst] getName] on [$net getName], with no leaf under the same gate within 30 um, moved behind [$buffer getName]."
+    incr upper_sinks
   }
-  utl::info FLW 915 "$count registers on [$net getName], beside $branches tree buffers, moved behind [$buffer getName]."
-  incr upper_sinks
 }
+
+set far_sinks 0
+dict for {root nets} $leaves {
+  incr far_sinks [tile_clock::reassign_far_sinks $nets 30.0]
+}
+utl::info FLW 918 "$far_sinks registers moved to a nearer leaf of the tree."
 
 # Clock arrivals exist only with the tree's propagated clocks
 set ::clock_tree_built 1

@@ -20,6 +20,7 @@ namespace eval tile_clock {
   # registers, in proportion to its drive with some margin
   variable port_leaf_loads {BUFx8_ASAP7_75t_L 24 BUFx10_ASAP7_75t_L 30 BUFx12f_ASAP7_75t_L 36}
   variable ndr          tile_clock_spaced
+  variable far_sink_count 0
 }
 
 # Insertion delay of the tile in one of its Liberty views
@@ -414,4 +415,60 @@ proc tile_clock::size_port_leaves {} {
       $leaf swapMaster [[ord::get_db] findMaster [lindex [dict get $best [$leaf getName]] 0]]
     }
   }
+}
+
+# Registers farther than limit um from their leaf driver move to the
+# nearest of the given leaf nets, where that driver is 10 um nearer. The
+# nets must hang at the same depth under the same gate, so that a moved
+# register keeps its stage count.
+proc tile_clock::reassign_far_sinks {nets limit} {
+  variable far_sink_count
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set drivers {}
+  foreach net $nets {
+    lassign [[$net getFirstOutput] getAvgXY] found x y
+    lappend drivers [list $net $x $y]
+  }
+  set moved 0
+  foreach net $nets {
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      if {$distance <= $limit} continue
+      set best_net NULL
+      set best $distance
+      foreach entry $drivers {
+        lassign $entry other other_x other_y
+        set other_distance [expr {(abs($x - $other_x) + abs($y - $other_y)) / double($dbu)}]
+        if {$other_distance < $best} {
+          set best $other_distance
+          set best_net $other
+        }
+      }
+      if {$best_net ne "NULL" && $best <= $distance - 10.0} {
+        $iterm disconnect
+        $iterm connect $best_net
+        incr moved
+        utl::info FLW 916 [format "%s moved from %s (%.1f um) to %s (%.1f um)." [[$iterm getInst] getName] \
+          [$net getName] $distance [$best_net getName] $best]
+        continue
+      }
+
+      # No leaf near: one of its own beside the register, fed from the net
+      # that feeds its leaf, so that it keeps its stage count
+      set parent [[[$net getFirstOutput] getInst] findITerm A]
+      set name far_sink_[incr far_sink_count]
+      set buffer [add_buffer BUFx4_ASAP7_75t_L $name [$parent getNet] $x $y 0]
+      $iterm disconnect
+      $iterm connect [[$buffer findITerm Y] getNet]
+      incr moved
+      utl::info FLW 919 [format "%s, %.1f um from %s and with no leaf near, moved behind %s." \
+        [[$iterm getInst] getName] $distance [$net getName] $name]
+    }
+  }
+  return $moved
 }

@@ -14,9 +14,9 @@ MODEL = CASES / "view_model.lib"
 GAPS = CASES / "view_gaps_good.txt"
 
 
-def patch(tmp_path, model=MODEL, gaps=GAPS):
+def patch(tmp_path, model=MODEL, gaps=GAPS, extra=()):
     out = tmp_path / "view.lib"
-    code, output = run([sys.executable, SCRIPT, "--model", model, "--gaps", gaps, "--out", out])
+    code, output = run([sys.executable, SCRIPT, "--model", model, "--gaps", gaps, "--out", out, *extra])
     return code, output, out
 
 
@@ -64,3 +64,39 @@ def test_bad_view_fails(tmp_path, edit, message):
     code, output, out = patch(tmp_path, model=bad)
     assert code != 0, output
     assert message in output
+
+
+def test_data_inputs_take_the_transition_limit(tmp_path):
+    code, output, out = patch(tmp_path, extra=("--max-transition", "320"))
+    assert code == 0, output
+    assert "1 transition limits added" in output
+    text = out.read_text()
+    # a[0] takes it, the clock and the output do not
+    assert re.search(r'pin\("a\[0\]"\) \{\s*direction : input;\s*max_transition : 320\.0;', text)
+    assert text.count("max_transition") == 2
+    assert values(out) == [-5.0, -14.0, 420.0, 440.0, 300.0]
+
+
+def test_no_limit_without_the_option(tmp_path):
+    code, output, out = patch(tmp_path)
+    assert code == 0, output
+    assert "max_transition" not in out.read_text()
+
+
+@pytest.mark.parametrize("edit, extra, message", [
+    (('direction : input;\n      timing', 'direction : input;\n      max_transition : 100.0;\n      timing'),
+     ("--max-transition", "320"), "pin a[0] has a max_transition already"),
+    (None, ("--max-transition", "0"), "is not positive"),
+    (None, ("--max-transition", "fast"), "invalid float value"),
+])
+def test_bad_transition_limit_fails(tmp_path, edit, extra, message):
+    model = MODEL
+    if edit is not None:
+        model = tmp_path / "model.lib"
+        text = MODEL.read_text()
+        assert edit[0] in text
+        model.write_text(text.replace(*edit, 1))
+    code, output, out = patch(tmp_path, model=model, extra=extra)
+    assert code != 0, output
+    assert message in output
+    assert not out.exists()

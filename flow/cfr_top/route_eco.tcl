@@ -1,0 +1,139 @@
+# ============================================================================
+# route_eco.tcl : hold buffers and slew repair on the routed top
+# ============================================================================
+
+# The flavour ECO moves no cell, so it cannot mend a hold miss whose launch
+# register has no setup to give (e0_data to e1_data, -10.1 ps at FF in run
+# top-f7) or a long net's slew (output4340/A, 332.5 ps at SS against 320).
+# This stage adds cells on the routed database: a buffer in front of each
+# capture pin that misses hold, and repair_design's buffers on nets over
+# the slew limit. Only the new cells are placed, and only the nets that
+# they touch are routed again.
+set ::clock_tree_built 1
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source [file join $::env(REPO_ROOT) flow cfr_top tile_clock_tree.tcl]
+
+set spef $::env(RESULTS_DIR)/trim_5_route_slow.spef
+if {![file exists $spef]} {
+  utl::error FLW 990 "No parasitics from the trim stage: $spef."
+}
+
+# Parasitics before and after the SDC, as in vt_eco.tcl, so that the port
+# budgets count from the register that sign-off picks
+proc read_parasitics {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+read_parasitics $spef
+source $::env(FLOW_SDC_FILE)
+read_parasitics $spef
+
+set block [ord::get_db_block]
+set margin 3.0
+set hold_master BUFx2_ASAP7_75t_R
+set report [format "Before: setup %.1f ps, hold %.1f ps." \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+utl::info FLW 991 $report
+
+# Every cell placed now stays where it is
+set statuses {}
+foreach inst [$block getInsts] {
+  dict set statuses [$inst getName] [$inst getPlacementStatus]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------------
+
+# Each capture pin below the margin gets up to three buffers in front of
+# it, each kept while its setup slack stays at or above the margin
+set added_pins {}
+set setup_floor [expr {min($margin, [sta::worst_slack_cmd max] * 1e12)}]
+foreach path_end [find_timing_paths -path_delay min -group_path_count 200 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+  set pin [[$path_end vertex] pin]
+  if {[$pin is_top_level_port]} continue
+  lappend added_pins [get_full_name $pin]
+}
+set hold_buffers 0
+foreach name $added_pins {
+  set pin [get_pins $name]
+  for {set stage 0} {$stage < 3} {incr stage} {
+    set before [get_property $pin slack_min]
+    if {$before >= $margin} break
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set buffer_name hold_eco_$hold_buffers
+    insert_buffer -buffer_cell $hold_master -load_pins $pin -buffer_name $buffer_name \
+      -net_name ${buffer_name}_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    set buffer [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    set buffer_name [[$buffer getInst] getName]
+    set setup [get_property $pin slack_max]
+    set after [get_property $pin slack_min]
+    if {$setup < $setup_floor || $after <= $before} {
+      utl::info FLW 994 [format "%s: buffer %d not kept (hold %+.1f to %+.1f ps, setup %+.1f ps)." \
+        $name $stage $before $after $setup]
+      tile_clock::remove_buffer [$buffer getInst]
+      break
+    }
+    incr hold_buffers
+    utl::info FLW 992 [format "%s: hold %+.1f to %+.1f ps, setup %+.1f ps, behind %s." \
+      $name $before $after $setup $buffer_name]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+
+repair_design -slew_margin 5 -cap_margin 0
+set new_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $statuses [$inst getName]]} {
+    lappend new_insts $inst
+  }
+}
+utl::info FLW 993 "[llength $new_insts] cells added, $hold_buffers of them hold buffers."
+
+# ----------------------------------------------------------------------------
+# Placement and routes of the new cells
+# ----------------------------------------------------------------------------
+
+foreach inst [$block getInsts] {
+  if {[dict exists $statuses [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $statuses [$inst getName]]} {
+    $inst setPlacementStatus [dict get $statuses [$inst getName]]
+  }
+}
+
+set touched {}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 995 "[dict size $touched] nets routed again."
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(RESULTS_DIR)/5_route.odb
