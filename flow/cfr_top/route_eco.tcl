@@ -115,11 +115,38 @@ foreach inst [$block getInsts] {
   }
 }
 
-set touched {}
+if {[llength $new_insts] == 0} {
+  utl::info FLW 997 "Nothing to mend, routed database kept as it was."
+  exit
+}
+
+# The new cells' nets, and those of their neighbours within 1.5 um. An ECO
+# route of run top-v4 stopped on DRT-1231 at a neighbour's pin that a hold
+# buffer had left without an access point, so the neighbours' signal nets
+# are routed again too.
+set boxes {}
 foreach inst $new_insts {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - 1500}] [expr {[$box yMin] - 1500}] \
+                      [expr {[$box xMax] + 1500}] [expr {[$box yMax] + 1500}]]
+}
+set touched {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set near [expr {[lsearch -exact $new_insts $inst] >= 0}]
+  foreach area $boxes {
+    if {$near} break
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      set near 1
+    }
+  }
+  if {!$near} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getSigType] eq "CLOCK" && [lsearch -exact $new_insts $inst] < 0} continue
     dict set touched [$net getName] $net
   }
 }
@@ -131,8 +158,13 @@ foreach net [dict values $touched] {
 }
 utl::info FLW 995 "[dict size $touched] nets routed again."
 
+# A route that stops leaves the database of the flavour ECO in place, and
+# sign-off then shows the misses that this stage was to mend
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt -verbose 1
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt -verbose 1} message]} {
+  utl::warn FLW 998 "ECO route stopped ($message), routed database kept as it was before this stage."
+  exit
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
