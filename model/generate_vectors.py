@@ -116,6 +116,47 @@ class SymbolSource:
         return valid, lanes
 
 
+class QpskSource:
+    # QPSK on both polarizations at one carrier, every sample valid. With
+    # es_n0 in dB, complex Gaussian noise is added ahead of the input
+    # rounding from a generator of its own, so the symbols and carrier of a
+    # seed do not depend on the noise.
+    def __init__(self, seed, amplitude, offset, es_n0=None):
+        self.rng = random.Random(seed)
+        self.noise = random.Random('noise %d' % seed)
+        self.amplitude = amplitude
+        self.offset = offset
+        self.es_n0 = es_n0
+        self.base = self.rng.uniform(0, 2 * math.pi)
+
+    def sigma(self):
+        # Es/N0 is 2 A**2 over 2 sigma**2, sigma per component
+        if self.es_n0 is None:
+            return 0.0
+        return self.amplitude * 10 ** (-self.es_n0 / 20)
+
+    def next(self):
+        step = 2 * math.pi * self.offset / (1 << 22)
+        sigma = self.sigma()
+        gauss = self.noise.gauss
+        words = []
+        for lane in range(LANES):
+            carrier = cmath.exp(1j * (self.base + step * lane))
+            signs = self.rng.getrandbits(4)
+            values = []
+            for bit in range(4):
+                values.append(self.amplitude if (signs >> bit) & 1 else -self.amplitude)
+            x = complex(values[0], values[1]) * carrier
+            y = complex(values[2], values[3]) * carrier
+            if sigma:
+                x += complex(gauss(0.0, sigma), gauss(0.0, sigma))
+                y += complex(gauss(0.0, sigma), gauss(0.0, sigma))
+            words.append(pack_sample(sat(round(x.real), 8), sat(round(x.imag), 8),
+                                     sat(round(y.real), 8), sat(round(y.imag), 8)))
+        self.base = math.fmod(self.base + 16 * step, 2 * math.pi)
+        return 1, words
+
+
 # ----------------------------------------------------------------------------
 # Register-port host
 # ----------------------------------------------------------------------------

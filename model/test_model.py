@@ -21,7 +21,7 @@ from cfr_model import (DEFAULT_DFT_BINS, GEAR_KI_RESET, GEAR_KP_RESET, CfrTop, T
                        LOOP_LATENCY, ADDRESS_ID, ADDRESS_CONTROL,
                        ADDRESS_GEAR_DWELL, ADDRESS_GEAR_KP, ADDRESS_GEAR_KI, ADDRESS_FREEZE,
                        ADDRESS_FREQ, ADDRESS_GEAR, ADDRESS_CTX_INDEX, ADDRESS_CTX_DATA,
-                       FRACTION_BITS, FRACTION_HALF, integrator_step, pack_sample, to_signed,
+                       FRACTION_BITS, FRACTION_HALF, integrator_step, to_signed,
                        to_unsigned)
 
 
@@ -578,37 +578,30 @@ STEP = 384
 MEAN_SPAN = 256
 
 
-class CleanSource:
-    # QPSK without noise, both polarizations on one carrier
-    def __init__(self, seed, amplitude, offset):
-        self.rng = random.Random(seed)
-        self.amplitude = amplitude
-        self.offset = offset
-        self.base = self.rng.uniform(0, 2 * math.pi)
-
-    def next(self):
-        step = 2 * math.pi * self.offset / (1 << 22)
-        words = []
-        for lane in range(LANES):
-            carrier = cmath.exp(1j * (self.base + step * lane))
-            signs = self.rng.getrandbits(4)
-            values = []
-            for bit in range(4):
-                component = self.amplitude if (signs >> bit) & 1 else -self.amplitude
-                values.append(component)
-            x = complex(values[0], values[1]) * carrier
-            y = complex(values[2], values[3]) * carrier
-            words.append(pack_sample(sat(round(x.real), 8), sat(round(x.imag), 8),
-                                     sat(round(y.real), 8), sat(round(y.imag), 8)))
-        self.base = math.fmod(self.base + 16 * step, 2 * math.pi)
-        return 1, words
-
-
-def clean_bench(name, seed, amplitude, offset):
+def qpsk_bench(name, seed, amplitude, offset, es_n0=None):
     bench = vectors.TopBench(name, seed)
-    bench.source = CleanSource(seed, amplitude, offset)
+    bench.source = vectors.QpskSource(seed, amplitude, offset, es_n0)
     bench.power_on()
     return bench
+
+
+@pytest.mark.parametrize('amplitude, es_n0', [(34, 20), (48, 10), (48, 20)])
+def test_noise_gives_the_requested_es_n0(amplitude, es_n0):
+    # Measured against the clean source of the same seed, which carries the
+    # same symbols and carrier
+    clean = vectors.QpskSource(7, amplitude, 3000)
+    noisy = vectors.QpskSource(7, amplitude, 3000, es_n0)
+    signal = noise = 0.0
+    for _ in range(2000):
+        for clean_word, noisy_word in zip(clean.next()[1], noisy.next()[1]):
+            for reference, sample in zip(unpack_sample(clean_word), unpack_sample(noisy_word)):
+                signal += reference * reference
+                noise += (sample - reference) ** 2
+    assert abs(10 * math.log10(signal / noise) - es_n0) < 0.1
+
+    first = vectors.QpskSource(7, amplitude, 3000, es_n0)
+    second = vectors.QpskSource(7, amplitude, 3000, es_n0)
+    assert [first.next() for _ in range(20)] == [second.next() for _ in range(20)]
 
 
 def decay_cycles(amplitude, gear):
@@ -644,7 +637,7 @@ def assert_decay(measured, start, expected):
 
 def step_with_gear_held(amplitude, gear):
     offset = 180
-    bench = clean_bench('step_%d_%d' % (amplitude, gear), 60 + gear, amplitude, offset)
+    bench = qpsk_bench('step_%d_%d' % (amplitude, gear), 60 + gear, amplitude, offset)
     bench.write(ADDRESS_GEAR_DWELL, 0)
     bench.write(ADDRESS_GEAR, gear)
     bench.write(ADDRESS_FREQ, offset + STEP)
@@ -671,7 +664,7 @@ def gear_7_restore(amplitude):
     # the step, at gear 7
     stored = 180
     offset = stored + STEP
-    bench = clean_bench('restore_%d' % amplitude, 70, amplitude, offset)
+    bench = qpsk_bench('restore_%d' % amplitude, 70, amplitude, offset)
     bench.write(ADDRESS_CTX_INDEX, 0x5C)
     bench.write(ADDRESS_CTX_DATA, 1 << 31 | 7 << 22 | stored)
     bench.wait_host()
@@ -700,7 +693,7 @@ def pullin_at_34():
     # Bin 1 is the nearest to a residual of 192, and its load leaves -64
     amplitude = 34
     offset = 192
-    bench = clean_bench('pullin_34', 71, amplitude, offset)
+    bench = qpsk_bench('pullin_34', 71, amplitude, offset)
     start = bench.line
     bench.write(ADDRESS_FREQ, 0, on_start=lambda b, line: b.announce(0x2C, line + 7))
     bench.wait_host()
