@@ -604,9 +604,9 @@ def test_noise_gives_the_requested_es_n0(amplitude, es_n0):
     assert [first.next() for _ in range(20)] == [second.next() for _ in range(20)]
 
 
-def decay_cycles(amplitude, gear):
+def decay_cycles(amplitude, gear, gains=LOOP_GAIN):
     # Time constant of a residual under the gear's integral and proportional terms
-    gain = LOOP_GAIN[amplitude]
+    gain = gains[amplitude]
     kp = (GEAR_KP_RESET >> (4 * gear)) & 0xF
     ki = (GEAR_KI_RESET >> (4 * gear)) & 0xF
     return (1 << ki) * (1 + gain / (1 << kp)) / gain
@@ -635,9 +635,10 @@ def assert_decay(measured, start, expected):
         'residual %.1f LSBs against %.1f' % (measured, expected)
 
 
-def step_with_gear_held(amplitude, gear):
+def step_with_gear_held(amplitude, gear, es_n0=None, seed=None):
     offset = 180
-    bench = qpsk_bench('step_%d_%d' % (amplitude, gear), 60 + gear, amplitude, offset)
+    seed = 60 + gear if seed is None else seed
+    bench = qpsk_bench('step_%d_%d' % (amplitude, gear), seed, amplitude, offset, es_n0)
     bench.write(ADDRESS_GEAR_DWELL, 0)
     bench.write(ADDRESS_GEAR, gear)
     bench.write(ADDRESS_FREQ, offset + STEP)
@@ -659,12 +660,12 @@ def test_step_settles_with_gear_held(amplitude, gear):
     assert_decay(measured, STEP, expected)
 
 
-def gear_7_restore(amplitude):
+def gear_7_restore(amplitude, es_n0=None, seed=70):
     # The context word holds the frequency of a source that has since moved by
     # the step, at gear 7
     stored = 180
     offset = stored + STEP
-    bench = qpsk_bench('restore_%d' % amplitude, 70, amplitude, offset)
+    bench = qpsk_bench('restore_%d' % amplitude, seed, amplitude, offset, es_n0)
     bench.write(ADDRESS_CTX_INDEX, 0x5C)
     bench.write(ADDRESS_CTX_DATA, 1 << 31 | 7 << 22 | stored)
     bench.wait_host()
@@ -689,17 +690,17 @@ def test_gear_7_restore_corrects_a_moved_source(amplitude):
 PULLIN_TAIL = 16384
 
 
-def pullin_at_34():
+def pullin_at_34(es_n0=None, seed=71):
     # Bin 1 is the nearest to a residual of 192, and its load leaves -64
     amplitude = 34
     offset = 192
-    bench = qpsk_bench('pullin_34', 71, amplitude, offset)
+    bench = qpsk_bench('pullin_34', seed, amplitude, offset, es_n0)
     start = bench.line
     bench.write(ADDRESS_FREQ, 0, on_start=lambda b, line: b.announce(0x2C, line + 7))
     bench.wait_host()
     bench.run_until(lambda b: b.first_event_line('dft_load', start) is not None, 1500, 'DFT load')
     load_line = bench.first_event_line('dft_load', start)
-    assert bench.integrator_history[load_line] == 128
+    loaded = bench.integrator_history[load_line]
     bench.run_until(lambda b: b.model.gear == 7, 8 * bench.model.gear_dwell + 100, 'gear 7')
     end = bench.line + PULLIN_TAIL
     bench.run(end - bench.line)
@@ -707,14 +708,58 @@ def pullin_at_34():
     assert len(steps) == 7 and bench.model.gear_dwell == 256
     stretches = [(line + 1, decay_cycles(amplitude, gear))
                  for gear, line in enumerate([load_line] + steps)]
-    start_residual = bench.integrator_history[load_line] - offset
-    return mean_residual(bench, offset, end), expected_residual(start_residual, stretches, end)
+    start_residual = loaded - offset
+    return mean_residual(bench, offset, end), expected_residual(start_residual, stretches, end), loaded
 
 
 def test_pullin_residual_at_34_keeps_settling_through_the_gears():
-    measured, expected = pullin_at_34()
+    measured, expected, loaded = pullin_at_34()
+    assert loaded == 128
     assert_decay(measured, 64, expected)
     assert abs(measured) < 0.6 * 64
+
+
+# ----------------------------------------------------------------------------
+# Noise
+# ----------------------------------------------------------------------------
+
+# Carrier of the gear-held runs, and the loop gain that sets their lengths,
+# at 68 per component its mean over the carrier phase
+NOISE_CARRIER = 10000
+NOISE_LOOP_GAIN = {34: 0.039, 48: 0.63, 68: 2.0}
+NOISE_SETTLE = 4096
+NOISE_WINDOW = 8192
+
+
+def held_cycles(amplitude, gear):
+    # Settling and window lengths of a gear-held run, each at least two time
+    # constants of the gear's linear loop
+    span = 2 * decay_cycles(amplitude, gear, NOISE_LOOP_GAIN)
+    return max(NOISE_SETTLE, int(span)), max(NOISE_WINDOW, int(span))
+
+
+def gear_held_errors(amplitude, gear, es_n0, seed, settle, window):
+    # F less the carrier over the window after settle cycles, with the gear
+    # held and F started on the carrier, and the freezes after the start
+    bench = qpsk_bench('held_%d_%d' % (amplitude, gear), seed, amplitude, NOISE_CARRIER, es_n0)
+    bench.write(ADDRESS_GEAR_DWELL, 0)
+    bench.write(ADDRESS_GEAR, gear)
+    bench.write(ADDRESS_FREQ, NOISE_CARRIER)
+    bench.wait_host()
+    start = bench.events['freq_write'][-1] + 1
+    first = start + settle
+    bench.run(first + window - bench.line)
+    assert bench.freq_history[start] == NOISE_CARRIER
+    assert bench.model.gear == gear
+    trips = [line for line in bench.events.get('trip', []) if line >= start]
+    return [freq - NOISE_CARRIER for freq in bench.freq_history[first:first + window]], trips
+
+
+def jitter(errors):
+    # rms, peak and mean of F less the carrier
+    count = len(errors)
+    return (math.sqrt(sum(error * error for error in errors) / count),
+            max(abs(error) for error in errors), sum(errors) / count)
 
 
 # Every rounding mode and clamp of the integral step, in the RTL against the
