@@ -444,14 +444,127 @@ is at 192 LSBs and the held frequency at 0. The DFT loads 128, which leaves
 -64 LSBs, and after the default ``GEAR_DWELL`` of 256 through gears 0 to 6
 and 16,384 cycles at gear 7 the residual is -31.5 LSBs (linear loop -30.9).
 
-Every settling figure of this section is for a clean input, on which the
-QPSK data cancels exactly in the fourth power. A figure of merit under noise,
-the design noise level with the rms of ``F`` of each gear at it, is not yet
-given, and no settling with noise has been run with the fraction bits. In
-the models of the review of the integrator change (*Ixworth-CFR design
-review*, section 5), noise adds jitter to ``F`` that can exceed both the
-residuals above and the 64-LSB accuracy of the DFT. Even on a clean input, gear 0 at 68 per component holds
-``F`` only within about 85 LSBs rms (table above).
+Every settling figure above is for a clean input, on which the QPSK data
+cancels exactly in the fourth power. With noise the error sum carries a
+random part, and ``F`` jitters about the carrier. Noise is given as the ratio
+Es/N0 of the symbol energy to the noise density in each polarization. It is
+complex Gaussian and is added to the symbols before they are rounded and
+saturated to 8 bits.
+
+The design noise level is an Es/N0 of 20 dB. It is the lowest level of the
+sweep of 8 to 25 dB below at which gear 7, in which the sequencer ends and whose integrator
+a context word stores, holds ``F`` within the 64-LSB accuracy of a DFT load
+in rms at every input level from 34 to 68 per component. At 15 dB gear 7
+holds ``F`` only within 121 LSBs rms at 48 per component and 134 at 68.
+
+Each figure of the following two tables is from runs of
+``model/noise_table.py held`` over seeds 1 to 5, with the carrier at 10,000
+LSBs, ``GEAR_DWELL`` zero and ``FREQ`` written to the carrier, so that ``F``
+starts on it. The gear is held for a settling time of two time constants of
+the linear loop, at least 4,096 cycles, and the run is measured over a window
+of the same two time constants, at least 8,192 cycles. The time constants
+take G as 0.039, 0.63 and 2.0 at 34, 48 and 68 per component. Each entry is
+the rms of ``F`` less the carrier over the five windows, with the largest
+magnitude in any of them in parentheses, in LSBs. No run froze the loop.
+
+The following table gives the figure of each gear at the design level.
+
+====  ========  ===========  ===========
+gear  34        48           68
+====  ========  ===========  ===========
+0     69 (238)  312 (1,230)  625 (2,362)
+1     39 (148)  251 (1,061)  589 (2,228)
+2     42 (126)  191 (724)    304 (1,165)
+3     26 (93)   152 (637)    283 (1,100)
+4     23 (77)   129 (518)    148 (625)
+5     19 (59)   100 (433)    137 (539)
+6     10 (36)   68 (271)     70 (275)
+7     11 (35)   43 (162)     61 (254)
+====  ========  ===========  ===========
+
+At the design level gears 0 to 6 jitter by more than the 64 LSBs of a DFT
+load at 48 and 68 per component, and so does gear 0 at 34. Gear 0 at 48
+holds ``F`` within 312 LSBs rms, about five times that accuracy. No level of
+the sweep brings every gear within 64 LSBs. At 25 dB gears 0 to 2 still
+exceed it at 48 per component (118, 100 and 70 LSBs) and gears 0 to 5 at 68
+(92 to 441 LSBs), where gear 0 jitters by 85 LSBs rms even on a clean input
+(table above). The early gears are passed within the default dwell of 1,792
+loop updates, so their jitter lasts only that long after a DFT load, but a
+gear held at 0 to 6 by a ``GEAR_DWELL`` of zero keeps it.
+
+The following table gives the figure of each gear at 48 per component over
+the sweep, which the script also prints for 34 and 68. The design level lies
+well above the noise of a QPSK receiver near its FEC threshold, about 8 to
+10 dB, where gear 7 holds ``F`` only within 450 to 640 LSBs rms and gear 0
+within 2,200 to 3,400. The jitter is the noise of the fourth-power error sum
+passed by the gains of each gear, and the design is not changed for it.
+
+====  ==============  =============  =============  ===========  ===========  =========
+gear  8 dB            10 dB          12 dB          15 dB        20 dB        25 dB
+====  ==============  =============  =============  ===========  ===========  =========
+0     3,389 (14,040)  2,215 (9,463)  1,486 (6,583)  830 (3,515)  312 (1,230)  118 (496)
+1     2,548 (10,981)  1,701 (7,581)  1,156 (5,142)  648 (2,992)  251 (1,061)  100 (433)
+2     2,299 (8,974)   1,463 (6,478)  1,000 (4,494)  541 (2,469)  191 (724)    70 (280)
+3     1,969 (7,760)   1,104 (5,177)  765 (3,483)    415 (1,926)  152 (637)    57 (237)
+4     1,686 (6,809)   1,139 (4,757)  704 (2,799)    366 (1,659)  129 (518)    44 (174)
+5     1,384 (4,941)   878 (3,511)    530 (2,153)    270 (1,257)  100 (433)    34 (134)
+6     1,026 (3,018)   615 (2,075)    369 (1,462)    199 (793)    68 (271)     24 (95)
+7     639 (1,936)     453 (1,436)    249 (844)      121 (446)    43 (162)     17 (66)
+====  ==============  =============  =============  ===========  ===========  =========
+
+The noise does not bias the loop. The mean of ``F`` less the carrier over the
+five windows is within 10 LSBs of zero for every gear and level at the design
+level, and within 120 LSBs at 48 per component down to 10 dB, against an rms
+of 453 LSBs or more there.
+
+The following table gives the cases of this section with noise at the design
+level, from ``model/noise_table.py cases --es-n0 20`` over seeds 1 to 5,
+which set the symbols, the noise and the carrier phase. Each case is set up
+as its clean model test, and its residual is the same 256-cycle mean. The
+linear loop is that of the clean tables, and the mean, lowest and highest
+are taken over the seeds. The pull-in loaded 128 (bin +1) with every seed.
+
+=======  =====  ====  ======  ======  ======  =======
+case     level  gear  linear  mean    lowest  highest
+=======  =====  ====  ======  ======  ======  =======
+step     34     0     2.9     -20.9   -96.8   27.4
+step     34     1     33.1    16.7    -32.6   51.7
+step     34     2     33.0    22.5    -26.3   56.9
+step     34     3     112.6   106.7   71.8    138.1
+step     34     4     112.5   104.7   78.8    128.0
+step     34     5     207.9   204.3   185.0   221.0
+step     34     6     282.5   278.8   264.4   289.8
+step     34     7     329.4   327.9   320.3   334.9
+step     48     0     0.0     177.7   -98.9   491.8
+step     48     1     0.0     117.8   -88.6   447.2
+step     48     2     0.0     113.5   -95.3   435.2
+step     48     3     0.0     72.0    -100.3  365.1
+step     48     4     0.0     79.2    -92.5   359.2
+step     48     5     3.1     43.3    -98.1   239.2
+step     48     6     33.9    47.6    -48.7   163.6
+step     48     7     114.0   119.2   52.8    177.1
+restore  34     7     -329.4  -328.8  -337.2  -321.5
+restore  48     7     -114.0  -106.9  -159.5  -44.8
+pullin   34     7     -30.9   -33.5   -53.5   -14.0
+=======  =====  ====  ======  ======  ======  =======
+
+At 34 per component every case and seed lies within twice the rms of its
+gear of the linear loop. At 48 the step of gears 0 to 5 has settled long before the
+mean is taken, and one 256-cycle mean lies up to 492 LSBs from zero, so a
+single noisy run cannot show that settling. Gear 7 decays as the linear loop
+does. In every gear 7 case and seed the residual differs from the linear
+loop by less than 5% of the starting residual plus 4 LSBs plus twice the rms
+of gear 7 at the level in the first table.
+
+The model tests repeat part of these runs with seed 1 and check them against
+the two tables of the design level.
+``test_gear_jitter_at_the_design_noise_level`` holds every gear at 48 per
+component, gear 0 at 34 and gears 0 and 7 at 68, and measures the first
+4,096 cycles of the window. Each rms must lie between 0.7 and 1.25 times the
+figure of the first table, and each peak must not exceed it.
+``test_gear_7_cases_at_the_design_noise_level`` runs the step of gear 7 at
+48 per component, both restores and the pull-in, which must load bin +1. Each
+residual must lie within the bound of the previous paragraph.
 
 3.7 Power monitor and freeze
 ----------------------------

@@ -201,7 +201,11 @@ model alone, on a clean input, by the model tests named in section 3.6 of the
 *Ixworth-CFR functional and physical specification*. Each residual must lie
 within 5% of its starting value and 4 LSBs of the linear loop. The bench has
 no run for them, because it already has the twelve runs that the sign-off
-allows. The model test ``test_rtl_integrator_matches_the_model`` runs
+allows. With noise at the design noise level, the jitter of each gear held
+and the gear 7 cases are judged in the model alone by the model tests named
+in the same section, against its tables and with the margins it gives. The
+small noise of the bench runs, 2 per component at amplitude 48, is an Es/N0
+of 27.6 dB. The model test ``test_rtl_integrator_matches_the_model`` runs
 ``loop_filter`` alone in Verilator (``tb/loop_filter_tb.sv``) for 100,000
 cycles of random error sums, ``FREQ`` writes, gears and ``GEAR_KI`` tables,
 and compares the integrator with its fraction in every cycle with the model.

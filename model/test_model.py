@@ -762,6 +762,67 @@ def jitter(errors):
             max(abs(error) for error in errors), sum(errors) / count)
 
 
+def stated_noise_figures():
+    # Design noise level, and the rms and peak of each gear held at it by level
+    with open(os.path.join(vectors.REPOSITORY, 'doc', 'specification.rst')) as handle:
+        section = handle.read().split('3.6 Gear sequencer')[1].split('3.7 Power monitor')[0]
+    es_n0 = int(re.search(r'The design noise level is an Es/N0 of (\d+) dB', section).group(1))
+    rows = re.findall(r'^(\d)' + r'\s+([\d,]+) \(([\d,]+)\)' * 3 + r'$', section, re.M)
+    assert [int(row[0]) for row in rows] == list(range(8))
+    figures = {}
+    for row in rows:
+        values = [int(field.replace(',', '')) for field in row[1:]]
+        for index, amplitude in enumerate(sorted(NOISE_LOOP_GAIN)):
+            figures[amplitude, int(row[0])] = values[2 * index], values[2 * index + 1]
+    return es_n0, figures
+
+
+# Seed 1 is one of the table's, and its run is measured over the first half of
+# the table's window. The margins are about the pooled figure of five seeds.
+NOISE_CHECK_SEED = 1
+NOISE_CHECK_WINDOW = 4096
+NOISE_RMS_MARGIN = (0.7, 1.25)
+
+
+@pytest.mark.parametrize('amplitude, gear', [(48, gear) for gear in range(8)] + [(34, 0), (68, 0), (68, 7)])
+def test_gear_jitter_at_the_design_noise_level(amplitude, gear):
+    es_n0, figures = stated_noise_figures()
+    stated_rms, stated_peak = figures[amplitude, gear]
+    settle, window = held_cycles(amplitude, gear)
+    assert window >= NOISE_CHECK_WINDOW
+    errors, trips = gear_held_errors(amplitude, gear, es_n0, NOISE_CHECK_SEED, settle, NOISE_CHECK_WINDOW)
+    rms, peak, _ = jitter(errors)
+    assert trips == []
+    low, high = NOISE_RMS_MARGIN
+    assert low * stated_rms <= rms <= high * stated_rms, \
+        'rms %.1f LSBs against %d stated' % (rms, stated_rms)
+    assert peak <= stated_peak, 'peak %d LSBs against %d stated' % (peak, stated_peak)
+
+
+def assert_decay_with_noise(measured, start, expected, rms):
+    # The clean bound widened by twice the rms of F of the gear
+    assert abs(measured - expected) <= 0.05 * abs(start) + 4 + 2 * rms, \
+        'residual %.1f LSBs against %.1f' % (measured, expected)
+
+
+@pytest.mark.parametrize('case', ['step_48', 'restore_34', 'restore_48', 'pullin_34'])
+def test_gear_7_cases_at_the_design_noise_level(case):
+    es_n0, figures = stated_noise_figures()
+    kind, amplitude = case.split('_')
+    amplitude = int(amplitude)
+    rms = figures[amplitude, 7][0]
+    if kind == 'step':
+        measured, expected = step_with_gear_held(amplitude, 7, es_n0, NOISE_CHECK_SEED)
+        assert_decay_with_noise(measured, STEP, expected, rms)
+    elif kind == 'restore':
+        measured, expected = gear_7_restore(amplitude, es_n0, NOISE_CHECK_SEED)
+        assert_decay_with_noise(measured, STEP, expected, rms)
+    else:
+        measured, expected, loaded = pullin_at_34(es_n0, NOISE_CHECK_SEED)
+        assert loaded == 128
+        assert_decay_with_noise(measured, 64, expected, rms)
+
+
 # Every rounding mode and clamp of the integral step, in the RTL against the
 # model: loop_filter alone under random inputs, all 16 shifts included
 LOOP_FILTER_CYCLES = 100000
