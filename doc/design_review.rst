@@ -343,7 +343,7 @@ of a project run.
        vectors, in which the integrator carries its fraction through every
        loop update, and run ``power_step`` judges the level range at 34 and
        68. No bench run holds a gear through a 384-LSB step, and settling
-       with noise has not been rerun (R15.4). Gear 0 at 68 per component
+       with noise is run in the model only (R15.4). Gear 0 at 68 per component
        has been rerun only outside the model tests (R15.5). No layout has
        been built with the wider T7 adder, so its setup slack is not known.
    * - R15.2
@@ -439,14 +439,33 @@ table.
        jitter by more than the 64-LSB accuracy of the DFT, and by more than
        the step at 48 to 68 per component.
      - medium
-     - Open. The specification (section 3.6) now states that every settling
-       figure is for a clean input and that a figure of merit under noise is
-       not yet given. The design noise level, the rms of ``F`` of each gear
-       at it and runs of the step and pull-in tests with noise over several
-       seeds are still to be given. In the review's models the jitter
-       comes mainly from the proportional term and the detector, not from
-       the change.
-     - none
+     - Fixed in the specification (section 3.6), and the design is not
+       changed. The model's stimulus adds complex Gaussian noise at a given
+       Es/N0 before the input rounding. Runs of ``model/noise_table.py``
+       held each gear on the carrier at 34, 48 and 68 per component, at 8,
+       10, 12, 15, 20 and 25 dB, over seeds 1 to 5 (720 runs, 1 h 43 min),
+       and reproduce the review's figures at 48: 830, 366 and 121 LSBs rms
+       for gears 0, 4 and 7 at 15 dB, and 312, 129 and 43 at 20 dB. The
+       design noise level is 20 dB, the lowest of the sweep at which gear 7
+       holds ``F`` within the 64 LSBs of a DFT load at every level (11, 43
+       and 61 LSBs rms at 34, 48 and 68). The specification gives every
+       gear's rms and peak at it, and the step, restore and pull-in cases
+       with noise over the five seeds, in which gear 7 follows the linear
+       loop and the pull-in loads bin +1 each time. The jitter stays, and
+       the specification says so. At 20 dB gears 0 to 6 exceed 64 LSBs at
+       48 and 68 per component (gear 0 312 and 625), no level up to 25 dB
+       brings every gear within it, and at 8 to 10 dB, near a QPSK
+       receiver's FEC threshold, gear 7 holds ``F`` only within 453 to 639
+       LSBs at 48. No offset was found. The gear-held means are within 10
+       LSBs of zero at 20 dB and within 120 at 48 per component at 10 dB. At 12 dB the step
+       cases at 48 give five-seed means of +91 to +673 LSBs for gears 0 to
+       5, but single seeds range from -665 to +2,480, which is the jitter
+       of those gears and not a bias.
+     - model tests ``test_gear_jitter_at_the_design_noise_level`` (seed 1,
+       every gear at 48, gear 0 at 34, gears 0 and 7 at 68),
+       ``test_gear_7_cases_at_the_design_noise_level`` and
+       ``test_noise_gives_the_requested_es_n0``; runs of
+       ``model/noise_table.py held`` and ``cases`` at 20 and 12 dB
    * - R15.5
      - Gear 0 held at 68 per component and 25 degrees, clean input. Section
        3.6 gave 56 LSBs rms in one paragraph and 79 (peaks of 301) in

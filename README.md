@@ -147,7 +147,9 @@ sign-off item:
   with the model over 100,000 random cycles. Model tests, benches (top 16/16,
   tile 6/6), coverage, mutants and the four-state reset run passed on it,
   and a fresh review found R15.4 to R15.12 (section 5 of the design review),
-  of which R15.4 (no noise figure) stays open. The physical flow ran with it
+  of which R15.4 is answered in the model: the design noise level is an
+  Es/N0 of 20 dB, where gear 7 holds F within 11 to 61 LSBs rms and gears 0
+  to 6 jitter by up to 625 (`model/noise_table.py`). The physical flow ran with it
   only to the clock tree (study run top-x1, T7 no worse); it is not in
   release 1.0.
 - Timing views of the SRAMs are typical only, so paths touching them are
