@@ -466,12 +466,13 @@ The design noise level is an Es/N0 of 20 dB. It is the lowest level of the
 sweep of 8 to 25 dB below at which gear 7, in which the sequencer ends and whose integrator
 a context word stores, holds ``F`` within the 64-LSB accuracy of a DFT load
 in rms at every input level from 34 to 68 per component. At 15 dB gear 7
-holds ``F`` only within 121 LSBs rms at 48 per component and 134 at 68.
+holds ``F`` only within 137 LSBs rms at 48 per component and 142 at 68.
 
 Each figure of the following two tables is from runs of
-``model/noise_table.py held`` over seeds 1 to 5, with the carrier at 10,000
-LSBs, ``GEAR_DWELL`` zero and ``FREQ`` written to the carrier, so that ``F``
-starts on it. The gear is held for a settling time of two time constants of
+``model/noise_table.py held`` over seeds 1 to 5, on the lane phase
+``P + (k + 1) * F`` of section 3.3, with the carrier at 10,000 LSBs,
+``GEAR_DWELL`` zero and ``FREQ`` written to the carrier, so that ``F`` starts
+on it. The gear is held for a settling time of two time constants of
 the linear loop, at least 4,096 cycles, and the run is measured over a window
 of the same two time constants, at least 8,192 cycles. The time constants
 take G as 0.039, 0.63 and 2.0 at 34, 48 and 68 per component. Each entry is
@@ -483,22 +484,22 @@ The following table gives the figure of each gear at the design level.
 ====  ========  ===========  ===========
 gear  34        48           68
 ====  ========  ===========  ===========
-0     69 (238)  312 (1,230)  625 (2,362)
-1     39 (148)  251 (1,061)  589 (2,228)
-2     42 (126)  191 (724)    304 (1,165)
-3     26 (93)   152 (637)    283 (1,100)
-4     23 (77)   129 (518)    148 (625)
-5     19 (59)   100 (433)    137 (539)
-6     10 (36)   68 (271)     70 (275)
-7     11 (35)   43 (162)     61 (254)
+0     68 (231)  310 (1,169)  628 (2,436)
+1     41 (145)  251 (1,011)  588 (2,111)
+2     39 (118)  194 (765)    309 (1,212)
+3     26 (86)   151 (608)    280 (1,059)
+4     23 (75)   129 (542)    149 (572)
+5     20 (61)   99 (416)     139 (532)
+6     10 (32)   68 (268)     69 (286)
+7     12 (40)   44 (170)     61 (268)
 ====  ========  ===========  ===========
 
 At the design level gears 0 to 6 jitter by more than the 64 LSBs of a DFT
 load at 48 and 68 per component, and so does gear 0 at 34. Gear 0 at 48
-holds ``F`` within 312 LSBs rms, about five times that accuracy. No level of
+holds ``F`` within 310 LSBs rms, about five times that accuracy. No level of
 the sweep brings every gear within 64 LSBs. At 25 dB gears 0 to 2 still
 exceed it at 48 per component (118, 100 and 70 LSBs) and gears 0 to 5 at 68
-(92 to 441 LSBs), where gear 0 jitters by 85 LSBs rms even on a clean input
+(93 to 444 LSBs), where gear 0 jitters by 85 LSBs rms even on a clean input
 (table above). The early gears are passed within the default dwell of 1,792
 loop updates, so their jitter lasts only that long after a DFT load, but a
 gear held at 0 to 6 by a ``GEAR_DWELL`` of zero keeps it.
@@ -506,27 +507,27 @@ gear held at 0 to 6 by a ``GEAR_DWELL`` of zero keeps it.
 The following table gives the figure of each gear at 48 per component over
 the sweep, which the script also prints for 34 and 68. The design level lies
 well above the noise of a QPSK receiver near its FEC threshold, about 8 to
-10 dB, where gear 7 holds ``F`` only within 450 to 640 LSBs rms and gear 0
-within 2,200 to 3,400. The jitter is the noise of the fourth-power error sum
+10 dB, where gear 7 holds ``F`` only within 447 to 622 LSBs rms and gear 0
+within 2,194 to 3,403. The jitter is the noise of the fourth-power error sum
 passed by the gains of each gear, and the design is not changed for it.
 
 ====  ==============  =============  =============  ===========  ===========  =========
 gear  8 dB            10 dB          12 dB          15 dB        20 dB        25 dB
 ====  ==============  =============  =============  ===========  ===========  =========
-0     3,389 (14,040)  2,215 (9,463)  1,486 (6,583)  830 (3,515)  312 (1,230)  118 (496)
-1     2,548 (10,981)  1,701 (7,581)  1,156 (5,142)  648 (2,992)  251 (1,061)  100 (433)
-2     2,299 (8,974)   1,463 (6,478)  1,000 (4,494)  541 (2,469)  191 (724)    70 (280)
-3     1,969 (7,760)   1,104 (5,177)  765 (3,483)    415 (1,926)  152 (637)    57 (237)
-4     1,686 (6,809)   1,139 (4,757)  704 (2,799)    366 (1,659)  129 (518)    44 (174)
-5     1,384 (4,941)   878 (3,511)    530 (2,153)    270 (1,257)  100 (433)    34 (134)
-6     1,026 (3,018)   615 (2,075)    369 (1,462)    199 (793)    68 (271)     24 (95)
-7     639 (1,936)     453 (1,436)    249 (844)      121 (446)    43 (162)     17 (66)
+0     3,403 (14,427)  2,194 (9,442)  1,472 (6,153)  830 (3,560)  310 (1,169)  118 (485)
+1     2,581 (11,728)  1,659 (7,658)  1,147 (5,447)  657 (2,906)  251 (1,011)  100 (399)
+2     2,445 (10,108)  1,558 (6,912)  974 (4,471)    530 (2,249)  194 (765)    70 (284)
+3     1,918 (7,542)   1,167 (5,527)  766 (3,384)    421 (2,045)  151 (608)    57 (240)
+4     1,772 (6,757)   1,062 (4,589)  707 (3,161)    370 (1,675)  129 (542)    44 (176)
+5     1,483 (5,499)   938 (3,874)    530 (2,256)    286 (1,345)  99 (416)     35 (139)
+6     1,026 (2,990)   644 (2,115)    416 (1,447)    185 (766)    68 (268)     23 (86)
+7     622 (1,782)     447 (1,404)    274 (895)      137 (446)    44 (170)     17 (62)
 ====  ==============  =============  =============  ===========  ===========  =========
 
 The noise does not bias the loop. The mean of ``F`` less the carrier over the
-five windows is within 10 LSBs of zero for every gear and level at the design
+five windows is within 8 LSBs of zero for every gear and level at the design
 level, and within 120 LSBs at 48 per component down to 10 dB, against an rms
-of 453 LSBs or more there.
+of 447 LSBs or more at 10 dB.
 
 The following table gives the cases of this section with noise at the design
 level, from ``model/noise_table.py cases --es-n0 20`` over seeds 1 to 5,
@@ -538,30 +539,30 @@ are taken over the seeds. The pull-in loaded 128 (bin +1) with every seed.
 =======  =====  ====  ======  ======  ======  =======
 case     level  gear  linear  mean    lowest  highest
 =======  =====  ====  ======  ======  ======  =======
-step     34     0     2.9     -20.9   -96.8   27.4
-step     34     1     33.1    16.7    -32.6   51.7
-step     34     2     33.0    22.5    -26.3   56.9
-step     34     3     112.6   106.7   71.8    138.1
-step     34     4     112.5   104.7   78.8    128.0
-step     34     5     207.9   204.3   185.0   221.0
-step     34     6     282.5   278.8   264.4   289.8
-step     34     7     329.4   327.9   320.3   334.9
-step     48     0     0.0     177.7   -98.9   491.8
-step     48     1     0.0     117.8   -88.6   447.2
-step     48     2     0.0     113.5   -95.3   435.2
-step     48     3     0.0     72.0    -100.3  365.1
-step     48     4     0.0     79.2    -92.5   359.2
-step     48     5     3.1     43.3    -98.1   239.2
-step     48     6     33.9    47.6    -48.7   163.6
-step     48     7     114.0   119.2   52.8    177.1
-restore  34     7     -329.4  -328.8  -337.2  -321.5
-restore  48     7     -114.0  -106.9  -159.5  -44.8
-pullin   34     7     -30.9   -33.5   -53.5   -14.0
+step     34     0     2.9     -21.9   -90.0   31.1
+step     34     1     33.1    20.6    -29.1   62.7
+step     34     2     33.0    20.2    -39.5   52.2
+step     34     3     112.6   106.2   74.3    134.3
+step     34     4     112.5   106.1   77.6    127.2
+step     34     5     207.9   203.1   181.7   224.1
+step     34     6     282.5   281.2   268.6   292.4
+step     34     7     329.4   327.2   319.4   334.3
+step     48     0     0.0     178.5   -74.9   483.5
+step     48     1     0.0     122.9   -66.4   445.7
+step     48     2     0.0     120.5   -95.4   434.5
+step     48     3     0.0     63.2    -115.9  371.9
+step     48     4     0.0     69.6    -116.5  364.7
+step     48     5     3.1     27.3    -123.0  237.7
+step     48     6     33.9    47.0    -54.9   144.2
+step     48     7     114.0   118.7   55.3    176.5
+restore  34     7     -329.4  -329.3  -337.9  -324.0
+restore  48     7     -114.0  -109.4  -158.7  -48.9
+pullin   34     7     -30.9   -33.1   -48.0   -20.9
 =======  =====  ====  ======  ======  ======  =======
 
 At 34 per component every case and seed lies within twice the rms of its
 gear of the linear loop. At 48 the step of gears 0 to 5 has settled long before the
-mean is taken, and one 256-cycle mean lies up to 492 LSBs from zero, so a
+mean is taken, and one 256-cycle mean lies up to 484 LSBs from zero, so a
 single noisy run cannot show that settling. Gear 7 decays as the linear loop
 does. In every gear 7 case and seed the residual differs from the linear
 loop by less than 5% of the starting residual plus 4 LSBs plus twice the rms
