@@ -482,24 +482,27 @@ table.
        changed. The model's stimulus adds complex Gaussian noise at a given
        Es/N0 before the input rounding. Runs of ``model/noise_table.py``
        held each gear on the carrier at 34, 48 and 68 per component, at 8,
-       10, 12, 15, 20 and 25 dB, over seeds 1 to 5 (720 runs, 1 h 43 min),
-       and reproduce the review's figures at 48: 830, 366 and 121 LSBs rms
-       for gears 0, 4 and 7 at 15 dB, and 312, 129 and 43 at 20 dB. The
-       design noise level is 20 dB, the lowest of the sweep at which gear 7
-       holds ``F`` within the 64 LSBs of a DFT load at every level (11, 43
-       and 61 LSBs rms at 34, 48 and 68). The specification gives every
-       gear's rms and peak at it, and the step, restore and pull-in cases
-       with noise over the five seeds, in which gear 7 follows the linear
-       loop and the pull-in loads bin +1 each time. The jitter stays, and
-       the specification says so. At 20 dB gears 0 to 6 exceed 64 LSBs at
-       48 and 68 per component (gear 0 312 and 625), no level up to 25 dB
-       brings every gear within it, and at 8 to 10 dB, near a QPSK
-       receiver's FEC threshold, gear 7 holds ``F`` only within 453 to 639
-       LSBs at 48. No offset was found. The gear-held means are within 10
-       LSBs of zero at 20 dB and within 120 at 48 per component at 10 dB. At 12 dB the step
-       cases at 48 give five-seed means of +91 to +673 LSBs for gears 0 to
-       5, but single seeds range from -665 to +2,480, which is the jitter
-       of those gears and not a bias.
+       10, 12, 15, 20 and 25 dB, over seeds 1 to 5 (720 runs, 2 h 3 min),
+       with the lane phase ``P + (k + 1) * F`` of R13. At 48 they give 830,
+       370 and 137 LSBs rms for gears 0, 4 and 7 at 15 dB, and 310, 129 and
+       44 at 20 dB. Gears 0 and 4 reproduce the review's figures within 4%,
+       but gear 7 lies 11% and 10% above them, and its five seeds spread
+       from 105 to 196 LSBs at 15 dB. The design noise level is 20 dB, the
+       lowest of the sweep at which gear 7 holds ``F`` within the 64 LSBs
+       of a DFT load at every level (12, 44 and 61 LSBs rms at 34, 48 and
+       68). The specification gives every gear's rms and peak at it, and
+       the step, restore and pull-in cases with noise over the five seeds,
+       in which gear 7 follows the linear loop and the pull-in loads bin +1
+       each time. The jitter stays, and the specification says so. At 20 dB
+       gears 0 to 6 exceed 64 LSBs at 48 and 68 per component (gear 0 310
+       and 628), no level up to 25 dB brings every gear within it, and at 8
+       to 10 dB, near a QPSK receiver's FEC threshold, gear 7 holds ``F``
+       only within 447 to 622 LSBs at 48. No offset was found. The
+       gear-held means are within 8 LSBs of zero at 20 dB and within 120 at
+       48 per component at 10 dB. At 12 dB the step cases at 48 give
+       five-seed means of +48 to +841 LSBs for gears 0 to 5, but single
+       seeds range from -588 to +2,649, which is the jitter of those gears
+       and not a bias.
      - model tests ``test_gear_jitter_at_the_design_noise_level`` (seed 1,
        every gear at 48, gear 0 at 34, gears 0 and 7 at 68),
        ``test_gear_7_cases_at_the_design_noise_level`` and

@@ -121,10 +121,10 @@ sign-off item:
   tile 6/6), coverage, mutants and the four-state reset run passed on it,
   and a fresh review found R15.4 to R15.12 (section 5 of the design review),
   of which R15.4 is answered in the model: the design noise level is an
-  Es/N0 of 20 dB, where gear 7 holds F within 11 to 61 LSBs rms and gears 0
-  to 6 jitter by up to 625 (`model/noise_table.py`). The physical flow ran with it
-  only to the clock tree (study run top-x1, T7 no worse); it is not in
-  release 1.0.
+  Es/N0 of 20 dB, where gear 7 holds F within 12 to 61 LSBs rms and gears 0
+  to 6 jitter by up to 628, on the lane rule of R13 (`model/noise_table.py`).
+  The physical flow ran with it only to the clock tree (study run top-x1, T7
+  no worse); it is not in release 1.0.
 - Timing views of the SRAMs are typical only, so paths touching them are
   estimates.
 
