@@ -21,7 +21,7 @@ from cfr_model import (DEFAULT_DFT_BINS, GEAR_KI_RESET, GEAR_KP_RESET, CfrTop, T
                        LOOP_LATENCY, ADDRESS_ID, ADDRESS_CONTROL,
                        ADDRESS_GEAR_DWELL, ADDRESS_GEAR_KP, ADDRESS_GEAR_KI, ADDRESS_FREEZE,
                        ADDRESS_FREQ, ADDRESS_GEAR, ADDRESS_CTX_INDEX, ADDRESS_CTX_DATA,
-                       FRACTION_BITS, FRACTION_HALF, integrator_step, pack_sample, to_signed,
+                       FRACTION_BITS, FRACTION_HALF, integrator_step, to_signed,
                        to_unsigned)
 
 
@@ -574,42 +574,35 @@ STEP = 384
 MEAN_SPAN = 256
 
 
-class CleanSource:
-    # QPSK without noise, both polarizations on one carrier
-    def __init__(self, seed, amplitude, offset):
-        self.rng = random.Random(seed)
-        self.amplitude = amplitude
-        self.offset = offset
-        self.base = self.rng.uniform(0, 2 * math.pi)
-
-    def next(self):
-        step = 2 * math.pi * self.offset / (1 << 22)
-        words = []
-        for lane in range(LANES):
-            carrier = cmath.exp(1j * (self.base + step * lane))
-            signs = self.rng.getrandbits(4)
-            values = []
-            for bit in range(4):
-                component = self.amplitude if (signs >> bit) & 1 else -self.amplitude
-                values.append(component)
-            x = complex(values[0], values[1]) * carrier
-            y = complex(values[2], values[3]) * carrier
-            words.append(pack_sample(sat(round(x.real), 8), sat(round(x.imag), 8),
-                                     sat(round(y.real), 8), sat(round(y.imag), 8)))
-        self.base = math.fmod(self.base + 16 * step, 2 * math.pi)
-        return 1, words
-
-
-def clean_bench(name, seed, amplitude, offset):
+def qpsk_bench(name, seed, amplitude, offset, es_n0=None):
     bench = vectors.TopBench(name, seed)
-    bench.source = CleanSource(seed, amplitude, offset)
+    bench.source = vectors.QpskSource(seed, amplitude, offset, es_n0)
     bench.power_on()
     return bench
 
 
-def decay_cycles(amplitude, gear):
+@pytest.mark.parametrize('amplitude, es_n0', [(34, 20), (48, 10), (48, 20)])
+def test_noise_gives_the_requested_es_n0(amplitude, es_n0):
+    # Measured against the clean source of the same seed, which carries the
+    # same symbols and carrier
+    clean = vectors.QpskSource(7, amplitude, 3000)
+    noisy = vectors.QpskSource(7, amplitude, 3000, es_n0)
+    signal = noise = 0.0
+    for _ in range(2000):
+        for clean_word, noisy_word in zip(clean.next()[1], noisy.next()[1]):
+            for reference, sample in zip(unpack_sample(clean_word), unpack_sample(noisy_word)):
+                signal += reference * reference
+                noise += (sample - reference) ** 2
+    assert abs(10 * math.log10(signal / noise) - es_n0) < 0.1
+
+    first = vectors.QpskSource(7, amplitude, 3000, es_n0)
+    second = vectors.QpskSource(7, amplitude, 3000, es_n0)
+    assert [first.next() for _ in range(20)] == [second.next() for _ in range(20)]
+
+
+def decay_cycles(amplitude, gear, gains=LOOP_GAIN):
     # Time constant of a residual under the gear's integral and proportional terms
-    gain = LOOP_GAIN[amplitude]
+    gain = gains[amplitude]
     kp = (GEAR_KP_RESET >> (4 * gear)) & 0xF
     ki = (GEAR_KI_RESET >> (4 * gear)) & 0xF
     return (1 << ki) * (1 + gain / (1 << kp)) / gain
@@ -638,9 +631,10 @@ def assert_decay(measured, start, expected):
         'residual %.1f LSBs against %.1f' % (measured, expected)
 
 
-def step_with_gear_held(amplitude, gear):
+def step_with_gear_held(amplitude, gear, es_n0=None, seed=None):
     offset = 180
-    bench = clean_bench('step_%d_%d' % (amplitude, gear), 60 + gear, amplitude, offset)
+    seed = 60 + gear if seed is None else seed
+    bench = qpsk_bench('step_%d_%d' % (amplitude, gear), seed, amplitude, offset, es_n0)
     bench.write(ADDRESS_GEAR_DWELL, 0)
     bench.write(ADDRESS_GEAR, gear)
     bench.write(ADDRESS_FREQ, offset + STEP)
@@ -662,12 +656,12 @@ def test_step_settles_with_gear_held(amplitude, gear):
     assert_decay(measured, STEP, expected)
 
 
-def gear_7_restore(amplitude):
+def gear_7_restore(amplitude, es_n0=None, seed=70):
     # The context word holds the frequency of a source that has since moved by
     # the step, at gear 7
     stored = 180
     offset = stored + STEP
-    bench = clean_bench('restore_%d' % amplitude, 70, amplitude, offset)
+    bench = qpsk_bench('restore_%d' % amplitude, seed, amplitude, offset, es_n0)
     bench.write(ADDRESS_CTX_INDEX, 0x5C)
     bench.write(ADDRESS_CTX_DATA, 1 << 31 | 7 << 22 | stored)
     bench.wait_host()
@@ -692,17 +686,17 @@ def test_gear_7_restore_corrects_a_moved_source(amplitude):
 PULLIN_TAIL = 16384
 
 
-def pullin_at_34():
+def pullin_at_34(es_n0=None, seed=71):
     # Bin 1 is the nearest to a residual of 192, and its load leaves -64
     amplitude = 34
     offset = 192
-    bench = clean_bench('pullin_34', 71, amplitude, offset)
+    bench = qpsk_bench('pullin_34', seed, amplitude, offset, es_n0)
     start = bench.line
     bench.write(ADDRESS_FREQ, 0, on_start=lambda b, line: b.announce(0x2C, line + 7))
     bench.wait_host()
     bench.run_until(lambda b: b.first_event_line('dft_load', start) is not None, 1500, 'DFT load')
     load_line = bench.first_event_line('dft_load', start)
-    assert bench.integrator_history[load_line] == 128
+    loaded = bench.integrator_history[load_line]
     bench.run_until(lambda b: b.model.gear == 7, 8 * bench.model.gear_dwell + 100, 'gear 7')
     end = bench.line + PULLIN_TAIL
     bench.run(end - bench.line)
@@ -710,14 +704,119 @@ def pullin_at_34():
     assert len(steps) == 7 and bench.model.gear_dwell == 256
     stretches = [(line + 1, decay_cycles(amplitude, gear))
                  for gear, line in enumerate([load_line] + steps)]
-    start_residual = bench.integrator_history[load_line] - offset
-    return mean_residual(bench, offset, end), expected_residual(start_residual, stretches, end)
+    start_residual = loaded - offset
+    return mean_residual(bench, offset, end), expected_residual(start_residual, stretches, end), loaded
 
 
 def test_pullin_residual_at_34_keeps_settling_through_the_gears():
-    measured, expected = pullin_at_34()
+    measured, expected, loaded = pullin_at_34()
+    assert loaded == 128
     assert_decay(measured, 64, expected)
     assert abs(measured) < 0.6 * 64
+
+
+# ----------------------------------------------------------------------------
+# Noise
+# ----------------------------------------------------------------------------
+
+# Carrier of the gear-held runs, and the loop gain that sets their lengths,
+# at 68 per component its mean over the carrier phase
+NOISE_CARRIER = 10000
+NOISE_LOOP_GAIN = {34: 0.039, 48: 0.63, 68: 2.0}
+NOISE_SETTLE = 4096
+NOISE_WINDOW = 8192
+
+
+def held_cycles(amplitude, gear):
+    # Settling and window lengths of a gear-held run, each at least two time
+    # constants of the gear's linear loop
+    span = 2 * decay_cycles(amplitude, gear, NOISE_LOOP_GAIN)
+    return max(NOISE_SETTLE, int(span)), max(NOISE_WINDOW, int(span))
+
+
+def gear_held_errors(amplitude, gear, es_n0, seed, settle, window):
+    # F less the carrier over the window after settle cycles, with the gear
+    # held and F started on the carrier, and the freezes after the start
+    bench = qpsk_bench('held_%d_%d' % (amplitude, gear), seed, amplitude, NOISE_CARRIER, es_n0)
+    bench.write(ADDRESS_GEAR_DWELL, 0)
+    bench.write(ADDRESS_GEAR, gear)
+    bench.write(ADDRESS_FREQ, NOISE_CARRIER)
+    bench.wait_host()
+    start = bench.events['freq_write'][-1] + 1
+    first = start + settle
+    bench.run(first + window - bench.line)
+    assert bench.freq_history[start] == NOISE_CARRIER
+    assert bench.model.gear == gear
+    trips = [line for line in bench.events.get('trip', []) if line >= start]
+    return [freq - NOISE_CARRIER for freq in bench.freq_history[first:first + window]], trips
+
+
+def jitter(errors):
+    # rms, peak and mean of F less the carrier
+    count = len(errors)
+    return (math.sqrt(sum(error * error for error in errors) / count),
+            max(abs(error) for error in errors), sum(errors) / count)
+
+
+def stated_noise_figures():
+    # Design noise level, and the rms and peak of each gear held at it by level
+    with open(os.path.join(vectors.REPOSITORY, 'doc', 'specification.rst')) as handle:
+        section = handle.read().split('3.6 Gear sequencer')[1].split('3.7 Power monitor')[0]
+    es_n0 = int(re.search(r'The design noise level is an Es/N0 of (\d+) dB', section).group(1))
+    rows = re.findall(r'^(\d)' + r'\s+([\d,]+) \(([\d,]+)\)' * 3 + r'$', section, re.M)
+    assert [int(row[0]) for row in rows] == list(range(8))
+    figures = {}
+    for row in rows:
+        values = [int(field.replace(',', '')) for field in row[1:]]
+        for index, amplitude in enumerate(sorted(NOISE_LOOP_GAIN)):
+            figures[amplitude, int(row[0])] = values[2 * index], values[2 * index + 1]
+    return es_n0, figures
+
+
+# Seed 1 is one of the table's, and its run is measured over the first half of
+# the table's window. The margins are about the pooled figure of five seeds.
+NOISE_CHECK_SEED = 1
+NOISE_CHECK_WINDOW = 4096
+NOISE_RMS_MARGIN = (0.7, 1.25)
+
+
+@pytest.mark.parametrize('amplitude, gear', [(48, gear) for gear in range(8)] + [(34, 0), (68, 0), (68, 7)])
+def test_gear_jitter_at_the_design_noise_level(amplitude, gear):
+    es_n0, figures = stated_noise_figures()
+    stated_rms, stated_peak = figures[amplitude, gear]
+    settle, window = held_cycles(amplitude, gear)
+    assert window >= NOISE_CHECK_WINDOW
+    errors, trips = gear_held_errors(amplitude, gear, es_n0, NOISE_CHECK_SEED, settle, NOISE_CHECK_WINDOW)
+    rms, peak, _ = jitter(errors)
+    assert trips == []
+    low, high = NOISE_RMS_MARGIN
+    assert low * stated_rms <= rms <= high * stated_rms, \
+        'rms %.1f LSBs against %d stated' % (rms, stated_rms)
+    assert peak <= stated_peak, 'peak %d LSBs against %d stated' % (peak, stated_peak)
+
+
+def assert_decay_with_noise(measured, start, expected, rms):
+    # The clean bound widened by twice the rms of F of the gear
+    assert abs(measured - expected) <= 0.05 * abs(start) + 4 + 2 * rms, \
+        'residual %.1f LSBs against %.1f' % (measured, expected)
+
+
+@pytest.mark.parametrize('case', ['step_48', 'restore_34', 'restore_48', 'pullin_34'])
+def test_gear_7_cases_at_the_design_noise_level(case):
+    es_n0, figures = stated_noise_figures()
+    kind, amplitude = case.split('_')
+    amplitude = int(amplitude)
+    rms = figures[amplitude, 7][0]
+    if kind == 'step':
+        measured, expected = step_with_gear_held(amplitude, 7, es_n0, NOISE_CHECK_SEED)
+        assert_decay_with_noise(measured, STEP, expected, rms)
+    elif kind == 'restore':
+        measured, expected = gear_7_restore(amplitude, es_n0, NOISE_CHECK_SEED)
+        assert_decay_with_noise(measured, STEP, expected, rms)
+    else:
+        measured, expected, loaded = pullin_at_34(es_n0, NOISE_CHECK_SEED)
+        assert loaded == 128
+        assert_decay_with_noise(measured, 64, expected, rms)
 
 
 # Every rounding mode and clamp of the integral step, in the RTL against the
