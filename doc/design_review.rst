@@ -249,7 +249,7 @@ are left out of the table.
        R15.3 (section 4), and those of a review of the R15.1 fix are R15.4
        to R15.12 (section 5).
      - run ``power_step``, its bursts at 34 per component (the 256-line
-       mean comes within 64 LSBs 2,928 lines after a 384-LSB step) and at
+       mean comes within 64 LSBs 2,656 lines after a 384-LSB step) and at
        68 (within 256 lines), each at gear 0 from a DFT load and through
        gears 1 to 7; model tests
        ``test_level_range_settles_before_the_judged_lines`` and
@@ -426,7 +426,7 @@ of a project run.
 The review also noted a result that is not counted as a fault. At 68 per
 component gear 0 holds ``fb_freq`` within 79 LSBs rms (peaks of 301) on a
 clean input, which is wider than the 64-LSB accuracy of the DFT. A run of the
-model replaces this figure with 86 LSBs rms for the former integrator and 85
+model replaces this figure with 85 LSBs rms for the former integrator and 83
 with the fraction bits (R15.5).
 
 5 Review of the integrator change
@@ -451,7 +451,7 @@ linear loop and within 6.4 LSBs of the project model's. G is 0.039 at 34 and
 68 per component. A gear 7 restore onto a source moved by 384 LSBs leaves
 -329.6 LSBs at 34 after 8,192 cycles and -114.5 at 48 after 4,096. The
 pull-in at 34 loads bin +1 from a residual of +192 and ends at -35.0 (the
-project model -31.5), and loads bin -2 from -320 and ends at +24.0. The
+project model -31.3), and loads bin -2 from -320 and ends at +24.0. The
 loop latency, the freeze timing, the widths of ``pe``, ``s6``, the
 integrator sum and ``prop``, the saturation of ``A`` without wrap, the
 rounding of ``rne`` and the store and restore of ``I`` within half an LSB
@@ -520,13 +520,15 @@ table.
      - low to medium
      - Fixed in the specification (section 3.6), which gives one table
        with the fraction bits, its carrier, phases, scales and run length,
-       from a run of the project model set up as the review's. It gives
-       85 LSBs rms (peak 282) at 25 degrees, 233 and 472 scaled by 2.3 and
-       2.6, no error at 15 and 30 degrees, and scaled by 4 a bounded swing
-       of 907 rms (peak 2,593) rather than a limit cycle of 638 rms with
-       peaks of 3,610. The same run with the former integrator gives 86,
-       238, 481 and 849, so neither 56 nor 79 is reproduced.
-     - a run of the model outside the model tests
+       from a run of the project model set up as the review's, on the lane
+       rule of R13. It gives 83 LSBs rms (peak 282) at 25 degrees, 243 and
+       471 scaled by 2.3 and 2.6, no error at 15 and 30 degrees, and scaled
+       by 4 a bounded swing of 908 rms (peak 2,833) rather than a limit
+       cycle of 638 rms with peaks of 3,610. The same run with the former
+       integrator (option ``--former-integrator``) gives 85, 243, 483 and
+       853, so neither 56 nor 79 is reproduced.
+     - ``scripts/studies/clean_hold.py``, a run of the model outside the
+       model tests
    * - R15.6
      - ``I`` loaded with 100, then one gear 0 update (ki 6) with ``s6`` of
        32. The step is 1,024 units of ``2**-11``, so ``A`` becomes ``101 *

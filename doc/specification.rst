@@ -374,31 +374,31 @@ component the margin of gear 0 is only 1.24 to 1.3, and 1.10 at a peak of
 8.95.
 
 The following table gives the frequency error of gear 0 held at 68 per
-component on a clean input, from a run of the model with the 11 fraction
-bits that is not kept as a model test. The carrier is at 10,000 LSBs and
-``F`` starts on it. The carrier phase is that of the derotated constellation
-at the start, and the error sum is scaled to stand for a higher gain. Each
-entry is the rms of ``F`` less the carrier over 5,000 cycles after the first
-1,000, with the peak in parentheses, in LSBs.
+component on a clean input, from ``scripts/studies/clean_hold.py`` with its
+default options, on the lane phase ``P + (k + 1) * F`` of section 3.3. The
+carrier is at 10,000 LSBs and ``F`` starts on it. The carrier phase is that
+of the derotated constellation at the start, and the error sum is scaled to
+stand for a higher gain. Each entry is the rms of ``F`` less the carrier over
+5,000 cycles after the first 1,000, with the peak in parentheses, in LSBs.
 
 =====  ==========  ===========  =============  =============
 phase  scale 1     scale 2.3    scale 2.6      scale 4
 =====  ==========  ===========  =============  =============
-20     83 (274)    234 (911)    513 (1,320)    992 (2,937)
-25     85 (282)    233 (899)    472 (1,491)    907 (2,593)
+20     76 (269)    236 (905)    425 (1,165)    808 (2,320)
+25     83 (282)    243 (876)    471 (1,397)    908 (2,833)
 =====  ==========  ===========  =============  =============
 
 At 15 and 30 degrees the error sum is exactly zero with ``F`` on the
 carrier, so the loop stays at rest at every scale, and the error depends
 strongly on the phase. Scaled by 4, beyond the linear limit, the loop swings
-by up to about 2,900 LSBs and stays bounded over the run.
+by up to about 2,800 LSBs and stays bounded over the run.
 
-The table was made with the lane rule that corrected lane 0 one cycle after
-the other lanes. The lane rule study of finding R13 (the *Ixworth-CFR design
-review*, section 2) compares both rules over 18 carrier phases from 0 to 85
+The lane rule study of finding R13 (the *Ixworth-CFR design review*,
+section 2) holds gear 0 in the same way over 18 carrier phases from 0 to 85
 degrees, with the carrier phase taken at the input. The worst rms is 86.9,
-109.5 and 254.6 LSBs with the present rule at scales 1, 1.25 and 2.3,
-against 85.7, 108.1 and 239.8 with the former one.
+109.5 and 254.6 LSBs with the lane rule of section 3.3 at scales 1, 1.25 and
+2.3, against 85.7, 108.1 and 239.8 with the former rule, which corrected
+lane 0 one cycle after the other lanes.
 
 The level range and these margins hold for the reset gains. Written
 ``GEAR_KP`` and ``GEAR_KI`` values keep the margin of 1.25 at the peak of 4.2
@@ -432,28 +432,28 @@ linear loop with a G of 0.039 and 0.63, which the test requires to within
 ====  ========  =========  ==========  ========  =========  ==========
 gear  tau, 34   model, 34  linear, 34  tau, 48   model, 48  linear, 48
 ====  ========  =========  ==========  ========  =========  ==========
-0     1,645     -0.2       2.9         106       -0.1       0.0
-1     3,290     29.7       33.1        211       0.0        0.0
-2     3,286     29.4       33.0        207       -0.5       0.0
-3     6,572     108.2      112.6       414       0.4        0.0
-4     6,568     108.3      112.5       410       -0.7       0.0
-5     13,136    204.6      207.9       821       2.0        3.1
+0     1,645     -0.2       2.9         106       0.0        0.0
+1     3,290     29.5       33.1        211       0.0        0.0
+2     3,286     29.4       33.0        207       -0.1       0.0
+3     6,572     108.3      112.6       414       0.0        0.0
+4     6,568     108.0      112.5       410       -0.2       0.0
+5     13,136    204.5      207.9       821       1.4        3.1
 6     26,264    280.5      282.5       1,633     33.1       33.9
-7     52,529    328.1      329.4       3,267     112.9      114.0
+7     52,529    328.1      329.4       3,267     113.0      114.0
 ====  ========  =========  ==========  ========  =========  ==========
 
 Gear 7 is therefore slow at the low end of the level range. In the model
 test ``test_gear_7_restore_corrects_a_moved_source`` a context word stores
 180 LSBs at gear 7 and the source's carrier has moved up to 564, so the
-restore starts at a residual of -384. It leaves -329.0 LSBs after 8,192
-cycles at 34 per component (linear loop -329.4) and -114.2 LSBs after 4,096
+restore starts at a residual of -384. It leaves -329.1 LSBs after 8,192
+cycles at 34 per component (linear loop -329.4) and -114.1 LSBs after 4,096
 cycles at 48 (linear loop -114.0). At 34 per component the linear loop takes
 about 121,000 cycles to bring such a source within a tenth of the step, which
 no model run has covered. In the model test
 ``test_pullin_residual_at_34_keeps_settling_through_the_gears`` the carrier
 is at 192 LSBs and the held frequency at 0. The DFT loads 128, which leaves
 -64 LSBs, and after the default ``GEAR_DWELL`` of 256 through gears 0 to 6
-and 16,384 cycles at gear 7 the residual is -31.5 LSBs (linear loop -30.9).
+and 16,384 cycles at gear 7 the residual is -31.3 LSBs (linear loop -30.9).
 
 Every settling figure above is for a clean input, on which the QPSK data
 cancels exactly in the fourth power. With noise the error sum carries a
@@ -499,7 +499,7 @@ load at 48 and 68 per component, and so does gear 0 at 34. Gear 0 at 48
 holds ``F`` within 310 LSBs rms, about five times that accuracy. No level of
 the sweep brings every gear within 64 LSBs. At 25 dB gears 0 to 2 still
 exceed it at 48 per component (118, 100 and 70 LSBs) and gears 0 to 5 at 68
-(93 to 444 LSBs), where gear 0 jitters by 85 LSBs rms even on a clean input
+(93 to 444 LSBs), where gear 0 jitters by 83 LSBs rms even on a clean input
 (table above). The early gears are passed within the default dwell of 1,792
 loop updates, so their jitter lasts only that long after a DFT load, but a
 gear held at 0 to 6 by a ``GEAR_DWELL`` of zero keeps it.
