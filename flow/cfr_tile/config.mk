@@ -48,10 +48,13 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 # ----------------------------------------------------------------------------
 
 # Standard-cell utilization of the scan netlist, die width over height, and
-# the die-to-core margin at the north and south edges
+# the die-to-core margin at the north and south edges. The margin is two
+# rows: with four, the netlist of the R13 lane term (2,104 um2) gave a die
+# of 88.0 x 44.0 um, over the outline goal of 3,725 um2 (runs tile-f9 and
+# tile-f10), and two give 85.9 x 42.9 um again at the same utilization.
 export OUTLINE_UTILIZATION = 60
 export OUTLINE_ASPECT      = 2
-export OUTLINE_MARGIN      = 1.08
+export OUTLINE_MARGIN      = 0.54
 export OUTLINE_FILE        = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(or $(FLOW_VARIANT),base)/outline.mk
 -include $(OUTLINE_FILE)
 
