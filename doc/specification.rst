@@ -799,9 +799,11 @@ own logic, about 325,000 placed cells in all (runs tile-r2 and top-r4).
 --------
 
 The tile outline is derived from its synthesized area. With the flops counted
-as scan flops, a core utilization of 60% and a 2:1 outline, the core is
-82.0 x 40.8 um and the die 85.9 x 42.9 um, with the long side east-west
-(run tile-r2). The pins are grouped by interface on M4 (west and east) and M5
+as scan flops (2,104 um2 with the lane term of R13), a core utilization of
+60%, a 2:1 outline and a margin of two rows at the north and south edges,
+the core is 83.8 x 41.9 um and the die 85.9 x 42.9 um, with the long side
+east-west (``flow/common/outline.tcl``). The outline goal of 3,725 um2 sets
+the margin, since four rows gave a die of 88.0 x 44.0 um with this netlist. The pins are grouped by interface on M4 (west and east) and M5
 (north and south).
 
 =========  =================================================================
