@@ -26,19 +26,28 @@ the same build with the open-items list of commit `d3d84bf`. Its note is
   26 ps at SS (see Status).
 
 Main has moved on since the release. Two clean closing runs followed on
-2026-12-24 (`runs/top-f6.rst`), both with the R15.1 integrator and the flow
-of `50e8d03`: runs tile-f7 and top-f6 on commit `612e88d`, and runs tile-f8
-and top-f7 on commit `84bcbef`, whose tile views carry the tile's derates in
-their input checks. The tile signed off in both (SIGNOFF PASS, setup
-+4.7 ps, hold +9.0 ps). The top FAILED in both: clock slew (145.9 ps in
-top-f7, 224.2 ps in top-f6, limit 60), one data slew (332.5 ps, limit 320)
-and, in top-f7, setup -0.6 ps on one tile-to-tile link and hold -10.1 ps on
-four `e0_data` to `e1_data` registers. Flat setup is -27.8 ps in top-f7
-(-109.6 ps in top-f6, on a scan path). The release 1.0 figures below stay
-the reference for the released build. The R13 fix (commit `e23bb59`), a
-lane phase of `P + (k + 1) * F` that gives every lane a loop latency of 11
-cycles, is in the model, RTL and benches, and has not been built through
-the layout.
+2026-12-24 (`runs/top-f6.rst`), both with the R15.1 integrator: runs tile-f7
+and top-f6 on commit `612e88d`, and runs tile-f8 and top-f7 on commit
+`84bcbef`, whose tile views carry the tile's derates in their input checks.
+The tile signed off in both (SIGNOFF PASS, setup +4.7 ps, hold +9.0 ps). The
+top FAILED in both: clock slew (145.9 ps in top-f7, 224.2 ps in top-f6,
+limit 60), one data slew (332.5 ps, limit 320) and, in top-f7, setup -0.6 ps
+on one tile-to-tile link and hold -10.1 ps on four `e0_data` to `e1_data`
+registers. Flat setup is -27.8 ps in top-f7. The release 1.0 figures below
+stay the reference for the released build.
+
+Since then, main holds the R13 fix (every lane takes a loop latency of 11
+cycles), the R15.4 noise level, and flow changes made for the misses of
+top-f6 and top-f7 from their databases (`runs/top-v3.rst`,
+`runs/top-v4.rst`): compact port leaves and a driver of its own for a
+register far from its leaf, a routed ECO stage with hold and slew buffers,
+a transition limit of 320 ps on the tile views' data inputs, and a tile
+outline with two-row margins, since the R13 netlist made the tile die
+3,874 um2 against the goal of 3,725. None of these has been through a whole
+run with sign-off yet. Closing runs of commits `a584881` (runs tile-f10 and
+top-f9) and `65e8e43` (runs tile-f11 and top-f10) are under way, and a run
+of `058bc22` (tile-f9, top-f8) was stopped after routing, because its die
+broke the outline goals.
 
 ## Status
 
@@ -92,26 +101,25 @@ Open, each with its figure and cause in `signoff/pending` where it is a
 sign-off item:
 
 - Clock slew at the top (run top-f7): the tree builder clustered register
-  `u_nco.phase[5]_rep1` with a leaf 49 um away, so its pin sees 146 ps at
-  TT. In run top-f6 a `pr_data` port leaf gave 224 ps and port skew failed
-  (69.7 ps at FF). Run top-v2 passed both with the same flow, so the leaves
-  are not steady from run to run, and no stage checks a leaf's wire after
-  the tree yet.
+  `u_nco.phase[5]_rep1` with a leaf 55 um away (146 ps at TT), and in run
+  top-f6 a `pr_data` port leaf spread over 180 um (224 ps, and port skew
+  69.7 ps at FF). The tree stage now moves such registers and halves the
+  port bands deeper (study run top-v3: port leaves at most 37.5 um across).
+  Not yet signed off.
 - Hold at the top (run top-f7): `u_eq_bank.e0_data` to `e1_data`, 10.1 ps
-  at FF on four registers. The flavour ECO could not fix it without a setup
-  miss, and the routed stage adds no hold buffer yet. Setup -0.6 ps on one
-  tile-to-tile link and one data slew of 332.5 ps are open too. The shift
-  hold miss of release 1.0 (`rst_n` to the CSR registers) passed in both
-  new runs.
-- Flat timing: the tile's views are written by `write_timing_model`, which
-  leaves out `set_timing_derate`, so the top had timed paths into the tiles
-  without the tile's 5% derate. The tile views now carry the measured
-  derate share of each input's setup and hold slack (`make tile-views`,
-  `flow/common/derate_gaps.tcl`, `flow/common/derate_view.py`), and so do
-  the hand-off views. With them the paths into the tiles no longer lead
-  (run top-f7), but flat setup is still -27.8 ps on the tile 7 to tile 8
-  link, which sign-off reads at -0.6 ps, and flat hold is -10.1 ps on the
-  `e0_data` paths. The remaining gap on tile-to-tile paths was not measured.
+  at FF on four registers, and one data slew of 332.5 ps. The routed ECO
+  stage `flow/cfr_top/route_eco.tcl` adds hold and slew buffers (study run
+  top-v4, whose route stopped on `DRT-1231` before the neighbour rule was
+  added). Not yet signed off. Setup -0.6 ps on one tile-to-tile link is
+  open too.
+- Flat timing (run top-f7): the worst flat path, -27.8 ps, runs from
+  `u_csr.dft_pol` into `share_t4` of tile 8, not over a tile-to-tile link
+  as first recorded. Sign-off reads it at +18.2 ps, because the top drove
+  the tile's `bc_dft_pol` pin with a 643 ps edge, which the view's scalar
+  checks cannot see. 15 tile input pins had edges over 320 ps. The tile
+  views now limit each data input to 320 ps, so the top's repair and
+  sign-off's electrical check cover them. Sign-off still reads paths into
+  tiles early by what the input buffers take for edges up to that limit.
 - Tile clock pins +23.7 to +34.9 ps late at SS (aim 15 ps). They are not
   trimmed, because a faster tile feed takes from the top-to-tile paths.
 - R15.1: the integrator has 11 fraction bits on main since the release
