@@ -92,3 +92,11 @@ worst functional path reads -18.2 ps (``e0_data[291]``).
 
 Not done: the routed ECO for these misses, and a study of the clock-to-
 output derate. Scan shift and the other project checks passed in both runs.
+
+Correction
+==========
+
+The worst flat path of top-f7 runs from ``u_csr.dft_pol`` into
+``share_t4`` of tile 8, not over the tile 7 to tile 8 link as written
+above. Its cause, an edge of 643 ps at the tile's ``bc_dft_pol`` pin that
+the view's checks do not follow, is given in ``top-v3.rst``.
