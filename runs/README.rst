@@ -55,6 +55,14 @@ tile-f7    tile       sign-off    +4.7      0          +9.0       0         0   
 top-f6     top        sign-off    +5.1      0          +3.2       0         0      n/a        5,140.7
 tile-f8    tile       sign-off    +4.7      0          +9.0       0         0      19,344     2,333.0
 top-f7     top        sign-off    -0.6      -0.6       -10.1      0         0      n/a        4,754.3
+top-v3     top        global rt.  n/a       n/a        n/a        n/a       n/a    n/a        n/a
+top-v4     top        routed ECO  -0.6      n/a        -11.7      n/a       n/a    n/a        n/a
+tile-f9    tile       routed      n/a       n/a        n/a        0         0      n/a        n/a
+top-f8     top        routed      -43.6     n/a        +3.1       0         0      n/a        n/a
+tile-f10   tile       sign-off    +10.0     0          +9.3       0         0      n/a        2,427.7
+top-f9     top        sign-off    -115.7    -3,208     +2.3       0         0      40,100     4,874.9
+tile-f11   tile       sign-off    +0.4      0          +9.7       0         0      n/a        2,432.1
+top-f10    top        global rt.  n/a       n/a        n/a        n/a       n/a    n/a        n/a
 =========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
 
 Records:
@@ -88,5 +96,8 @@ Records:
 * ``top-x1.rst``: the 33-bit integrator of R15.1 through the clock tree.
 * ``top-v2.rst``: the top built with port leaves sized by register count and the shift-aware flavour ECO.
 * ``top-f6.rst``: runs top-f6 and top-f7, two closing ``make signoff`` runs, the second with the tile's views derated.
+* ``top-v3.rst``: compact clock leaves, and the tile input edges behind the flat-timing gap (study).
+* ``top-v4.rst``: the routed ECO with hold buffers on the top-f7 database (study).
+* ``top-f9.rst``: runs top-f8 to top-f10, closing runs with the R13 lane term, the new flow stages and the two-row tile margins.
 * ``release-1.0.rst``: the release note of 1.0.
 * ``latency.rst``: the loop latency of every lane from the bench's latency probes.

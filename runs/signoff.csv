@@ -1,16 +1,16 @@
 name,figure,value
-cfr_tile,cell_area_um2,2332.99
-cfr_tile,core_area_um2,3342
+cfr_tile,cell_area_um2,2432.12
+cfr_tile,core_area_um2,3507.36
 cfr_tile,die_area_um2,3685.97
 cfr_tile,excepted_endpoints,0
 cfr_tile,exceptions,2
-cfr_tile,hold_slack_ns,0.009044
+cfr_tile,hold_slack_ns,0.009713
 cfr_tile,period_ns,1
-cfr_tile,power_mw,12.7391
-cfr_tile,setup_slack_ns,0.00474
-cfr_tile,synth_cells,17563
-cfr_tile,timed_endpoints,4062
-cfr_tile,wire_length_um,77435.2
+cfr_tile,power_mw,13.1065
+cfr_tile,setup_slack_ns,0.000416
+cfr_tile,synth_cells,18392
+cfr_tile,timed_endpoints,4158
+cfr_tile,wire_length_um,81543.1
 cfr_top,bench_data_path_latency_cycles,4
 cfr_top,bench_loop_latency_cycles,11
 cfr_top,bench_loop_latency_spread_cycles,12

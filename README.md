@@ -36,18 +36,27 @@ on one tile-to-tile link and hold -10.1 ps on four `e0_data` to `e1_data`
 registers. Flat setup is -27.8 ps in top-f7. The release 1.0 figures below
 stay the reference for the released build.
 
-Since then, main holds the R13 fix (every lane takes a loop latency of 11
-cycles), the R15.4 noise level, and flow changes made for the misses of
-top-f6 and top-f7 from their databases (`runs/top-v3.rst`,
-`runs/top-v4.rst`): compact port leaves and a driver of its own for a
-register far from its leaf, a routed ECO stage with hold and slew buffers,
-a transition limit of 320 ps on the tile views' data inputs, and a tile
-outline with two-row margins, since the R13 netlist made the tile die
-3,874 um2 against the goal of 3,725. None of these has been through a whole
-run with sign-off yet. Closing runs of commits `a584881` (runs tile-f10 and
-top-f9) and `65e8e43` (runs tile-f11 and top-f10) are under way, and a run
-of `058bc22` (tile-f9, top-f8) was stopped after routing, because its die
-broke the outline goals.
+Three more closing runs followed with the R13 fix, the R15.4 noise level
+and flow changes made for the misses of top-f6 and top-f7
+(`runs/top-v3.rst`, `runs/top-v4.rst`, `runs/top-f9.rst`):
+
+- Run top-f9 on commit `a584881` (tile-f10) brought compact port leaves and
+  a driver of its own for a register far from its leaf, a routed ECO stage
+  with hold and slew buffers, and a 320 ps transition limit on the tile
+  views' data inputs. Its top passes clock slew, port skew and hold in both
+  modes, and LVS. It FAILS setup (-115.7 ps at SS on 57 endpoints), data
+  slew at 16 tile input pins (up to 629 ps) and capacitance on 3 repeaters,
+  and both die goals. The R13 lane term grew the tile's netlist by 5%, so
+  the outline with four-row margins gave a tile die of 3,874 um2 (goal
+  3,725) and a top die of 124,665 um2 (goal 120,300), and the longer top
+  nets lost setup.
+- Commit `65e8e43` sets the tile's margins to two rows. Its tile is SIGNOFF
+  PASS (run tile-f11, `signoff run --record`, setup +0.4 ps, hold +9.7 ps,
+  die 85.9 x 42.9 um), and its top's floorplan is 282.1 x 422.3 um again.
+  Its top (run top-f10) had reached global routing when the session ended,
+  so the top of this commit is not signed off.
+- Run top-f8 on `058bc22` was stopped after routing, because its outline
+  broke both die goals.
 
 ## Status
 
@@ -89,7 +98,15 @@ Closed:
   release: the lane phase is `P + (k + 1) * F`, and every lane takes 11
   cycles under continuous and gapped traffic (`make latency-report`,
   `runs/latency.rst`; goals 11 and 0 in signoff run r13_top). T9 takes `F` as
-  a sixth carry-save term and has not been laid out.
+  a sixth carry-save term. With it, the tile of commit `65e8e43` is SIGNOFF
+  PASS (run tile-f11).
+- Clock slew, port-register skew and hold at the top pass in run top-f9
+  (`a584881`), after the leaf changes of the tree stage and the routed ECO
+  (`flow/cfr_top/route_eco.tcl`, 16 hold buffers, route clean). The
+  `cfr_top:clocks` row has left the open items.
+- R15.4: the design noise level is an Es/N0 of 20 dB, with gear jitter
+  tables on the R13 lane rule (specification section 3.6, design review
+  row R15.4, `model/noise_table.py`).
 - `make handoff` builds the hand-off views with a manifest, and the
   stage-slack report gives every loop stage per mode (`runs/stage_slack.rst`).
   For release 1.0, `make handoff RUN=top-f5 TILE_RUN=tile-f6` wrote 29
@@ -100,18 +117,15 @@ Closed:
 Open, each with its figure and cause in `signoff/pending` where it is a
 sign-off item:
 
-- Clock slew at the top (run top-f7): the tree builder clustered register
-  `u_nco.phase[5]_rep1` with a leaf 55 um away (146 ps at TT), and in run
-  top-f6 a `pr_data` port leaf spread over 180 um (224 ps, and port skew
-  69.7 ps at FF). The tree stage now moves such registers and halves the
-  port bands deeper (study run top-v3: port leaves at most 37.5 um across).
-  Not yet signed off.
-- Hold at the top (run top-f7): `u_eq_bank.e0_data` to `e1_data`, 10.1 ps
-  at FF on four registers, and one data slew of 332.5 ps. The routed ECO
-  stage `flow/cfr_top/route_eco.tcl` adds hold and slew buffers (study run
-  top-v4, whose route stopped on `DRT-1231` before the neighbour rule was
-  added). Not yet signed off. Setup -0.6 ps on one tile-to-tile link is
-  open too.
+- Setup and data slew at the top (run top-f9): setup -115.7 ps at SS on 57
+  endpoints, led by `u_nco.phase[19]_rep1` into `bc_phase[19]` of tile 8,
+  whose edge is 629 ps, and the loop registers of the filter and register
+  port. 16 tile input pins break the 320 ps slew limit and 3 repeaters the
+  capacitance limit. The routed ECO judged slew on the flow's parasitics
+  and missed them. The run had the larger die of the old outline, and the
+  top of `65e8e43`, with the die of top-f7 again, has not been signed off.
+- Die goals: met by the tile of `65e8e43` (3,686 um2) and by its top's
+  floorplan (119,123 um2); failed in runs top-f8 and top-f9.
 - Flat timing (run top-f7): the worst flat path, -27.8 ps, runs from
   `u_csr.dft_pol` into `share_t4` of tile 8, not over a tile-to-tile link
   as first recorded. Sign-off reads it at +18.2 ps, because the top drove
@@ -120,8 +134,9 @@ sign-off item:
   views now limit each data input to 320 ps, so the top's repair and
   sign-off's electrical check cover them. Sign-off still reads paths into
   tiles early by what the input buffers take for edges up to that limit.
-- Tile clock pins +23.7 to +34.9 ps late at SS (aim 15 ps). They are not
-  trimmed, because a faster tile feed takes from the top-to-tile paths.
+- Tile clock pins +9.9 to +21.5 ps late at SS after the trim of run top-f9
+  (aim 15 ps). They are not trimmed further, because a faster tile feed
+  takes from the top-to-tile paths.
 - R15.1: the integrator has 11 fraction bits on main since the release
   (model, RTL, vectors, specification), and a unit bench
   (`tb/loop_filter_tb.sv`, run by the model tests) compares the loop filter
@@ -131,8 +146,8 @@ sign-off item:
   of which R15.4 is answered in the model: the design noise level is an
   Es/N0 of 20 dB, where gear 7 holds F within 12 to 61 LSBs rms and gears 0
   to 6 jitter by up to 628, on the lane rule of R13 (`model/noise_table.py`).
-  The physical flow ran with it only to the clock tree (study run top-x1, T7
-  no worse); it is not in release 1.0.
+  The integrator has been laid out in runs top-f6 to top-f9; it is not in
+  release 1.0.
 - Timing views of the SRAMs are typical only, so paths touching them are
   estimates.
 
