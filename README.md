@@ -43,8 +43,8 @@ and flow changes made for the misses of top-f6 and top-f7
 - Run top-f9 on commit `a584881` (tile-f10) brought compact port leaves and
   a driver of its own for a register far from its leaf, a routed ECO stage
   with hold and slew buffers, and a 320 ps transition limit on the tile
-  views' data inputs. Its top passes clock slew, port skew and hold in both
-  modes, and LVS. It FAILS setup (-115.7 ps at SS on 57 endpoints), data
+  views' data inputs. Its top passes clock slew, port skew, hold in both
+  modes (+2.3 ps), routing, DRC, LVS and IR drop. It FAILS setup (-115.7 ps at SS on 57 endpoints), data
   slew at 16 tile input pins (up to 629 ps) and capacitance on 3 repeaters,
   and both die goals. The R13 lane term grew the tile's netlist by 5%, so
   the outline with four-row margins gave a tile die of 3,874 um2 (goal
