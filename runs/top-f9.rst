@@ -93,6 +93,26 @@ bench goals                  worst loop latency 11, spread 0
 The power figure is an eighth of top-f7's 230.5 mW with the same power
 set-up. Its cause was not read in this session.
 
+The top's sign-off inside ``make signoff`` was killed by the kernel for
+memory during its clocks check, with the separate top sign-off, the
+detailed route of top-f10 and the tile's sign-off beside it. The rest of
+the target ran on. Its results are given in the following table.
+
+======================  ==========================================================
+check                   top-f9 (``make signoff`` of ``a584881``)
+======================  ==========================================================
+scan shift              PASS, 2 chains in the tile, 44 at the top
+stage balance           FAIL, T9 and T0 differ by 302.7 ps of setup slack (func)
+fanout, SLVT share      PASS
+utilization, channels   PASS at both levels
+flat timing             FAIL, setup -157.8 ps at SS (``bc_phase`` into T9 of tile 8);
+                        hold +2.3 ps (func) and +2.0 ps (shift) at FF
+bench figures           PASS, 16 symbols a cycle, loop latency 11
+======================  ==========================================================
+
+The flat miss and the stage spread come from the same slow broadcast
+edges as the sign-off's slew misses, on the larger die.
+
 Causes
 ======
 
@@ -111,5 +131,5 @@ SE and SI pins), and 6 slew buffers on 7 nets, routed 490 nets again and
 ended with no violation after three iterations (38 minutes at 8 threads,
 26.6 GB at its peak).
 
-Not done: the sign-off of top-f10 and its project checks, and a run of
-``65e8e43`` beside no other job.
+Not done: the routing, sign-off and project checks of top-f10, and a run
+of ``65e8e43`` beside no other job.

@@ -126,14 +126,15 @@ sign-off item:
   top of `65e8e43`, with the die of top-f7 again, has not been signed off.
 - Die goals: met by the tile of `65e8e43` (3,686 um2) and by its top's
   floorplan (119,123 um2); failed in runs top-f8 and top-f9.
-- Flat timing (run top-f7): the worst flat path, -27.8 ps, runs from
-  `u_csr.dft_pol` into `share_t4` of tile 8, not over a tile-to-tile link
-  as first recorded. Sign-off reads it at +18.2 ps, because the top drove
-  the tile's `bc_dft_pol` pin with a 643 ps edge, which the view's scalar
-  checks cannot see. 15 tile input pins had edges over 320 ps. The tile
-  views now limit each data input to 320 ps, so the top's repair and
-  sign-off's electrical check cover them. Sign-off still reads paths into
-  tiles early by what the input buffers take for edges up to that limit.
+- Flat timing and stage balance (run top-f9): flat setup -157.8 ps at SS on
+  `bc_phase` into T9 of tile 8, and T9 and T0 302.7 ps apart, from the
+  same slow broadcast edges on the larger die. Flat hold passes (+2.3 ps).
+  In run top-f7 the worst flat path (-27.8 ps, `u_csr.dft_pol` into tile 8)
+  had a 643 ps edge at the tile pin, which the view's scalar checks cannot
+  see, so the tile views now limit each data input to 320 ps and sign-off's
+  electrical check covers those pins. Sign-off still reads paths into tiles
+  early by what the input buffers take for edges up to that limit. Scan
+  shift, fanout, SLVT share, utilization and bench figures pass in top-f9.
 - Tile clock pins +9.9 to +21.5 ps late at SS after the trim of run top-f9
   (aim 15 ps). They are not trimmed further, because a faster tile feed
   takes from the top-to-tile paths.
