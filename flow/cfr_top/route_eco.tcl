@@ -14,6 +14,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source [file join $::env(REPO_ROOT) flow cfr_top tile_clock_tree.tcl]
 
+# load_design applies no dont_use list. Without it, repair_design of run
+# top-f9 put HB1xp67, a delay cell that the list bars, on three tile inputs
+# of bc_phase[19] with 33.7 fF of routed wire: 563 ps at its output and
+# 629 ps at the tile pin at SS, where the net alone had read 465 ps.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set spef $::env(RESULTS_DIR)/trim_5_route_slow.spef
 if {![file exists $spef]} {
   utl::error FLW 990 "No parasitics from the trim stage: $spef."
@@ -90,14 +96,34 @@ foreach name $added_pins {
 # Slew
 # ----------------------------------------------------------------------------
 
+# repair_design finds the misses on the routed parasitics, but a net that it
+# makes has none, so it sizes the new buffer for a wire-load estimate of
+# almost nothing. The routed loads of such nets reach 34 fF over about
+# 190 um (top-f9), so every buffer that it adds is set to BUFx12f of the
+# same threshold flavour (place10925, a BUFx12f on 22.2 fF of routed load,
+# read 21.6 ps at SS in the same run).
 repair_design -slew_margin 5 -cap_margin 0
 set new_insts {}
+set slew_buffers 0
 foreach inst [$block getInsts] {
   if {![dict exists $statuses [$inst getName]]} {
     lappend new_insts $inst
+    if {[string match hold_eco_* [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master]} {
+      utl::error FLW 988 "repair_design added [$inst getName] as $master, which is not a buffer."
+    }
+    set strong [regsub {^[A-Za-z0-9]+_} $master BUFx12f_]
+    set slew_master [[ord::get_db] findMaster $strong]
+    if {$slew_master eq "NULL"} {
+      utl::error FLW 989 "$strong is missing from the libraries."
+    }
+    $inst swapMaster $slew_master
+    incr slew_buffers
+    utl::info FLW 987 "[$inst getName]: $master set to $strong."
   }
 }
-utl::info FLW 993 "[llength $new_insts] cells added, $hold_buffers of them hold buffers."
+utl::info FLW 993 "[llength $new_insts] cells added, $hold_buffers of them hold buffers, $slew_buffers slew buffers."
 
 # ----------------------------------------------------------------------------
 # Placement and routes of the new cells
