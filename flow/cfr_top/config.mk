@@ -138,6 +138,10 @@ export TNS_END_PERCENT        = 20
 export SKIP_LAST_GASP         = 1
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
+# How much earlier the core reset synchronizer's output stage is clocked
+# (reset_clock.tcl): the reset reached tile 8 124 ps late at global route
+# of run top-f10
+export RESET_CLOCK_ADVANCE    = 150
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7

@@ -158,5 +158,6 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 uplevel #0 [list source $::env(REPO_ROOT)/flow/cfr_top/port_clocks.tcl]
 uplevel #0 [list source $::env(REPO_ROOT)/flow/cfr_top/tile_clocks.tcl]
+uplevel #0 [list source $::env(REPO_ROOT)/flow/cfr_top/reset_clock.tcl]
 
 source $::env(REPO_ROOT)/flow/common/post_cts.tcl
