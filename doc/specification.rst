@@ -903,6 +903,16 @@ the net that feeds its leaf, so that its stage count stays the same. A
 register that the tree builder hangs on an upper net moves to a leaf within
 30 um or gets a driver of its own on that net.
 
+The output stage of the core reset synchronizer is clocked early on
+purpose (``reset_clock.tcl``). Its reset reaches the ``rst_n`` pins of all
+16 tiles, which take it about 400 ps before their clock at SS, from the
+north-west corner where the synchronizer stands by its pin. The register
+gets a driver of its own, fed from the ungated register-tree net within
+60 um whose arrival, with that driver, lies nearest 150 ps before its own
+(``RESET_CLOCK_ADVANCE``). The first stage keeps its leaf, so the step
+between the stages gains hold margin; the hold repair of global routing
+mends the paths from the second stage that the advance makes short.
+
 The pads and drivers are set twice: after the tree on placement parasitics,
 and in a stage of their own on global-route parasitics, each time against
 that stage's mean register arrival. The routed database is then measured on
