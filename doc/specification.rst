@@ -907,7 +907,7 @@ The output stage of the core reset synchronizer is clocked early on
 purpose (``reset_clock.tcl``). Its reset reaches the ``rst_n`` pins of all
 16 tiles, which take it about 400 ps before their clock at SS, from the
 north-west corner where the synchronizer stands by its pin. The register
-gets a driver of its own, fed from the ungated register-tree net within
+gets a driver of its own, fed from the ungated net of the tree builder within
 60 um whose arrival, with that driver, lies nearest 150 ps before its own
 (``RESET_CLOCK_ADVANCE``). The first stage keeps its leaf, so the step
 between the stages gains hold margin; the hold repair of global routing
