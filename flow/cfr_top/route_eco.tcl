@@ -184,12 +184,47 @@ foreach net [dict values $touched] {
 }
 utl::info FLW 995 "[dict size $touched] nets routed again."
 
-# A route that stops leaves the database of the flavour ECO in place, and
-# sign-off then shows the misses that this stage was to mend
+# The router can stop on DRT-1231, a pin without an access point, at a net
+# that this stage did not touch: u_burst_ctx.entry_valid[207]/SI in run
+# top-f11, 130 um from the nearest new cell, in the second pass of repair.
+# The wires of every signal net on that pin's cell are then taken out too,
+# and the route runs again, up to three times. A route that still stops
+# leaves the database of the flavour ECO in place, and sign-off then shows
+# the misses that this stage was to mend.
 global_route -end_incremental
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt -verbose 1} message]} {
-  utl::warn FLW 998 "ECO route stopped ($message), routed database kept as it was before this stage."
-  exit
+set attempt 0
+while {1} {
+  incr attempt
+  set route_log ""
+  if {![catch {tee -variable route_log {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt -verbose 1}} message]} {
+    break
+  }
+  set pins {}
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    lappend pins $pin
+  }
+  if {$attempt >= 3 || [llength $pins] == 0} {
+    utl::warn FLW 998 "ECO route stopped ($message) in attempt $attempt, routed database kept as it was before this stage."
+    exit
+  }
+  set cleared 0
+  foreach pin [lsort -unique $pins] {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::warn FLW 986 "ECO route stopped ($message) at $pin, whose cell is not in the database; routed database kept as it was before this stage."
+      exit
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+  }
+  utl::info FLW 985 "ECO route attempt $attempt stopped ($message) at [join [lsort -unique $pins] {, }]; $cleared nets on those cells cleared, routing again."
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
