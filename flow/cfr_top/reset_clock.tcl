@@ -52,7 +52,7 @@ proc reset_clock::advance {advance_ps} {
     }
   }
   if {[llength $registers] != 1} {
-    utl::error FLW 980 "Expected one register matching $pattern, found [llength $registers]."
+    utl::error FLW 955 "Expected one register matching $pattern, found [llength $registers]."
   }
   set register [lindex $registers 0]
   set name [$register getName]
@@ -90,7 +90,7 @@ proc reset_clock::advance {advance_ps} {
     }
   }
   if {$best_net eq "NULL"} {
-    utl::error FLW 981 "No ungated clock net within $reach_um um of $name."
+    utl::error FLW 956 "No ungated clock net within $reach_um um of $name."
   }
   lassign [$register getLocation] rx ry
   set buffer [tile_clock::add_buffer BUFx4_ASAP7_75t_L reset_clock_0 $best_net $rx $ry 0]
@@ -98,9 +98,9 @@ proc reset_clock::advance {advance_ps} {
   $clock_pin connect [[$buffer findITerm Y] getNet]
   estimate_parasitics -placement
   set after [tile_clock::arrival $name/CLK]
-  utl::info FLW 982 [format "%s clocked from %s (arrival %.1f ps) behind %s: clock %.1f to %.1f ps (target %.1f)." \
+  utl::info FLW 957 [format "%s clocked from %s (arrival %.1f ps) behind %s: clock %.1f to %.1f ps (target %.1f)." \
     $name [$best_net getName] $best_arrival [$buffer getName] $before $after $target]
-  utl::info FLW 983 [format "%s output: setup %+.1f to %+.1f ps, hold %+.1f to %+.1f ps." \
+  utl::info FLW 958 [format "%s output: setup %+.1f to %+.1f ps, hold %+.1f to %+.1f ps." \
     $name $setup_before [get_property [get_pins $name/QN] slack_max] \
     $hold_before [get_property [get_pins $name/QN] slack_min]]
 }
