@@ -63,6 +63,8 @@ tile-f10   tile       sign-off    +10.0     0          +9.3       0         0   
 top-f9     top        sign-off    -115.7    -3,208     +2.3       0         0      40,100     4,874.9
 tile-f11   tile       sign-off    +0.4      0          +9.7       0         0      n/a        2,432.1
 top-f10    top        global rt.  n/a       n/a        n/a        n/a       n/a    n/a        n/a
+tile-f12   tile       sign-off    +0.4      0          +9.7       0         0      n/a        2,432.1
+top-f11    top        sign-off    -71.0     -640.6     +3.6       0         0      39,872     4,853.6
 top-v5     top        global rt.  -34.4     -221.5     +20.0      0         n/a    n/a        n/a
 =========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
 
@@ -100,6 +102,7 @@ Records:
 * ``top-v3.rst``: compact clock leaves, and the tile input edges behind the flat-timing gap (study).
 * ``top-v4.rst``: the routed ECO with hold buffers on the top-f7 database (study).
 * ``top-f9.rst``: runs top-f8 to top-f10, closing runs with the R13 lane term, the new flow stages and the two-row tile margins.
+* ``top-f11.rst``: runs tile-f12 and top-f11, the closing ``make signoff`` of ``7d29afa``, with the causes of top-f9's slews and power.
 * ``top-v5.rst``: the core reset's output stage clocked earlier, judged at global route against top-f10.
 * ``release-1.0.rst``: the release note of 1.0.
 * ``latency.rst``: the loop latency of every lane from the bench's latency probes.

@@ -13,19 +13,19 @@ cfr_tile,timed_endpoints,4158
 cfr_tile,wire_length_um,81543.1
 cfr_top,bench_data_path_latency_cycles,4
 cfr_top,bench_loop_latency_cycles,11
-cfr_top,bench_loop_latency_spread_cycles,12
-cfr_top,bench_loop_latency_worst_cycles,24
+cfr_top,bench_loop_latency_spread_cycles,0
+cfr_top,bench_loop_latency_worst_cycles,11
 cfr_top,bench_symbols_per_cycle,16
-cfr_top,cell_area_um2,4754.32
+cfr_top,cell_area_um2,4853.58
 cfr_top,core_area_um2,117607
 cfr_top,die_area_um2,119123
 cfr_top,excepted_endpoints,2330
 cfr_top,exceptions,12
-cfr_top,hold_slack_ns,-0.010069
+cfr_top,hold_slack_ns,-0.019155
 cfr_top,max_delays_ns,11
 cfr_top,period_ns,1
-cfr_top,power_mw,230.466
-cfr_top,setup_slack_ns,-0.000568
+cfr_top,power_mw,237.328
+cfr_top,setup_slack_ns,-0.070999
 cfr_top,synth_cells,28273
-cfr_top,timed_endpoints,19170
-cfr_top,wire_length_um,436479
+cfr_top,timed_endpoints,19218
+cfr_top,wire_length_um,436056

@@ -44,9 +44,9 @@ and flow changes made for the misses of top-f6 and top-f7
   a driver of its own for a register far from its leaf, a routed ECO stage
   with hold and slew buffers, and a 320 ps transition limit on the tile
   views' data inputs. Its top passes clock slew, port skew, hold in both
-  modes (+2.3 ps), routing, DRC, LVS and IR drop. It FAILS setup (-115.7 ps at SS on 57 endpoints), data
-  slew at 16 tile input pins (up to 629 ps) and capacitance on 3 repeaters,
-  and both die goals. The R13 lane term grew the tile's netlist by 5%, so
+  modes (+2.3 ps), routing, DRC, LVS and IR drop. It FAILS setup
+  (-115.7 ps at SS on 57 endpoints), data slew at 16 tile input pins (up
+  to 629 ps) and capacitance on 3 repeaters, and both die goals. The R13 lane term grew the tile's netlist by 5%, so
   the outline with four-row margins gave a tile die of 3,874 um2 (goal
   3,725) and a top die of 124,665 um2 (goal 120,300), and the longer top
   nets lost setup.
@@ -57,6 +57,26 @@ and flow changes made for the misses of top-f6 and top-f7
   so the top of this commit is not signed off.
 - Run top-f8 on `058bc22` was stopped after routing, because its outline
   broke both die goals.
+
+The latest closing run is the `make signoff` of commit `7d29afa` from a
+clean checkout (runs tile-f12 and top-f11, `runs/top-f11.rst`), which
+adds to `65e8e43` only a fix of the routed ECO stage (it had put a barred
+delay cell on the broadcast nets of top-f9). The Status figures come from
+it unless another run is named:
+
+- The tile is SIGNOFF PASS (setup +0.4 ps, hold +9.7 ps).
+- The top is SIGNOFF OPEN, all its failures on open items: setup -71.0 ps
+  at SS, every miss from the core reset synchronizer into the 16 tiles'
+  `rst_n`; hold -19.2 ps at FF in shift mode from `rst_n`; 4 data slews up
+  to 331.6 ps. Clock slew, port skew, levels, the die goal, routing, DRC,
+  LVS, IR, power and the bench pass.
+- Scan shift passes at both levels; stage balance (225.6 ps) and flat
+  timing (-68.4 ps setup, -19.6 ps shift hold) fail on the same reset paths.
+
+Main is ahead of `7d29afa` by two flow changes judged short of sign-off:
+the reset synchronizer's output clocked 140 ps earlier
+(`flow/cfr_top/reset_clock.tcl`, met the reset paths at global routing in
+study top-v5) and a retry of the routed ECO's route after DRT-1231.
 
 ## Status
 
@@ -100,10 +120,13 @@ Closed:
   `runs/latency.rst`; goals 11 and 0 in signoff run r13_top). T9 takes `F` as
   a sixth carry-save term. With it, the tile of commit `65e8e43` is SIGNOFF
   PASS (run tile-f11).
-- Clock slew, port-register skew and hold at the top pass in run top-f9
-  (`a584881`), after the leaf changes of the tree stage and the routed ECO
-  (`flow/cfr_top/route_eco.tcl`, 16 hold buffers, route clean). The
-  `cfr_top:clocks` row has left the open items.
+- The closing `make signoff` of `7d29afa` (runs tile-f12 and top-f11,
+  `runs/top-f11.rst`): the tile is SIGNOFF PASS (setup +0.4 ps, hold
+  +9.7 ps), and the top is SIGNOFF OPEN, with every failure on an open
+  item: clock slew and port skew, levels, the die goal (119,123.5 um2),
+  routing, DRC, LVS, IR, power (237.3 mW), crossings, equivalence, mutants
+  and the bench pass. Scan shift, fanout, SLVT share, utilization and the
+  bench figures pass; stage balance and flat timing fail (below).
 - R15.4: the design noise level is an Es/N0 of 20 dB, with gear jitter
   tables on the R13 lane rule (specification section 3.6, design review
   row R15.4, `model/noise_table.py`).
@@ -117,27 +140,29 @@ Closed:
 Open, each with its figure and cause in `signoff/pending` where it is a
 sign-off item:
 
-- Setup and data slew at the top (run top-f9): setup -115.7 ps at SS on 57
-  endpoints, led by `u_nco.phase[19]_rep1` into `bc_phase[19]` of tile 8,
-  whose edge is 629 ps, and the loop registers of the filter and register
-  port. 16 tile input pins break the 320 ps slew limit and 3 repeaters the
-  capacitance limit. The routed ECO judged slew on the flow's parasitics
-  and missed them. The run had the larger die of the old outline, and the
-  top of `65e8e43`, with the die of top-f7 again, has not been signed off.
-- Die goals: met by the tile of `65e8e43` (3,686 um2) and by its top's
-  floorplan (119,123 um2); failed in runs top-f8 and top-f9.
-- Flat timing and stage balance (run top-f9): flat setup -157.8 ps at SS on
-  `bc_phase` into T9 of tile 8, and T9 and T0 302.7 ps apart, from the
-  same slow broadcast edges on the larger die. Flat hold passes (+2.3 ps).
-  In run top-f7 the worst flat path (-27.8 ps, `u_csr.dft_pol` into tile 8)
-  had a 643 ps edge at the tile pin, which the view's scalar checks cannot
-  see, so the tile views now limit each data input to 320 ps and sign-off's
-  electrical check covers those pins. Sign-off still reads paths into tiles
-  early by what the input buffers take for edges up to that limit. Scan
-  shift, fanout, SLVT share, utilization and bench figures pass in top-f9.
-- Tile clock pins +9.9 to +21.5 ps late at SS after the trim of run top-f9
-  (aim 15 ps). They are not trimmed further, because a faster tile feed
-  takes from the top-to-tile paths.
+- Setup at the top (run top-f11): -71.0 ps at SS on 18 endpoints, all
+  from the core reset synchronizer's output: the 16 tile `rst_n` pins and
+  two clock-gate enables. `flow/cfr_top/reset_clock.tcl` (`5f3d778`) clocks
+  that register 140 ps earlier; at global routing it met the reset paths
+  (+7.7 ps at tile 8) and took the worst setup from -120.9 to -34.4 ps
+  (study top-v5, `runs/top-v5.rst`). It has not been routed through
+  sign-off.
+- Hold in shift mode at the top: -19.2 ps at FF from `rst_n` to
+  `u_csr.acknowledge` through the reset bypass, which the flow mends only by
+  cell flavour (it reached -13.5 ps in the flow). A routed ECO in the shift
+  mode that adds delay in the reset port's own cone is the next step.
+- Data slew at the top: 4 pins up to 331.6 ps. The routed ECO's slew
+  buffers were lost when its route stopped on a pin without an access point
+  (DRT-1231) far from them; `538e6a7` clears that cell's nets and routes
+  again, not yet run through sign-off. The routed ECO of `7d29afa` no
+  longer uses the delay cell that made the 629 ps edges of top-f9.
+- Flat timing and stage balance (run top-f11): flat setup -68.4 ps at SS on
+  the core reset into T5 of tile 8, flat hold -19.6 ps in shift (the same
+  `rst_n` path), and T5 and T0 225.6 ps apart; T4 reads -32.5 ps on the
+  link from tile 7 into tile 8.
+- Tile clock pins +21.2 to +32.0 ps late at SS (+4.0 to +11.6 at FF) after
+  the trim of run top-f11 (aim 15 ps). They are not trimmed further,
+  because a faster tile feed takes from the top-to-tile paths.
 - R15.1: the integrator has 11 fraction bits on main since the release
   (model, RTL, vectors, specification), and a unit bench
   (`tb/loop_filter_tb.sv`, run by the model tests) compares the loop filter
