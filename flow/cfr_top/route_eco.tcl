@@ -99,7 +99,7 @@ foreach name $added_pins {
 # repair_design finds the misses on the routed parasitics, but a net that it
 # makes has none, so it sizes the new buffer for a wire-load estimate of
 # almost nothing. The routed loads of such nets reach 34 fF over about
-# 190 um (top-f9), so every buffer that it adds is set to BUFx12f of the
+# 190 um (top-f9), so every weaker buffer that it adds is set to BUFx12f of the
 # same threshold flavour (place10925, a BUFx12f on 22.2 fF of routed load,
 # read 21.6 ps at SS in the same run).
 repair_design -slew_margin 5 -cap_margin 0
@@ -112,6 +112,11 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match BUF* $master] && ![string match HB* $master]} {
       utl::error FLW 988 "repair_design added [$inst getName] as $master, which is not a buffer."
+    }
+    if {[regexp {^BUFx(16f|24)_} $master]} {
+      # Already stronger: in run top-v5 the repair chose one BUFx16f
+      incr slew_buffers
+      continue
     }
     set strong [regsub {^[A-Za-z0-9]+_} $master BUFx12f_]
     set slew_master [[ord::get_db] findMaster $strong]
