@@ -81,6 +81,45 @@ group sums (-40.2 ps), the loop filter's integrator (-34.4 ps), the
 ``bc_freq`` broadcast into tiles 8 and 9 (-28.9 ps) and ``link_in`` of
 tile 0 (-19.2 ps), all before the tile clock trim.
 
-Not done: routing and sign-off of the change. The hold-buffer count
-differs with the placement too, so the drop from 1,815 to 532 is not
-credited to the change.
+The hold-buffer count differs with the placement too, so the drop from
+1,815 to 532 is not credited to the change.
+
+Routing
+=======
+
+After top-f11's routing had ended, top-v5 went on through detailed routing
+and the trim and flavour stages (``make top-route top-clock-trim`` at 4
+threads, with ``538e6a7``'s retry of the routed ECO's route cherry-picked
+onto the branch). Its figures, with those of top-f11 for comparison, are
+given in the following table, from the stages' logs and a study session on
+top-v5's database after the flavour ECO with the trim's extracted SS
+parasitics.
+
+==============================================  ==============  ==============
+item                                            top-f11         top-v5
+==============================================  ==============  ==============
+detailed routing, time and peak memory          41.9 min, 24.8  78.9 min, 22.8
+                                                GB (8 threads)  GB (4 threads)
+tile pins after trim, SS (ps)                   +21.2..+32.0    +13.8..+25.3
+port registers after trim, SS (ps)              -9.5..+10.5     -14.4..+6.8
+setup before the flavour ECO, flow (ps)         -71.0           -52.7
+setup after the flavour ECO, flow (ps)          -71.0           -48.1
+hold after the flavour ECO, flow / shift (ps)   +3.6 / -13.5    -10.5 / -19.6
+``rst_n`` of tile 8, study (ps)                 -71.0 (sign-off) +93.2
+setup misses, study                             n/a             2
+==============================================  ==============  ==============
+
+The two misses left after the flavour ECO are ``bc_dft_pol`` into tiles 8
+(-48.1 ps) and 9 (-26.3 ps). The net from ``place11348`` (a BUFx16f)
+carries 84.7 fF to five tile pins, and its edge reaches 953.6 ps at tile
+8's pin with 317.5 ps of wire delay, far over the views' 320 ps limit.
+The flow's repair at global routing left it unbuffered. The hold miss is
+``u_eq_bank.e1_data[114]`` (-10.5 ps), which the routed ECO mends with
+buffers.
+
+The routed ECO of top-v5 put 5 hold buffers on the ``e1_data`` inputs
+(``e1_data[125]`` and ``[120]`` kept none, each buffer having made their
+hold worse in the ECO session) and 3 slew buffers, and was still routing
+its 193 nets, 20 minutes in, when this record was written.
+
+Not done: the sign-off of top-v5.
