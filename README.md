@@ -145,8 +145,11 @@ sign-off item:
   two clock-gate enables. `flow/cfr_top/reset_clock.tcl` (`5f3d778`) clocks
   that register 140 ps earlier; at global routing it met the reset paths
   (+7.7 ps at tile 8) and took the worst setup from -120.9 to -34.4 ps
-  (study top-v5, `runs/top-v5.rst`). It has not been routed through
-  sign-off.
+  (study top-v5, `runs/top-v5.rst`). Routed in top-v5, tile 8's `rst_n`
+  reads +93.2 ps on extracted parasitics, and the flow's only setup misses
+  after the flavour ECO are `bc_dft_pol` into tiles 8 and 9 (-48.1 ps),
+  whose 84.7 fF net the repair at global routing left unbuffered (954 ps
+  edge at the pin). Top-v5 has not been through sign-off.
 - Hold in shift mode at the top: -19.2 ps at FF from `rst_n` to
   `u_csr.acknowledge` through the reset bypass, which the flow mends only by
   cell flavour (it reached -13.5 ps in the flow). A routed ECO in the shift
