@@ -119,7 +119,10 @@ buffers.
 
 The routed ECO of top-v5 put 5 hold buffers on the ``e1_data`` inputs
 (``e1_data[125]`` and ``[120]`` kept none, each buffer having made their
-hold worse in the ECO session) and 3 slew buffers, and was still routing
-its 193 nets, 20 minutes in, when this record was written.
+hold worse in the ECO session) and 3 slew buffers, one of them a BUFx16f
+that the stage made a BUFx12f (``2f81760`` keeps such a buffer now). Its
+router was still in its second pass over the 193 nets (797 violations at
+20%), 37 minutes after the stage began, when this record was written; the
+stage's result was not read.
 
 Not done: the sign-off of top-v5.

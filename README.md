@@ -73,10 +73,12 @@ it unless another run is named:
 - Scan shift passes at both levels; stage balance (225.6 ps) and flat
   timing (-68.4 ps setup, -19.6 ps shift hold) fail on the same reset paths.
 
-Main is ahead of `7d29afa` by two flow changes judged short of sign-off:
-the reset synchronizer's output clocked 140 ps earlier
-(`flow/cfr_top/reset_clock.tcl`, met the reset paths at global routing in
-study top-v5) and a retry of the routed ECO's route after DRT-1231.
+Main is ahead of `7d29afa` by flow changes judged short of sign-off: the
+reset synchronizer's output clocked 140 ps earlier
+(`flow/cfr_top/reset_clock.tcl`, which met the reset paths at global
+routing and after routing in study top-v5), a retry of the routed ECO's
+route after DRT-1231, and slew buffers stronger than BUFx12f kept in that
+stage. A clean `make signoff` of current main has not been run.
 
 ## Status
 
