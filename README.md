@@ -177,7 +177,7 @@ sign-off item:
   of which R15.4 is answered in the model: the design noise level is an
   Es/N0 of 20 dB, where gear 7 holds F within 12 to 61 LSBs rms and gears 0
   to 6 jitter by up to 628, on the lane rule of R13 (`model/noise_table.py`).
-  The integrator has been laid out in runs top-f6 to top-f9; it is not in
+  The integrator has been laid out in runs top-f6 to top-f11; it is not in
   release 1.0.
 - Timing views of the SRAMs are typical only, so paths touching them are
   estimates.
