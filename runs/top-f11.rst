@@ -123,6 +123,9 @@ registers through the tile's own ``rst_n`` tree. T4's worst is the link
 from tile 7 into tile 8 (``forward_t4``), the path that crosses between the
 tile columns at the south edge.
 
+The top's picture ``runs/cfr_top_final.png`` is this run's
+``6_final.png``, scaled to 500 pixels wide with 256 colours.
+
 Next
 ====
 
