@@ -266,7 +266,11 @@ set registers  [dict create]
 # Broadcast registers, found from the tile pins
 # Patterns of the broadcast pins and loop registers, by default the top's.
 # The tile names its own loop registers and has no broadcast pins.
-set broadcast {bc_freq* bc_phase* bc_freeze}
+# bc_dft_pol joined them after study top-v5, where one BUFx16f drove the
+# pins of five tiles over 84.7 fF of wire with a 954 ps edge and 317.5 ps of
+# wire delay, and its paths into tiles 8 and 9 missed setup by 48.1 and
+# 26.3 ps after the flavour ECO.
+set broadcast {bc_freq* bc_phase* bc_freeze bc_dft_pol}
 if {[info exists ::env(CLONE_BROADCAST_PINS)]} {
   set broadcast $::env(CLONE_BROADCAST_PINS)
 }

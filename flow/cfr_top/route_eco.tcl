@@ -53,6 +53,114 @@ remove_fillers
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
+# Shift-mode hold from the reset ports
+# ----------------------------------------------------------------------------
+
+# In shift mode the resets bypass their synchronizers (scan_mode at 1), and
+# sign-off of run top-f11 read -19.2 ps of hold at FF from rst_n to
+# u_csr.acknowledge and -7.2 ps into the context SRAM's we_in, where the
+# flavour ECO's shift pass had left -13.5 ps in the flow. Those paths leave
+# the reset port's own buffers at the bypass multiplexer, whose port input
+# the functional mode holds off by case analysis. Buffers in front of that
+# input delay only the bypass: the functional reset wire to the
+# synchronizers' first stages does not pass them. For this part the
+# functional constraints are turned to the shift mode's reset timing
+# (scan_mode at 1, hold checked from the reset ports except into the first
+# stages; both modes give the reset ports an input delay of 0 at the mean
+# clock arrival) and back afterwards. The margin covers the 5.7 ps by which
+# sign-off read worse than the flow in top-f11.
+# The flow may source this file inside a proc, so the settings that the
+# procs below share live in the global namespace.
+set ::route_eco_shift_margin 20.0
+set ::route_eco_shift_buffers 0
+set ::route_eco_hold_master $hold_master
+proc route_eco_shift_slack {ports pin} {
+  set args [list -path_delay min -from $ports -group_path_count 1 -endpoint_path_count 1]
+  if {$pin ne ""} {
+    lappend args -through $pin
+  }
+  set ends [find_timing_paths {*}$args]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+proc route_eco_shift_hold {} {
+  set shift_margin $::route_eco_shift_margin
+  set hold_master $::route_eco_hold_master
+  set reset_ports [get_ports {rst_n reg_rst_n}]
+  set_case_analysis 1 [get_ports scan_mode]
+  unset_path_exceptions -hold -from $reset_ports
+  set_false_path -hold -from $reset_ports \
+    -to [get_cells {u_core_reset_sync.first_stage* u_reg_reset_sync.first_stage*}]
+  set worst [route_eco_shift_slack $reset_ports ""]
+  if {$worst eq ""} {
+    utl::warn FLW 946 "No shift-mode hold path from the reset ports found; none mended."
+    return
+  }
+  utl::info FLW 947 [format "Shift-mode hold from the reset ports before: %+.1f ps." $worst]
+
+  # The first pin of each missing path, from the port on, whose cell has more
+  # than one signal input: the bypass multiplexer's port input
+  set bypass_pins {}
+  foreach path_end [find_timing_paths -path_delay min -from $reset_ports -group_path_count 200 \
+                      -endpoint_path_count 1 -slack_max $shift_margin] {
+    foreach pin [lreverse [[$path_end path] pins]] {
+      if {[$pin is_top_level_port]} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set inputs 0
+      foreach other [$inst getITerms] {
+        if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+          incr inputs
+        }
+      }
+      if {$inputs < 2} continue
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        utl::warn FLW 948 "Shift-mode hold path to [get_full_name [[$path_end vertex] pin]] reaches [$inst getName] with no bypass cell before it; not mended."
+      } elseif {[get_full_name $pin] ni $bypass_pins} {
+        lappend bypass_pins [get_full_name $pin]
+      }
+      break
+    }
+  }
+
+  # Up to ten buffers in front of each such pin, each kept while the worst
+  # shift hold through the pin gains
+  foreach name $bypass_pins {
+    for {set stage 0} {$stage < 10} {incr stage} {
+      set pin [get_pins $name]
+      set before [route_eco_shift_slack $reset_ports $pin]
+      if {$before eq "" || $before >= $shift_margin} break
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set buffer_name hold_eco_reset_$::route_eco_shift_buffers
+      insert_buffer -buffer_cell $hold_master -load_pins $pin -buffer_name $buffer_name \
+        -net_name ${buffer_name}_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      set buffer [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      set after [route_eco_shift_slack $reset_ports $pin]
+      if {$after eq "" || $after <= $before} {
+        utl::info FLW 949 [format "%s: shift buffer %d not kept (hold %+.1f to %s ps)." $name $stage $before $after]
+        tile_clock::remove_buffer [$buffer getInst]
+        break
+      }
+      incr ::route_eco_shift_buffers
+      utl::info FLW 933 [format "%s: shift hold %+.1f to %+.1f ps, behind %s." \
+        $name $before $after [[$buffer getInst] getName]]
+    }
+  }
+  set worst [route_eco_shift_slack $reset_ports ""]
+  utl::info FLW 952 [format "Shift-mode hold from the reset ports after %d buffers: %+.1f ps." $::route_eco_shift_buffers $worst]
+}
+if {[catch {route_eco_shift_hold} message]} {
+  utl::warn FLW 959 "Shift-mode hold repair stopped: $message"
+}
+set shift_buffers $::route_eco_shift_buffers
+# The functional constraints again
+set_case_analysis 0 [get_ports scan_mode]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# ----------------------------------------------------------------------------
 # Hold buffers
 # ----------------------------------------------------------------------------
 
@@ -128,7 +236,7 @@ foreach inst [$block getInsts] {
     utl::info FLW 987 "[$inst getName]: $master set to $strong."
   }
 }
-utl::info FLW 993 "[llength $new_insts] cells added, $hold_buffers of them hold buffers, $slew_buffers slew buffers."
+utl::info FLW 993 "[llength $new_insts] cells added, $shift_buffers of them shift-mode reset hold buffers, $hold_buffers hold buffers, $slew_buffers slew buffers."
 
 # ----------------------------------------------------------------------------
 # Placement and routes of the new cells
