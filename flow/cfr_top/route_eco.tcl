@@ -89,10 +89,6 @@ proc route_eco_shift_hold {} {
   set shift_margin $::route_eco_shift_margin
   set hold_master $::route_eco_hold_master
   set reset_ports [get_ports {rst_n reg_rst_n}]
-  set_case_analysis 1 [get_ports scan_mode]
-  unset_path_exceptions -hold -from $reset_ports
-  set_false_path -hold -from $reset_ports \
-    -to [get_cells {u_core_reset_sync.first_stage* u_reg_reset_sync.first_stage*}]
   set worst [route_eco_shift_slack $reset_ports ""]
   if {$worst eq ""} {
     utl::warn FLW 946 "No shift-mode hold path from the reset ports found; none mended."
@@ -152,6 +148,14 @@ proc route_eco_shift_hold {} {
   set worst [route_eco_shift_slack $reset_ports ""]
   utl::info FLW 952 [format "Shift-mode hold from the reset ports after %d buffers: %+.1f ps." $::route_eco_shift_buffers $worst]
 }
+# The constraints change here at the script's own level: set_false_path
+# called inside a procedure stopped in run top-f12 with "list element in
+# braces followed by ']'", raised where OpenSTA reads the caller's frames for
+# the SDC line (sdc_file_line), and the stage went on without this repair.
+set_case_analysis 1 [get_ports scan_mode]
+unset_path_exceptions -hold -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}] \
+  -to [get_cells {u_core_reset_sync.first_stage* u_reg_reset_sync.first_stage*}]
 if {[catch {route_eco_shift_hold} message]} {
   utl::warn FLW 959 "Shift-mode hold repair stopped: $message"
 }
