@@ -313,7 +313,11 @@ set attempt 0
 while {1} {
   incr attempt
   set route_log ""
-  if {![catch {tee -variable route_log {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt -verbose 1}} message]} {
+  # tee runs its command's words as given, without substitution: with the
+  # command in braces, run top-f12 routed clean and then stopped on a report
+  # named "$::env(REPORTS_DIR)/..." (ODB-0269), so the words are built here.
+  set route_command [list detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt -verbose 1]
+  if {![catch {tee -variable route_log $route_command} message]} {
     break
   }
   set pins {}
