@@ -3,9 +3,9 @@
    top-f11.rst : the closing run of 7d29afa
    ==========================================================================
 
-===================================================
+=====================================================
 tile-f12 and top-f11: ``make signoff`` of ``7d29afa``
-===================================================
+=====================================================
 
 A clean checkout of commit ``7d29afa`` ran ``make signoff NUM_CORES=8
 SIGNOFF_FLAGS=--record`` with an empty ``build/`` folder, from 20:26 to
@@ -123,8 +123,9 @@ registers through the tile's own ``rst_n`` tree. T4's worst is the link
 from tile 7 into tile 8 (``forward_t4``), the path that crosses between the
 tile columns at the south edge.
 
-The top's picture ``runs/cfr_top_final.png`` is this run's
-``6_final.png``, scaled to 500 pixels wide with 256 colours.
+The top's picture ``runs/cfr_top_final.png`` was this run's
+``6_final.png``, scaled to 500 pixels wide with 256 colours, until
+record ``top-f12.rst`` replaced it with that run's.
 
 Next
 ====

@@ -58,27 +58,27 @@ and flow changes made for the misses of top-f6 and top-f7
 - Run top-f8 on `058bc22` was stopped after routing, because its outline
   broke both die goals.
 
-The latest closing run is the `make signoff` of commit `7d29afa` from a
-clean checkout (runs tile-f12 and top-f11, `runs/top-f11.rst`), which
-adds to `65e8e43` only a fix of the routed ECO stage (it had put a barred
-delay cell on the broadcast nets of top-f9). The Status figures come from
-it unless another run is named:
+The latest closing run is the `make signoff` of commit `31b26e3` from a
+clean checkout (runs tile-f13 and top-f12, `runs/top-f12.rst`). The Status
+figures come from it unless another run is named:
 
 - The tile is SIGNOFF PASS (setup +0.4 ps, hold +9.7 ps).
-- The top is SIGNOFF OPEN, all its failures on open items: setup -71.0 ps
-  at SS, every miss from the core reset synchronizer into the 16 tiles'
-  `rst_n`; hold -19.2 ps at FF in shift mode from `rst_n`; 4 data slews up
-  to 331.6 ps. Clock slew, port skew, levels, the die goal, routing, DRC,
-  LVS, IR, power and the bench pass.
-- Scan shift passes at both levels; stage balance (225.6 ps) and flat
-  timing (-68.4 ps setup, -19.6 ps shift hold) fail on the same reset paths.
+- The top is SIGNOFF OPEN on slack and electrical: setup -6.3 ps at SS on
+  3 endpoints (the wrap link into tile 0 and `bc_freq[16]` into tiles 8
+  and 9); hold -4.5 ps at FF on 4 port-register bits, and -4.3 ps in shift
+  from `rst_n`; 5 data slews up to 438.8 ps. Clocks, levels, the die goal,
+  routing, DRC, LVS, IR, power and the bench pass.
+- Scan shift passes at both levels; stage balance (268.7 ps) and flat
+  timing (-23.4 ps setup on T9, -4.5 ps func hold, -5.2 ps shift hold)
+  fail.
 
-Main is ahead of `7d29afa` by flow changes judged short of sign-off: the
-reset synchronizer's output clocked 140 ps earlier
-(`flow/cfr_top/reset_clock.tcl`, which met the reset paths at global
-routing and after routing in study top-v5), a retry of the routed ECO's
-route after DRT-1231, and slew buffers stronger than BUFx12f kept in that
-stage. A clean `make signoff` of current main has not been run.
+Main is ahead of `31b26e3` by two fixes of the routed ECO stage, both
+found in top-f12, whose routed ECO routed clean and was discarded:
+`c6213be` (the shift-mode reset repair) and `1ad4170` (the route's report
+path). Study top-v6 ran that stage of `1ad4170` on top-f12's database and
+signed the result off; a clean `make signoff` of current main has not
+been run.
+
 
 ## Status
 
@@ -122,13 +122,17 @@ Closed:
   `runs/latency.rst`; goals 11 and 0 in signoff run r13_top). T9 takes `F` as
   a sixth carry-save term. With it, the tile of commit `65e8e43` is SIGNOFF
   PASS (run tile-f11).
-- The closing `make signoff` of `7d29afa` (runs tile-f12 and top-f11,
-  `runs/top-f11.rst`): the tile is SIGNOFF PASS (setup +0.4 ps, hold
-  +9.7 ps), and the top is SIGNOFF OPEN, with every failure on an open
-  item: clock slew and port skew, levels, the die goal (119,123.5 um2),
-  routing, DRC, LVS, IR, power (237.3 mW), crossings, equivalence, mutants
-  and the bench pass. Scan shift, fanout, SLVT share, utilization and the
-  bench figures pass; stage balance and flat timing fail (below).
+- The closing `make signoff` of `31b26e3` (runs tile-f13 and top-f12,
+  `runs/top-f12.rst`): the tile is SIGNOFF PASS (setup +0.4 ps, hold
+  +9.7 ps), and the top is SIGNOFF OPEN on slack and electrical only:
+  setup -6.3 ps on 3 endpoints (-71.0 ps on 18 in top-f11), hold -4.5 ps
+  at FF (-19.2 ps in shift in top-f11), 5 slews up to 438.8 ps. Clocks,
+  levels, goals (die 119,123 um2), routing, DRC, LVS, IR, power (237.4 mW),
+  crossings, equivalence, mutants and the bench pass. The early-clocked
+  reset synchronizer (`reset_clock.tcl`) and the cloned `dft_pol` register
+  removed every reset and `bc_dft_pol` miss. Scan shift, fanout, SLVT
+  share, utilization and the bench figures pass; stage balance and flat
+  timing fail (below).
 - R15.4: the design noise level is an Es/N0 of 20 dB, with gear jitter
   tables on the R13 lane rule (specification section 3.6, design review
   row R15.4, `model/noise_table.py`).
@@ -142,31 +146,31 @@ Closed:
 Open, each with its figure and cause in `signoff/pending` where it is a
 sign-off item:
 
-- Setup at the top (run top-f11): -71.0 ps at SS on 18 endpoints, all
-  from the core reset synchronizer's output: the 16 tile `rst_n` pins and
-  two clock-gate enables. `flow/cfr_top/reset_clock.tcl` (`5f3d778`) clocks
-  that register 140 ps earlier; at global routing it met the reset paths
-  (+7.7 ps at tile 8) and took the worst setup from -120.9 to -34.4 ps
-  (study top-v5, `runs/top-v5.rst`). Routed in top-v5, tile 8's `rst_n`
-  reads +93.2 ps on extracted parasitics, and the flow's only setup misses
-  after the flavour ECO are `bc_dft_pol` into tiles 8 and 9 (-48.1 ps),
-  whose 84.7 fF net the repair at global routing left unbuffered (954 ps
-  edge at the pin). Top-v5 has not been through sign-off.
-- Hold in shift mode at the top: -19.2 ps at FF from `rst_n` to
-  `u_csr.acknowledge` through the reset bypass, which the flow mends only by
-  cell flavour (it reached -13.5 ps in the flow). A routed ECO in the shift
-  mode that adds delay in the reset port's own cone is the next step.
-- Data slew at the top: 4 pins up to 331.6 ps. The routed ECO's slew
-  buffers were lost when its route stopped on a pin without an access point
-  (DRT-1231) far from them; `538e6a7` clears that cell's nets and routes
-  again, not yet run through sign-off. The routed ECO of `7d29afa` no
-  longer uses the delay cell that made the 629 ps edges of top-f9.
-- Flat timing and stage balance (run top-f11): flat setup -68.4 ps at SS on
-  the core reset into T5 of tile 8, flat hold -19.6 ps in shift (the same
-  `rst_n` path), and T5 and T0 225.6 ps apart; T4 reads -32.5 ps on the
-  link from tile 7 into tile 8.
-- Tile clock pins +21.2 to +32.0 ps late at SS (+4.0 to +11.6 at FF) after
-  the trim of run top-f11 (aim 15 ps). They are not trimmed further,
+- Top sign-off, run top-f12 (`31b26e3`): setup -6.3 ps on `wrap_z[1]` into
+  tile 0's `link_in[1]` and on `bc_freq[16]` into tiles 8 and 9; hold
+  -4.5 ps at FF on four `u_eq_bank.e0_data` to `e1_data` bits and -4.3 ps
+  in shift from `rst_n`; 5 slews up to 438.8 ps. The routed ECO that was
+  to mend the hold and slew misses routed clean but was discarded: its
+  shift-mode part stopped on OpenSTA reading the caller's frames
+  (`c6213be`), and its route on a report path that `tee` left
+  unsubstituted (`1ad4170`). Study top-v6 ran the routed ECO of `1ad4170`
+  on top-f12's database and signed the result off (not a clean
+  `make signoff`): electrical passes, the `rst_n` shift hold is met (3
+  buffers in front of the reset bypass), and setup -5.5 ps on 2 endpoints
+  and hold -4.1 ps on `e1_data` bits 118 and 126 stay open. The stage
+  rejected the buffers for those two bits on slack read without
+  parasitics for the nets it had just split.
+- Flat timing and stage balance (run top-f12): flat setup -23.4 ps at SS on
+  T9, `u_nco.freq[16]_rep1` into tile 8, 20.4 ps worse than the top's
+  sign-off reads it through the tile's view, since the pin sees a 225 ps
+  edge that the view does not model; flat hold -4.5 ps (func) and -5.2 ps
+  (shift); T9 -23.4 ps and T4 -10.2 ps, and T9 and T0 268.7 ps apart,
+  with T0 at +245.4 ps on a data path now that the reset no longer limits
+  it.
+  Study top-v6 read flat setup -22.6 ps, flat hold -4.1 ps in both modes
+  and a spread of 268.4 ps (T9 -22.6 ps, T4 -10.0 ps).
+- Tile clock pins +15.1 to +25.4 ps late at SS (+3.4 to +12.3 at FF) after
+  the trim of run top-f12 (aim 15 ps). They are not trimmed further,
   because a faster tile feed takes from the top-to-tile paths.
 - R15.1: the integrator has 11 fraction bits on main since the release
   (model, RTL, vectors, specification), and a unit bench
@@ -177,7 +181,7 @@ sign-off item:
   of which R15.4 is answered in the model: the design noise level is an
   Es/N0 of 20 dB, where gear 7 holds F within 12 to 61 LSBs rms and gears 0
   to 6 jitter by up to 628, on the lane rule of R13 (`model/noise_table.py`).
-  The integrator has been laid out in runs top-f6 to top-f11; it is not in
+  The integrator has been laid out in runs top-f6 to top-f12; it is not in
   release 1.0.
 - Timing views of the SRAMs are typical only, so paths touching them are
   estimates.
