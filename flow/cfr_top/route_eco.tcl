@@ -169,7 +169,31 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # ----------------------------------------------------------------------------
 
 # Each capture pin below the margin gets up to three buffers in front of
-# it, each kept while its setup slack stays at or above the margin
+# it, each kept while its setup slack stays at or above the margin.
+# After insert_buffer the pin's old net keeps its extracted parasitics, in
+# which the new buffer's input is no node, so the session reads that net's
+# wire delay as zero until the route is redone. In run top-f12 that made a
+# buffer on u_eq_bank.e1_data[118] read as a loss (hold -4.5 to -4.6 ps)
+# where the pin had 7.1 ps of wire, and the stage left two misses that
+# sign-off then showed. The slack with a buffer is therefore read with the
+# wire delay from the driver to the pin before the insertion added back,
+# since the buffer stands where the pin is and the route gives its input
+# that wire again.
+proc route_eco_arrival_min {pin} {
+  return [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+}
+proc route_eco_wire_min {pin} {
+  set ends [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return 0.0
+  }
+  # The path's pins run from the endpoint back: the second is the driver
+  set pins [[[lindex $ends 0] path] pins]
+  if {[llength $pins] < 2} {
+    return 0.0
+  }
+  return [expr {max(0.0, [route_eco_arrival_min $pin] - [route_eco_arrival_min [lindex $pins 1]])}]
+}
 set added_pins {}
 set setup_floor [expr {min($margin, [sta::worst_slack_cmd max] * 1e12)}]
 foreach path_end [find_timing_paths -path_delay min -group_path_count 200 \
@@ -181,9 +205,12 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 200 \
 set hold_buffers 0
 foreach name $added_pins {
   set pin [get_pins $name]
+  # Wire delay that earlier buffers on this pin took out of the session
+  set credit 0.0
   for {set stage 0} {$stage < 3} {incr stage} {
-    set before [get_property $pin slack_min]
+    set before [expr {[get_property $pin slack_min] + $credit}]
     if {$before >= $margin} break
+    set wire [route_eco_wire_min $pin]
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     set buffer_name hold_eco_$hold_buffers
     insert_buffer -buffer_cell $hold_master -load_pins $pin -buffer_name $buffer_name \
@@ -191,16 +218,17 @@ foreach name $added_pins {
     set buffer [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
     set buffer_name [[$buffer getInst] getName]
     set setup [get_property $pin slack_max]
-    set after [get_property $pin slack_min]
+    set after [expr {[get_property $pin slack_min] + $credit + $wire}]
     if {$setup < $setup_floor || $after <= $before} {
-      utl::info FLW 994 [format "%s: buffer %d not kept (hold %+.1f to %+.1f ps, setup %+.1f ps)." \
-        $name $stage $before $after $setup]
+      utl::info FLW 994 [format "%s: buffer %d not kept (hold %+.1f to %+.1f ps with %.1f ps of wire added back, setup %+.1f ps)." \
+        $name $stage $before $after $wire $setup]
       tile_clock::remove_buffer [$buffer getInst]
       break
     }
+    set credit [expr {$credit + $wire}]
     incr hold_buffers
-    utl::info FLW 992 [format "%s: hold %+.1f to %+.1f ps, setup %+.1f ps, behind %s." \
-      $name $before $after $setup $buffer_name]
+    utl::info FLW 992 [format "%s: hold %+.1f to %+.1f ps with %.1f ps of wire added back, setup %+.1f ps, behind %s." \
+      $name $before $after $wire $setup $buffer_name]
   }
 }
 
