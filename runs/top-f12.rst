@@ -214,12 +214,27 @@ new nets' parasitics before it compares, or place the buffer at the
 driver's end of a long net.
 
 
+Commit ``1ca6965``: the hold buffers' judgement
+===============================================
+
+Commit ``1ca6965`` reads a hold buffer's effect with the wire delay that
+the split net loses in the session added back (the driver-to-pin wire
+before the insertion, from the pins' minimum arrivals). Run in study
+sessions on a second copy of top-f12's database before the routed ECO,
+up to the insertion of its cells, the stage kept 10 hold buffers: two
+each on ``e1_data`` bits 118 (-4.5 to +13.7 ps as the stage reads it,
+7.1 ps of wire added back) and 126 (-4.0 to +12.9 ps), one each on bits
+113, 123, 117, 121, 125 and 115, with the 3 reset-bypass and 5 slew
+buffers as in top-v6. Its routed run (study top-v7) was in the router's
+second pass when the session landed, and ended with it: the stage is not
+yet routed or signed off.
+
 Causes and next steps
 =====================
 
 * Hold on ``u_eq_bank.e1_data`` bits 118 and 126 (-4.1 ps at FF, study
   top-v6): the routed ECO's judgement of a buffer on nets it has just
-  split (above).
+  split (above), changed in ``1ca6965`` and not yet routed.
 * Setup on the T4 wrap link ``wrap_z[1]`` into tile 0's ``link_in[1]``
   (-5.5 ps) and on ``bc_freq[16]`` into tile 8 (-2.2 ps); flat timing reads
   the ``bc_freq`` path 20 ps worse than the view, because the tile's view
@@ -230,6 +245,6 @@ Causes and next steps
   ``u_eq_bank.e1_valid`` into tile 15, so the spread stays above 200 ps
   even with T9 and T4 at zero. That is a matter of where the stage
   boundaries lie, not of the layout.
-* A clean ``make signoff`` of current main (``1ad4170`` or later), which
-  has the two fixes of the routed ECO stage.
+* A clean ``make signoff`` of current main (``1ca6965`` or later), which
+  has the three changes of the routed ECO stage.
 
