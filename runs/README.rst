@@ -69,6 +69,7 @@ top-v5     top        global rt.  -34.4     -221.5     +20.0      0         n/a 
 tile-f13   tile       sign-off    +0.4      0          +9.7       0         0      n/a        2,432.1
 top-f12    top        sign-off    -6.3      -9.7       -4.5       0         0      n/a        4,851.3
 top-v6     top        sign-off    -5.5      -7.8       -4.1       0         0      n/a        4,853.3
+top-v7     top        routed ECO  -5.6      -7.8       +3.5       0         0      n/a        n/a
 =========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
 
 Records:
@@ -107,6 +108,6 @@ Records:
 * ``top-f9.rst``: runs top-f8 to top-f10, closing runs with the R13 lane term, the new flow stages and the two-row tile margins.
 * ``top-f11.rst``: runs tile-f12 and top-f11, the closing ``make signoff`` of ``7d29afa``, with the causes of top-f9's slews and power.
 * ``top-v5.rst``: the core reset's output stage clocked earlier, judged at global route against top-f10.
-* ``top-f12.rst``: runs tile-f13 and top-f12, the closing ``make signoff`` of ``31b26e3``, and study top-v6, the fixed routed ECO on top-f12's database.
+* ``top-f12.rst``: runs tile-f13 and top-f12, the closing ``make signoff`` of ``31b26e3``, and studies top-v6 and top-v7, the fixed routed ECO on top-f12's database.
 * ``release-1.0.rst``: the release note of 1.0.
 * ``latency.rst``: the loop latency of every lane from the bench's latency probes.

@@ -225,16 +225,29 @@ up to the insertion of its cells, the stage kept 10 hold buffers: two
 each on ``e1_data`` bits 118 (-4.5 to +13.7 ps as the stage reads it,
 7.1 ps of wire added back) and 126 (-4.0 to +12.9 ps), one each on bits
 113, 123, 117, 121, 125 and 115, with the 3 reset-bypass and 5 slew
-buffers as in top-v6. Its routed run (study top-v7) was in the router's
-second pass when the session landed, and ended with it: the stage is not
-yet routed or signed off.
+buffers as in top-v6. Its routed run (study top-v7, 8 threads, 379 nets
+routed again, 0 violations after 6 passes), ORFS's ``do-finish`` and
+``do-gds``, and ``signoff run signoff/cfr_top.toml --only
+slack,electrical`` of a checkout of ``1ca6965`` (an ``--only`` run, so no
+sign-off verdict) gave:
+
+* hold at FF +3.5 ps in func and +3.7 ps in shift: no miss in either mode;
+* setup at SS -5.6 ps on 2 endpoints, ``wrap_z[1]`` into ``link_in[1]`` of
+  tile 0 and ``u_nco.freq[16]_rep1`` into ``bc_freq[16]`` of tile 8
+  (-2.3 ps), -7.8 ps in all;
+* no slew, capacitance or fanout miss; the electrical group failed only on
+  the checkout's pending row, under which nothing fails.
+
+Flat timing, stage balance and the other sign-off items were not run on
+top-v7 (no time left in the session).
 
 Causes and next steps
 =====================
 
 * Hold on ``u_eq_bank.e1_data`` bits 118 and 126 (-4.1 ps at FF, study
   top-v6): the routed ECO's judgement of a buffer on nets it has just
-  split (above), changed in ``1ca6965`` and not yet routed.
+  split (above), changed in ``1ca6965``, with which hold is met (+3.5 ps,
+  study top-v7).
 * Setup on the T4 wrap link ``wrap_z[1]`` into tile 0's ``link_in[1]``
   (-5.5 ps) and on ``bc_freq[16]`` into tile 8 (-2.2 ps); flat timing reads
   the ``bc_freq`` path 20 ps worse than the view, because the tile's view

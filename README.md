@@ -77,10 +77,11 @@ found in top-f12, whose routed ECO routed clean and was discarded:
 `c6213be` (the shift-mode reset repair) and `1ad4170` (the route's report
 path), and `1ca6965` (a hold buffer judged with the wire delay that its
 split net loses in the session). Study top-v6 ran that stage of `1ad4170`
-on top-f12's database and signed the result off. `1ca6965` was run on the
-same database only up to the insertion of its cells (study sessions); its
-routed run was still routing at landing and ended with the session. A
-clean `make signoff` of current main has not been run.
+on top-f12's database and signed the result off. `1ca6965` was routed on the
+same database in study top-v7, whose slack and electrical items (an
+`--only` run) read hold met in both modes (+3.5 ps at FF), no slew miss,
+and setup -5.6 ps on the wrap link into tile 0 and `bc_freq[16]` into
+tile 8. A clean `make signoff` of current main has not been run.
 
 
 ## Status
@@ -163,9 +164,9 @@ sign-off item:
   and hold -4.1 ps on `e1_data` bits 118 and 126 stay open. The stage
   rejected the buffers for those two bits on slack read without the wire
   delay that the nets it had just split lose in the session; `1ca6965`
-  adds that wire back, and on the same database then keeps two buffers
-  on each of the two bits (-4.5 to +13.7 ps and -4.0 to +12.9 ps as the
-  stage reads them), not yet routed or signed off.
+  adds that wire back, keeps two buffers on each of the two bits, and
+  routed on the same database meets hold (+3.5 ps at FF, study top-v7,
+  slack and electrical items only).
 - Flat timing and stage balance (run top-f12): flat setup -23.4 ps at SS on
   T9, `u_nco.freq[16]_rep1` into tile 8, 20.4 ps worse than the top's
   sign-off reads it through the tile's view, since the pin sees a 225 ps
