@@ -10,7 +10,7 @@ cd "$(dirname "$0")/.."
 
 level=$1
 case $level in
-  cfr_tile) files="rtl/*.sv constraints/cfr_tile.sdc flow/common/* flow/cfr_tile/* Makefile" ;;
+  cfr_tile) files="rtl/*.sv constraints/cfr_tile.sdc flow/common/* flow/cfr_tile/* flow/cfr_top/replicate.tcl Makefile" ;;
   cfr_top)  files="rtl/*.sv constraints/cfr_top.sdc flow/common/* flow/cfr_top/* Makefile" ;;
   *)        echo "level_inputs.sh: unknown level $level" >&2; exit 2 ;;
 esac

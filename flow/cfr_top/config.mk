@@ -104,6 +104,7 @@ export GPL_TIMING_DRIVEN  = 1
 export SCAN_CHAINS           = clk:11 reg_clk:1
 export SCAN_PORT_OFFSET      = 32
 export POST_GLOBAL_PLACE_TCL = $(REPO_ROOT)/flow/common/post_global_place.tcl
+export PLACE_REGISTERS_TCL   = $(TOP_FLOW_DIR)/wrap_register.tcl
 export REPLICATE_TCL         = $(TOP_FLOW_DIR)/replicate.tcl
 export TIE_LOW_CELL          = $(TIELO_CELL_AND_PORT)
 export CLONE_LOAD_LIMIT      = 15

@@ -14,6 +14,7 @@ namespace eval replicate {
   }
   variable group_span   200
   variable span_slack   100
+  variable column_span  50
   variable default_rate 0.8
 }
 
@@ -199,10 +200,15 @@ proc replicate::unique_name {name} {
 # Groups of at most load_limit loads, cut across the longer side of their
 # bounding box. A group wider than group_span (half perimeter, um) is cut
 # as well, unless its loads have span_slack (ps) of setup slack to spare.
-proc replicate::split_group {loads} {
+# A group of tile pins that spans both tile columns is first cut between
+# the columns. In run top-f12 one clone fed tiles 6 and 7 from the west
+# band and tiles 8 and 9 across tile 7, and that wire (-23.4 ps flat into
+# tile 8) fell to T9, where T8 had +53 ps to give.
+proc replicate::split_group {loads {columns 0}} {
   variable load_limit
   variable group_span
   variable span_slack
+  variable column_span
   set count [llength $loads]
   set xs [lmap load $loads {lindex $load 3}]
   set ys [lmap load $loads {lindex $load 4}]
@@ -210,6 +216,20 @@ proc replicate::split_group {loads} {
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set slacks [lmap load $loads {expr {[lindex $load 6] eq "" ? [continue] : [lindex $load 6]}}]
   set relaxed [expr {![llength $slacks] || [tcl::mathfunc::min {*}$slacks] >= $span_slack}]
+  if {$columns && $count > 1 && $width > $column_span && !$relaxed} {
+    set sorted [lsort -real -index 3 $loads]
+    set cut 1
+    set widest 0.0
+    for {set index 1} {$index < $count} {incr index} {
+      set gap [expr {[lindex $sorted $index 3] - [lindex $sorted [expr {$index - 1}] 3]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $index
+      }
+    }
+    return [list {*}[replicate::split_group [lrange $sorted 0 [expr {$cut - 1}]] $columns] \
+                 {*}[replicate::split_group [lrange $sorted $cut end] $columns]]
+  }
   if {$count <= 1 || ($count <= $load_limit && ($width + $height <= $group_span || $relaxed))} {
     return [list $loads]
   }
@@ -219,7 +239,7 @@ proc replicate::split_group {loads} {
   for {set part 0} {$part < $parts} {incr part} {
     set first [expr {$part * $count / $parts}]
     set last  [expr {($part + 1) * $count / $parts - 1}]
-    lappend groups {*}[replicate::split_group [lrange $sorted $first $last]]
+    lappend groups {*}[replicate::split_group [lrange $sorted $first $last] $columns]
   }
   return $groups
 }
@@ -244,6 +264,43 @@ proc replicate::walk {from to distance} {
   set distance [expr {$distance - $step}]
   set step [expr {min($distance, abs($tx - $x))}]
   set x [expr {$x + ($tx >= $x ? $step : -$step)}]
+  return [list $x $y]
+}
+
+# A point on a block is moved to the block's edge on the side of the
+# target, in the band or channel next to it, so that the legalizer does
+# not push the cell back to the far side of the block.
+proc replicate::clear_of_blocks {point target} {
+  variable block_boxes
+  if {![info exists block_boxes]} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set block_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      lappend block_boxes [list [expr {[$box xMin] / double($dbu) - 1.0}] [expr {[$box yMin] / double($dbu) - 1.0}] \
+                                [expr {[$box xMax] / double($dbu) + 1.0}] [expr {[$box yMax] / double($dbu) + 1.0}]]
+    }
+  }
+  lassign $point x y
+  lassign $target tx ty
+  foreach box $block_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    if {$tx >= $x1} {
+      set x $x1
+    } elseif {$tx <= $x0} {
+      set x [expr {$x0 - 2.0}]
+    } elseif {$ty >= $y1} {
+      set y $y1
+    } elseif {$ty <= $y0} {
+      set y [expr {$y0 - 1.0}]
+    } elseif {$x - $x0 <= $x1 - $x} {
+      set x [expr {$x0 - 2.0}]
+    } else {
+      set x $x1
+    }
+  }
   return [list $x $y]
 }
 
@@ -359,7 +416,7 @@ foreach {name inst} $registers {
   set local [lmap load $timed {expr {[lindex $load 1] ne "block" ? $load : [continue]}}]
   set groups {}
   if {[llength $tiles]} {
-    set groups [replicate::split_group $tiles]
+    set groups [replicate::split_group $tiles 1]
   }
   set own_first [llength $groups]
   if {[llength $local]} {
@@ -404,7 +461,7 @@ foreach {name inst} $registers {
                         + $rate * ($length + [replicate::distance $center $worst_point])) / (2.0 * $rate)}]
       set along [expr {min($length, max(0.0, $along))}]
     }
-    lappend places [replicate::walk $source $center $along]
+    lappend places [replicate::clear_of_blocks [replicate::walk $source $center $along] $center]
   }
 
   lappend plans [list $name $inst $groups $keep $places $cells [llength $loads]]

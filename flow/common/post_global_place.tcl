@@ -11,5 +11,8 @@ if {![info exists ::env(TIELO_CELL_AND_PORT)]} {
 # The flow sources hooks inside a procedure, and both scripts keep their
 # state in globals, so they run at the global level. The clones must exist
 # before stitching, so that they join the chains.
+if {[info exists ::env(PLACE_REGISTERS_TCL)]} {
+  uplevel #0 [list source $::env(PLACE_REGISTERS_TCL)]
+}
 uplevel #0 [list source $::env(REPLICATE_TCL)]
 uplevel #0 [list source [file join [file dirname [info script]] scan_stitch.tcl]]
