@@ -70,6 +70,9 @@ tile-f13   tile       sign-off    +0.4      0          +9.7       0         0   
 top-f12    top        sign-off    -6.3      -9.7       -4.5       0         0      n/a        4,851.3
 top-v6     top        sign-off    -5.5      -7.8       -4.1       0         0      n/a        4,853.3
 top-v7     top        routed ECO  -5.6      -7.8       +3.5       0         0      n/a        n/a
+top-v8     top        global rt.  -21.2     n/a        n/a        0         n/a    n/a        n/a
+tile-f14   tile       sign-off    +0.4      0          +9.7       0         0      n/a        2,432.1
+top-f13    top        sign-off    +3.2      0          +7.3       0         0      n/a        4,917.3
 =========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
 
 Records:
@@ -109,5 +112,6 @@ Records:
 * ``top-f11.rst``: runs tile-f12 and top-f11, the closing ``make signoff`` of ``7d29afa``, with the causes of top-f9's slews and power.
 * ``top-v5.rst``: the core reset's output stage clocked earlier, judged at global route against top-f10.
 * ``top-f12.rst``: runs tile-f13 and top-f12, the closing ``make signoff`` of ``31b26e3``, and studies top-v6 and top-v7, the fixed routed ECO on top-f12's database.
+* ``top-f13.rst``: runs tile-f14 and top-f13, the closing ``make signoff`` of ``58b8448``, with the top's sign-off run again on ``27dba82``, and study top-v8, the wrap register places and column-first clone groups at global routing.
 * ``release-1.0.rst``: the release note of 1.0.
 * ``latency.rst``: the loop latency of every lane from the bench's latency probes.

@@ -58,30 +58,26 @@ and flow changes made for the misses of top-f6 and top-f7
 - Run top-f8 on `058bc22` was stopped after routing, because its outline
   broke both die goals.
 
-The latest closing run is the `make signoff` of commit `31b26e3` from a
-clean checkout (runs tile-f13 and top-f12, `runs/top-f12.rst`). The Status
-figures come from it unless another run is named:
+The latest closing run is the `make signoff` of commit `58b8448` from a
+clean checkout with an empty build folder at 8 threads (runs tile-f14 and
+top-f13, `runs/top-f13.rst`). The Status figures come from it unless
+another run is named:
 
 - The tile is SIGNOFF PASS (setup +0.4 ps, hold +9.7 ps).
-- The top is SIGNOFF OPEN on slack and electrical: setup -6.3 ps at SS on
-  3 endpoints (the wrap link into tile 0 and `bc_freq[16]` into tiles 8
-  and 9); hold -4.5 ps at FF on 4 port-register bits, and -4.3 ps in shift
-  from `rst_n`; 5 data slews up to 438.8 ps. Clocks, levels, the die goal,
-  routing, DRC, LVS, IR, power and the bench pass.
-- Scan shift passes at both levels; stage balance (268.7 ps) and flat
-  timing (-23.4 ps setup on T9, -4.5 ps func hold, -5.2 ps shift hold)
-  fail.
+- The top passed all 36 timing items (setup +3.2 ps at SS, hold +7.3 ps
+  at FF in both modes), electrical, clocks, levels, the goals, routing,
+  DRC, LVS, IR, power and the bench, and failed only because its pending
+  list still held a `cfr_top:slack` row with nothing under it. From
+  `27dba82`, which removes that row, the top's sign-off on the same
+  layouts is SIGNOFF PASS (29 passed).
+- Scan shift passes at both levels; stage balance (250.7 ps, T0 against
+  T4) and flat timing (-8.2 ps setup on the T4 link from tile 7 to tile 8;
+  hold met) fail.
+- CI (`.ci/run` with an empty HOME) passed on `58b8448`: 11 passed in
+  14 min 53 s.
 
-Main is ahead of `31b26e3` by three changes of the routed ECO stage, all
-found in top-f12, whose routed ECO routed clean and was discarded:
-`c6213be` (the shift-mode reset repair) and `1ad4170` (the route's report
-path), and `1ca6965` (a hold buffer judged with the wire delay that its
-split net loses in the session). Study top-v6 ran that stage of `1ad4170`
-on top-f12's database and signed the result off. `1ca6965` was routed on the
-same database in study top-v7, whose slack and electrical items (an
-`--only` run) read hold met in both modes (+3.5 ps at FF), no slew miss,
-and setup -5.6 ps on the wrap link into tile 0 and `bc_freq[16]` into
-tile 8. A clean `make signoff` of current main has not been run.
+Main at `27dba82` and later differs from `58b8448` in `signoff/pending`
+and in documents only.
 
 
 ## Status
@@ -126,17 +122,18 @@ Closed:
   `runs/latency.rst`; goals 11 and 0 in signoff run r13_top). T9 takes `F` as
   a sixth carry-save term. With it, the tile of commit `65e8e43` is SIGNOFF
   PASS (run tile-f11).
-- The closing `make signoff` of `31b26e3` (runs tile-f13 and top-f12,
-  `runs/top-f12.rst`): the tile is SIGNOFF PASS (setup +0.4 ps, hold
-  +9.7 ps), and the top is SIGNOFF OPEN on slack and electrical only:
-  setup -6.3 ps on 3 endpoints (-71.0 ps on 18 in top-f11), hold -4.5 ps
-  at FF (-19.2 ps in shift in top-f11), 5 slews up to 438.8 ps. Clocks,
-  levels, goals (die 119,123 um2), routing, DRC, LVS, IR, power (237.4 mW),
-  crossings, equivalence, mutants and the bench pass. The early-clocked
-  reset synchronizer (`reset_clock.tcl`) and the cloned `dft_pol` register
-  removed every reset and `bc_dft_pol` miss. Scan shift, fanout, SLVT
-  share, utilization and the bench figures pass; stage balance and flat
-  timing fail (below).
+- The closing `make signoff` of `58b8448` (runs tile-f14 and top-f13,
+  `runs/top-f13.rst`): the tile is SIGNOFF PASS (setup +0.4 ps, hold
+  +9.7 ps). The top passed every check, all 36 timing items included
+  (setup +3.2 ps at SS, hold +7.3 ps at FF in both modes, no slew miss),
+  and failed only on its pending list, whose `cfr_top:slack` row then had
+  nothing under it. Commit `27dba82` removes that row and nothing else,
+  and the top's sign-off run from it on the same layouts is SIGNOFF PASS
+  (29 passed). Die 119,123 um2, cell area 4,917.3 um2, power 237.4 mW.
+  Scan shift, fanout, SLVT share, utilization and the bench figures pass;
+  stage balance and flat timing fail (below). The wrap registers now sit
+  above tile 0's `link_in` pins, and broadcast clones serve one tile
+  column each (`9572f89`, study top-v8).
 - R15.4: the design noise level is an Es/N0 of 20 dB, with gear jitter
   tables on the R13 lane rule (specification section 3.6, design review
   row R15.4, `model/noise_table.py`).
@@ -150,34 +147,19 @@ Closed:
 Open, each with its figure and cause in `signoff/pending` where it is a
 sign-off item:
 
-- Top sign-off, run top-f12 (`31b26e3`): setup -6.3 ps on `wrap_z[1]` into
-  tile 0's `link_in[1]` and on `bc_freq[16]` into tiles 8 and 9; hold
-  -4.5 ps at FF on four `u_eq_bank.e0_data` to `e1_data` bits and -4.3 ps
-  in shift from `rst_n`; 5 slews up to 438.8 ps. The routed ECO that was
-  to mend the hold and slew misses routed clean but was discarded: its
-  shift-mode part stopped on OpenSTA reading the caller's frames
-  (`c6213be`), and its route on a report path that `tee` left
-  unsubstituted (`1ad4170`). Study top-v6 ran the routed ECO of `1ad4170`
-  on top-f12's database and signed the result off (not a clean
-  `make signoff`): electrical passes, the `rst_n` shift hold is met (3
-  buffers in front of the reset bypass), and setup -5.5 ps on 2 endpoints
-  and hold -4.1 ps on `e1_data` bits 118 and 126 stay open. The stage
-  rejected the buffers for those two bits on slack read without the wire
-  delay that the nets it had just split lose in the session; `1ca6965`
-  adds that wire back, keeps two buffers on each of the two bits, and
-  routed on the same database meets hold (+3.5 ps at FF, study top-v7,
-  slack and electrical items only).
-- Flat timing and stage balance (run top-f12): flat setup -23.4 ps at SS on
-  T9, `u_nco.freq[16]_rep1` into tile 8, 20.4 ps worse than the top's
-  sign-off reads it through the tile's view, since the pin sees a 225 ps
-  edge that the view does not model; flat hold -4.5 ps (func) and -5.2 ps
-  (shift); T9 -23.4 ps and T4 -10.2 ps, and T9 and T0 268.7 ps apart,
-  with T0 at +245.4 ps on a data path now that the reset no longer limits
-  it.
-  Study top-v6 read flat setup -22.6 ps, flat hold -4.1 ps in both modes
-  and a spread of 268.4 ps (T9 -22.6 ps, T4 -10.0 ps).
-- Tile clock pins +15.1 to +25.4 ps late at SS (+3.4 to +12.3 at FF) after
-  the trim of run top-f12 (aim 15 ps). They are not trimmed further,
+- A single `make signoff` that ends in SIGNOFF PASS at both levels has not
+  been run: in top-f13 the top's pass needed the sign-off run again after
+  the pending row was removed (above).
+- Flat timing and stage balance (run top-f13): flat setup -8.2 ps at SS on
+  T4, the link from tile 7 to tile 8 across the vertical channel, a
+  29.9 fF net that tile 7's output inverter drives with no repeater; flat
+  hold +7.3 ps at FF in both modes. The stage spread is 250.7 ps (T4
+  -8.2 ps, T0 +242.6 ps). T0 holds only the input register and its worst
+  path is the reset, so no layout change closes it. Without T0 and the
+  wrap register the spread is 74.0 ps. Whether T0 counts as a loop stage
+  is for the specification to settle.
+- Tile clock pins +20.0 to +34.6 ps late at SS (+3.3 to +13.7 at FF) after
+  the trim of run top-f13 (+15.1 to +25.4 in top-f12, aim 15 ps). They are not trimmed further,
   because a faster tile feed takes from the top-to-tile paths.
 - R15.1: the integrator has 11 fraction bits on main since the release
   (model, RTL, vectors, specification), and a unit bench
