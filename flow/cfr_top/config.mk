@@ -104,7 +104,7 @@ export GPL_TIMING_DRIVEN  = 1
 export SCAN_CHAINS           = clk:11 reg_clk:1
 export SCAN_PORT_OFFSET      = 32
 export POST_GLOBAL_PLACE_TCL = $(REPO_ROOT)/flow/common/post_global_place.tcl
-export PLACE_REGISTERS_TCL   = $(TOP_FLOW_DIR)/wrap_register.tcl
+export PLACE_REGISTERS_TCL   = $(TOP_FLOW_DIR)/place_registers.tcl
 export REPLICATE_TCL         = $(TOP_FLOW_DIR)/replicate.tcl
 export TIE_LOW_CELL          = $(TIELO_CELL_AND_PORT)
 export CLONE_LOAD_LIMIT      = 15
@@ -118,6 +118,12 @@ export POST_DETAIL_PLACE_TCL = $(REPO_ROOT)/flow/common/connect_supplies.tcl
 # Sign-off read fast-corner hold 24 ps worse than the flow's margin of 10
 # on scan and tile inputs (run top-f1)
 export HOLD_SLACK_MARGIN  = 20
+# Flat timing read tile 5's red_power[2] into u_pwr_monitor.group_sum[2][9]
+# 4.0 ps later than the top does through the tile's view (-0.8 against
+# +3.2 ps at SS, run top-f13): the view's output arc stands for an INVx1
+# inside the tile that drives 11 fF of top wire. Repair after the tree and
+# at global routing aims 10 ps over zero.
+export SETUP_SLACK_MARGIN = 10
 
 
 # Routed slews came out up to 10% over the ones that repair had met (run
