@@ -118,12 +118,8 @@ export POST_DETAIL_PLACE_TCL = $(REPO_ROOT)/flow/common/connect_supplies.tcl
 # Sign-off read fast-corner hold 24 ps worse than the flow's margin of 10
 # on scan and tile inputs (run top-f1)
 export HOLD_SLACK_MARGIN  = 20
-# Flat timing read tile 5's red_power[2] into u_pwr_monitor.group_sum[2][9]
-# 4.0 ps later than the top does through the tile's view (-0.8 against
-# +3.2 ps at SS, run top-f13): the view's output arc stands for an INVx1
-# inside the tile that drives 11 fF of top wire. Repair after the tree and
-# at global routing aims 10 ps over zero.
-export SETUP_SLACK_MARGIN = 10
+# No setup margin: with 10 ps, hold repair after the tree inserted 6,250
+# buffers (3,230 without) and 1,986 at global routing (87), study top-v9
 
 
 # Routed slews came out up to 10% over the ones that repair had met (run
