@@ -157,8 +157,12 @@ top-tile-clocks: $(call results,cfr_top)/4_1_cts.odb
 # corners, in the flow's merged mode, then for the reset ports in shift,
 # then in the merged mode again. None of them moves a cell or a wire. Last,
 # route_eco.tcl adds hold buffers and slew repair where flavours could not
-# mend them, and routes the nets that they touch. It starts from the
-# router's database each time, so that a rerun gives the same result.
+# mend them, and routes the nets that they touch. The nets that it routes
+# again are then extracted once more and the flavour pass runs a last time
+# in the merged mode: in run top-f14 the top passed setup at SS by 0.03 ps
+# before an ECO route that now touches more nets, and no stage after it
+# looked at setup. It starts from the router's database each time, so that
+# a rerun gives the same result.
 top-clock-trim: $(call results,cfr_top)/5_3_fillcell.odb
 	$(call orfs,cfr_top) do-5_route
 	$(call orfs,cfr_top) run RUN_SCRIPT=$(CURDIR)/flow/cfr_top/route_extract.tcl \
@@ -173,6 +177,10 @@ top-clock-trim: $(call results,cfr_top)/5_3_fillcell.odb
 		RUN_LOG_NAME_STEM=5_4_vt_eco_after_shift
 	$(call orfs,cfr_top) run RUN_SCRIPT=$(CURDIR)/flow/cfr_top/route_eco.tcl \
 		RUN_LOG_NAME_STEM=5_4_route_eco
+	$(call orfs,cfr_top) run RUN_SCRIPT=$(CURDIR)/flow/cfr_top/route_extract.tcl \
+		RUN_LOG_NAME_STEM=5_4_extract_after_eco CORNERS=slow
+	$(call orfs,cfr_top) run RUN_SCRIPT=$(CURDIR)/flow/cfr_top/vt_eco.tcl \
+		RUN_LOG_NAME_STEM=5_4_vt_eco_after_eco
 
 # Tile pin and port register offsets on extracted parasitics of the routed
 # database before the trim (5_3_fillcell) and after it (5_route), one

@@ -268,6 +268,58 @@ foreach inst [$block getInsts] {
     utl::info FLW 987 "[$inst getName]: $master set to $strong."
   }
 }
+
+# repair_design judges its repair of a net on its own wire estimate, so a
+# long net routed on M2 can stay over the limit: net11631 (109 um, 4.6 kohm
+# and 34.7 fF) read 357.6 ps at _27754_/A at SS in run top-f14 and was left
+# as it was. The driver of each pin still over the limit less the margin is
+# set to BUFx12f of its flavour when it is a weaker buffer, and legalized
+# and routed again with the new cells. The limit is tightened for this
+# session only, since the stage writes no constraints.
+set slew_limit 320.0
+set_max_transition [expr {0.95 * $slew_limit}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set_max_transition $slew_limit [current_design]
+set driver_fixes 0
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line match name slew]} continue
+  set pattern [string map {[ \\[ ] \\]} $name]
+  set pin [get_pins -quiet $pattern]
+  set port [get_ports -quiet $pattern]
+  if {[llength $pin] == 1} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+  } elseif {[llength $port] == 1} {
+    set net [[sta::sta_to_db_port $port] getNet]
+  } else {
+    utl::warn FLW 957 "Slew miss at $name ($slew ps): neither a pin nor a port, left as it is."
+    continue
+  }
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL"} {
+    utl::warn FLW 956 "Slew miss at $name ($slew ps): no driver, left as it is."
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[lsearch -exact $new_insts $inst] >= 0 || ![regexp {^BUFx[0-9]+f?_} $master]
+      || [regexp {^BUFx(12f|16f|24)_} $master]} {
+    utl::warn FLW 955 "Slew miss at $name ($slew ps): driver [$inst getName] ($master) left as it is."
+    continue
+  }
+  set strong [regsub {^[A-Za-z0-9]+_} $master BUFx12f_]
+  set strong_master [[ord::get_db] findMaster $strong]
+  if {$strong_master eq "NULL"} {
+    utl::error FLW 954 "$strong is missing from the libraries."
+  }
+  $inst swapMaster $strong_master
+  dict unset statuses [$inst getName]
+  lappend new_insts $inst
+  incr driver_fixes
+  utl::info FLW 953 "$name at $slew ps: driver [$inst getName] $master set to $strong."
+}
+utl::info FLW 958 "$driver_fixes drivers of slew misses set to BUFx12f."
 utl::info FLW 993 "[llength $new_insts] cells added, $shift_buffers of them shift-mode reset hold buffers, $hold_buffers hold buffers, $slew_buffers slew buffers."
 
 # ----------------------------------------------------------------------------
