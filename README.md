@@ -76,8 +76,17 @@ another run is named:
 - CI (`.ci/run` with an empty HOME) passed on `58b8448`: 11 passed in
   14 min 53 s.
 
-Main at `27dba82` and later differs from `58b8448` in `signoff/pending`
-and in documents only.
+The next clean closing run, the `make signoff` of `77c6567` at 8 threads
+(runs tile-f15 and top-f14, `runs/top-f14.rst`), added a repeater on each
+link net from tile 7 to tile 8. Its tile is SIGNOFF PASS with tile-f14's
+figures. Its top passed all 36 timing items (setup +0.03 ps at SS, hold
++4.7 ps at FF) and FAILED electrical on one data slew, 357.6 ps at SS
+(limit 320 ps) behind a BUFx3 over 109 um of M2 that the routed ECO's
+repair left as it was. The stage balance read flat T4 at -5.1 ps and a
+spread of 267.8 ps. The machine was shut down during its project checks,
+so its flat timing and bench figures results and its layouts were lost.
+Commit `ba90f24` adds a slew check with stronger drivers to the routed
+ECO and a last flavour pass after it.
 
 
 ## Status
