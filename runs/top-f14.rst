@@ -178,7 +178,8 @@ BUFx12f:
 
 and the stage added 13 cells and routed 282 nets again. Two ports,
 ``scan_out[5]`` (323.3 ps) and ``scan_out[18]`` (312.9 ps), were left as
-they were, since the check then looked for pins only; ``ba90f24`` takes
-ports too. The replay's detailed route was running when the machine was
+they were, since the check then looked for pins only. ``ba90f24``
+looks for ports too, but by their escaped name, which finds no bus bit,
+and left both in run top-f15 (``runs/top-f15.rst``). The replay's detailed route was running when the machine was
 shut down, so the routed result and its sign-off were not seen. Run
 top-f15 is the first route with the check.

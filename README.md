@@ -58,36 +58,38 @@ and flow changes made for the misses of top-f6 and top-f7
 - Run top-f8 on `058bc22` was stopped after routing, because its outline
   broke both die goals.
 
-The latest closing run is the `make signoff` of commit `58b8448` from a
-clean checkout with an empty build folder at 8 threads (runs tile-f14 and
-top-f13, `runs/top-f13.rst`). The Status figures come from it unless
+The latest closing run is the `make signoff` of commit `ba90f24` from a
+clean checkout with an empty build folder at 8 threads (runs tile-f16 and
+top-f15, `runs/top-f15.rst`). The Status figures come from it unless
 another run is named:
 
-- The tile is SIGNOFF PASS (setup +0.4 ps, hold +9.7 ps).
-- The top passed all 36 timing items (setup +3.2 ps at SS, hold +7.3 ps
-  at FF in both modes), electrical, clocks, levels, the goals, routing,
-  DRC, LVS, IR, power and the bench, and failed only because its pending
-  list still held a `cfr_top:slack` row with nothing under it. From
-  `27dba82`, which removes that row, the top's sign-off on the same
-  layouts is SIGNOFF PASS (29 passed).
-- Scan shift passes at both levels; stage balance (250.7 ps, T0 against
-  T4) and flat timing (-8.2 ps setup on the T4 link from tile 7 to tile 8;
-  hold met) fail.
-- CI (`.ci/run` with an empty HOME) passed on `58b8448`: 11 passed in
-  14 min 53 s.
+- Both levels are **SIGNOFF PASS** in that one run: the tile with 27
+  passed (setup +0.4 ps, hold +9.7 ps), the top with 29 passed (setup
+  +0.03 ps at SS on the link from tile 7 to tile 8 through the tile views,
+  hold +4.7 ps at FF in both modes, worst data slew 304.1 ps against
+  320 ps, port-register skew 16.9 ps against 50 ps, clock slew 46.8 ps
+  against 60 ps at TT, DRC 0, IR drop 12.6 mV). Die 119,123 um2, cell
+  area 4,888.4 um2, power 237.5 mW at TT.
+- Scan shift passes at both levels, and fanout, SLVT share, utilization
+  and channels pass. Two project checks fail: stage balance (268.1 ps,
+  T0 +263.0 ps against T4 -5.1 ps) and flat timing (setup -5.1 ps at SS
+  on the T4 link from tile 7 to tile 8, which the views pass by 0.03 ps;
+  hold +4.7 ps at FF in both modes). The bench figures pass (16 symbols
+  a cycle, loop latency 11 cycles).
+- CI (`.ci/run` with an empty HOME) passed on `ba90f24`: 11 passed in
+  18 min 39 s, beside the closing run, the four-state reset run among
+  them.
 
-The next clean closing run, the `make signoff` of `77c6567` at 8 threads
-(runs tile-f15 and top-f14, `runs/top-f14.rst`), added a repeater on each
-link net from tile 7 to tile 8. Its tile is SIGNOFF PASS with tile-f14's
-figures. Its top passed all 36 timing items (setup +0.03 ps at SS, hold
-+4.7 ps at FF) and FAILED electrical on one data slew, 357.6 ps at SS
-(limit 320 ps) behind a BUFx3 over 109 um of M2 that the routed ECO's
-repair left as it was. The stage balance read flat T4 at -5.1 ps and a
-spread of 267.8 ps. The machine was shut down during its project checks,
-so its flat timing and bench figures results and its layouts were lost.
-Commit `ba90f24` adds a slew check with stronger drivers to the routed
-ECO and a last flavour pass after it.
+Before it, the `make signoff` of `77c6567` (runs tile-f15 and top-f14,
+`runs/top-f14.rst`) added a repeater on each link net from tile 7 to
+tile 8; its top failed electrical on one slew of 357.6 ps behind a BUFx3,
+which `ba90f24`'s routed ECO now sets to BUFx12f. The one before, of
+`58b8448` (runs tile-f14 and top-f13, `runs/top-f13.rst`), passed the
+top's sign-off only when run again after its stale pending row was
+removed.
 
+Main after `ba90f24` differs from it in records, `signoff/pending` and
+documents only, so it builds what was signed off.
 
 ## Status
 
@@ -131,18 +133,19 @@ Closed:
   `runs/latency.rst`; goals 11 and 0 in signoff run r13_top). T9 takes `F` as
   a sixth carry-save term. With it, the tile of commit `65e8e43` is SIGNOFF
   PASS (run tile-f11).
-- The closing `make signoff` of `58b8448` (runs tile-f14 and top-f13,
-  `runs/top-f13.rst`): the tile is SIGNOFF PASS (setup +0.4 ps, hold
-  +9.7 ps). The top passed every check, all 36 timing items included
-  (setup +3.2 ps at SS, hold +7.3 ps at FF in both modes, no slew miss),
-  and failed only on its pending list, whose `cfr_top:slack` row then had
-  nothing under it. Commit `27dba82` removes that row and nothing else,
-  and the top's sign-off run from it on the same layouts is SIGNOFF PASS
-  (29 passed). Die 119,123 um2, cell area 4,917.3 um2, power 237.4 mW.
-  Scan shift, fanout, SLVT share, utilization and the bench figures pass;
-  stage balance and flat timing fail (below). The wrap registers now sit
-  above tile 0's `link_in` pins, and broadcast clones serve one tile
-  column each (`9572f89`, study top-v8).
+- The closing `make signoff` of `ba90f24` (runs tile-f16 and top-f15,
+  `runs/top-f15.rst`) is SIGNOFF PASS at both levels, from a clean
+  checkout with an empty build folder at 8 threads: tile setup +0.4 ps and
+  hold +9.7 ps; top setup +0.03 ps at SS, hold +4.7 ps at FF in both
+  modes, no slew, capacitance, clock or skew miss. Die 119,123 um2, cell
+  area 4,888.4 um2, power 237.5 mW. Scan shift, fanout, SLVT share and
+  utilization pass; stage balance and flat timing fail (below). The
+  routed ECO sets the driver of each pin still near the slew limit to
+  BUFx12f, and a last extraction and flavour pass follow it (`ba90f24`);
+  each link net from tile 7 to tile 8 has a repeater in the south band
+  (`51054f6`, studies top-v9 and top-v10); the wrap registers sit above
+  tile 0's `link_in` pins, and broadcast clones serve one tile column
+  each (`9572f89`, study top-v8).
 - R15.4: the design noise level is an Es/N0 of 20 dB, with gear jitter
   tables on the R13 lane rule (specification section 3.6, design review
   row R15.4, `model/noise_table.py`).
@@ -156,20 +159,32 @@ Closed:
 Open, each with its figure and cause in `signoff/pending` where it is a
 sign-off item:
 
-- A single `make signoff` that ends in SIGNOFF PASS at both levels has not
-  been run: in top-f13 the top's pass needed the sign-off run again after
-  the pending row was removed (above).
-- Flat timing and stage balance (run top-f13): flat setup -8.2 ps at SS on
-  T4, the link from tile 7 to tile 8 across the vertical channel, a
-  29.9 fF net that tile 7's output inverter drives with no repeater; flat
-  hold +7.3 ps at FF in both modes. The stage spread is 250.7 ps (T4
-  -8.2 ps, T0 +242.6 ps). T0 holds only the input register and its worst
-  path is the reset, so no layout change closes it. Without T0 and the
-  wrap register the spread is 74.0 ps. Whether T0 counts as a loop stage
-  is for the specification to settle.
-- Tile clock pins +20.0 to +34.6 ps late at SS (+3.3 to +13.7 at FF) after
-  the trim of run top-f13 (+15.1 to +25.4 in top-f12, aim 15 ps). They are not trimmed further,
+- Flat timing and stage balance (run top-f15): flat setup -5.1 ps at SS
+  in func mode (TNS -7.3 ps) on T4, tile 7's `fourth_power[9]` into tile
+  8's `forward_t4[0][45]` across the vertical channel (-8.2 ps in top-f13
+  without the link repeaters), then `forward_t4[0][46]` at -1.3 ps and
+  the top input register `e0_data[347]` from `eq_data[347]` at -1.0 ps
+  (sign-off passes all three). Flat hold is met (+4.7 ps at FF, both modes).
+  The BUFx4f repeater sharpens the edge at tile 8, but its own delay takes
+  most of what the wire gives back; BUFx12f repeaters read T4 at -3.3 ps
+  on a global-route estimate (study top-v10) and have not been routed.
+  The stage spread is 268.1 ps (T4 -5.1 ps, T0 +263.0 ps). T0 holds only
+  the input register and its worst path is the reset, so no layout change
+  closes it. Without T0 and the wrap register the spread is 57.0 ps.
+  Whether T0 counts as a loop stage is for the specification to settle.
+- Tile clock pins +30.4 to +45.8 ps late at SS (+12.6 to +24.0 at FF)
+  after the trim of run top-f15 (aim 15 ps). They are not trimmed further,
   because a faster tile feed takes from the top-to-tile paths.
+- The routed ECO's slew check looks a port up by its escaped name and
+  finds no bus bit: in top-f15 it left `scan_out[5]` (323.3 ps in the
+  flow's timing) and `scan_out[18]` (312.9 ps) with `FLW-0957`. Sign-off
+  reads neither over its limit. Looking the port up by its plain name
+  finds it (tried on top-f15's floorplan database); the flow is left as
+  signed off.
+- `make handoff RUN=top-f15 TILE_RUN=tile-f16` wrote the 29 hand-off
+  views of the signed-off layouts (HANDOFF PASS, `runs/top-f15.rst`); its
+  stage-slack report fails as the check does. The views are not in the
+  repository and no release has been cut from `ba90f24`.
 - R15.1: the integrator has 11 fraction bits on main since the release
   (model, RTL, vectors, specification), and a unit bench
   (`tb/loop_filter_tb.sv`, run by the model tests) compares the loop filter
@@ -179,7 +194,7 @@ sign-off item:
   of which R15.4 is answered in the model: the design noise level is an
   Es/N0 of 20 dB, where gear 7 holds F within 12 to 61 LSBs rms and gears 0
   to 6 jitter by up to 628, on the lane rule of R13 (`model/noise_table.py`).
-  The integrator has been laid out in runs top-f6 to top-f12; it is not in
+  The integrator has been laid out in runs top-f6 to top-f15; it is not in
   release 1.0.
 - Timing views of the SRAMs are typical only, so paths touching them are
   estimates.
@@ -208,7 +223,7 @@ utilization check need a placed top and run with `make check-tests`.
 builds each level to GDS when the hash of its inputs changed
 (`scripts/build_level.sh`), then runs `signoff` whole at both levels, the
 scan shift of both levels and the project checks. From a clean checkout it
-took 198 minutes on 8 threads, beside other jobs (runs tile-f6 and top-f5).
+took 4 h 4 min on 8 threads, beside CI (runs tile-f16 and top-f15).
 `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`.
 
     make handoff RUN=top-f5 TILE_RUN=tile-f6
