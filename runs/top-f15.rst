@@ -26,7 +26,16 @@ The verdicts are:
     top-f15    SIGNOFF PASS cfr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 This is the first ``make signoff`` from a clean checkout in which both
-levels are SIGNOFF PASS. The tile's figures equal tile-f15's (setup
+levels are SIGNOFF PASS. Sign-off was run again on the same layouts and build
+folder, without ``--record`` and each level with its own ``--out``, with
+the pending list of commit ``64979ce`` (the electrical row gone, the flat
+timing row renewed) copied into that checkout:
+
+    SIGNOFF PASS cfr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cfr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+(20:48 to 21:15), the record item included, since ``runs/signoff.csv``
+there held this run's figures. The tile's figures equal tile-f15's (setup
 +0.4 ps, hold +9.7 ps, cell area 2,432.1 um2). The top's, from
 ``build/signoff/cfr_top/report.json``:
 

@@ -79,6 +79,10 @@ another run is named:
 - CI (`.ci/run` with an empty HOME) passed on `ba90f24`: 11 passed in
   18 min 39 s, beside the closing run, the four-state reset run among
   them.
+- With the pending list of `64979ce`, sign-off run again on the same
+  layouts is SIGNOFF PASS at both levels (tile 28 passed, top 30 passed,
+  the record item included). CI passed on `64979ce` too: 11 passed in
+  17 min 4 s.
 
 Before it, the `make signoff` of `77c6567` (runs tile-f15 and top-f14,
 `runs/top-f14.rst`) added a repeater on each link net from tile 7 to
