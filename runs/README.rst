@@ -80,6 +80,7 @@ top-f14    top        sign-off    +0.03     0          +4.7       0         0   
 top-v11    top        routed ECO  n/a       n/a        n/a        n/a       n/a    n/a        n/a
 tile-f16   tile       sign-off    +0.4      0          +9.7       0         0      n/a        2,432.1
 top-f15    top        sign-off    +0.03     0          +4.7       0         0      40,326     4,888.4
+top-v12    top        flat study  -0.98     -0.98      n/a        n/a       n/a    n/a        n/a
 =========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
 
 Records:
@@ -121,6 +122,6 @@ Records:
 * ``top-f12.rst``: runs tile-f13 and top-f12, the closing ``make signoff`` of ``31b26e3``, and studies top-v6 and top-v7, the fixed routed ECO on top-f12's database.
 * ``top-f13.rst``: runs tile-f14 and top-f13, the closing ``make signoff`` of ``58b8448``, with the top's sign-off run again on ``27dba82``, and study top-v8, the wrap register places and column-first clone groups at global routing.
 * ``top-f14.rst``: runs tile-f15 and top-f14, the closing ``make signoff`` of ``77c6567``, cut short in its project checks, with studies top-v9 and top-v10 (link repeaters) and top-v11 (the routed ECO's slew check replayed).
-* ``top-f15.rst``: runs tile-f16 and top-f15, the closing ``make signoff`` of ``ba90f24``, SIGNOFF PASS at both levels, with its flat timing, stage balance and hand-off.
+* ``top-f15.rst``: runs tile-f16 and top-f15, the closing ``make signoff`` of ``ba90f24``, SIGNOFF PASS at both levels, with its flat timing, stage balance and hand-off, and study top-v12 (BUFx12f link repeaters timed flat on its routed netlist).
 * ``release-1.0.rst``: the release note of 1.0.
 * ``latency.rst``: the loop latency of every lane from the bench's latency probes.

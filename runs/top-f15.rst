@@ -166,3 +166,34 @@ dirty tree: ``--record`` had rewritten ``runs/signoff.csv`` in that
 checkout. Its stage-slack report fails in both modes, as the check above
 (func 268.1 ps, shift 272.5 ps, T4 against T0), and the manifest says so.
 The views stay in the build folder and are not committed.
+
+Study top-v12: BUFx12f link repeaters on top-f15's routed netlist
+=================================================================
+
+The 49 link repeaters of top-f15 (35 BUFx4f of the low and 14 of the
+super-low flavour, ``link_repeater_*``) were set to BUFx12f of the same
+flavour in a copy of the top's ``6_final.v`` (a ``sed`` on the cell
+names), and ``scripts/checks/flat_timing.py --modes func --corners slow``
+timed it flat with the unchanged ``6_final.spef`` of both levels. The
+wires are top-f15's: the wider cells were neither legalized nor routed
+again, so the figure leaves out what a legal place and new pin access
+would change.
+
+==========================  ==============  ==============
+figure, func, SS            top-f15         top-v12
+==========================  ==============  ==============
+flat setup                  -5.11 ps        -0.98 ps
+flat setup TNS              -7.34 ps        -0.98 ps
+T4 in the tile              -5.11 ps        +3.20 ps
+tile registers, worst       -5.11 ps        +0.30 ps
+top registers, worst        -0.98 ps        -0.98 ps
+flat hold (SS)              +25.4 ps        +25.4 ps
+==========================  ==============  ==============
+
+With the stronger repeaters the T4 link passes flat (+3.2 ps), and the
+only flat miss left is the top's input register ``e0_data[347]`` from the
+port ``eq_data[347]`` on the flow's SPEF (-0.98 ps), which sign-off passes
+on its own extraction. This agrees with the global-route estimate of study
+top-v10 (BUFx12f halfway: -3.3 ps against -10.2 ps for BUFx4f). The next
+closing run can set ``LINK_REPEATER_CELL=BUFx12f``; the committed flow keeps
+BUFx4f, as signed off in top-f15. Hold at FF was not timed in this study.

@@ -170,8 +170,11 @@ sign-off item:
   the top input register `e0_data[347]` from `eq_data[347]` at -1.0 ps
   (sign-off passes all three). Flat hold is met (+4.7 ps at FF, both modes).
   The BUFx4f repeater sharpens the edge at tile 8, but its own delay takes
-  most of what the wire gives back; BUFx12f repeaters read T4 at -3.3 ps
-  on a global-route estimate (study top-v10) and have not been routed.
+  most of what the wire gives back. BUFx12f repeaters read T4 at -3.3 ps
+  on a global-route estimate (study top-v10), and at +3.2 ps set in place
+  on top-f15's routed netlist and SPEF without a new route (study
+  top-v12, where the flat worst is then the `eq_data[347]` port path at
+  -1.0 ps); they have not been laid out and routed.
   The stage spread is 268.1 ps (T4 -5.1 ps, T0 +263.0 ps). T0 holds only
   the input register and its worst path is the reset, so no layout change
   closes it. Without T0 and the wrap register the spread is 57.0 ps.
