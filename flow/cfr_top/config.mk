@@ -105,6 +105,10 @@ export SCAN_CHAINS           = clk:11 reg_clk:1
 export SCAN_PORT_OFFSET      = 32
 export POST_GLOBAL_PLACE_TCL = $(REPO_ROOT)/flow/common/post_global_place.tcl
 export PLACE_REGISTERS_TCL   = $(TOP_FLOW_DIR)/place_registers.tcl
+# BUFx4f link repeaters left the tile 7 to tile 8 link at -5.1 ps in flat
+# timing (run top-f15), and BUFx12f read +3.2 ps on the same wires (study
+# top-v12)
+export LINK_REPEATER_CELL    = BUFx12f_ASAP7_75t_L
 export REPLICATE_TCL         = $(TOP_FLOW_DIR)/replicate.tcl
 export TIE_LOW_CELL          = $(TIELO_CELL_AND_PORT)
 export CLONE_LOAD_LIMIT      = 15

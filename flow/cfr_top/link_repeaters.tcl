@@ -17,9 +17,10 @@
 # more than LINK_REPEATER_MIN_UM between its driver and its farthest load,
 # gets one buffer halfway, in the band under the tiles when both pins lie
 # on the tiles' south edges (else at the midpoint itself), so that the edge
-# at the far tile is that of a buffer over half the wire. The placement
-# repair sizes the buffer. The nets between neighbours in one column are
-# 8 um long and keep their wire.
+# at the far tile is that of a buffer over half the wire. The cell is
+# LINK_REPEATER_CELL, since placement repair sees the link met through the
+# views and leaves the buffer at its first size. The nets between
+# neighbours in one column are 8 um long and keep their wire.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set link_min_um     [expr {[info exists ::env(LINK_REPEATER_MIN_UM)] ? $::env(LINK_REPEATER_MIN_UM) : 40}]

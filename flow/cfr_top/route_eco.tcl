@@ -287,7 +287,10 @@ foreach line [split $slew_report "\n"] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line match name slew]} continue
   set pattern [string map {[ \\[ ] \\]} $name]
   set pin [get_pins -quiet $pattern]
-  set port [get_ports -quiet $pattern]
+  # A bus port is found by its plain name, whose subscript the pattern
+  # matcher reads as a bit: the escaped name found no scan_out port in run
+  # top-f15 (FLW-0957 at scan_out[5] and scan_out[18]).
+  set port [get_ports -quiet $name]
   if {[llength $pin] == 1} {
     set net [[sta::sta_to_db_pin $pin] getNet]
   } elseif {[llength $port] == 1} {
