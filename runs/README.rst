@@ -13,7 +13,8 @@ report after placement with ideal clocks. Runs ending in ``sign-off`` give the
 sign-off command's figures on the final layout with extracted parasitics
 (setup at SS, hold at FF, functional mode); ``runs/signoff.csv`` holds the
 recorded figures of those runs. Area is the standard-cell area without taps
-and fill. DRC counts the router's violations after detailed routing.
+and fill. DRC counts the router's violations after detailed routing (for top-f16, after
+its routed ECO, all but a few of them on the spaced rule of clock nets, see its record).
 
 The runs are listed in the following table.
 
@@ -81,6 +82,11 @@ top-v11    top        routed ECO  n/a       n/a        n/a        n/a       n/a 
 tile-f16   tile       sign-off    +0.4      0          +9.7       0         0      n/a        2,432.1
 top-f15    top        sign-off    +0.03     0          +4.7       0         0      40,326     4,888.4
 top-v12    top        flat study  -0.98     -0.98      n/a        n/a       n/a    n/a        n/a
+tile-f17   tile       sign-off    +0.4      0          +9.7       0         0      20,039     2,432.1
+top-f16    top        sign-off    +3.5      0          +3.5       0         422    40,458     4,906.0
+top-v13    top        flat study  -5.12     -6.38      +4.7       n/a       n/a    n/a        n/a
+top-v14    top        routed ECO  n/a       n/a        n/a        n/a       n/a    n/a        n/a
+top-v15    top        flat study  +0.32     0          +3.5       n/a       n/a    n/a        n/a
 =========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
 
 Records:
@@ -123,5 +129,6 @@ Records:
 * ``top-f13.rst``: runs tile-f14 and top-f13, the closing ``make signoff`` of ``58b8448``, with the top's sign-off run again on ``27dba82``, and study top-v8, the wrap register places and column-first clone groups at global routing.
 * ``top-f14.rst``: runs tile-f15 and top-f14, the closing ``make signoff`` of ``77c6567``, cut short in its project checks, with studies top-v9 and top-v10 (link repeaters) and top-v11 (the routed ECO's slew check replayed).
 * ``top-f15.rst``: runs tile-f16 and top-f15, the closing ``make signoff`` of ``ba90f24``, SIGNOFF PASS at both levels, with its flat timing, stage balance and hand-off, and study top-v12 (BUFx12f link repeaters timed flat on its routed netlist).
+* ``top-f16.rst``: runs tile-f17 and top-f16, the closing ``make signoff`` of ``e34d87b`` with BUFx12f link repeaters, SIGNOFF PASS at both levels and flat timing passing, stage balance failing on T0, and studies top-v13 to top-v15 (the tile clock trim of branch ``tile-trim``).
 * ``release-1.0.rst``: the release note of 1.0.
 * ``latency.rst``: the loop latency of every lane from the bench's latency probes.

@@ -16,16 +16,16 @@ cfr_top,bench_loop_latency_cycles,11
 cfr_top,bench_loop_latency_spread_cycles,0
 cfr_top,bench_loop_latency_worst_cycles,11
 cfr_top,bench_symbols_per_cycle,16
-cfr_top,cell_area_um2,4888.37
+cfr_top,cell_area_um2,4905.98
 cfr_top,core_area_um2,117607
 cfr_top,die_area_um2,119123
 cfr_top,excepted_endpoints,2342
 cfr_top,exceptions,12
-cfr_top,hold_slack_ns,0.004711
+cfr_top,hold_slack_ns,0.003509
 cfr_top,max_delays_ns,11
 cfr_top,period_ns,1
-cfr_top,power_mw,237.474
-cfr_top,setup_slack_ns,3.3e-05
+cfr_top,power_mw,237.393
+cfr_top,setup_slack_ns,0.0035
 cfr_top,synth_cells,28273
 cfr_top,timed_endpoints,19238
-cfr_top,wire_length_um,435656
+cfr_top,wire_length_um,435663

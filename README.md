@@ -58,41 +58,44 @@ and flow changes made for the misses of top-f6 and top-f7
 - Run top-f8 on `058bc22` was stopped after routing, because its outline
   broke both die goals.
 
-The latest closing run is the `make signoff` of commit `ba90f24` from a
-clean checkout with an empty build folder at 8 threads (runs tile-f16 and
-top-f15, `runs/top-f15.rst`). The Status figures come from it unless
-another run is named:
+The latest closing run is the `make signoff` of commit `e34d87b` from a
+clean checkout with an empty build folder at 8 threads (runs tile-f17 and
+top-f16, `runs/top-f16.rst`, 2026-12-25 21:58 to 2026-12-26 02:03). The
+Status figures come from it unless another run is named:
 
 - Both levels are **SIGNOFF PASS** in that one run: the tile with 27
   passed (setup +0.4 ps, hold +9.7 ps), the top with 29 passed (setup
-  +0.03 ps at SS on the link from tile 7 to tile 8 through the tile views,
-  hold +4.7 ps at FF in both modes, worst data slew 304.1 ps against
-  320 ps, port-register skew 16.9 ps against 50 ps, clock slew 46.8 ps
-  against 60 ps at TT, DRC 0, IR drop 12.6 mV). Die 119,123 um2, cell
-  area 4,888.4 um2, power 237.5 mW at TT.
-- Scan shift passes at both levels, and fanout, SLVT share, utilization
-  and channels pass. Two project checks fail: stage balance (268.1 ps,
-  T0 +263.0 ps against T4 -5.1 ps) and flat timing (setup -5.1 ps at SS
-  on the T4 link from tile 7 to tile 8, which the views pass by 0.03 ps;
-  hold +4.7 ps at FF in both modes). The bench figures pass (16 symbols
-  a cycle, loop latency 11 cycles).
-- CI (`.ci/run` with an empty HOME) passed on `ba90f24`: 11 passed in
-  18 min 39 s, beside the closing run, the four-state reset run among
-  them.
-- With the pending list of `64979ce`, sign-off run again on the same
-  layouts is SIGNOFF PASS at both levels (tile 28 passed, top 30 passed,
-  the record item included). CI passed on `64979ce` too: 11 passed in
-  17 min 4 s.
+  +3.5 ps at SS on the link from tile 7 to tile 8 through the tile views,
+  hold +3.5 ps at FF in both modes, worst data slew 303.0 ps against
+  320 ps, port-register skew 20.3 ps against 50 ps, clock slew 51.9 ps
+  against 60 ps at TT, routing rules and DRC deck clean, IR drop
+  12.6 mV). Die 119,123 um2, cell area 4,906.0 um2, power 237.4 mW at TT.
+- Scan shift passes at both levels, and flat timing now passes in both
+  modes at SS, TT and FF (setup +0.3 ps at SS, hold +3.5 ps at FF), with
+  fanout, SLVT share, utilization and channels and the bench figures
+  (16 symbols a cycle, loop latency 11 cycles). One project check fails:
+  stage balance, 225.5 ps between T2 (+0.3 ps) and T0 (+225.9 ps), with
+  every stage at or above zero; without T0 and the wrap register the
+  spread is 57.4 ps.
+- The router ended the top's routed ECO with 422 violations, nearly all
+  of them the spaced rule of clock nets against the rails on M1 and M2.
+  Sign-off holds those nets to the LEF's spacing and passes them; in
+  top-f15 the same stage ended at 0.
+- CI (`.ci/run` with an empty HOME) passed on `e34d87b`: 11 passed in
+  about 14 min 30 s, beside the closing run.
 
-Before it, the `make signoff` of `77c6567` (runs tile-f15 and top-f14,
-`runs/top-f14.rst`) added a repeater on each link net from tile 7 to
-tile 8; its top failed electrical on one slew of 357.6 ps behind a BUFx3,
-which `ba90f24`'s routed ECO now sets to BUFx12f. The one before, of
-`58b8448` (runs tile-f14 and top-f13, `runs/top-f13.rst`), passed the
-top's sign-off only when run again after its stale pending row was
-removed.
+Against the closing run before it, of `ba90f24` (runs tile-f16 and top-f15,
+`runs/top-f15.rst`), `e34d87b` sets the 49 link repeaters from tile 7 to
+tile 8 to BUFx12f and lets the routed ECO's slew check find bus ports:
+flat T4 went from -5.1 to +0.5 ps and the top's setup from +0.03 to
++3.5 ps.
 
-Main after `ba90f24` differs from it in records, `signoff/pending` and
+A trim of the tile clock pins in the routed trim stage is on branch
+`tile-trim` (commit `182965d`), not on main: it is not yet in a
+`make signoff`. On a copy of top-f16's routed database it brought the tile
+pins from +13.9..+27.9 ps to +4.9..+16.2 ps at SS and -2.2..+5.2 ps at FF,
+with flat timing unchanged at +0.3 ps (study top-v15, `runs/top-f16.rst`).
+Main after `e34d87b` differs from it in records, `signoff/pending` and
 documents only, so it builds what was signed off.
 
 ## Status
@@ -137,19 +140,19 @@ Closed:
   `runs/latency.rst`; goals 11 and 0 in signoff run r13_top). T9 takes `F` as
   a sixth carry-save term. With it, the tile of commit `65e8e43` is SIGNOFF
   PASS (run tile-f11).
-- The closing `make signoff` of `ba90f24` (runs tile-f16 and top-f15,
-  `runs/top-f15.rst`) is SIGNOFF PASS at both levels, from a clean
+- The closing `make signoff` of `e34d87b` (runs tile-f17 and top-f16,
+  `runs/top-f16.rst`) is SIGNOFF PASS at both levels, from a clean
   checkout with an empty build folder at 8 threads: tile setup +0.4 ps and
-  hold +9.7 ps; top setup +0.03 ps at SS, hold +4.7 ps at FF in both
+  hold +9.7 ps; top setup +3.5 ps at SS, hold +3.5 ps at FF in both
   modes, no slew, capacitance, clock or skew miss. Die 119,123 um2, cell
-  area 4,888.4 um2, power 237.5 mW. Scan shift, fanout, SLVT share and
-  utilization pass; stage balance and flat timing fail (below). The
-  routed ECO sets the driver of each pin still near the slew limit to
-  BUFx12f, and a last extraction and flavour pass follow it (`ba90f24`);
-  each link net from tile 7 to tile 8 has a repeater in the south band
-  (`51054f6`, studies top-v9 and top-v10); the wrap registers sit above
-  tile 0's `link_in` pins, and broadcast clones serve one tile column
-  each (`9572f89`, study top-v8).
+  area 4,906.0 um2, power 237.4 mW. Scan shift, flat timing, fanout, SLVT
+  share, utilization and the bench figures pass; stage balance fails
+  (below). The link nets from tile 7 to tile 8 have a BUFx12f repeater in
+  the south band (`e34d87b`, studies top-v10 and top-v12); the routed ECO
+  sets the driver of each pin or port still near the slew limit to
+  BUFx12f and is followed by a last extraction and flavour pass
+  (`ba90f24`, `e34d87b`); the wrap registers sit above tile 0's `link_in`
+  pins, and broadcast clones serve one tile column each (`9572f89`).
 - R15.4: the design noise level is an Es/N0 of 20 dB, with gear jitter
   tables on the R13 lane rule (specification section 3.6, design review
   row R15.4, `model/noise_table.py`).
@@ -163,35 +166,31 @@ Closed:
 Open, each with its figure and cause in `signoff/pending` where it is a
 sign-off item:
 
-- Flat timing and stage balance (run top-f15): flat setup -5.1 ps at SS
-  in func mode (TNS -7.3 ps) on T4, tile 7's `fourth_power[9]` into tile
-  8's `forward_t4[0][45]` across the vertical channel (-8.2 ps in top-f13
-  without the link repeaters), then `forward_t4[0][46]` at -1.3 ps and
-  the top input register `e0_data[347]` from `eq_data[347]` at -1.0 ps
-  (sign-off passes all three). Flat hold is met (+4.7 ps at FF, both modes).
-  The BUFx4f repeater sharpens the edge at tile 8, but its own delay takes
-  most of what the wire gives back. BUFx12f repeaters read T4 at -3.3 ps
-  on a global-route estimate (study top-v10), and at +3.2 ps set in place
-  on top-f15's routed netlist and SPEF without a new route (study
-  top-v12, where the flat worst is then the `eq_data[347]` port path at
-  -1.0 ps); they have not been laid out and routed.
-  The stage spread is 268.1 ps (T4 -5.1 ps, T0 +263.0 ps). T0 holds only
-  the input register and its worst path is the reset, so no layout change
-  closes it. Without T0 and the wrap register the spread is 57.0 ps.
-  Whether T0 counts as a loop stage is for the specification to settle.
-- Tile clock pins +30.4 to +45.8 ps late at SS (+12.6 to +24.0 at FF)
-  after the trim of run top-f15 (aim 15 ps). They are not trimmed further,
-  because a faster tile feed takes from the top-to-tile paths.
-- The routed ECO's slew check looks a port up by its escaped name and
-  finds no bus bit: in top-f15 it left `scan_out[5]` (323.3 ps in the
-  flow's timing) and `scan_out[18]` (312.9 ps) with `FLW-0957`. Sign-off
-  reads neither over its limit. Looking the port up by its plain name
-  finds it (tried on top-f15's floorplan database); the flow is left as
-  signed off.
+- Stage balance (run top-f16): 225.5 ps in func mode between T2 (+0.3 ps)
+  and T0 (+225.9 ps, tile 15's `valid_t0` from the top's `e1_valid`),
+  against a limit below 200 ps. Every stage is at or above zero. T0 ends
+  in the tile input register, which the top's second input register feeds
+  by wire alone, so no layout change brings it near the others; without
+  T0 and the wrap register the spread is 57.4 ps. The specification
+  counts T0 as a loop stage, as the plan's check does, while the
+  requirement speaks of the loop path's register-to-register stages;
+  that definition is left for the specification to settle
+  (`signoff/pending`).
+- Tile clock pins +13.4 to +27.5 ps late at SS and -0.4 to +10.2 ps at FF
+  after the trim stage of run top-f16, against an aim of 15 ps at both
+  corners. The trim of branch `tile-trim` (`182965d`) takes them to +4.9
+  to +16.2 ps at SS and -2.2 to +5.2 ps at FF on a copy of top-f16's
+  routed database (study top-v15); it has not been through the routed
+  ECO, fill and sign-off, and tile 0 stays 1.2 ps over the aim at SS.
+- The router's 422 violations after top-f16's routed ECO (spaced rule of
+  clock nets against the rails, which sign-off does not hold), where
+  top-f15 ended at 0. The ECO route's first attempt stopped on DRT-1231
+  and the second did not converge; the cause was not traced.
 - `make handoff RUN=top-f15 TILE_RUN=tile-f16` wrote the 29 hand-off
-  views of the signed-off layouts (HANDOFF PASS, `runs/top-f15.rst`); its
-  stage-slack report fails as the check does. The views are not in the
-  repository and no release has been cut from `ba90f24`.
+  views of top-f15's layouts (HANDOFF PASS, `runs/top-f15.rst`); its
+  stage-slack report fails as the check does. It was not run on top-f16's
+  layouts. The views are not in the repository and no release has been
+  cut from `ba90f24` or `e34d87b`.
 - R15.1: the integrator has 11 fraction bits on main since the release
   (model, RTL, vectors, specification), and a unit bench
   (`tb/loop_filter_tb.sv`, run by the model tests) compares the loop filter
@@ -201,7 +200,7 @@ sign-off item:
   of which R15.4 is answered in the model: the design noise level is an
   Es/N0 of 20 dB, where gear 7 holds F within 12 to 61 LSBs rms and gears 0
   to 6 jitter by up to 628, on the lane rule of R13 (`model/noise_table.py`).
-  The integrator has been laid out in runs top-f6 to top-f15; it is not in
+  The integrator has been laid out in runs top-f6 to top-f16; it is not in
   release 1.0.
 - Timing views of the SRAMs are typical only, so paths touching them are
   estimates.
@@ -230,7 +229,7 @@ utilization check need a placed top and run with `make check-tests`.
 builds each level to GDS when the hash of its inputs changed
 (`scripts/build_level.sh`), then runs `signoff` whole at both levels, the
 scan shift of both levels and the project checks. From a clean checkout it
-took 4 h 4 min on 8 threads, beside CI (runs tile-f16 and top-f15).
+took 4 h 5 min on 8 threads, beside CI (runs tile-f17 and top-f16).
 `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`.
 
     make handoff RUN=top-f5 TILE_RUN=tile-f6
