@@ -140,10 +140,17 @@ specification (``signoff/pending``).
 Sign-off with the new pending list
 ==================================
 
-Sign-off was run again on the same layouts with the pending list of this
-record (the flat-timing row gone, a stage-balance row in its place), each
-level with its own ``--out``; its verdicts follow in the next commit of
-this record.
+Sign-off was run again on the same layouts and build folder, without
+``--record`` and each level with its own ``--out``, with the pending list
+of commit ``15527b7`` (the flat-timing row gone, a stage-balance row in
+its place) copied into that checkout, from 02:04 to 02:36:
+
+    SIGNOFF PASS cfr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cfr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record item passed at both levels (20 of 20 at the top), since
+``runs/signoff.csv`` there held this run's figures. CI on ``15527b7``
+(records only after ``e34d87b``) gave 11 passed, 0 failed in 16 min 4 s.
 
 Not run: ``make handoff`` for these layouts.
 

@@ -82,7 +82,11 @@ Status figures come from it unless another run is named:
   Sign-off holds those nets to the LEF's spacing and passes them; in
   top-f15 the same stage ended at 0.
 - CI (`.ci/run` with an empty HOME) passed on `e34d87b`: 11 passed in
-  about 14 min 30 s, beside the closing run.
+  about 14 min 30 s, beside the closing run, and on `15527b7` (records
+  only): 11 passed in 16 min 4 s.
+- With the pending list of `15527b7` (one stage-balance row), sign-off run
+  again on the same layouts is SIGNOFF PASS at both levels (tile 28
+  passed, top 30 passed, the record item included).
 
 Against the closing run before it, of `ba90f24` (runs tile-f16 and top-f15,
 `runs/top-f15.rst`), `e34d87b` sets the 49 link repeaters from tile 7 to
