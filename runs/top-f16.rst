@@ -152,7 +152,16 @@ The record item passed at both levels (20 of 20 at the top), since
 ``runs/signoff.csv`` there held this run's figures. CI on ``15527b7``
 (records only after ``e34d87b``) gave 11 passed, 0 failed in 16 min 4 s.
 
-Not run: ``make handoff`` for these layouts.
+Hand-off
+========
+
+After the sign-off runs, ``make handoff RUN=top-f16 TILE_RUN=tile-f17``
+in the same checkout (``signoff/pending`` and ``runs/signoff.csv`` set back
+to the commit's) wrote 29 views of both levels with their ``MANIFEST``,
+which names ``e34d87b`` with a clean tree, and ended ``HANDOFF PASS`` in
+677 s. Its stage-slack report fails in both modes, as the check above
+(225.5 ps in func and in shift, T2 against T0), and the manifest says so.
+The views stay in the build folder and are not committed.
 
 Study top-v13: the tile clock pins trimmed on top-f15's final database
 ======================================================================

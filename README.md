@@ -190,11 +190,11 @@ sign-off item:
   clock nets against the rails, which sign-off does not hold), where
   top-f15 ended at 0. The ECO route's first attempt stopped on DRT-1231
   and the second did not converge; the cause was not traced.
-- `make handoff RUN=top-f15 TILE_RUN=tile-f16` wrote the 29 hand-off
-  views of top-f15's layouts (HANDOFF PASS, `runs/top-f15.rst`); its
-  stage-slack report fails as the check does. It was not run on top-f16's
-  layouts. The views are not in the repository and no release has been
-  cut from `ba90f24` or `e34d87b`.
+- `make handoff RUN=top-f16 TILE_RUN=tile-f17` wrote the 29 hand-off
+  views of the signed-off layouts of `e34d87b` (HANDOFF PASS,
+  `runs/top-f16.rst`); its stage-slack report fails as the check does.
+  The views are not in the repository and no release has been cut from
+  `e34d87b`.
 - R15.1: the integrator has 11 fraction bits on main since the release
   (model, RTL, vectors, specification), and a unit bench
   (`tb/loop_filter_tb.sv`, run by the model tests) compares the loop filter
