@@ -631,7 +631,49 @@ table.
        does to a closed loop at 100 to 112 per component is not known.
      - none
 
-6 Noted risk
+6 Review of the stage balance definition
+========================================
+
+The stage balance check counted T0 as a loop stage, as the plan did, and in
+run top-f16 it failed on T0 alone. A review of the definition was given only
+the statement of work, the specification and the stage figures of that run.
+It traced the registers of the feedback cycle from the derotator round to the
+phasor, and the edges of the 11-cycle loop latency. Its finding is given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R19
+     - Run top-f16 at SS: T1 to T10 lie between +0.3 ps (T2) and +57.7 ps
+       (T6b), but T0 reads +225.9 ps on ``valid_t0`` of tile 15 from
+       ``e1_valid``, so a balance over T0 to T10 spreads 225.6 ps. The path
+       into T0 starts at E1 on the data path and holds wire only. No register
+       of the feedback cycle feeds ``x``, and the 11 cycles of the loop
+       latency are the 11 paths that end in T1 to T10, while the path into
+       T0 ends at the edge where the count starts. Counted as a stage, a
+       faster ``e1_valid`` net would widen the spread and a slower one would
+       narrow it.
+     - medium
+     - The specification (section 3.3) counts the eleven stages T1 to T10,
+       T6a and T6b included, which are the cycles of the loop latency. The
+       slack into T0 is reported beside them and must meet setup. The loop
+       table names only loop registers, with ``wrap_z`` under T4, and the
+       branches are named below it. ``scripts/checks/stage_slack.py`` leaves
+       T0 out of the spread and fails any stage, T0 included, below zero
+       slack.
+     - check tests ``test_entry_stage_is_listed_outside_the_spread`` and
+       the bad reports ``stages_negative.rpt`` and
+       ``stages_entry_negative.rpt``; per-stage slack report of the
+       closing run
+
+7 Noted risk
 ============
 
 One further risk was noted and not counted as a fault. The freeze reaches the

@@ -107,37 +107,45 @@ the derotated symbols of the sample whether or not it is valid.
 3.3 Loop path
 -------------
 
-For the sample that is in T0 at edge t, stages T0 to T5 end in registers at
-edge t+n. The error sum takes two stages, T6a at edge t+6 and T6b at t+7, and
-each later stage Tn ends at edge t+n+1. The loop latency is 11 cycles. The
-correction formed from the sample in T0 at edge t is in the phasor register
-of every lane at edge t+11, through the lane term ``(k + 1) * F`` of T9, and
-derotates the sample in T0 at that edge, valid or not. When that sample is
-invalid, ``I`` and ``prop`` keep the correction and the next valid sample
-takes it. The bound is 22 cycles. At the ports the latency is measured from
-the first derotated lane that changes, which gives 11.
+For the sample that enters the tile input register (T0) at edge t, stages T1
+to T5 end in registers at edge t+n. The error sum takes two stages, T6a at
+edge t+6 and T6b at t+7, and each later stage Tn ends at edge t+n+1.
+The loop latency is 11 cycles. The correction formed from the sample in T0 at
+edge t is in the phasor register of every lane at edge t+11, through the lane
+term ``(k + 1) * F`` of T9, and derotates the sample in T0 at that edge, valid
+or not. When that sample is invalid, ``I`` and ``prop`` keep the correction
+and the next valid sample takes it. The bound is 22 cycles. At the ports the
+latency is measured from the first derotated lane that changes, which gives
+11.
 
-The loop-path registers of each stage are those named in the table, and a
-stage's figure for the stage balance is the worst setup slack over them. The
-DFT and power-monitor registers that share a stage index are branches outside
-the loop and are not counted.
+The loop stages and their registers are given in the following table. The
+eleven stages are the eleven cycles of the loop latency, and the stage balance
+counts exactly these. A stage's figure is the worst setup slack over its
+registers, and every stage must meet setup.
 
 =====  =======  ==================================================================
 stage  level    registers and work
 =====  =======  ==================================================================
-T0     tile     input register ``x`` and ``v0``
-T1     tile     derotator, ``y``; lane power ``red_power``
+T1     tile     derotator, ``y``
 T2     tile     complex square ``s`` of each polarization
 T3     tile     second complex square ``z`` (fourth power), ``link_out``
-T4     tile     the two cross products of each polarization, DFT share
+T4     tile     the two cross products of each polarization
+T4     top      lane 15 to lane 0 register ``wrap_z``
 T5     tile     difference and polarization sum, lane error ``red_err``
-T6a    top      error partial sums ``pe``; DFT partial sums
-T6b    top      error sum ``s6``; DFT input sum
+T6a    top      error partial sums ``pe``
+T6b    top      error sum ``s6``
 T7     top      integrator ``A``, proportional term ``prop``, gear
 T8     top      frequency ``F``, base phase ``P`` (broadcast registers)
 T9     tile     lane phase in carry-select form
 T10    tile     carry select, quarter-wave table, phasor ``c``, ``s``
 =====  =======  ==================================================================
+
+The lane power ``red_power`` (T1), the DFT share (T4), the DFT partial sums
+(T6a) and the DFT input sum (T6b) share stage indices with the loop but are
+branches off it, and are not counted. The path into T0 starts at E1 on the
+data path and carries wire only. Its slack is reported beside the loop stages
+and must meet setup, but it is not part of the balance, because it ends at the
+edge where the loop latency starts.
 
 3.4 Tile equations
 ------------------

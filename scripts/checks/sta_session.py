@@ -191,12 +191,12 @@ def read_report(path):
             ended = True
         elif key in SCALARS and len(words) == 2 and re.fullmatch(SCALARS[key], words[1]):
             report[key] = words[1] if key in ("design", "mode", "corner") else number(words[1])
-        elif (key == "stage" and len(words) == 8 and re.fullmatch(STAGE, words[1])
+        elif (key == "stage" and len(words) == 9 and re.fullmatch(STAGE, words[1])
               and words[2] in ("tile", "top", "block") and re.fullmatch(rf"{NUMBER}|unconstrained", words[3])
-              and words[4].isdigit() and words[7].isdigit()):
+              and words[4].isdigit() and words[7].isdigit() and words[8].isdigit()):
             report["stages"].append({"stage": words[1], "level": words[2], "slack_ps": number(words[3]),
-                                     "endpoints": int(words[4]), "worst": words[5],
-                                     "start": words[6], "unconstrained": int(words[7])})
+                                     "endpoints": int(words[4]), "worst": words[5], "start": words[6],
+                                     "unconstrained": int(words[7]), "constant": int(words[8])})
         elif (key == "port_registers" and len(words) == 6 and words[1] in ("top", "tile")
               and words[2].isdigit()
               and all(re.fullmatch(rf"{NUMBER}|-", word) for word in words[3:])):

@@ -22,6 +22,16 @@ from sta_session import (ROOT, CheckError, Session, annotation_failures, corner_
                          read_report, run_sessions)
 
 BALANCE_LIMIT_PS = 200.0
+
+# T0 ends in the tile input register, where the loop latency starts, and E1
+# feeds it by wire alone. It is held at zero slack like the others but is
+# left out of the spread.
+ENTRY_STAGES = ("T0",)
+
+# The loop runs in functional mode only. In shift mode scan_en holds every
+# flop on its scan input, so the stages there are listed and held to zero
+# slack but neither balanced nor counted for untimed pins.
+JUDGED_MODE = "func"
 CORNER = "slow"
 MODES = ("func", "shift")
 
@@ -88,6 +98,9 @@ def judge(mode, reports, wanted):
     for row in rows:
         if row["endpoints"] == 0:
             failures.append(f"stage {row['stage']} has no {row['level']} endpoint in {mode} mode")
+        if row["unconstrained"] and mode == JUDGED_MODE:
+            failures.append(f"stage {row['stage']} has {row['unconstrained']} {row['level']} endpoints "
+                            f"without a setup check in {mode} mode")
         if row["slack_ps"] is None:
             failures.append(f"stage {row['stage']} has no constrained {row['level']} endpoint in {mode} mode")
             continue
@@ -97,11 +110,16 @@ def judge(mode, reports, wanted):
     if missing:
         failures.append(f"no figure for stage {', '.join(missing)} in {mode} mode")
 
+    for stage in sorted(figures, key=stage_order):
+        if figures[stage] < 0:
+            failures.append(f"stage {stage} misses setup by {-figures[stage]:.1f} ps in {mode} mode")
+
     balance = None
-    if figures:
-        tightest = min(figures, key=figures.get)
-        loosest = max(figures, key=figures.get)
-        balance = (tightest, loosest, figures[loosest] - figures[tightest])
+    counted = {stage: figure for stage, figure in figures.items() if stage not in ENTRY_STAGES}
+    if counted and mode == JUDGED_MODE:
+        tightest = min(counted, key=counted.get)
+        loosest = max(counted, key=counted.get)
+        balance = (tightest, loosest, counted[loosest] - counted[tightest])
         if balance[2] >= BALANCE_LIMIT_PS:
             failures.append(f"stages {tightest} and {loosest} differ by {balance[2]:.1f} ps of setup slack "
                             f"in {mode} mode, limit below {BALANCE_LIMIT_PS:.0f} ps")
@@ -110,18 +128,22 @@ def judge(mode, reports, wanted):
 
 def print_mode(result):
     print(f"{result['mode']} mode")
-    print(f"{'stage':6} {'level':6} {'endpoints':>9} {'untimed':>7} {'slack ps':>9}  worst endpoint, from")
+    print(f"{'stage':6} {'level':6} {'endpoints':>9} {'untimed':>7} {'constant':>8} {'slack ps':>9}  "
+          "worst endpoint, from")
     for row in result["rows"]:
         slack = row["slack_ps"]
         print(f"{row['stage']:6} {row['level']:6} {row['endpoints']:9d} {row['unconstrained']:7d} "
-              f"{'unconstrained' if slack is None else f'{slack:9.1f}':>9}  {row['worst']}, {row['start']}")
+              f"{row['constant']:8d} {'unconstrained' if slack is None else f'{slack:9.1f}':>9}  "
+              f"{row['worst']}, {row['start']}")
     figures = result["figures"]
-    if result["balance"]:
-        tightest, loosest, spread = result["balance"]
+    if figures:
         print()
         print(" ".join(f"{stage} {figures[stage]:.1f}" for stage in sorted(figures, key=stage_order)))
+    if result["balance"]:
+        tightest, loosest, spread = result["balance"]
         print(f"tightest {tightest} {figures[tightest]:.1f} ps, loosest {loosest} {figures[loosest]:.1f} ps, "
-              f"spread {spread:.1f} ps, limit below {BALANCE_LIMIT_PS:.0f} ps")
+              f"spread {spread:.1f} ps, limit below {BALANCE_LIMIT_PS:.0f} ps, "
+              f"{' and '.join(ENTRY_STAGES)} not in the spread")
     print()
 
 
@@ -190,11 +212,17 @@ def write_rst(path, options, results, failures, table_rows):
     scope = ("Paths launched at input ports are left out, so every figure is register to register. "
              if options.register_paths else "")
     lines += paragraph("A stage's figure is the worst setup slack over the data pins of the loop registers "
-                       f"that ``scripts/checks/loop_registers.txt`` names, and untimed counts those pins "
-                       f"without a setup check. {scope}The launch stage is the "
+                       f"that ``scripts/checks/loop_registers.txt`` names. Constant counts the pins that "
+                       "hold a constant after propagation from tie cells and case analysis, and untimed "
+                       f"those without a setup check for any other reason, which fails. {scope}The launch "
+                       "stage is the "
                        "loop stage of the register that starts the worst path, or a dash for a register "
-                       "outside the loop. The spread between the tightest and the loosest stage must stay "
-                       f"below {BALANCE_LIMIT_PS:.0f} ps.")
+                       "outside the loop. Every stage must meet setup, and the spread between the tightest "
+                       f"and the loosest stage must stay below {BALANCE_LIMIT_PS:.0f} ps. "
+                       f"{' and '.join(ENTRY_STAGES)} ends in the tile input register, where the loop latency "
+                       "starts, so it is listed but not counted in the spread. The loop runs in "
+                       "functional mode only, so shift mode is listed and held to zero slack, and the "
+                       "spread and the untimed pins are judged in functional mode.")
     for number, result in enumerate(results, 1):
         heading = f"{number} {MODE_TITLES[result['mode']]}"
         lines += [heading, "=" * len(heading), ""]
@@ -208,10 +236,11 @@ def write_rst(path, options, results, failures, table_rows):
                                                                float("inf") if row["slack_ps"] is None
                                                                else row["slack_ps"])):
                 slack = "unconstrained" if row["slack_ps"] is None else f"{row['slack_ps']:+.1f}"
-                body.append([row["stage"], row["level"], str(row["endpoints"]), str(row["unconstrained"]), slack,
-                             f"``{row['worst']}``", f"``{row['start']}``", launch_stage(row["start"], table_rows)])
-            lines += table(["stage", "level", "endpoints", "untimed", "slack ps", "worst endpoint", "launched by",
-                            "launch stage"], body)
+                body.append([row["stage"], row["level"], str(row["endpoints"]), str(row["unconstrained"]),
+                             str(row["constant"]), slack, f"``{row['worst']}``", f"``{row['start']}``",
+                             launch_stage(row["start"], table_rows)])
+            lines += table(["stage", "level", "endpoints", "untimed", "constant", "slack ps", "worst endpoint",
+                            "launched by", "launch stage"], body)
             lines.append("")
         if result["balance"]:
             tightest, loosest, spread = result["balance"]

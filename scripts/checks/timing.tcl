@@ -259,12 +259,15 @@ foreach stage $stages {
     }
     set count 0
     set unconstrained 0
+    set constant 0
     set worst_slack ""
     set worst_pin ""
     foreach pin $endpoints($stage,$level) {
       incr count
       set slack [pin_slack $pin max]
-      if {$slack eq ""} {
+      if {$slack eq "" && [sta::pin_sim_logic_value $pin] in {0 1}} {
+        incr constant
+      } elseif {$slack eq ""} {
         incr unconstrained
       } elseif {$worst_slack eq "" || $slack < $worst_slack} {
         set worst_slack $slack
@@ -272,9 +275,9 @@ foreach stage $stages {
       }
     }
     if {$worst_slack eq ""} {
-      puts $out "stage $stage $level unconstrained $count - - $unconstrained"
+      puts $out "stage $stage $level unconstrained $count - - $unconstrained $constant"
     } else {
-      puts $out "stage $stage $level [ps $worst_slack] $count $worst_pin [startpoint $worst_pin] $unconstrained"
+      puts $out "stage $stage $level [ps $worst_slack] $count $worst_pin [startpoint $worst_pin] $unconstrained $constant"
     }
   }
 }

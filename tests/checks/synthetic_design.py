@@ -3,9 +3,11 @@
 # ============================================================================
 # One flop stands for each loop stage, named as in loop_registers.txt, so
 # that timing.tcl finds every stage. A chain of buffers in front of one
-# stage's flop, or from an input port to a further T8 flop, makes the bad
-# cases. Every net gets a lumped capacitance in
-# the SPEF, so that the checks find all of them annotated.
+# stage's flop, or from an input port to a further T8 flop beside its
+# register path, makes the bad cases, as does a T7 flop launched from a
+# register without a clock. A T7 flop on a tie cell stands for a constant
+# loop bit. Every net gets a lumped capacitance in the SPEF, so that the
+# checks find all of them annotated.
 
 import re
 from pathlib import Path
@@ -13,7 +15,8 @@ from pathlib import Path
 FLOP = "DFFHQNx1_ASAP7_75t_L"
 BUFFER = "BUFx2_ASAP7_75t_L"
 GATE = "NAND2x1_ASAP7_75t_L"
-OUTPUT_PINS = ("Y", "QN")
+TIE = "TIELOx1_ASAP7_75t_L"
+OUTPUT_PINS = ("Y", "QN", "L")
 TILES = 16
 TILE_PORTS = {"clk": "I", "rst_n": "I", "in_data": "I", "link_in": "I", "bc_phase": "I",
               "out_data": "O", "link_out": "O", "red_err": "O"}
@@ -119,7 +122,7 @@ def tile(stage_chains):
     return netlist
 
 
-def top(stage_chains, port_chain=0):
+def top(stage_chains, port_chain=0, tied=False, stray=False):
     ports = {"clk": "I", "rst_n": "I", "eq_data": "I"}
     ports.update({f"pr_data[{lane}]": "O" for lane in range(TILES)})
     netlist = Netlist("cfr_top", ports, stage_chains)
@@ -133,7 +136,15 @@ def top(stage_chains, port_chain=0):
     frequency = netlist.flop("T8", "u_nco.freq[0]$_SDFF_PN0_", integrator)
     netlist.flop("T8", "u_nco.phase[4]$_SDFF_PN0_", frequency, "phase")
     if port_chain:
-        netlist.flop("T8", "u_nco.phase[5]$_SDFF_PN0_", netlist.chain("eq_data", port_chain))
+        netlist.flop("T8", "u_nco.phase[5]$_SDFF_PN0_", netlist.gate(netlist.chain("eq_data", port_chain), frequency))
+    if tied:
+        low = netlist.wire()
+        netlist.cell(TIE, "tie_gear", {"L": low})
+        netlist.flop("T7", "u_loop_filter.gear[0]$_SDFF_PN0_", low)
+    if stray:
+        unclocked = netlist.wire()
+        netlist.cell(FLOP, "stray_launch", {"CLK": "rst_n", "D": "eq_data", "QN": unclocked})
+        netlist.flop("T7", "u_loop_filter.gear[1]$_SDFF_PN0_", unclocked)
     for lane in range(TILES):
         pins = {"clk": "clk", "rst_n": "rst_n", "in_data": e1, "link_in": wrap if lane == 0 else links[lane - 1],
                 "bc_phase": "phase", "out_data": f"pr_data[{lane}]", "link_out": links[lane],
@@ -142,11 +153,11 @@ def top(stage_chains, port_chain=0):
     return netlist
 
 
-def write(folder, tile_chains=None, top_chains=None, port_chain=0):
+def write(folder, tile_chains=None, top_chains=None, port_chain=0, tied=False, stray=False):
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     tile_netlist = tile(tile_chains or {})
-    top_netlist = top(top_chains or {}, port_chain)
+    top_netlist = top(top_chains or {}, port_chain, tied, stray)
     tile_ports = "".join(f"  {'input' if direction == 'I' else 'output'} {port};\n"
                          for port, direction in TILE_PORTS.items())
     top_ports = "  input clk;\n  input rst_n;\n  input eq_data;\n  output [15:0] pr_data;\n"

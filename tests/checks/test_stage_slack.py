@@ -13,12 +13,23 @@ from checks_support import CASES, flags, python_check
 def test_balanced_report_passes():
     code, output = python_check("stage_slack.py", "--report", CASES / "stages_balanced.rpt")
     assert code == 0, output
-    assert "spread 137.5 ps" in output
+    assert "spread 67.5 ps" in output
+    assert "T0 150.0 T1 40.0" in output
     assert "T5 45.0 T6a 22.5 T6b 12.5 T7 30.0" in output
 
 
+def test_entry_stage_is_listed_outside_the_spread():
+    code, output = python_check("stage_slack.py", "--report", CASES / "stages_entry.rpt")
+    assert code == 0, output
+    assert "T0 350.0 T1 40.0" in output
+    assert "loosest T8 80.0 ps, spread 67.5 ps" in output
+    assert "T0 not in the spread" in output
+
+
 @pytest.mark.parametrize("report, message", [
-    ("stages_spread.rpt", "stages T6b and T0 differ by 337.5 ps"),
+    ("stages_spread.rpt", "stages T6b and T8 differ by 337.5 ps"),
+    ("stages_negative.rpt", "stage T2 misses setup by 3.0 ps in func mode"),
+    ("stages_entry_negative.rpt", "stage T0 misses setup by 1.0 ps in func mode"),
     ("stages_missing.rpt", "no figure for stage T7"),
     ("stages_unconstrained.rpt", "stage T9 has no constrained tile endpoint"),
     ("stages_truncated.rpt", "has no end line"),
@@ -61,6 +72,21 @@ def test_port_path_counts_by_default(tmp_path):
     assert code != 0, output
     assert "tightest T8" in output
     assert "u_nco.phase[5]$_SDFF_PN0_/D, eq_data" in output
+
+
+def test_constant_loop_pin_is_counted_apart(tmp_path):
+    inputs = synthetic_design.write(tmp_path / "design", tied=True)
+    code, output = python_check("stage_slack.py", *flags(inputs), "--ideal-clocks", "--out", tmp_path / "out")
+    assert code == 0, output
+    assert re.search(r"^T7 +top +2 +0 +1 ", output, re.MULTILINE)
+
+
+def test_untimed_loop_pin_fails(tmp_path):
+    inputs = synthetic_design.write(tmp_path / "design", stray=True)
+    code, output = python_check("stage_slack.py", *flags(inputs), "--ideal-clocks", "--out", tmp_path / "out")
+    assert code != 0, output
+    assert re.search(r"^T7 +top +2 +1 +0 ", output, re.MULTILINE)
+    assert "stage T7 has 1 top endpoints without a setup check in func mode" in output
 
 
 def test_register_paths_leave_out_ports(tmp_path):
@@ -112,11 +138,47 @@ def test_report_without_shift_mode_fails(tmp_path):
     assert "Verdict: STAGE SLACK FAIL." in report.read_text()
 
 
-def test_report_counts_untimed_pins(tmp_path):
+def with_t7_counts(tmp_path, untimed, constant):
     lines = (CASES / "stages_balanced.rpt").read_text().splitlines()
-    lines = [line[:-1] + "3" if line.startswith("stage T7 top ") else line for line in lines]
-    (tmp_path / "stages.rpt").write_text("\n".join(lines) + "\n")
+    lines = [line.rsplit(" ", 2)[0] + f" {untimed} {constant}" if line.startswith("stage T7 top ") else line
+             for line in lines]
+    path = tmp_path / "stages.rpt"
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
+def test_report_counts_constant_pins(tmp_path):
     report = tmp_path / "stage_slack.rst"
-    code, output = python_check("stage_slack.py", "--report", tmp_path / "stages.rpt", "--rst", report)
+    code, output = python_check("stage_slack.py", "--report", with_t7_counts(tmp_path, 0, 3), "--rst", report)
     assert code == 0, output
-    assert re.search(r"^T7 +top +21 +3 +\+30\.0 ", report.read_text(), re.MULTILINE)
+    assert re.search(r"^T7 +top +21 +0 +3 +\+30\.0 ", report.read_text(), re.MULTILINE)
+
+
+def test_untimed_pins_fail(tmp_path):
+    report = tmp_path / "stage_slack.rst"
+    code, output = python_check("stage_slack.py", "--report", with_t7_counts(tmp_path, 2, 0), "--rst", report)
+    assert code != 0, output
+    assert "stage T7 has 2 top endpoints without a setup check in func mode" in output
+    assert re.search(r"^T7 +top +21 +2 +0 +\+30\.0 ", report.read_text(), re.MULTILINE)
+    assert "Verdict: STAGE SLACK FAIL." in report.read_text()
+
+
+def shift_report(tmp_path, case):
+    path = tmp_path / f"shift_{case}"
+    path.write_text((CASES / case).read_text().replace("\nmode func\n", "\nmode shift\n"))
+    return path
+
+
+def test_shift_mode_is_listed_without_balance(tmp_path):
+    code, output = python_check("stage_slack.py", "--report", shift_report(tmp_path, "stages_spread.rpt"),
+                                "--mode", "shift")
+    assert code == 0, output
+    assert "T8 350.0" in output
+    assert "spread" not in output
+
+
+def test_shift_mode_misses_fail(tmp_path):
+    code, output = python_check("stage_slack.py", "--report", shift_report(tmp_path, "stages_negative.rpt"),
+                                "--mode", "shift")
+    assert code != 0, output
+    assert "stage T2 misses setup by 3.0 ps in shift mode" in output

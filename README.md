@@ -73,10 +73,12 @@ Status figures come from it unless another run is named:
 - Scan shift passes at both levels, and flat timing now passes in both
   modes at SS, TT and FF (setup +0.3 ps at SS, hold +3.5 ps at FF), with
   fanout, SLVT share, utilization and channels and the bench figures
-  (16 symbols a cycle, loop latency 11 cycles). One project check fails:
-  stage balance, 225.5 ps between T2 (+0.3 ps) and T0 (+225.9 ps), with
-  every stage at or above zero; without T0 and the wrap register the
-  spread is 57.4 ps.
+  (16 symbols a cycle, loop latency 11 cycles). One project check failed
+  in that run: stage balance, 225.5 ps between T2 (+0.3 ps) and T0
+  (+225.9 ps), with every stage at or above zero. The specification now
+  counts the eleven loop stages T1 to T10 and lists T0 beside them
+  (design review R19), and the revised check passes on the same routed
+  netlists with a spread of 57.4 ps (below).
 - The router ended the top's routed ECO with 422 violations, nearly all
   of them the spaced rule of clock nets against the rails on M1 and M2.
   Sign-off holds those nets to the LEF's spacing and passes them; in
@@ -99,8 +101,9 @@ A trim of the tile clock pins in the routed trim stage is on branch
 `make signoff`. On a copy of top-f16's routed database it brought the tile
 pins from +13.9..+27.9 ps to +4.9..+16.2 ps at SS and -2.2..+5.2 ps at FF,
 with flat timing unchanged at +0.3 ps (study top-v15, `runs/top-f16.rst`).
-Main after `e34d87b` differs from it in records, `signoff/pending` and
-documents only, so it builds what was signed off.
+Main after `e34d87b` differs from it in records, `signoff/pending`,
+documents and the project's check scripts and their tests only, so both
+levels' input hashes are unchanged and it builds what was signed off.
 
 ## Status
 
@@ -170,16 +173,21 @@ Closed:
 Open, each with its figure and cause in `signoff/pending` where it is a
 sign-off item:
 
-- Stage balance (run top-f16): 225.5 ps in func mode between T2 (+0.3 ps)
-  and T0 (+225.9 ps, tile 15's `valid_t0` from the top's `e1_valid`),
-  against a limit below 200 ps. Every stage is at or above zero. T0 ends
-  in the tile input register, which the top's second input register feeds
-  by wire alone, so no layout change brings it near the others; without
-  T0 and the wrap register the spread is 57.4 ps. The specification
-  counts T0 as a loop stage, as the plan's check does, while the
-  requirement speaks of the loop path's register-to-register stages;
-  that definition is left for the specification to settle
-  (`signoff/pending`).
+- Stage balance: in the closing run of `e34d87b` the check counted T0 and
+  failed (225.5 ps, T0 +225.9 ps against T2 +0.3 ps). A review given the
+  requirements, the specification and that run's figures found T0 outside
+  the loop (design review R19): the path into T0 starts at the top's second
+  input register and ends at the edge where the 11-cycle loop latency
+  starts, and the 11 cycles are the stages T1 to T10. The specification
+  (section 3.3) and `scripts/checks/stage_slack.py` now balance T1 to T10,
+  list T0 and hold every stage to zero slack, judge the balance in
+  functional mode only, and fail on a loop pin without a setup check unless
+  it is a constant. Run by hand on top-f16's routed netlists, the revised
+  check passes: spread 57.4 ps (T2 +0.3 ps to T6b +57.7 ps), T0 +225.9 ps,
+  and T9's two untimed pins are constants (the lower group generate of
+  tiles 0 and 1, since the base phase's four low bits are always zero and
+  tied off). A clean `make signoff` with the revised check has not been
+  recorded yet.
 - Tile clock pins +13.4 to +27.5 ps late at SS and -0.4 to +10.2 ps at FF
   after the trim stage of run top-f16, against an aim of 15 ps at both
   corners. The trim of branch `tile-trim` (`182965d`) takes them to +4.9
