@@ -39,8 +39,11 @@ that commit, unless a figure names another run. Both levels are signed off
 (SIGNOFF PASS), the tile with 27 checks passed and the top with 29, among
 them setup and hold in both modes at SS, TT and FF, clock slew, port skew,
 the RTL comparison, equivalence, gate-level runs, crossings, static IR
-drop, routing, DRC and LVS. No release has been cut from ``e34d87b``. The
-open items are listed in section 7.
+drop, routing, DRC and LVS. A clean ``make signoff`` of commit
+``964dab4``, whose level inputs are those of ``e34d87b``, rebuilt the same
+layouts exactly (runs tile-f18 and top-f17) and passed at both levels
+again. No release has been cut after 1.0. The open items are listed in
+section 7.
 
 1 Pins and budgets
 ==================
@@ -432,9 +435,9 @@ specification*, section 3.3, and finding R19 of the *Ixworth-CFR design
 review*). Over them the routed netlists of these runs spread 57.4 ps at SS
 in mode ``func``, from T2 at +0.3 ps to T6b at +57.7 ps, below the check's
 limit of 200 ps, and the path into T0, which is reported beside them, has
-+225.9 ps. The closing run's own check still counted T0 and failed on a
-spread of 225.5 ps. No ``make signoff`` with the revised check has been
-recorded yet.
++225.9 ps. The check of commit ``e34d87b`` still counted T0 and failed on
+a spread of 225.5 ps. The check of ``964dab4`` passes on the same layouts,
+rebuilt by runs tile-f18 and top-f17.
 
 The items open after runs tile-f17 and top-f16 are given in the following
 table.

@@ -87,6 +87,9 @@ top-f16    top        sign-off    +3.5      0          +3.5       0         422 
 top-v13    top        flat study  -5.12     -6.38      +4.7       n/a       n/a    n/a        n/a
 top-v14    top        routed ECO  n/a       n/a        n/a        n/a       n/a    n/a        n/a
 top-v15    top        flat study  +0.32     0          +3.5       n/a       n/a    n/a        n/a
+tile-f18   tile       sign-off    +0.4      0          +9.7       0         0      20,039     2,432.1
+top-f17    top        sign-off    +3.5      0          +3.5       0         422    40,458     4,906.0
+top-v16    top        sign-off    +3.5      0          +3.5       0         422    40,458     4,906.0
 =========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
 
 Records:
@@ -130,5 +133,7 @@ Records:
 * ``top-f14.rst``: runs tile-f15 and top-f14, the closing ``make signoff`` of ``77c6567``, cut short in its project checks, with studies top-v9 and top-v10 (link repeaters) and top-v11 (the routed ECO's slew check replayed).
 * ``top-f15.rst``: runs tile-f16 and top-f15, the closing ``make signoff`` of ``ba90f24``, SIGNOFF PASS at both levels, with its flat timing, stage balance and hand-off, and study top-v12 (BUFx12f link repeaters timed flat on its routed netlist).
 * ``top-f16.rst``: runs tile-f17 and top-f16, the closing ``make signoff`` of ``e34d87b`` with BUFx12f link repeaters, SIGNOFF PASS at both levels and flat timing passing, stage balance failing on T0, and studies top-v13 to top-v15 (the tile clock trim of branch ``tile-trim``).
+* ``top-f17.rst``: runs tile-f18 and top-f17, the closing ``make signoff`` of ``964dab4`` with the stage balance over T1 to T10 (R19), which rebuilt top-f16's layouts exactly, and study top-v16 (the tile clock trim through the routed ECO and sign-off).
+* ``stage_slack.rst``: the loop stage slack of runs tile-f17 and top-f16 by mode, from the stage check of ``2580fca``.
 * ``release-1.0.rst``: the release note of 1.0.
 * ``latency.rst``: the loop latency of every lane from the bench's latency probes.

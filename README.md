@@ -58,52 +58,54 @@ and flow changes made for the misses of top-f6 and top-f7
 - Run top-f8 on `058bc22` was stopped after routing, because its outline
   broke both die goals.
 
-The latest closing run is the `make signoff` of commit `e34d87b` from a
-clean checkout with an empty build folder at 8 threads (runs tile-f17 and
-top-f16, `runs/top-f16.rst`, 2026-12-25 21:58 to 2026-12-26 02:03). The
-Status figures come from it unless another run is named:
+The latest clean closing run is the `make signoff` of commit `964dab4`
+(runs tile-f18 and top-f17, `runs/top-f17.rst`, 2026-12-26 from 03:45 UTC,
+8 threads, empty build folder). Its inputs hash to those of `e34d87b`, and
+it rebuilt the layouts of runs tile-f17 and top-f16 (`runs/top-f16.rst`)
+exactly: the same tile and top netlists, tile views and router logs. The make
+ended at 08:59 with exit status 0: both levels SIGNOFF PASS, scan shift
+and every project check passed.
+The Status figures come from these runs unless another run is named:
 
-- Both levels are **SIGNOFF PASS** in that one run: the tile with 27
-  passed (setup +0.4 ps, hold +9.7 ps), the top with 29 passed (setup
-  +3.5 ps at SS on the link from tile 7 to tile 8 through the tile views,
-  hold +3.5 ps at FF in both modes, worst data slew 303.0 ps against
-  320 ps, port-register skew 20.3 ps against 50 ps, clock slew 51.9 ps
-  against 60 ps at TT, routing rules and DRC deck clean, IR drop
-  12.6 mV). Die 119,123 um2, cell area 4,906.0 um2, power 237.4 mW at TT.
-- Scan shift passes at both levels, and flat timing now passes in both
-  modes at SS, TT and FF (setup +0.3 ps at SS, hold +3.5 ps at FF), with
-  fanout, SLVT share, utilization and channels and the bench figures
-  (16 symbols a cycle, loop latency 11 cycles). One project check failed
-  in that run: stage balance, 225.5 ps between T2 (+0.3 ps) and T0
-  (+225.9 ps), with every stage at or above zero. The specification now
-  counts the eleven loop stages T1 to T10 and lists T0 beside them
-  (design review R19), and the revised check passes on the same routed
-  netlists with a spread of 57.4 ps (below).
-- The router ended the top's routed ECO with 422 violations, nearly all
-  of them the spaced rule of clock nets against the rails on M1 and M2.
+- Both levels are **SIGNOFF PASS**: the tile with 27 passed (setup
+  +0.4 ps, hold +9.7 ps), the top with 29 passed in top-f16 (setup +3.5 ps
+  at SS on the link from tile 7 to tile 8 through the tile views, hold
+  +3.5 ps at FF in both modes, worst data slew 303.0 ps against 320 ps,
+  port-register skew 20.3 ps against 50 ps, clock slew 51.9 ps against
+  60 ps at TT, routing rules and DRC deck clean, IR drop 12.6 mV). Die
+  119,123 um2, cell area 4,906.0 um2, power 237.4 mW at TT. The tile's
+  sign-off with `--release` passed too (28 passed); the top's was killed
+  for memory beside the make's own sign-off and gave no verdict.
+- Scan shift passes at both levels, and the project checks pass: flat
+  timing in both modes at SS, TT and FF (setup +0.3 ps at SS, hold
+  +3.5 ps at FF), stage balance, fanout, SLVT share, utilization and
+  channels and the bench figures (16 symbols a cycle, loop latency 11
+  cycles). The same
+  checks also passed in a run of their own on these layouts, and with this
+  commit's scripts on top-f16's.
+- Stage balance counts the eleven loop stages T1 to T10 and lists T0
+  beside them (specification section 3.3, design review R19, commit
+  `964dab4`). The spread is 57.4 ps, from T2 at +0.3 ps to T6b at
+  +57.7 ps, with every stage at or above zero and T0 at +225.9 ps
+  (`runs/stage_slack.rst`). Until `e34d87b` the check counted T0 and
+  failed on it (225.5 ps in top-f16).
+- The router ended the top's routed ECO with 422 violations, 418 of them
+  the spaced rule of clock nets on M1 and M2 (329 against the rails).
   Sign-off holds those nets to the LEF's spacing and passes them; in
   top-f15 the same stage ended at 0.
-- CI (`.ci/run` with an empty HOME) passed on `e34d87b`: 11 passed in
-  about 14 min 30 s, beside the closing run, and on `15527b7` (records
-  only): 11 passed in 16 min 4 s.
-- With the pending list of `15527b7` (one stage-balance row), sign-off run
-  again on the same layouts is SIGNOFF PASS at both levels (tile 28
-  passed, top 30 passed, the record item included).
+- CI (`.ci/run` with an empty HOME) passed on `964dab4`: 11 passed, 0
+  failed, in 20 min 27 s beside the closing run.
 
-Against the closing run before it, of `ba90f24` (runs tile-f16 and top-f15,
-`runs/top-f15.rst`), `e34d87b` sets the 49 link repeaters from tile 7 to
-tile 8 to BUFx12f and lets the routed ECO's slew check find bus ports:
-flat T4 went from -5.1 to +0.5 ps and the top's setup from +0.03 to
-+3.5 ps.
+Main after `964dab4` differs from it in documents and records only, so it
+builds what was signed off.
 
 A trim of the tile clock pins in the routed trim stage is on branch
-`tile-trim` (commit `182965d`), not on main: it is not yet in a
-`make signoff`. On a copy of top-f16's routed database it brought the tile
-pins from +13.9..+27.9 ps to +4.9..+16.2 ps at SS and -2.2..+5.2 ps at FF,
-with flat timing unchanged at +0.3 ps (study top-v15, `runs/top-f16.rst`).
-Main after `e34d87b` differs from it in records, `signoff/pending`,
-documents and the project's check scripts and their tests only, so both
-levels' input hashes are unchanged and it builds what was signed off.
+`tile-trim` (commit `182965d`), not on main. Replayed on a copy of
+top-f16's routed database through the routed ECO, fill and sign-off (study
+top-v16, `runs/top-f17.rst`), it brought the tile pins from +13.4..+27.5 ps
+to +5.0..+15.6 ps at SS and from -0.4..+10.2 ps to -2.7..+4.8 ps at FF,
+with every layout and timing item of the top's sign-off and flat timing
+still passing. It has not been through a `make signoff`.
 
 ## Status
 
@@ -153,13 +155,18 @@ Closed:
   hold +9.7 ps; top setup +3.5 ps at SS, hold +3.5 ps at FF in both
   modes, no slew, capacitance, clock or skew miss. Die 119,123 um2, cell
   area 4,906.0 um2, power 237.4 mW. Scan shift, flat timing, fanout, SLVT
-  share, utilization and the bench figures pass; stage balance fails
-  (below). The link nets from tile 7 to tile 8 have a BUFx12f repeater in
+  share, utilization and the bench figures pass; stage balance failed on
+  T0 under the definition of that commit. The link nets from tile 7 to tile 8 have a BUFx12f repeater in
   the south band (`e34d87b`, studies top-v10 and top-v12); the routed ECO
   sets the driver of each pin or port still near the slew limit to
   BUFx12f and is followed by a last extraction and flavour pass
   (`ba90f24`, `e34d87b`); the wrap registers sit above tile 0's `link_in`
   pins, and broadcast clones serve one tile column each (`9572f89`).
+- Stage balance over the loop stages T1 to T10 (design review R19,
+  `964dab4`): 57.4 ps on the signed-off layouts, every stage at or above
+  zero, the two constant T9 pins of tiles 0 and 1 explained. The clean
+  `make signoff` of `964dab4` (runs tile-f18 and top-f17) rebuilt those
+  layouts exactly.
 - R15.4: the design noise level is an Es/N0 of 20 dB, with gear jitter
   tables on the R13 lane rule (specification section 3.6, design review
   row R15.4, `model/noise_table.py`).
@@ -173,36 +180,25 @@ Closed:
 Open, each with its figure and cause in `signoff/pending` where it is a
 sign-off item:
 
-- Stage balance: in the closing run of `e34d87b` the check counted T0 and
-  failed (225.5 ps, T0 +225.9 ps against T2 +0.3 ps). A review given the
-  requirements, the specification and that run's figures found T0 outside
-  the loop (design review R19): the path into T0 starts at the top's second
-  input register and ends at the edge where the 11-cycle loop latency
-  starts, and the 11 cycles are the stages T1 to T10. The specification
-  (section 3.3) and `scripts/checks/stage_slack.py` now balance T1 to T10,
-  list T0 and hold every stage to zero slack, judge the balance in
-  functional mode only, and fail on a loop pin without a setup check unless
-  it is a constant. Run by hand on top-f16's routed netlists, the revised
-  check passes: spread 57.4 ps (T2 +0.3 ps to T6b +57.7 ps), T0 +225.9 ps,
-  and T9's two untimed pins are constants (the lower group generate of
-  tiles 0 and 1, since the base phase's four low bits are always zero and
-  tied off). A clean `make signoff` with the revised check has not been
-  recorded yet.
 - Tile clock pins +13.4 to +27.5 ps late at SS and -0.4 to +10.2 ps at FF
-  after the trim stage of run top-f16, against an aim of 15 ps at both
-  corners. The trim of branch `tile-trim` (`182965d`) takes them to +4.9
-  to +16.2 ps at SS and -2.2 to +5.2 ps at FF on a copy of top-f16's
-  routed database (study top-v15); it has not been through the routed
-  ECO, fill and sign-off, and tile 0 stays 1.2 ps over the aim at SS.
-- The router's 422 violations after top-f16's routed ECO (spaced rule of
-  clock nets against the rails, which sign-off does not hold), where
-  top-f15 ended at 0. The ECO route's first attempt stopped on DRT-1231
-  and the second did not converge; the cause was not traced.
-- `make handoff RUN=top-f16 TILE_RUN=tile-f17` wrote the 29 hand-off
-  views of the signed-off layouts of `e34d87b` (HANDOFF PASS,
-  `runs/top-f16.rst`); its stage-slack report fails as the check does.
-  The views are not in the repository and no release has been cut from
-  `e34d87b`.
+  after the trim stage (top-f16, rebuilt by top-f17), against an aim of
+  15 ps at both corners; 14 of 16 pins are over it at SS. The trim of
+  branch `tile-trim` (`182965d`) takes them to +5.0 to +15.6 ps at SS and
+  -2.7 to +4.8 ps at FF with sign-off and flat timing passing (study
+  top-v16); tile 0 stays 0.6 ps over the aim at SS. It needs a clean
+  `make signoff` before it goes to main (`signoff/pending`).
+- The router's 422 violations after the routed ECO (top-f16, top-f17 and
+  top-v16 alike), where top-f15 ended at 0. The ECO route's first attempt
+  stops on DRT-1231 at the `SE` pin of
+  `u_sdft.g_bin[1].u_bin.magnitude[18]` as its iteration 2 starts, with 422
+  violations left, and the second attempt starts from that wiring and keeps
+  422 from its 4th to its 64th iteration. Restarting the second attempt
+  from the wiring before the first was not tried.
+- No hand-off views of `964dab4` were written. `make handoff RUN=top-f16
+  TILE_RUN=tile-f17` wrote the 29 views of the same layouts on `e34d87b`
+  (HANDOFF PASS), with the stage check of that commit, which counted T0.
+  The views are not in the repository and no release has been cut after
+  1.0.
 - R15.1: the integrator has 11 fraction bits on main since the release
   (model, RTL, vectors, specification), and a unit bench
   (`tb/loop_filter_tb.sv`, run by the model tests) compares the loop filter
