@@ -19,9 +19,15 @@
 # nearest the register mean kept first, until none improves it. Each leaf
 # then takes the flavour that brings its own registers nearest the mean.
 #
-# The tile clock pins are measured and reported here, and not trimmed: a
-# faster tile feed would take from the top-to-tile paths at SS, which flat
-# timing shows short already.
+# The tile clock pins came out 30 to 46 ps late at SS on the routed
+# database of run top-f15, where global-route parasitics had them within
+# 2 ps, since the estimate overstates the top's register tree more than the
+# spaced tile feed. Each cell of the tile distribution, from the feed to the
+# leaves, takes the flavour that brings the mean of the tile pins that it
+# drives nearest the aim, after the port bands so that the register mean
+# is final. The aim stays 8 ps late at SS, because the top-to-tile paths
+# (T9) hold the tiles' lateness as slack: 34.2 ps flat in top-f15 at
+# tile 8, which was 32.5 ps late.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source [file join $::env(REPO_ROOT) flow cfr_top tile_clock_tree.tcl]
@@ -52,6 +58,7 @@ namespace eval clock_trim {
   # flavours.
   variable leaf_flavours {L SL}
   variable tolerance 2.0
+  variable tile_aim 8.0
 }
 
 proc clock_trim::flavour {inst} {
@@ -173,6 +180,109 @@ proc clock_trim::trim_leaves {} {
   utl::info FLW 963 "$changed of [llength $leaves] port leaves changed flavour."
 }
 
+# Tile clock pins that a cell of the tile distribution drives
+proc clock_trim::tile_pins_below {cell} {
+  set pins {}
+  set queue [list $cell]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue inst]
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set load [$iterm getInst]
+      if {[[$load getMaster] getName] eq "cfr_tile"} {
+        lappend pins [$load getName]/[[$iterm getMTerm] getName]
+      } elseif {[string match tile_clock_* [$load getName]]} {
+        lappend queue $load
+      }
+    }
+  }
+  return $pins
+}
+
+proc clock_trim::tile_mean {pins target} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [tile_clock::arrival $pin] - $target}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Worst setup slack at the tiles' link inputs, through the views
+proc clock_trim::link_slack {} {
+  set worst ""
+  foreach pin [get_pins -hierarchical g_tile*/link_in*] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    utl::error FLW 984 "No timed link_in pin of a tile."
+  }
+  return $worst
+}
+
+proc clock_trim::worst_setup {} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd max]]
+}
+
+# Trunk first, then each level of nodes, the taps and the leaves. A swap
+# is kept only if the worst setup slack stays at or above zero (or where it
+# was) and the link setup does not fall, since a faster tile clock takes
+# from the paths into the tiles. A swap that moves one tile against its
+# neighbour can cost the link from tile 7 to tile 8 across the channel,
+# which flat timing reads about 5 ps worse than the views: there it fell
+# from -5.1 to -9.0 ps when tile 8's leaf alone went faster, in a trial on
+# top-f15's final database.
+#
+# The scan inputs are left out of that slack for this session. The flow's
+# merged mode gives them the shift budget at the clk period, so that the
+# chains get hold repair, while sign-off bounds them by a max delay in func
+# and times them at 100 MHz in shift. With them in, scan_in[15] into tile 7
+# (+22 ps before) stopped the same trial 16 ps short of the aim.
+proc clock_trim::trim_tiles {target} {
+  variable flavours
+  variable tile_aim
+  set scan_inputs [get_ports scan_in*]
+  set_false_path -setup -from $scan_inputs
+  set link_floor  [expr {[link_slack] - 0.1}]
+  set setup_floor [expr {min([worst_setup], 0.0) - 0.1}]
+  set cells {}
+  foreach pattern {feed_* root node_? node_?? tap_* leaf_*} {
+    lappend cells {*}[tile_clock::instances tile_clock_$pattern]
+  }
+  set changed 0
+  foreach inst $cells {
+    set pins [tile_pins_below $inst]
+    if {[llength $pins] == 0} {
+      utl::error FLW 969 "[$inst getName] drives no tile clock pin."
+    }
+    set original [[$inst getMaster] getName]
+    set best $original
+    set best_offset [expr {abs([tile_mean $pins $target] - $tile_aim)}]
+    foreach flavour $flavours {
+      set name [regsub {_75t_(L|R|SL)$} $original _75t_$flavour]
+      set master [[ord::get_db] findMaster $name]
+      if {$name eq $original || $master eq "NULL"} continue
+      $inst swapMaster $master
+      set offset [expr {abs([tile_mean $pins $target] - $tile_aim)}]
+      if {$offset < $best_offset - 0.1 && [link_slack] >= $link_floor
+          && [worst_setup] >= $setup_floor} {
+        set best $name
+        set best_offset $offset
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    if {$best ne $original} {
+      incr changed
+    }
+  }
+  utl::info FLW 982 [format "%d of %d tile clock cells changed flavour, aim %+.1f ps." $changed [llength $cells] $tile_aim]
+  utl::info FLW 983 [format "Tile trim: setup without the scan inputs %.2f ps (at least %.2f), link setup %.2f ps (at least %.2f)." \
+    [worst_setup] $setup_floor [link_slack] $link_floor]
+  unset_path_exceptions -setup -from $scan_inputs
+}
+
 set bands {}
 foreach inst [tile_clock::instances port_clock_*_root] {
   regexp {^port_clock_(.+)_root$} [$inst getName] -> band
@@ -198,6 +308,7 @@ for {set round 0} {$round < 2} {incr round} {
 }
 
 set target [expr {[tile_clock::register_mean] - $insertion}]
+clock_trim::trim_tiles $target
 tile_clock::report $target "after trim slow"
 tile_clock::report_ports "after trim slow"
 
@@ -207,5 +318,10 @@ foreach inst [tile_clock::instances port_clock_*] {
   dict incr counts [clock_trim::flavour $inst]
 }
 utl::info FLW 966 "Port distribution flavours: $counts."
+set counts {}
+foreach inst [tile_clock::instances tile_clock_*] {
+  dict incr counts [clock_trim::flavour $inst]
+}
+utl::info FLW 966 "Tile distribution flavours: $counts."
 
 write_db $::env(RESULTS_DIR)/5_route.odb
