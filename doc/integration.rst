@@ -33,17 +33,21 @@ The corners are those of the kit's libraries, SS at 0.63 V and 100 C, TT at
 wrote the tile's LEF and its Liberty at all three corners. The top's LEF
 and Liberty are written by ``make handoff`` from its routed database.
 
-These notes describe the design of commit ``e34d87b``. Their figures come
+These notes describe the design of commit ``8cb71f0``. Their figures come
 from runs tile-f17 and top-f16, one ``make signoff`` on a clean checkout of
-that commit, unless a figure names another run. Both levels are signed off
-(SIGNOFF PASS), the tile with 27 checks passed and the top with 29, among
-them setup and hold in both modes at SS, TT and FF, clock slew, port skew,
-the RTL comparison, equivalence, gate-level runs, crossings, static IR
-drop, routing, DRC and LVS. A clean ``make signoff`` of commit
-``964dab4``, whose level inputs are those of ``e34d87b``, rebuilt the same
-layouts exactly (runs tile-f18 and top-f17) and passed at both levels
-again. No release has been cut after 1.0. The open items are listed in
-section 7.
+commit ``e34d87b``, unless a figure names another run. Commit ``964dab4``
+has the level inputs of ``e34d87b``, and its clean ``make signoff``
+rebuilt the same layouts exactly (runs tile-f18 and top-f17). Commit
+``8cb71f0`` adds the trim of the tile clock distribution to the top's
+trim stage (section 2.3). Its ``make signoff`` (run top-f18) kept the
+tile of tile-f18 by its input hash and built the top again; the top's
+layout is that of top-f16 up to routing, with flavour changes and the
+routed ECO after it. Both levels of top-f18 are signed off (SIGNOFF
+PASS), the tile with 27 checks passed and the top with 29, among them
+setup and hold in both modes at SS, TT and FF, clock slew, port skew, the
+RTL comparison, equivalence, gate-level runs, crossings, static IR drop,
+routing, DRC and LVS. No release has been cut after 1.0. The open items
+are listed in section 7.
 
 1 Pins and budgets
 ==================
@@ -194,49 +198,54 @@ that is less 131.3 ps at SS and 79.2 ps at FF.
 The trim stage starts from the routed database. Its first step
 (``flow/cfr_top/clock_trim.tcl``) trims the three port-register bands and
 their leaves at SS towards the register mean by cell flavour, which moves
-no cell and no wire. It measures the tile pins but does not trim them,
-because a faster tile feed would take slack from the paths from the top
-into the tiles. In run top-f16 it brought the band means from -35.2, +20.4
-and -11.8 ps to within 1.0 ps of the register mean, and left the tile pins
-within 0.2 ps of where they were. The flavour passes and the routed ECO
-that follow in the same stage mend the last setup, hold and slew misses.
+no cell and no wire. In run top-f16 it brought the band means from -35.2,
++20.4 and -11.8 ps to within 1.0 ps of the register mean. Its second step
+(commit ``8cb71f0``) gives each cell of the tile distribution, from the
+feed to the leaves, the flavour that brings the mean of the tile pins that
+it drives nearest 8 ps late at SS. The aim is late rather than on target
+because the paths from the top into the tiles (T9) hold the tiles'
+lateness as slack. A swap is kept only if the worst setup slack, without
+the scan inputs, and the worst setup at the tiles' ``link_in`` pins do not
+fall by more than 0.1 ps. The flavour passes and the routed ECO that follow
+in the same stage mend the last setup, hold and slew misses.
 
 The pins were read by the flow on extracted parasitics at SS and FF, on the
-routed database before the trim stage and on the final one after it. The
-offsets from the target are given in the following table, in ps, with a
-positive offset for a late pin.
+routed database before the trim stage and on the final one after it, in
+run top-f18. The offsets from the target are given in the following table,
+in ps, with a positive offset for a late pin.
 
 ====  ========  ========  ========  ========
 tile  SS        SS        FF        FF
       before    after     before    after
 ====  ========  ========  ========  ========
-0     +30.9     +23.5     +10.1     +7.1
-1     +31.0     +23.7     +9.9      +7.0
-2     +34.6     +27.5     +13.1     +10.2
-3     +33.8     +26.6     +12.3     +9.3
-4     +25.0     +18.3     +6.2      +3.6
-5     +28.8     +22.5     +9.0      +6.9
-6     +23.0     +16.5     +4.2      +1.8
-7     +20.8     +13.5     +2.9      -0.3
-8     +20.7     +13.4     +2.8      -0.4
-9     +23.1     +16.5     +4.3      +1.8
-10    +24.6     +18.0     +5.4      +2.9
-11    +22.1     +15.3     +3.5      +0.9
-12    +30.5     +23.9     +9.4      +7.0
-13    +29.1     +22.2     +8.1      +5.4
-14    +27.9     +21.0     +7.2      +4.6
-15    +27.6     +20.2     +7.2      +4.2
+0     +30.9     +15.6     +10.1     +4.8
+1     +31.0     +5.8      +9.9      +1.2
+2     +34.6     +9.1      +13.1     +4.5
+3     +33.8     +8.2      +12.3     +3.6
+4     +25.0     +5.7      +6.2      -0.6
+5     +28.8     +9.6      +9.0      +3.0
+6     +23.0     +8.5      +4.2      -0.5
+7     +20.8     +5.5      +2.9      -2.6
+8     +20.7     +5.4      +2.8      -2.7
+9     +23.1     +8.5      +4.3      -0.5
+10    +24.6     +5.0      +5.4      -0.9
+11    +22.1     +7.4      +3.5      -1.4
+12    +30.5     +5.4      +9.4      +1.3
+13    +29.1     +11.1     +8.1      +3.0
+14    +27.9     +8.0      +7.2      +0.8
+15    +27.6     +7.6      +7.2      +0.1
 ====  ========  ========  ========  ========
 
-The arrivals at the pins moved by at most 1.2 ps through the stage, and the
-offsets fell because the register mean rose from 421.2 to 428.6 ps at SS
-and from 274.4 to 277.6 ps at FF. After the trim stage the pins lie 13.4 to
-27.5 ps late at SS, and -0.4 to +10.2 ps from the target at FF, where tiles
-7 and 8 are slightly early. The port registers lie within -14.9 to +8.0 ps
-of the mean at SS and -21.0 to -4.0 ps at FF, where they had spread from
--40.7 to +32.6 ps and -33.8 to +4.5 ps before the trim stage. The sign-off
-command passes setup and hold in mode ``func`` on this layout (+3.5 ps at
-SS and +3.5 ps at FF).
+After the trim stage the pins lie 5.0 to 15.6 ps late at SS and -2.7 to
++4.8 ps from the target at FF. Only tile 0 is beyond 15 ps, at SS: the one
+faster step on its branch, an SLVT leaf of 5.0 ps, would take the path from
+``wrap_z[9]`` to its ``link_in[9]`` from 5.1 to 0.6 ps of setup, and the
+trim refuses it. The port registers lie within -14.9 to +8.0 ps of the
+mean at SS and -21.0 to -4.1 ps at FF, where they had spread from -40.7 to
++32.6 ps and -33.8 to +4.5 ps before the trim stage. The sign-off command
+passes setup and hold in mode ``func`` on this layout (+3.5 ps at SS and
++3.5 ps at FF). Without the tile trim (run top-f16) the pins lay 13.4 to
+27.5 ps late at SS and -0.4 to +10.2 ps from the target at FF.
 
 3 Resets
 ========
@@ -427,40 +436,34 @@ and an abstract LEF, which leaves the following estimated or unchecked.
 7 Open items
 ============
 
-Both levels of runs tile-f17 and top-f16 are signed off, and flat timing of
-both levels passes in both modes at SS, TT and FF (setup +0.3 ps at SS
-inside tile 11, hold +3.5 ps at FF). The stage balance counts the loop
-stages T1 to T10 (the *Ixworth-CFR functional and physical
-specification*, section 3.3, and finding R19 of the *Ixworth-CFR design
-review*). Over them the routed netlists of these runs spread 57.4 ps at SS
-in mode ``func``, from T2 at +0.3 ps to T6b at +57.7 ps, below the check's
-limit of 200 ps, and the path into T0, which is reported beside them, has
-+225.9 ps. The check of commit ``e34d87b`` still counted T0 and failed on
-a spread of 225.5 ps. The check of ``964dab4`` passes on the same layouts,
-rebuilt by runs tile-f18 and top-f17.
+Both levels of run top-f18 (with the tile of tile-f18) are signed off,
+and flat timing of both levels passes in both modes at SS, TT and FF
+(setup +0.3 ps at SS inside tile 11, hold +3.5 ps at FF). The stage
+balance counts the loop stages T1 to T10 (the *Ixworth-CFR functional and
+physical specification*, section 3.3, and finding R19 of the *Ixworth-CFR
+design review*). Over them the routed netlists of top-f18 spread 57.4 ps
+at SS in mode ``func``, from T2 at +0.3 ps to T6b at +57.7 ps, below the
+check's limit of 200 ps, and the path into T0, which is reported beside
+them, has +214.8 ps (+225.9 ps in top-f16, whose tile pins were later).
 
-The items open after runs tile-f17 and top-f16 are given in the following
-table.
+The items open after run top-f18 are given in the following table.
 
 ===========================  =========================================  ==========================================  =================
 item                         figure                                     cause                                       run
 ===========================  =========================================  ==========================================  =================
-tile clock pins, SS          +13.4 to +27.5 ps from the target against  the trim stage does not trim the tile pins  top-f16
-                             an aim of 15 ps, 14 of 16 pins over it     (section 2.3). A trim of the tile
-                             (-0.4 to +10.2 ps at FF)                   distribution by cell flavour has been
-                                                                        tried on a copy of the routed database
-                                                                        only, not through the routed ECO, fill
-                                                                        and sign-off
-router violations after the  422, of which 418 are metal spacing,       the ECO route's first attempt stopped on    top-f16
-routed ECO                   all on nets with the spaced rule (329      DRT-1231, and the second ended at 422. The
+tile clock pins, SS          tile 0 +15.6 ps from the target against    the one faster step on tile 0's branch      top-f18
+                             an aim of 15 ps; the other 15 at +5.0 to   takes the setup of ``wrap_z[9]`` to its
+                             +11.1 ps (-2.7 to +4.8 ps at FF)           ``link_in[9]`` from 5.1 to 0.6 ps, and the
+                                                                        trim refuses it (section 2.3)
+router violations after the  422, of which 418 are metal spacing,       the ECO route's first attempt stopped on    top-f16 to
+routed ECO                   all on nets with the spaced rule (329      DRT-1231, and the second ended at 422. The  top-f18
                              against the rails) and all but one on M1   cause was not traced
                              and M2. Sign-off holds those nets to the
                              LEF's spacing and reads 0 routing
                              violations and a clean DRC deck
 SRAM views                   typical only, so paths that touch an SRAM  the kit's ``fakeram7_256x32`` (section 6)   all runs
                              are estimates at SS and FF
-hand-off views               29 views written by ``make handoff``       the views stay in the build folder and are  tile-f17, top-f16
-                             (HANDOFF PASS), not in the repository.     not committed. The report was written with
-                             Their stage slack report fails on T0       the check that counted T0
-                             (225.5 ps)
+hand-off views               29 views written by ``make handoff``       the views stay in the build folder and are  top-f18
+                             (HANDOFF PASS, stage report passing), not  not committed, and no release has been cut
+                             in the repository                          after 1.0
 ===========================  =========================================  ==========================================  =================

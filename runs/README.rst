@@ -90,6 +90,8 @@ top-v15    top        flat study  +0.32     0          +3.5       n/a       n/a 
 tile-f18   tile       sign-off    +0.4      0          +9.7       0         0      20,039     2,432.1
 top-f17    top        sign-off    +3.5      0          +3.5       0         422    40,458     4,906.0
 top-v16    top        sign-off    +3.5      0          +3.5       0         422    40,458     4,906.0
+top-f18    top        sign-off    +3.5      0          +3.5       0         422    40,458     4,906.0
+top-v17    top        trim study  n/a       n/a        n/a        n/a       n/a    n/a        n/a
 =========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
 
 Records:
@@ -134,6 +136,7 @@ Records:
 * ``top-f15.rst``: runs tile-f16 and top-f15, the closing ``make signoff`` of ``ba90f24``, SIGNOFF PASS at both levels, with its flat timing, stage balance and hand-off, and study top-v12 (BUFx12f link repeaters timed flat on its routed netlist).
 * ``top-f16.rst``: runs tile-f17 and top-f16, the closing ``make signoff`` of ``e34d87b`` with BUFx12f link repeaters, SIGNOFF PASS at both levels and flat timing passing, stage balance failing on T0, and studies top-v13 to top-v15 (the tile clock trim of branch ``tile-trim``).
 * ``top-f17.rst``: runs tile-f18 and top-f17, the closing ``make signoff`` of ``964dab4`` with the stage balance over T1 to T10 (R19), which rebuilt top-f16's layouts exactly, and study top-v16 (the tile clock trim through the routed ECO and sign-off).
+* ``top-f18.rst``: run top-f18, the ``make signoff`` of ``8cb71f0`` with the tile clock trim (tile pins +5.0 to +15.6 ps at SS, -2.7 to +4.8 ps at FF, all 16 offsets before and after), on tile-f18's tile kept by its input hash, SIGNOFF PASS at both levels with every project check passing, and study top-v17 (what holds tile 0 at +15.6 ps).
 * ``stage_slack.rst``: the loop stage slack of runs tile-f17 and top-f16 by mode, from the stage check of ``2580fca``.
 * ``release-1.0.rst``: the release note of 1.0.
 * ``latency.rst``: the loop latency of every lane from the bench's latency probes.

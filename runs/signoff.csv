@@ -21,10 +21,10 @@ cfr_top,core_area_um2,117607
 cfr_top,die_area_um2,119123
 cfr_top,excepted_endpoints,2342
 cfr_top,exceptions,12
-cfr_top,hold_slack_ns,0.003509
+cfr_top,hold_slack_ns,0.003532
 cfr_top,max_delays_ns,11
 cfr_top,period_ns,1
-cfr_top,power_mw,237.393
+cfr_top,power_mw,237.405
 cfr_top,setup_slack_ns,0.0035
 cfr_top,synth_cells,28273
 cfr_top,timed_endpoints,19238

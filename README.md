@@ -58,54 +58,55 @@ and flow changes made for the misses of top-f6 and top-f7
 - Run top-f8 on `058bc22` was stopped after routing, because its outline
   broke both die goals.
 
-The latest clean closing run is the `make signoff` of commit `964dab4`
-(runs tile-f18 and top-f17, `runs/top-f17.rst`, 2026-12-26 from 03:45 UTC,
-8 threads, empty build folder). Its inputs hash to those of `e34d87b`, and
-it rebuilt the layouts of runs tile-f17 and top-f16 (`runs/top-f16.rst`)
-exactly: the same tile and top netlists, tile views and router logs. The make
-ended at 08:59 with exit status 0: both levels SIGNOFF PASS, scan shift
-and every project check passed.
-The Status figures come from these runs unless another run is named:
+The latest closing run is the `make signoff` of commit `8cb71f0` (run
+top-f18, `runs/top-f18.rst`, 2026-12-26 from 09:17 to 13:22 UTC, 8
+threads, fresh clone). It merges the tile clock trim. Its build folder
+started with the tile's results of run tile-f18, which
+`scripts/build_level.sh` kept because their input hash equals this
+commit's. The top was built from synthesis. The make ended with exit
+status 0: both levels SIGNOFF PASS, scan shift and every project check
+passed. The last run with an empty build folder is the `make signoff` of
+`964dab4` (runs tile-f18 and top-f17, `runs/top-f17.rst`), which also
+passed at both levels with every project check. Its top had no tile clock
+trim.
+The Status figures come from top-f18 unless another run is named:
 
 - Both levels are **SIGNOFF PASS**: the tile with 27 passed (setup
-  +0.4 ps, hold +9.7 ps), the top with 29 passed in top-f16 (setup +3.5 ps
-  at SS on the link from tile 7 to tile 8 through the tile views, hold
-  +3.5 ps at FF in both modes, worst data slew 303.0 ps against 320 ps,
+  +0.4 ps, hold +9.7 ps), the top with 29 passed (setup +3.5 ps at SS on
+  the link from tile 7 to tile 8 through the tile views, hold +3.5 ps at
+  FF in both modes, worst data slew 303.0 ps against 320 ps,
   port-register skew 20.3 ps against 50 ps, clock slew 51.9 ps against
   60 ps at TT, routing rules and DRC deck clean, IR drop 12.6 mV). Die
-  119,123 um2, cell area 4,906.0 um2, power 237.4 mW at TT. The tile's
-  sign-off with `--release` passed too (28 passed); the top's was killed
-  for memory beside the make's own sign-off and gave no verdict.
+  119,123 um2, cell area 4,906.0 um2, power 237.4 mW at TT.
+  With `--release`, run on the same layouts after the make, each with its
+  own output folder, the tile passed with 28 items and the top with 30
+  (SIGNOFF PASS at both levels). The top's `--release` on top-f17's layouts
+  (`964dab4`) passed with 30 as well.
+- Tile clock pins: +5.0 to +15.6 ps from their target at SS and -2.7 to
+  +4.8 ps at FF on the final database, against an aim of 15 ps at both
+  corners (+13.4 to +27.5 and -0.4 to +10.2 ps in top-f17). Tile 0 stays
+  0.6 ps over the aim at SS (see Open).
 - Scan shift passes at both levels, and the project checks pass: flat
   timing in both modes at SS, TT and FF (setup +0.3 ps at SS, hold
   +3.5 ps at FF), stage balance, fanout, SLVT share, utilization and
   channels and the bench figures (16 symbols a cycle, loop latency 11
-  cycles). The same
-  checks also passed in a run of their own on these layouts, and with this
-  commit's scripts on top-f16's.
+  cycles).
 - Stage balance counts the eleven loop stages T1 to T10 and lists T0
   beside them (specification section 3.3, design review R19, commit
   `964dab4`). The spread is 57.4 ps, from T2 at +0.3 ps to T6b at
-  +57.7 ps, with every stage at or above zero and T0 at +225.9 ps
-  (`runs/stage_slack.rst`). Until `e34d87b` the check counted T0 and
-  failed on it (225.5 ps in top-f16).
+  +57.7 ps, with every stage at or above zero and T0 at +214.8 ps
+  (`runs/top-f18.rst`).
 - The router ended the top's routed ECO with 422 violations, 418 of them
   the spaced rule of clock nets on M1 and M2 (329 against the rails).
   Sign-off holds those nets to the LEF's spacing and passes them; in
   top-f15 the same stage ended at 0.
-- CI (`.ci/run` with an empty HOME) passed on `964dab4`: 11 passed, 0
-  failed, in 20 min 27 s beside the closing run.
+- CI (`.ci/run` with an empty HOME) passed on `8cb71f0`: 11 passed, 0
+  failed, in 15 min 16 s.
 
-Main after `964dab4` differs from it in documents and records only, so it
-builds what was signed off.
-
-A trim of the tile clock pins in the routed trim stage is on branch
-`tile-trim` (commit `182965d`), not on main. Replayed on a copy of
-top-f16's routed database through the routed ECO, fill and sign-off (study
-top-v16, `runs/top-f17.rst`), it brought the tile pins from +13.4..+27.5 ps
-to +5.0..+15.6 ps at SS and from -0.4..+10.2 ps to -2.7..+4.8 ps at FF,
-with every layout and timing item of the top's sign-off and flat timing
-still passing. It has not been through a `make signoff`.
+Main after `8cb71f0` differs from it in documents, records and one report
+script with its tests (`scripts/tile_offsets_table.py`, which prints the
+record's table of tile pin offsets and is not an input of either level),
+so it builds what was signed off.
 
 ## Status
 
@@ -167,6 +168,12 @@ Closed:
   zero, the two constant T9 pins of tiles 0 and 1 explained. The clean
   `make signoff` of `964dab4` (runs tile-f18 and top-f17) rebuilt those
   layouts exactly.
+- Tile clock trim (`8cb71f0`, run top-f18): the routed trim stage gives
+  each cell of the tile clock distribution the flavour that brings the
+  tile pins below it nearest 8 ps late at SS, guarded by the worst setup
+  and the link setup into the tiles. The 16 offsets before and after, at
+  SS and FF, are in `runs/top-f18.rst`. 31 of the 32 pin and corner
+  figures are within the aim of 15 ps.
 - R15.4: the design noise level is an Es/N0 of 20 dB, with gear jitter
   tables on the R13 lane rule (specification section 3.6, design review
   row R15.4, `model/noise_table.py`).
@@ -180,25 +187,25 @@ Closed:
 Open, each with its figure and cause in `signoff/pending` where it is a
 sign-off item:
 
-- Tile clock pins +13.4 to +27.5 ps late at SS and -0.4 to +10.2 ps at FF
-  after the trim stage (top-f16, rebuilt by top-f17), against an aim of
-  15 ps at both corners; 14 of 16 pins are over it at SS. The trim of
-  branch `tile-trim` (`182965d`) takes them to +5.0 to +15.6 ps at SS and
-  -2.7 to +4.8 ps at FF with sign-off and flat timing passing (study
-  top-v16); tile 0 stays 0.6 ps over the aim at SS. It needs a clean
-  `make signoff` before it goes to main (`signoff/pending`).
-- The router's 422 violations after the routed ECO (top-f16, top-f17 and
-  top-v16 alike), where top-f15 ended at 0. The ECO route's first attempt
+- Tile 0's clock pin is +15.6 ps late at SS in top-f18, 0.6 ps over the
+  aim of 15 ps; the other 15 pins are within it at SS and all 16 at FF.
+  The trim refuses the only faster step on tile 0's branch (an SLVT leaf,
+  5.0 ps), since it takes the path from `wrap_z[9]` to tile 0's
+  `link_in[9]` from 5.1 to 0.6 ps of setup on the routed parasitics, below
+  the worst link setup of 3.0 ps that the trim holds; no size of the leaf
+  or tap lands between (study top-v17). Listed after three attempts in
+  `signoff/pending`.
+- The router's 422 violations after the routed ECO (top-f16, top-f17,
+  top-v16 and top-f18 alike), where top-f15 ended at 0. The ECO route's first attempt
   stops on DRT-1231 at the `SE` pin of
   `u_sdft.g_bin[1].u_bin.magnitude[18]` as its iteration 2 starts, with 422
   violations left, and the second attempt starts from that wiring and keeps
   422 from its 4th to its 64th iteration. Restarting the second attempt
   from the wiring before the first was not tried.
-- No hand-off views of `964dab4` were written. `make handoff RUN=top-f16
-  TILE_RUN=tile-f17` wrote the 29 views of the same layouts on `e34d87b`
-  (HANDOFF PASS), with the stage check of that commit, which counted T0.
-  The views are not in the repository and no release has been cut after
-  1.0.
+- Hand-off views: `make handoff RUN=top-f18 TILE_RUN=tile-f18` wrote the
+  29 views of top-f18 with their manifest (HANDOFF PASS, with the stage
+  check of R19 passing). The views stay in the build folder: they are not
+  in the repository, and no release has been cut after 1.0.
 - R15.1: the integrator has 11 fraction bits on main since the release
   (model, RTL, vectors, specification), and a unit bench
   (`tb/loop_filter_tb.sv`, run by the model tests) compares the loop filter
@@ -236,8 +243,10 @@ utilization check need a placed top and run with `make check-tests`.
 
 builds each level to GDS when the hash of its inputs changed
 (`scripts/build_level.sh`), then runs `signoff` whole at both levels, the
-scan shift of both levels and the project checks. From a clean checkout it
-took 4 h 5 min on 8 threads, beside CI (runs tile-f17 and top-f16).
+scan shift of both levels and the project checks. From a clean checkout with
+an empty build folder it took 5 h 14 min on 8 threads, beside CI (runs
+tile-f18 and top-f17); with the tile kept, the top alone and both sign-offs
+took 4 h 5 min (run top-f18).
 `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`.
 
     make handoff RUN=top-f5 TILE_RUN=tile-f6
