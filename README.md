@@ -101,7 +101,8 @@ The Status figures come from top-f18 unless another run is named:
   Sign-off holds those nets to the LEF's spacing and passes them; in
   top-f15 the same stage ended at 0.
 - CI (`.ci/run` with an empty HOME) passed on `8cb71f0`: 11 passed, 0
-  failed, in 15 min 16 s.
+  failed, in 15 min 16 s; and on `4e05691`, which adds the records and the
+  tests of the offset table script: 11 passed, 0 failed, in 14 min 28 s.
 
 Main after `8cb71f0` differs from it in documents, records and one report
 script with its tests (`scripts/tile_offsets_table.py`, which prints the
