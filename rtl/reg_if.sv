@@ -35,23 +35,33 @@ module reg_if (
     .data_out (acknowledge_sync)
   );
 
+  logic load;
+
+  assign load = state == IDLE && reg_req && !acknowledge_sync;
+
+  // The held fields are qualified by the request and take no reset, so a
+  // port reset leaves them stable while the core's synchronized request can
+  // still be set. They change only in IDLE, where the request has been clear
+  // for at least one reg_clk period.
+  always_ff @(posedge reg_clk) begin
+    if (load) begin
+      request_write   <= reg_we;
+      request_address <= reg_addr;
+      request_wdata   <= reg_wdata;
+    end
+  end
+
   // The core read data is stable while its acknowledge is set
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       state           <= IDLE;
       request         <= 1'b0;
-      request_write   <= 1'b0;
-      request_address <= '0;
-      request_wdata   <= '0;
       reg_ack         <= 1'b0;
       reg_rdata       <= '0;
     end else begin
       case (state)
         IDLE: begin
-          if (reg_req && !acknowledge_sync) begin
-            request_write   <= reg_we;
-            request_address <= reg_addr;
-            request_wdata   <= reg_wdata;
+          if (load) begin
             request         <= 1'b1;
             state           <= REQUEST;
           end

@@ -17,11 +17,12 @@ module sdft #(
   output logic [3:0]  peak_bin
 );
 
-  // Twiddles for k = -6 to 5 in Q14, computed offline as
-  // round(16384 * cos(2*pi*k/256)) and round(16384 * sin(2*pi*k/256)).
+  // Twiddles for k = -6 to 5 in Q14: the pair (c, s) nearest to
+  // 16384 * (cos(2*pi*k/256), sin(2*pi*k/256)) with c^2 + s^2 <= 16384^2
+  // (specification, section 4.3), computed offline.
   localparam logic signed [15:0] COSINE_TABLE [12] = '{
-    16'sd16207, 16'sd16261, 16'sd16305, 16'sd16340, 16'sd16364, 16'sd16379,
-    16'sd16384, 16'sd16379, 16'sd16364, 16'sd16340, 16'sd16305, 16'sd16261
+    16'sd16206, 16'sd16260, 16'sd16305, 16'sd16339, 16'sd16364, 16'sd16379,
+    16'sd16384, 16'sd16379, 16'sd16364, 16'sd16339, 16'sd16305, 16'sd16260
   };
   localparam logic signed [15:0] SINE_TABLE [12] = '{
     -16'sd2404, -16'sd2006, -16'sd1606, -16'sd1205, -16'sd804,  -16'sd402,
