@@ -94,8 +94,8 @@ ports                                                 dir  edge   layer  positio
 ``reg_ack``, ``reg_rdata[31:0]``                      out  north  M5     40.668 to 66.780    10 ns       5 ns
 ``rst_n``, ``reg_rst_n``                              in   north  M5     3.948, 4.764        1 ns bound  5 ns
 ``scan_en``, ``scan_mode``                            in   north  M5     74.940, 75.756      held at 0   held at 1
-``scan_in[42:0]``                                     in   north  M5     80.844 to 163.500   500 ps      5 ns
-``scan_in[43]``                                       in   north  M5     165.468             10 ns       5 ns
+``scan_in[42:0]``                                     in   north  M5     80.844 to 163.500   none        5 ns
+``scan_in[43]``                                       in   north  M5     165.468             none        5 ns
 ``scan_out[43:0]``                                    out  north  M5     172.716 to 277.980  hold only   5 ns
 ``clk``                                               in   north  M5     168.636             clock       clock
 ``reg_clk``                                           in   north  M5     5.580               clock       clock
@@ -106,7 +106,8 @@ are timed against ``reg_clk``, whose 10 ns budget in mode ``func`` is half
 its 20 ns period. Every other port is timed against ``clk``. The resets are
 asynchronous, and in mode ``func`` only the wire from each pin to its
 synchronizer is bounded, to one ``clk`` period, with no hold check.
-``scan_out`` has no setup requirement in mode ``func``, where it is not
+``scan_in`` is a static input in mode ``func``, with its wire likewise
+bounded to one ``clk`` period and no hold check. ``scan_out`` has no setup requirement in mode ``func``, where it is not
 defined, and keeps its hold check. The ``scan_in`` pins lie west of
 ``clk`` and the ``scan_out`` pins east of it.
 
@@ -266,8 +267,8 @@ reset          domain       clears                              keeps
                             flops included, so ``pr_valid``,
                             ``pr_data``, ``fb_valid`` and
                             ``fb_freq`` are zero
-``reg_rst_n``  ``reg_clk``  the register-port state, so         the core, which keeps running
-                            ``reg_ack`` and ``reg_rdata`` are
+``reg_rst_n``  ``reg_clk``  the register-port state, so         the core, which keeps running,
+                            ``reg_ack`` and ``reg_rdata`` are   and the held request fields
                             zero and ``reg_req`` is ignored
 =============  ===========  ==================================  ===============================
 

@@ -77,13 +77,15 @@ inverts at every stage of a chain.
 A sample captured from ``eq_data`` at edge t leaves on ``pr_data`` at edge t+4
 with ``pr_valid`` equal to the ``eq_valid`` captured with it. ``pr_data`` is
 the derotated sample in every cycle, valid or not. ``fb_freq`` is the frequency
-word of the NCO one cycle after it is formed. ``fb_valid`` is set from a
-context restore or a DFT load until the next announcement or core reset.
+word of the NCO one cycle after it is formed. ``fb_valid`` is set one cycle
+after a context restore or DFT load, and cleared one cycle after the APPLY of
+a pull-in and in core reset.
 
 1.2 Framer side-band
 --------------------
 
-``fr_burst`` is high for one cycle with the new source on ``fr_source``. The
+``fr_burst`` is high for one cycle with the new source on ``fr_source``.
+Every cycle in which ``fr_burst`` is high is an announcement. The
 announcement starts the sequence of the specification's section 4.2, which
 takes four cycles from the F0 register. An announcement during a sequence is
 pending until the sequence ends, and a later one replaces it. While the core is
@@ -196,7 +198,8 @@ access, and ``reg_rdata`` returns that value. A ``FREQ`` write loads
 the integer part of the integrator and sets its 11 fraction bits to one half.
 The fraction is not visible at the register port, and ``CTX_DATA`` holds the
 integer part only. The ``STATUS`` fields are gear (2:0), ``acquired`` (3),
-``frozen`` (4), sequence busy (5), ``hold`` (6), source active (7), active
+``frozen`` (4), sequence busy (5, set while the announcement sequence is in
+WRITE, READ or APPLY), ``hold`` (6), source active (7), active
 source (15:8) and the peak bin index ``k`` as a signed 4-bit value (19:16).
 Bits 31:20 read zero.
 
@@ -231,8 +234,9 @@ which covers both synchronizers and a full handshake.
 ``rst_n`` passes two synchronizer flops, so the core registers take their
 reset values from the third ``clk`` edge after ``rst_n`` falls, and the third
 edge after it rises is the first normal edge. In reset every ``clk`` register takes
-its reset value, except the core read data register and the context SRAM. The
-outputs ``pr_valid``, ``fb_valid``, ``pr_data`` and ``fb_freq`` are zero.
+its reset value, except the core read data register and the context SRAM. A
+core reset that takes effect at the closing edge of WRITE writes nothing to
+the context memory. The outputs ``pr_valid``, ``fb_valid``, ``pr_data`` and ``fb_freq`` are zero.
 Announcements and ``eq_`` samples are ignored.
 
 While the core is in reset the register port completes no new transfer.
@@ -250,5 +254,6 @@ is not returned.
 falls.
 While it is asserted, ``reg_ack`` and ``reg_rdata`` are zero and ``reg_req`` is
 ignored. The core keeps running. A core access in flight is finished and its
-result is dropped. After the reset ends, a request that is already raised is
+result is dropped. The held request fields take no reset, so such an access
+uses the fields as the host wrote them. After the reset ends, a request that is already raised is
 accepted in the first ``reg_clk`` cycle.

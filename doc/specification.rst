@@ -672,9 +672,10 @@ APPLY    restore or start pull-in, make the new source active
 
 At the APPLY edge, when the new source's valid flop is set, ``I`` and ``g`` are
 loaded from the word, ``acquired <= 1``, ``loaded <= 1`` and ``hold <= 0``.
-Otherwise ``hold <= 1``, ``acquired <= 0`` and ``loaded <= 0``, and ``I`` keeps
-its value. In both cases the DFT is cleared and ``wrap_loaded`` is cleared. The
-WRITE step is skipped after reset, when no source is active.
+Otherwise ``hold <= 1``, ``acquired <= 0`` and ``loaded <= 0``, and ``I`` is
+not loaded (it still takes the loop update of that edge). In both cases the
+DFT is cleared and ``wrap_loaded`` is cleared. After reset, when no source is
+active, WRITE writes nothing and still takes its cycle.
 
 A restore does not clear the errors already in the loop. The error of a
 valid sample in T0 at edge t updates ``A`` at t+8, and the restored
@@ -719,13 +720,25 @@ count before it is 256, and zero otherwise. The flag ``full`` of a decimated
 sample is set when the fill count after it is 256.
 
 The DFT has ``DFT_BINS`` bins (B). Bin b (0 to B-1) has index
-``k = b - B/2`` and twiddle ``W = (round(16384*cos(2*pi*k/256)),
-round(16384*sin(2*pi*k/256)))``. For each decimated sample, in two stages,
+``k = b - B/2`` and twiddle ``W = (Wc, Ws)``, the pair of integers nearest to
+``16384*(cos(2*pi*k/256), sin(2*pi*k/256))`` with ``Wc^2 + Ws^2 <= 16384^2``.
+A twiddle above unit magnitude would keep what an old sample left in a bin
+after ``dold`` is taken out, and let it grow. For k = -6 to 5:
+
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+k      -6     -5     -4     -3     -2     -1     0      1      2      3      4      5
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Wc     16206  16260  16305  16339  16364  16379  16384  16379  16364  16339  16305  16260
+Ws     -2404  -2006  -1606  -1205  -804   -402   0      402    804    1205   1606   2006
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+For each decimated sample, in two stages,
 
 * ``u <= sat26(X + dn - dold)`` for both components, then
 * ``X <= (sat26(rne(ur*Wc - ui*Ws, 14)), sat26(rne(ur*Ws + ui*Wc, 14)))``.
 
-A magnitude stage then forms ``|Xr| + |Xi|`` (27 bits unsigned) for every
+``dn`` and ``dold`` are registered at the edge after the second total of the
+pair, and the u stage runs in the next cycle. A magnitude stage then forms ``|Xr| + |Xi|`` (27 bits unsigned) for every
 bin, and a peak stage registers the index ``k`` of the largest, the lowest bin
 winning a tie. Each stage runs in the cycle after the previous one and carries
 the sample's ``full`` flag. The DFT clear, which is the burst start of section

@@ -214,6 +214,33 @@ It requires every shift from 0 to 15, and more than 1,000 rounding ties and
 1,000 clamps at the 22-bit bounds. With ties rounded up instead of to even it
 fails.
 
+The sign-off bench cannot set ``DFT_BINS``, so builds of more than four bins
+are judged in two model tests. ``test_sliding_dft_of_12_bins_forgets_the_window``
+runs the model's DFT with 12 bins on one window of a tone in bin +3 and then
+300,000 decimated samples of a constant (bin 0). Every 1,000 samples it
+requires the peak at bin 0 from the second window on, and from 100,000
+samples on no bin more than 4,096 above the exact DFT of the window, which is
+zero in every bin but bin 0. ``test_rtl_sliding_dft_of_12_bins_matches_the_model``
+runs ``sdft`` with 12 bins alone in Verilator (``tb/sdft_tb.sv``) on the same
+stream, with the bench keeping the window, and requires the same of the RTL
+and its peak and 12 magnitudes equal to the model's at every 1,000 samples.
+With the rounded twiddles of magnitude above one, bin +3 reaches 206,062 at
+101,000 samples and both tests fail.
+
+The model test ``test_rtl_port_reset_keeps_the_held_fields`` runs the top's
+RTL in Verilator with ``tb/reg_port_reset_tb.sv``, a project bench that reads
+inside the design and is not a sign-off bench. A ``FREQ`` write is left
+pending in the core reset, the register-port reset takes effect over it at a
+``reg_clk`` edge, and the core's first normal edge falls from 1.5 ns before
+to 2.5 ns after that edge, one pass for each 1 ns step. The bench asserts that
+the held write flag, address and data do not change while the core's
+synchronized request is set, and reads every configuration register back:
+``FREQ`` must hold the pending write or zero, and every other register its
+reset value. With the held fields cleared by the port reset the assertion
+fails in the first pass. The bench does not cover a ``CTX_DATA`` access held
+off by announcements over a port reset alone, and its zero-delay run does not
+show the wire delays under which the fault wrote another register.
+
 2.2 Tile runs
 -------------
 

@@ -84,12 +84,24 @@ def phasor(ph9):
 DEFAULT_DFT_BINS = 4
 
 
+def twiddle(k):
+    # The Q14 pair nearest to the exact twiddle whose magnitude does not
+    # exceed one (specification, section 4.3)
+    angle = 2 * math.pi * k / 256
+    exact_c = 16384 * math.cos(angle)
+    exact_s = 16384 * math.sin(angle)
+    rounded_c = round_half_up(exact_c)
+    rounded_s = round_half_up(exact_s)
+    candidates = [(c, s) for c in range(rounded_c - 2, rounded_c + 3)
+                  for s in range(rounded_s - 2, rounded_s + 3) if c * c + s * s <= 16384 * 16384]
+    return min(candidates, key=lambda pair: (pair[0] - exact_c) ** 2 + (pair[1] - exact_s) ** 2)
+
+
 def twiddles(dft_bins):
     table = []
     for b in range(dft_bins):
         k = b - dft_bins // 2
-        angle = 2 * math.pi * k / 256
-        table.append((k, round_half_up(16384 * math.cos(angle)), round_half_up(16384 * math.sin(angle))))
+        table.append((k, *twiddle(k)))
     return table
 
 
@@ -341,6 +353,10 @@ class CfrTop:
         self.core_known = False
         self.reg_known = False
         self.reset_core()
+        # held request fields, loaded in IDLE and not reset
+        self.held_we = None
+        self.held_addr = None
+        self.held_wdata = None
         self.reset_port()
         self.core_known = False
         self.reg_known = False
@@ -463,9 +479,6 @@ class CfrTop:
         self.reg_known = True
         self.port_state = PORT_IDLE
         self.request = 0
-        self.held_we = 0
-        self.held_addr = 0
-        self.held_wdata = 0
         self.reg_ack = 0
         self.reg_rdata = 0
 

@@ -932,6 +932,155 @@ def test_dft_bins_parameter(dft_bins):
 
 
 # ----------------------------------------------------------------------------
+# Sliding DFT of 12 bins
+# ----------------------------------------------------------------------------
+# One window of a tone in bin +3, then a constant (bin 0) for 300,000
+# decimated samples, checked every 1,000 samples once the stream has paused
+# for the pipeline to drain. The exact DFT of a constant window is zero in
+# every bin but bin 0, and the recursion of section 4.3 may differ from it by
+# its rounding alone, which the margin bounds. Twiddles above unit magnitude
+# made bin +3 grow by |W| a sample from what the tone left in it.
+
+SDFT_BINS = 12
+SDFT_AMPLITUDE = 8000
+SDFT_AFTER = 300000
+SDFT_BLOCK = 1000
+SDFT_SETTLED = 100000
+SDFT_MARGIN = 4096
+
+
+def sdft_stimulus():
+    words = []
+    for n in range(256 + SDFT_AFTER):
+        if n < 256:
+            angle = 2 * math.pi * 3 * n / 256
+            di, dq = round(SDFT_AMPLITUDE * math.cos(angle)), round(SDFT_AMPLITUDE * math.sin(angle))
+        else:
+            di, dq = SDFT_AMPLITUDE, 0
+        words.append((di, dq))
+    return words
+
+
+def exact_window_magnitudes(words, end):
+    # X = sum over the window of d(n-m) * W**(m+1), with the exact twiddles
+    window = words[max(0, end - 256):end]
+    magnitudes = []
+    for b in range(SDFT_BINS):
+        twiddle = cmath.exp(2j * math.pi * (b - SDFT_BINS // 2) / 256)
+        total = sum(complex(di, dq) * twiddle ** (len(window) - m) for m, (di, dq) in enumerate(window))
+        magnitudes.append(abs(total.real) + abs(total.imag))
+    return magnitudes
+
+
+def model_sdft_trace(words):
+    top = CfrTop(SDFT_BINS)
+    top.reset_dft()
+    trace = []
+    for n, (di, dq) in enumerate(words):
+        # A pair of equal totals gives the decimated sample itself
+        for _ in range(2):
+            top.dft_step([di, 0, 0, 0], [dq, 0, 0, 0], 1)
+        if (n + 1) % SDFT_BLOCK == 0 or n + 1 == len(words):
+            for _ in range(8):
+                top.dft_step([0, 0, 0, 0], [0, 0, 0, 0], 0)
+            trace.append((n + 1, top.peak_bin, list(top.mag)))
+    return trace
+
+
+def sdft_misses(words, trace):
+    misses = []
+    for samples, peak, magnitudes in trace:
+        if samples >= 512 and peak != 0:
+            misses.append((samples, 'peak', peak))
+        if samples >= 256 + SDFT_SETTLED:
+            exact = exact_window_magnitudes(words, samples)
+            for b in range(SDFT_BINS):
+                if magnitudes[b] > exact[b] + SDFT_MARGIN:
+                    misses.append((samples, 'bin %d' % (b - SDFT_BINS // 2), magnitudes[b], round(exact[b])))
+    return misses
+
+
+def test_dft_twiddles_are_the_nearest_within_unit_magnitude():
+    table = CfrTop(SDFT_BINS).twiddle
+    assert [k for k, _, _ in table] == list(range(-6, 6))
+    for k, wc, ws in table:
+        assert wc * wc + ws * ws <= 16384 * 16384
+        exact = 16384 * cmath.exp(2j * math.pi * k / 256)
+        error = abs(complex(wc, ws) - exact)
+        for dc in range(-2, 3):
+            for ds in range(-2, 3):
+                c, s = wc + dc, ws + ds
+                if (dc, ds) != (0, 0) and c * c + s * s <= 16384 * 16384:
+                    assert abs(complex(c, s) - exact) > error
+    assert [(wc, ws) for k, wc, ws in table if k in (-6, -5, -3, 3, 5)] == [
+        (16206, -2404), (16260, -2006), (16339, -1205), (16339, 1205), (16260, 2006)]
+
+
+def test_sliding_dft_of_12_bins_forgets_the_window():
+    words = sdft_stimulus()
+    trace = model_sdft_trace(words)
+    assert len(trace) == (len(words) + SDFT_BLOCK - 1) // SDFT_BLOCK
+    assert sdft_misses(words, trace) == []
+    # bin 0 holds the constant's sum, exactly
+    assert trace[-1][2][SDFT_BINS // 2] == 256 * SDFT_AMPLITUDE
+
+
+def test_rtl_sliding_dft_of_12_bins_matches_the_model(tmp_path):
+    words = sdft_stimulus()
+    stimulus = tmp_path / 'stimulus.hex'
+    stimulus.write_text(''.join('%08x\n' % (to_unsigned(dq, 16) << 16 | to_unsigned(di, 16))
+                                for di, dq in words))
+    sources = [os.path.join(vectors.REPOSITORY, name) for name in
+               ('tb/sdft_tb.sv', 'rtl/sdft.sv', 'rtl/sdft_bin.sv', 'rtl/cfr_round_sat.sv',
+                'rtl/cfr_clock_gate.sv', 'scripts/checks/bench_cells.sv')]
+    subprocess.run(['verilator', '--binary', '--timing', '-Wno-fatal', '-Wno-lint', '-Wno-style',
+                    '-j', '2', '--top-module', 'sdft_tb', '-Mdir', str(tmp_path / 'obj')]
+                   + sources, check=True, capture_output=True)
+    run = subprocess.run([str(tmp_path / 'obj' / 'Vsdft_tb'), '+stimulus=' + str(stimulus),
+                          '+count=%d' % len(words)], check=True, capture_output=True, text=True)
+    assert 'BENCH PASS' in run.stdout.splitlines() and 'BENCH FAIL' not in run.stdout
+    rtl = []
+    for line in run.stdout.splitlines():
+        if line.startswith('TRACE '):
+            fields = [int(field) for field in line.split()[1:]]
+            rtl.append((fields[0], fields[1], fields[2:]))
+    assert len(rtl) == (len(words) + SDFT_BLOCK - 1) // SDFT_BLOCK
+    assert all(len(magnitudes) == SDFT_BINS for _, _, magnitudes in rtl)
+    assert sdft_misses(words, rtl) == []
+    assert rtl == model_sdft_trace(words)
+
+
+# ----------------------------------------------------------------------------
+# Register-port reset over a pending core access
+# ----------------------------------------------------------------------------
+
+def test_rtl_port_reset_keeps_the_held_fields(tmp_path):
+    # tb/reg_port_reset_tb.sv asserts that the held request fields do not
+    # change while the core's synchronized request is set, with the port
+    # reset taking effect over a pending FREQ write and the core's first
+    # normal edge from 1.5 ns before to 2.5 ns after it.
+    flow_home = os.environ.get('FLOW_HOME', '/opt/orfs/flow')
+    ram_model = os.path.join(flow_home, 'platforms', 'asap7', 'verilog', 'fakeram7_256x32.v')
+    assert os.path.isfile(ram_model), ram_model + ' does not exist'
+    rtl = sorted(os.path.join(vectors.REPOSITORY, 'rtl', name)
+                 for name in os.listdir(os.path.join(vectors.REPOSITORY, 'rtl')) if name.endswith('.sv'))
+    sources = ([os.path.join(vectors.REPOSITORY, 'tb', 'reg_port_reset_tb.sv')] + rtl
+               + [os.path.join(vectors.REPOSITORY, 'scripts', 'checks', 'bench_cells.sv'), ram_model])
+    subprocess.run(['verilator', '--binary', '--timing', '-Wno-fatal', '-Wno-lint', '-Wno-style',
+                    '-j', '2', '--top-module', 'reg_port_reset_tb', '-Mdir', str(tmp_path / 'obj')]
+                   + sources, check=True, capture_output=True)
+    run = subprocess.run([str(tmp_path / 'obj' / 'Vreg_port_reset_tb')], check=True,
+                         capture_output=True, text=True)
+    lines = run.stdout.splitlines()
+    assert 'BENCH PASS' in lines and 'BENCH FAIL' not in run.stdout, run.stdout
+    edges = [float(line.split()[-2]) - float(line.split()[5]) for line in lines
+             if line.startswith('pass ') and 'port reset at' in line]
+    assert edges == [-1.5, -0.5, 0.5, 1.5, 2.5]
+    freq = [line.split()[-1] for line in lines if line.startswith('pass ') and 'FREQ reads' in line]
+    assert len(freq) == 5 and set(freq) <= {'00123456', '00000000'}
+
+
+# ----------------------------------------------------------------------------
 # Vector files
 # ----------------------------------------------------------------------------
 

@@ -19,6 +19,15 @@ from loop_table import TableError, read_table, stage_of, stage_order
 
 LOAD_LIMIT = 16
 
+# Requirement 4 of the statement of work names the broadcast phase, frequency
+# and freeze registers. The phase and frequency registers are stage T8 of the
+# loop table. The freeze register drives bc_freeze of every tile and the top's
+# own freeze logic but is no loop stage, so it is counted here, with its
+# clones (the replication stage names them after it with _rep and a number).
+BROADCAST_ROWS = [
+    ("freeze", "top", re.compile(r"u_pwr_monitor\.frozen(_rep\d+)?(\$|$)")),
+]
+
 # ASAP7 buffers, delay buffers and inverters, clock inverters included
 BUFFER_MASTER = re.compile(r"^(BUF|HB\d|INV|CKINV)")
 
@@ -72,7 +81,7 @@ def check_level(level, path, rows, options, failures):
             continue
         # The database escapes the brackets of names that are not buses
         name = inst.getName().replace("\\", "")
-        stage = stage_of(name, level, rows)
+        stage = stage_of(name, level, rows) or stage_of(name, level, BROADCAST_ROWS)
         if stage is None:
             continue
         seen = set()
@@ -84,6 +93,7 @@ def check_level(level, path, rows, options, failures):
         failures.append(f"no loop-path flop of the {level} found in {path}")
         return
     wanted = sorted({stage for stage, row_level, _ in rows if row_level == level}, key=stage_order)
+    wanted += [stage for stage, row_level, _ in BROADCAST_ROWS if row_level == level]
     print(f"  {'stage':6} {'flops':>5} {'over':>5} {'most':>5}  flop with the most loads")
     for stage in wanted:
         entries = sorted((entry for entry in counted if entry[1] == stage), key=lambda entry: (-entry[0], entry[2]))

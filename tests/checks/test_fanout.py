@@ -22,6 +22,7 @@ TOP_FLOPS = {
     "u_err_reduce.group_sum[0][0]$_SDFF_PN0_": {"loads": 2},
     "u_err_reduce.error_sum[0]$_SDFF_PN0_": {"loads": 2},
     "u_loop_filter.integrator[0]$_SDFFE_PN0P_": {"loads": 3},
+    "u_pwr_monitor.frozen$_SDFFE_PN0P_": {"loads": 4},
 }
 
 
@@ -66,6 +67,37 @@ def test_tile_pins_count_as_loads(tmp_path):
     code, output = openroad_check("fanout.py", "--top", bad)
     assert code != 0, output
     assert "FANOUT CHECK FAIL: top T8: 1 of 1 flops drive over 16 loads, most 17" in output
+
+
+def test_freeze_register_and_its_clones_are_counted(tmp_path):
+    good = dict(TOP_FLOPS)
+    good["u_pwr_monitor.frozen$_SDFFE_PN0P_"] = {"loads": 2, "tile_loads": 14}
+    good["u_pwr_monitor.frozen_rep1$_SDFFE_PN0P_"] = {"loads": 16}
+    good["u_nco.freq[0]$_SDFF_PN0_"] = {"loads": 2}
+    path = build_database(tmp_path / "good.odb", "cfr_top", flops=good, tiles=16)
+    code, output = openroad_check("fanout.py", "--top", path)
+    assert code == 0, output
+    assert re.search(r"freeze\s+2\s+0\s+16\s+u_pwr_monitor\.frozen", output)
+
+    # One load over on the clone, or on the register itself
+    for name in ("u_pwr_monitor.frozen_rep1$_SDFFE_PN0P_", "u_pwr_monitor.frozen$_SDFFE_PN0P_"):
+        bad = dict(good)
+        bad[name] = {"loads": 1, "tile_loads": 16}
+        path = build_database(tmp_path / "bad.odb", "cfr_top", flops=bad, tiles=16)
+        code, output = openroad_check("fanout.py", "--list", "--top", path)
+        assert code != 0, output
+        assert f"FANOUT CHECK FAIL: top freeze: 1 of 2 flops drive over 16 loads, most 17 ({name})" in output
+
+
+def test_missing_freeze_register_fails(tmp_path):
+    flops = {name: flop for name, flop in TOP_FLOPS.items() if "frozen" not in name}
+    flops["u_nco.freq[0]$_SDFF_PN0_"] = {"loads": 2}
+    # The pipelined copies of the freeze flag are not the freeze register
+    flops["u_pwr_monitor.frozen_t6a$_SDFF_PN0_"] = {"loads": 2}
+    path = build_database(tmp_path / "top.odb", "cfr_top", flops=flops, tiles=16)
+    code, output = openroad_check("fanout.py", "--top", path)
+    assert code != 0, output
+    assert "no top flop of stage freeze" in output
 
 
 def test_missing_stage_fails(tmp_path):
