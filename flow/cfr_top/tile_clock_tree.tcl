@@ -459,9 +459,14 @@ proc tile_clock::reassign_far_sinks {nets limit} {
       }
 
       # No leaf near: one of its own beside the register, fed from the net
-      # that feeds its leaf, so that it keeps its stage count
+      # that feeds its leaf, so that it keeps its stage count. Each script
+      # that sources this file restarts the count, so the names that an
+      # earlier call of the same session took are skipped.
       set parent [[[$net getFirstOutput] getInst] findITerm A]
       set name far_sink_[incr far_sink_count]
+      while {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        set name far_sink_[incr far_sink_count]
+      }
       set buffer [add_buffer BUFx4_ASAP7_75t_L $name [$parent getNet] $x $y 0]
       $iterm disconnect
       $iterm connect [[$buffer findITerm Y] getNet]
