@@ -173,8 +173,10 @@ reset_core     ``rst_n`` alone for 80 ns in mid-traffic, asserted in each
                ``reg_clk`` cycle of a register transfer in turn, and an access
                in the first cycle after each reset ends; then a write held
                past ``reg_ack`` while the host already presents the ``FREQ``
-               address, with ``rst_n`` asserted during the hold, so the
+               address, and a ``GEAR_DWELL`` write held while it presents
+               new data, each with ``rst_n`` asserted during the hold, so the
                access repeated after the reset must be the held one
+               (``GEAR_DWELL`` is read back)
 reset_reg      the same for ``reg_rst_n`` alone
 reset_both     both resets together for 80 ns from random traffic, with an
                access in the first cycle after they end

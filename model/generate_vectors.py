@@ -163,10 +163,11 @@ class QpskSource:
 
 class Access:
     def __init__(self, write, address, data=0, start_line=None, on_start=None, hold=0,
-                 next_address=None, on_ack=None):
+                 next_address=None, on_ack=None, next_data=None):
         self.write = write
         self.hold = hold
         self.next_address = next_address
+        self.next_data = next_data
         self.on_ack = on_ack
         self.address = address
         self.data = data
@@ -212,9 +213,11 @@ class RegisterHost:
                 self.phase = 'holding'
 
                 # The fields need be stable only until reg_ack, so a host may
-                # present its next address while it still holds reg_req.
+                # present its next address or data while it still holds reg_req.
                 if self.current.next_address is not None:
                     pins.reg_addr = self.current.next_address
+                if self.current.next_data is not None:
+                    pins.reg_wdata = self.current.next_data
             else:
                 pins.reg_req = 0
                 self.phase = 'release'
@@ -403,8 +406,9 @@ class TopBench:
         self.bursts[line] = source
 
     def access(self, write, address, data=0, start_line=None, on_start=None, hold=0,
-               next_address=None, on_ack=None):
-        access = Access(write, address, data, start_line, on_start, hold, next_address, on_ack)
+               next_address=None, on_ack=None, next_data=None):
+        access = Access(write, address, data, start_line, on_start, hold, next_address, on_ack,
+                        next_data)
         self.host.queue.append(access)
         return access
 
@@ -958,6 +962,7 @@ def reset_sweep(bench, core, port):
 
     # A write held past reg_ack while the host presents the FREQ address, and
     # a reset in that hold: the access repeated after the reset is the held one.
+    # The same with new write data presented to a GEAR_DWELL write, read back.
     if core:
         def reset_after_ack(bench, line):
             bench.reset_plan[line + 5] = low
@@ -965,6 +970,13 @@ def reset_sweep(bench, core, port):
 
         bench.write(0x0C, 0x0001_2345, hold=7, next_address=ADDRESS_FREQ, on_ack=reset_after_ack)
         bench.wait_host()
+        bench.run(40)
+        bench.write(ADDRESS_GEAR_DWELL, 0x0000_0456, hold=7, next_data=0x0000_0789,
+                    on_ack=reset_after_ack)
+        bench.wait_host()
+        bench.read(ADDRESS_GEAR_DWELL)
+        bench.wait_host()
+        bench.results['held_dwell'] = bench.host.log[-1].rdata
         bench.run(40)
 
 

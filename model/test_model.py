@@ -481,14 +481,23 @@ def test_peak_search_ties_go_to_the_lower_bin():
 
 def test_reset_repeats_the_held_access():
     bench = top_run('reset_core')
-    held = bench.host.log[-1]
-    assert held.write and held.address == 0x0C and held.next_address == ADDRESS_FREQ
-    repeat = bench.events['access'][-1]
-    assert repeat > held.acknowledged
-    assert bench.first_event_line('reset', held.acknowledged) < repeat
-    pins = unpack_top_inputs(bench.in_lines[repeat - 3])
-    assert pins.reg_req and pins.reg_addr == ADDRESS_FREQ
+    accesses = bench.events['access']
+    held_writes = [access for access in bench.host.log if access.hold]
+    assert [(access.address, access.next_address, access.next_data) for access in held_writes] == [
+        (0x0C, ADDRESS_FREQ, None), (ADDRESS_GEAR_DWELL, None, 0x0789)]
+    for held in held_writes:
+        reset = bench.first_event_line('reset', held.acknowledged)
+        repeat = min(line for line in accesses if line > reset)
+        assert repeat < held.finished
+
+        # The host presents its next address or data while it holds reg_req
+        pins = unpack_top_inputs(bench.in_lines[repeat - 3])
+        assert pins.reg_req
+        assert pins.reg_addr == (held.next_address if held.next_address is not None else held.address)
+        assert pins.reg_wdata == (held.next_data if held.next_data is not None else held.data)
     assert 'freq_write' not in bench.events
+    assert bench.host.log[-1].address == ADDRESS_GEAR_DWELL and not bench.host.log[-1].write
+    assert bench.results['held_dwell'] == 0x0456
 
 
 # ----------------------------------------------------------------------------
