@@ -165,6 +165,95 @@ set_case_analysis 0 [get_ports scan_mode]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # ----------------------------------------------------------------------------
+# Launch clock of the broadcast clones
+# ----------------------------------------------------------------------------
+
+# A leaf of the register tree whose registers launch a setup miss into a tile
+# pin, and have setup to spare at their own D pins, is fed from the input of
+# the node above it. That takes one buffer stage out of their clock. In the
+# make signoff of 28fd24f, clkbuf_leaf_25_clk_regs clocked eight
+# u_nco.freq clones at 449 ps, 20 ps after the register mean. Their paths
+# into tiles 8 and 9 missed setup by up to 25.1 ps at SS, while their D pins
+# kept 165 ps or more. The leaf keeps its place, and both of its input nets
+# are routed again below. The new input's wire is not in the parasitics
+# until then, so a move is kept only with 10 ps of setup to spare at the
+# leaf's D pins beyond the stage it takes out.
+proc route_eco_driver {net} {
+  return [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+}
+
+# The scan inputs are left out here, as in the trim stage: the flow gives
+# them the shift budget at the clk period, which sign-off does not.
+set scan_inputs [get_ports scan_in*]
+set_false_path -setup -from $scan_inputs
+set rewired_nets {}
+set launch_leaves {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100 \
+                    -endpoint_path_count 1 -slack_max 0] {
+  set pin [[$path_end vertex] pin]
+  if {[$pin is_top_level_port]} continue
+  set capture [[sta::sta_to_db_pin $pin] getInst]
+  if {![[$capture getMaster] isBlock] || [[$capture getMaster] getName] ne "cfr_tile"} continue
+  set start [get_property $path_end startpoint]
+  if {[get_property $start is_port]} continue
+  set register [get_cells -of_objects $start]
+  set clock_pin [get_pins -of_objects $register -filter "name==CLK"]
+  if {[llength $clock_pin] == 0} continue
+  set leaf [route_eco_driver [get_nets -of_objects $clock_pin]]
+  if {[llength $leaf] == 1 && [string match clkbuf_leaf_* [get_full_name $leaf]]} {
+    dict set launch_leaves [get_full_name $leaf] 1
+  }
+}
+foreach name [dict keys $launch_leaves] {
+  set leaf [get_cells $name]
+  set leaf_input [get_pins -of_objects $leaf -filter "direction==input"]
+  set old_net [get_nets -of_objects $leaf_input]
+  set node [route_eco_driver $old_net]
+  set node_input [get_pins -of_objects $node -filter "direction==input"]
+  set new_net [get_nets -of_objects $node_input]
+  if {[llength $new_net] != 1 || [route_eco_driver $new_net] eq ""} continue
+  set stage [expr {[get_property $leaf_input arrival_max_rise] - [get_property $node_input arrival_max_rise]}]
+  set spare ""
+  foreach sink [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction==output"]] -filter "direction==input"] {
+    # Dummy loads of the tree builder time nothing
+    if {[string match clkload* [get_full_name [get_cells -of_objects $sink]]]} continue
+    set data_pin [get_pins -of_objects [get_cells -of_objects $sink] -filter "name==D"]
+    if {[llength $data_pin] == 0} {
+      utl::info FLW 1004 "$name: [get_full_name $sink] is no register's clock pin."
+      set spare -1.0
+      break
+    }
+    set slack [get_property $data_pin slack_max]
+    if {$spare eq "" || $slack < $spare} {
+      set spare $slack
+    }
+  }
+  set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold_before  [expr {[sta::worst_slack_cmd min] * 1e12}]
+  if {$spare eq "" || $spare < $stage + 10.0} {
+    utl::info FLW 1001 [format "%s: not fed higher, D setup %.1f ps against a stage of %.1f ps." $name $spare $stage]
+    continue
+  }
+  set db_input [sta::sta_to_db_pin $leaf_input]
+  set db_old [$db_input getNet]
+  $db_input disconnect
+  $db_input connect [sta::sta_to_db_net $new_net]
+  set setup_after [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold_after  [expr {[sta::worst_slack_cmd min] * 1e12}]
+  if {$setup_after <= $setup_before + 1.0 || $hold_after < min($hold_before, 0.0) - 0.1} {
+    $db_input disconnect
+    $db_input connect $db_old
+    utl::info FLW 1002 [format "%s: fed higher not kept (setup %+.1f to %+.1f ps, hold %+.1f to %+.1f ps)." \
+      $name $setup_before $setup_after $hold_before $hold_after]
+    continue
+  }
+  lappend rewired_nets $db_old [$db_input getNet]
+  utl::info FLW 1003 [format "%s fed from %s, one stage of %.1f ps earlier, D setup %.1f ps before; setup %+.1f to %+.1f ps, hold %+.1f to %+.1f ps." \
+    $name [get_full_name $new_net] $stage $spare $setup_before $setup_after $hold_before $hold_after]
+}
+unset_path_exceptions -setup -from $scan_inputs
+
+# ----------------------------------------------------------------------------
 # Hold buffers
 # ----------------------------------------------------------------------------
 
@@ -341,7 +430,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-if {[llength $new_insts] == 0} {
+if {[llength $new_insts] == 0 && [llength $rewired_nets] == 0} {
   utl::info FLW 997 "Nothing to mend, routed database kept as it was."
   exit
 }
@@ -375,6 +464,9 @@ foreach inst [$block getInsts] {
     if {[$net getSigType] eq "CLOCK" && [lsearch -exact $new_insts $inst] < 0} continue
     dict set touched [$net getName] $net
   }
+}
+foreach net $rewired_nets {
+  dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]
