@@ -376,6 +376,13 @@ foreach line [split $slew_report "\n"] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line match name slew]} continue
   set pattern [string map {[ \\[ ] \\]} $name]
   set pin [get_pins -quiet $pattern]
+  # A bus pin of a tile is found with the subscripts of its instance
+  # escaped and its own left as they are: the fully escaped name found no
+  # pin at g_tile[12].u_tile/bc_freq[18] in run top-f19 (FLW-0957).
+  if {[llength $pin] == 0 && [string first / $name] > 0} {
+    set slash [string last / $name]
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]][string range $name $slash end]]
+  }
   # A bus port is found by its plain name, whose subscript the pattern
   # matcher reads as a bit: the escaped name found no scan_out port in run
   # top-f15 (FLW-0957 at scan_out[5] and scan_out[18]).
@@ -395,6 +402,44 @@ foreach line [split $slew_report "\n"] {
   }
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
+
+  # A tile pin at the far end of a strong driver's net: the pins of that
+  # net within 60 um of it get a buffer of their own at their centre, so
+  # that the driver's wire ends at that buffer. In run top-f19 a BUFx16f
+  # drove bc_freq[18] of tiles 12 to 15 over 37.8 fF of wire, and tile 12's
+  # pin, 144 um away, read 334.7 ps at SS with 44.6 ps of setup.
+  if {[llength $pin] == 1 && [lsearch -exact $new_insts $inst] < 0 && [regexp {^BUFx(12f|16f|24)_} $master]
+      && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found miss_x miss_y
+    set group {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      if {abs($x - $miss_x) + abs($y - $miss_y) > 60000} continue
+      lappend group $load
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre [list [expr {$sum_x / [llength $group] / 1000.0}] [expr {$sum_y / [llength $group] / 1000.0}]]
+    set setup_before [get_property $pin slack_max]
+    set split_name slew_split_$driver_fixes
+    insert_buffer -buffer_cell [regsub {^[A-Za-z0-9]+_} $master BUFx12f_] -load_pins $group \
+      -buffer_name $split_name -net_name ${split_name}_net -location $centre
+    set split [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    set setup_after [get_property $pin slack_max]
+    if {$setup_after < $margin} {
+      utl::warn FLW 1005 [format "Slew miss at %s (%s ps): split buffer not kept (setup %+.1f to %+.1f ps)." \
+        $name $slew $setup_before $setup_after]
+      tile_clock::remove_buffer [$split getInst]
+      continue
+    }
+    lappend new_insts [$split getInst]
+    incr driver_fixes
+    utl::info FLW 1006 [format "%s at %s ps: %d pins of %s behind %s at (%.1f, %.1f), setup %+.1f to %+.1f ps." \
+      $name $slew [llength $group] [$net getName] [[$split getInst] getName] {*}$centre $setup_before $setup_after]
+    continue
+  }
   if {[lsearch -exact $new_insts $inst] >= 0 || ![regexp {^BUFx[0-9]+f?_} $master]
       || [regexp {^BUFx(12f|16f|24)_} $master]} {
     utl::warn FLW 955 "Slew miss at $name ($slew ps): driver [$inst getName] ($master) left as it is."
@@ -411,7 +456,7 @@ foreach line [split $slew_report "\n"] {
   incr driver_fixes
   utl::info FLW 953 "$name at $slew ps: driver [$inst getName] $master set to $strong."
 }
-utl::info FLW 958 "$driver_fixes drivers of slew misses set to BUFx12f."
+utl::info FLW 958 "$driver_fixes slew misses mended by a BUFx12f driver or a split buffer."
 utl::info FLW 993 "[llength $new_insts] cells added, $shift_buffers of them shift-mode reset hold buffers, $hold_buffers hold buffers, $slew_buffers slew buffers."
 
 # ----------------------------------------------------------------------------
@@ -491,7 +536,11 @@ while {1} {
   # tee runs its command's words as given, without substitution: with the
   # command in braces, run top-f12 routed clean and then stopped on a report
   # named "$::env(REPORTS_DIR)/..." (ODB-0269), so the words are built here.
-  set route_command [list detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt -verbose 1]
+  # Ten iterations: the second attempt of runs top-f16 to top-f19 reached
+  # its final count by its fifth iteration and kept it to the 64th, the
+  # router's default, at about a minute each.
+  set route_command [list detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt -verbose 1 \
+                       -droute_end_iter 10]
   if {![catch {tee -variable route_log $route_command} message]} {
     break
   }
