@@ -9,9 +9,9 @@ Ixworth-CFR integration notes
 
 Ixworth-CFR is handed over as one hard block, ``cfr_top``, built in two
 levels. Sixteen instances of the lane tile ``cfr_tile`` (85.860 x 42.930 um,
-run tile-f17) stand in two columns inside the top, together with two
+run tile-f19) stand in two columns inside the top, together with two
 ``fakeram7_256x32`` macros and the top's own logic. The top's die is
-282.096 x 422.280 um with a core of 279.936 x 420.120 um (run top-f16).
+282.096 x 422.280 um with a core of 279.936 x 420.120 um (run top-f19).
 Signals route on M2 to M7 inside the top and on M2 to M6 inside the tile.
 M8 and M9 carry only the top's power mesh.
 
@@ -29,25 +29,19 @@ SDC               constraints of mode ``func`` and of mode ``shift``
 ================  ==============================================================
 
 The corners are those of the kit's libraries, SS at 0.63 V and 100 C, TT at
-0.70 V and 25 C, and FF at 0.77 V and 0 C. Runs tile-f17 and top-f16
-wrote the tile's LEF and its Liberty at all three corners. The top's LEF
+0.70 V and 25 C, and FF at 0.77 V and 0 C. Run tile-f19 wrote the
+tile's LEF and its Liberty at all three corners. The top's LEF
 and Liberty are written by ``make handoff`` from its routed database.
 
-These notes describe the design of commit ``8cb71f0``. Their figures come
-from runs tile-f17 and top-f16, one ``make signoff`` on a clean checkout of
-commit ``e34d87b``, unless a figure names another run. Commit ``964dab4``
-has the level inputs of ``e34d87b``, and its clean ``make signoff``
-rebuilt the same layouts exactly (runs tile-f18 and top-f17). Commit
-``8cb71f0`` adds the trim of the tile clock distribution to the top's
-trim stage (section 2.3). Its ``make signoff`` (run top-f18) kept the
-tile of tile-f18 by its input hash and built the top again; the top's
-layout is that of top-f16 up to routing, with flavour changes and the
-routed ECO after it. Both levels of top-f18 are signed off (SIGNOFF
-PASS), the tile with 27 checks passed and the top with 29, among them
+These notes describe the layouts of runs tile-f19 and top-f19, built from
+commit ``010e0db`` (``runs/top-f19.rst``), and their figures come from those
+runs unless a figure names another. The tile is signed off (SIGNOFF PASS, 27
+checks passed). The top's first sign-off run passed 28 checks, among them
 setup and hold in both modes at SS, TT and FF, clock slew, port skew, the
 RTL comparison, equivalence, gate-level runs, crossings, static IR drop,
-routing, DRC and LVS. No release has been cut after 1.0. The open items
-are listed in section 7.
+routing, DRC and LVS, and failed only ``levels``, which had read the tile's
+report while its folder was empty. It is being run again. No release has
+been cut after 1.0. The open items are listed in section 7.
 
 1 Pins and budgets
 ==================
@@ -57,9 +51,9 @@ are listed in section 7.
 
 Every budget counts from the mean clock arrival at the block's registers,
 not from the clock pin. The chip's clock tree must therefore include the
-block's insertion delay, which places that reference 407.8 ps after the
-``clk`` pin and 98.7 ps after the ``reg_clk`` pin at SS (section 2.2, run
-top-f16).
+block's insertion delay, which places that reference 409.1 ps after the
+``clk`` pin and 88.1 ps after the ``reg_clk`` pin at SS (section 2.2, run
+top-f19).
 
 An input budget is the latest arrival of the input after the reference. An
 output budget is the time that the block leaves to the receiver outside
@@ -154,25 +148,26 @@ mode ``shift`` both run at 10 ns.
 The insertion delays of both levels are given in the following table, in
 ps. The tile's figures are the rising clock tree paths of its Liberty views
 and the mean arrival at its registers read by the sign-off command, both
-from run tile-f17. The top's figures are the clock arrivals at its
-registers read by the sign-off command on run top-f16's layout, which times
-the tiles by their views.
+from run tile-f19. The top's figures are the clock arrivals at its
+registers read by the sign-off command, which times the tiles by their
+views: the means from run top-f19, and the earliest and latest register
+from run top-f16, whose figures were not read again.
 
 =============================================  =======  =======  =======  =========
 figure                                         SS       TT       FF       run
 =============================================  =======  =======  =======  =========
-tile, ``max_clock_tree_path`` of its view      125.1    93.4     75.4     tile-f17
-tile, ``min_clock_tree_path`` of its view      108.4    80.1     64.1     tile-f17
-tile, mean arrival at its registers            127.6    93.7     74.5     tile-f17
-top, ``clk``, mean arrival at its registers    407.8    316.7    265.0    top-f16
+tile, ``max_clock_tree_path`` of its view      125.1    93.4     75.4     tile-f19
+tile, ``min_clock_tree_path`` of its view      108.4    80.1     64.1     tile-f19
+tile, mean arrival at its registers            127.6    93.7     74.5     tile-f19
+top, ``clk``, mean arrival at its registers    409.1    316.2    263.3    top-f19
 top, ``clk``, earliest register                312.5    250.8    216.2    top-f16
 top, ``clk``, latest register                  478.6    384.4    330.1    top-f16
-top, ``reg_clk``, mean arrival                 98.7     71.7     56.3     top-f16
-target at each tile ``clk`` pin                282.8    223.3    189.6    both
+top, ``reg_clk``, mean arrival                 88.1     64.1     50.4     top-f19
+target at each tile ``clk`` pin                284.0    222.8    187.9    both
 =============================================  =======  =======  =======  =========
 
 The target is the top's mean less the tile's ``max_clock_tree_path``, from
-runs tile-f17 and top-f16. The earliest ``clk`` register at every corner is
+runs tile-f19 and top-f19. The earliest ``clk`` register at every corner is
 the second stage of the core reset synchronizer
 (``u_core_reset_sync.second_stage``). The next earliest is at 377.9 ps at SS.
 
@@ -187,20 +182,20 @@ to the top and hold on paths from the top into the tile. The tile pins get
 a distribution of their own after the tree is built
 (``flow/cfr_top/tile_clocks.tcl``), which is balanced again on
 global-route parasitics (``flow/cfr_top/tile_clocks_grt.tcl``). In run
-top-f16 the pins read 19.5 to 21.5 ps late at SS on global-route parasitics
-before that balance and 2.3 to 4.2 ps late after it.
+top-f19 the pins read 14.9 to 17.8 ps late at SS on global-route
+parasitics after that balance.
 
 The flow's sessions time the clock with the constraints' late derate of
 1.05, so their register mean lies above the sign-off command's (428.6 ps
-against 407.8 ps at SS on the routed database of run top-f16). Their target
+against 409.1 ps at SS on the final database of run top-f19). Their target
 is that mean less the tile's ``max_clock_tree_path`` times the same derate,
 that is less 131.3 ps at SS and 79.2 ps at FF.
 
 The trim stage starts from the routed database. Its first step
 (``flow/cfr_top/clock_trim.tcl``) trims the three port-register bands and
 their leaves at SS towards the register mean by cell flavour, which moves
-no cell and no wire. In run top-f16 it brought the band means from -35.2,
-+20.4 and -11.8 ps to within 1.0 ps of the register mean. Its second step
+no cell and no wire. In run top-f19 it brought the band means from -40.1,
++26.9 and -11.1 ps to within 1.9 ps of the register mean. Its second step
 (commit ``8cb71f0``) gives each cell of the tile distribution, from the
 feed to the leaves, the flavour that brings the mean of the tile pins that
 it drives nearest 8 ps late at SS. The aim is late rather than on target
@@ -208,45 +203,46 @@ because the paths from the top into the tiles (T9) hold the tiles'
 lateness as slack. A swap is kept only if the worst setup slack, without
 the scan inputs, and the worst setup at the tiles' ``link_in`` pins do not
 fall by more than 0.1 ps. The flavour passes and the routed ECO that follow
-in the same stage mend the last setup, hold and slew misses.
+in the same stage mend the last setup, hold and slew misses. The routed ECO
+also feeds a leaf of the register tree from the node above it when its
+registers launch setup misses into tile pins and have the setup to spare
+at their D pins. In run top-f19 that moved the eight ``u_nco.freq``
+``_rep3`` clones' leaf 37.3 ps earlier, for the broadcast paths into
+tiles 8 and 9.
 
 The pins were read by the flow on extracted parasitics at SS and FF, on the
 routed database before the trim stage and on the final one after it, in
-run top-f18. The offsets from the target are given in the following table,
+run top-f19. The offsets from the target are given in the following table,
 in ps, with a positive offset for a late pin.
 
 ====  ========  ========  ========  ========
 tile  SS        SS        FF        FF
       before    after     before    after
 ====  ========  ========  ========  ========
-0     +30.9     +15.6     +10.1     +4.8
-1     +31.0     +5.8      +9.9      +1.2
-2     +34.6     +9.1      +13.1     +4.5
-3     +33.8     +8.2      +12.3     +3.6
-4     +25.0     +5.7      +6.2      -0.6
-5     +28.8     +9.6      +9.0      +3.0
-6     +23.0     +8.5      +4.2      -0.5
-7     +20.8     +5.5      +2.9      -2.6
-8     +20.7     +5.4      +2.8      -2.7
-9     +23.1     +8.5      +4.3      -0.5
-10    +24.6     +5.0      +5.4      -0.9
-11    +22.1     +7.4      +3.5      -1.4
-12    +30.5     +5.4      +9.4      +1.3
-13    +29.1     +11.1     +8.1      +3.0
-14    +27.9     +8.0      +7.2      +0.8
-15    +27.6     +7.6      +7.2      +0.1
+0     +34.7     +8.3      +16.5     +7.7
+1     +34.3     +8.0      +17.6     +8.8
+2     +34.0     +8.6      +15.6     +7.4
+3     +35.4     +10.1     +16.8     +9.0
+4     +24.5     +6.0      +9.8      +3.8
+5     +27.6     +9.8      +12.6     +7.1
+6     +23.0     +10.1     +8.8      +4.8
+7     +23.8     +6.6      +9.5      +4.4
+8     +21.6     +9.0      +7.5      +3.8
+9     +22.2     +9.4      +8.1      +4.1
+10    +23.0     +4.8      +8.2      +2.6
+11    +23.1     +4.8      +8.6      +2.7
+12    +32.0     +6.5      +13.7     +5.6
+13    +31.5     +6.5      +13.5     +5.7
+14    +30.3     +11.8     +13.9     +8.5
+15    +32.4     +5.9      +15.8     +6.8
 ====  ========  ========  ========  ========
 
-After the trim stage the pins lie 5.0 to 15.6 ps late at SS and -2.7 to
-+4.8 ps from the target at FF. Only tile 0 is beyond 15 ps, at SS: the one
-faster step on its branch, an SLVT leaf of 5.0 ps, would take the path from
-``wrap_z[9]`` to its ``link_in[9]`` from 5.1 to 0.6 ps of setup, and the
-trim refuses it. The port registers lie within -14.9 to +8.0 ps of the
-mean at SS and -21.0 to -4.1 ps at FF, where they had spread from -40.7 to
-+32.6 ps and -33.8 to +4.5 ps before the trim stage. The sign-off command
-passes setup and hold in mode ``func`` on this layout (+3.5 ps at SS and
-+3.5 ps at FF). Without the tile trim (run top-f16) the pins lay 13.4 to
-27.5 ps late at SS and -0.4 to +10.2 ps from the target at FF.
+After the trim stage the pins lie +4.8 to +11.8 ps from the target at SS and
++2.6 to +9.0 ps at FF, every one within 15 ps. The port registers lie within
+-12.8 to +11.4 ps of the mean at SS and -24.8 to -1.9 ps at FF, where they had spread
+from -51.7 to +31.6 ps and -40.1 to +7.6 ps before the trim stage. The
+sign-off command passes setup and hold in both modes on this layout
+(+3.1 ps at SS and +3.7 ps at FF).
 
 3 Resets
 ========
@@ -303,17 +299,17 @@ are the tiles' own, two for each tile (tile t on chains 2t and 2t+1), and
 chains 32 to 43 are the top's, stitched by location after placement. The
 scan flops have only an inverting output, so the data inverts at every
 stage, and a chain of odd length delivers its input inverted. The lengths
-read from the stitch reports of runs tile-f17 and top-f16 are given in the
+read from the stitch reports of runs tile-f19 and top-f19 are given in the
 following table.
 
 ============================  ===========  ==========  ============  ==========
 chains                        clock        flops each  at scan_out   run
 ============================  ===========  ==========  ============  ==========
-0, 2, ... 30                  ``clk``      486         true          tile-f17
-1, 3, ... 31                  ``clk``      485         inverted      tile-f17
-32 to 35, 37, 38, 40 to 42    ``clk``      306         true          top-f16
-36, 39                        ``clk``      307         inverted      top-f16
-43                            ``reg_clk``  83          inverted      top-f16
+0, 2, ... 30                  ``clk``      486         true          tile-f19
+1, 3, ... 31                  ``clk``      485         inverted      tile-f19
+32 to 35, 37, 38, 40 to 42    ``clk``      306         true          top-f19
+36, 39                        ``clk``      307         inverted      top-f19
+43                            ``reg_clk``  83          inverted      top-f19
 ============================  ===========  ==========  ============  ==========
 
 That makes 971 flops in each tile and 3,451 in the top's own logic, 18,987
@@ -346,13 +342,13 @@ Verilator at zero delay. The test flushes every chain with zeros, shifts
 128 random bits through all chains at once, and passes when every chain
 delivers the pattern after its stitched length, inverted when that length
 is odd. At the top each tile is a scan-only stand-in with the tile's
-stitched chain lengths. Both levels passed in runs tile-f17 (2 chains)
-and top-f16 (44 chains). The routed netlists were not shifted.
+stitched chain lengths. Both levels passed in runs tile-f19 (2 chains)
+and top-f19 (44 chains). The routed netlists were not shifted.
 
 Shift timing is covered by the sign-off command in mode ``shift``. At SS
-the setup slack was +4.16 ns in the tile (run tile-f17) and +3.78 ns at the
-top (run top-f16). Hold in mode ``shift`` is met at FF, by 9.7 ps in the
-tile and 3.5 ps at the top.
+the setup slack was +4.16 ns in the tile (run tile-f19) and +3.79 ns at
+the top (run top-f19). Hold in mode ``shift`` is met at FF, by 9.7 ps in the
+tile and 3.7 ps at the top.
 
 5 Power
 =======
@@ -390,7 +386,7 @@ The block is fed through flip-chip bumps on a 50 um grid for each rail,
 with the VSS grid offset by half a pitch in both directions (the
 *Ixworth-CFR functional and physical specification*, section 8). Each
 bump's 16 um pad lands on the nearest M9 strap of its rail. The sign-off
-configuration of run top-f16 gives 48 VDD pads and 40 VSS pads, each as 11
+configuration gives 48 VDD pads and 40 VSS pads, each as 11
 feed points along its strap.
 
 5.3 Static drop
@@ -399,20 +395,20 @@ feed points along its strap.
 The static drop may reach 3% of the supply on each rail, shared as 1.0%
 inside a tile and 2.0% at the top. Each SRAM is counted at 3 mW. The
 analysis is static at 0.70 V, with the power of the bench workload at TT
-(13.1 mW for a tile in run tile-f17 and 237.4 mW for the block in run
-top-f16). The measured drops are given in the following table.
+(13.1 mW for a tile in run tile-f19 and 27.4 mW for the block in run
+top-f19). The measured drops are given in the following table.
 
 =======  =====  ===========  ==========  ==========  ==========
 level    rail   worst (mV)   drop        budget      run
 =======  =====  ===========  ==========  ==========  ==========
-tile     VDD    2.28         0.33%       1.0%        tile-f17
-tile     VSS    2.19         0.31%       1.0%        tile-f17
-top      VDD    11.5         1.65%       2.0%        top-f16
-top      VSS    12.6         1.80%       2.0%        top-f16
+tile     VDD    2.28         0.33%       1.0%        tile-f19
+tile     VSS    2.19         0.31%       1.0%        tile-f19
+top      VDD    8.97         1.28%       2.0%        top-f19
+top      VSS    8.24         1.18%       2.0%        top-f19
 =======  =====  ===========  ==========  ==========  ==========
 
 The tile's drop is not part of the top's analysis. Added, the worst drops
-are 13.8 mV on VDD and 14.8 mV on VSS, 2.0% and 2.1% of the supply,
+are 11.3 mV on VDD and 10.4 mV on VSS, 1.6% and 1.5% of the supply,
 against 3%.
 
 6 SRAMs
@@ -437,34 +433,33 @@ and an abstract LEF, which leaves the following estimated or unchecked.
 7 Open items
 ============
 
-Both levels of run top-f18 (with the tile of tile-f18) are signed off,
-and flat timing of both levels passes in both modes at SS, TT and FF
-(setup +0.3 ps at SS inside tile 11, hold +3.5 ps at FF). The stage
-balance counts the loop stages T1 to T10 (the *Ixworth-CFR functional and
-physical specification*, section 3.3, and finding R19 of the *Ixworth-CFR
-design review*). Over them the routed netlists of top-f18 spread 57.4 ps
-at SS in mode ``func``, from T2 at +0.3 ps to T6b at +57.7 ps, below the
-check's limit of 200 ps, and the path into T0, which is reported beside
-them, has +214.8 ps (+225.9 ps in top-f16, whose tile pins were later).
+The tile of run tile-f19 is signed off, and the top's sign-off is being
+run again (section 1). Flat timing of both levels
+misses setup at SS in mode ``func`` by 5.4 ps, on two stages that the
+sign-off command passes through the tile views (first table row below). The stage balance counts
+the loop stages T1 to T10 (the *Ixworth-CFR functional and physical
+specification*, section 3.3, and finding R19 of the *Ixworth-CFR design
+review*). Over them the routed netlists of top-f19 spread 72.3 ps at SS
+in mode ``func``, from T9 at -5.4 ps to T6b at +66.9 ps, below the check's limit of 200 ps, and the
+path into T0, which is reported beside them, has +250.4 ps.
 
-The items open after run top-f18 are given in the following table.
+The items open after run top-f19 are given in the following table.
 
 ===========================  =========================================  ==========================================  =================
 item                         figure                                     cause                                       run
 ===========================  =========================================  ==========================================  =================
-tile clock pins, SS          tile 0 +15.6 ps from the target against    the one faster step on tile 0's branch      top-f18
-                             an aim of 15 ps; the other 15 at +5.0 to   takes the setup of ``wrap_z[9]`` to its
-                             +11.1 ps (-2.7 to +4.8 ps at FF)           ``link_in[9]`` from 5.1 to 0.6 ps, and the
-                                                                        trim refuses it (section 2.3)
-router violations after the  422, of which 418 are metal spacing,       the ECO route's first attempt stopped on    top-f16 to
-routed ECO                   all on nets with the spaced rule (329      DRT-1231, and the second ended at 422. The  top-f18
-                             against the rails) and all but one on M1   cause was not traced
-                             and M2. Sign-off holds those nets to the
-                             LEF's spacing and reads 0 routing
-                             violations and a clean DRC deck
+flat setup, T9 and T4        -5.4 ps on T9 (``u_nco.freq[18]_rep3`` to  the views read the paths into tile 8's      top-f19
+                             tile 8's ``phase_high[9]``) and -5.3 ps    input pins more optimistically than the
+                             on T4 (tile 7 to tile 8's                  flat netlists; no fix was tried on this
+                             ``forward_t4[0][45]``) at SS               layout
+router violations after the  362, nearly all metal spacing on nets      the ECO route's first attempt stops on      top-f16 to
+routed ECO                   with the spaced rule, on M1 and M2.        DRT-1231, and the second ends at the same   top-f19
+                             Sign-off holds those nets to the LEF's     count from its fifth iteration on. The
+                             spacing and reads 0 routing violations     cause was not traced
+                             and a clean DRC deck
 SRAM views                   typical only, so paths that touch an SRAM  the kit's ``fakeram7_256x32`` (section 6)   all runs
                              are estimates at SS and FF
-hand-off views               29 views written by ``make handoff``       the views stay in the build folder and are  top-f18
-                             (HANDOFF PASS, stage report passing), not  not committed, and no release has been cut
-                             in the repository                          after 1.0
+hand-off views               not written from this layout, and no       not run in the time of the layout run       top-f19
+                             release has been cut after 1.0
 ===========================  =========================================  ==========================================  =================
+
