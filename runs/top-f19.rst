@@ -214,10 +214,19 @@ on both levels' routed netlists and extracted parasitics:
 T4's worst path is tile 7's ``fourth_power[10]`` to tile 8's
 ``forward_t4[0][45]``, and T9's ``u_nco.freq[18]_rep3`` to tile 8's
 ``phase_high[9]``. Sign-off, through the tile views, passes both. The
-spread of 72.3 ps meets requirement 3. The flat timing check had not
-ended when these records were written. Both misses are listed in
-``signoff/pending``; no fix was tried on this layout. The bench figures
-check and the hand-off views were not run.
+spread of 72.3 ps meets requirement 3. The flat timing check failed on the
+same setup and met hold:
+
+    mode   corner      setup     hold  tile setup  tile hold  alone setup  alone hold  d setup   d hold
+    func   slow         -5.4     25.4        -5.4       25.4          0.4        25.4     -5.8      0.0
+    func   fast        155.8      3.7       331.1        9.7        243.2         9.7     87.8      0.0
+    shift  fast       4204.5      1.7      4204.5        9.7       4515.9         9.7   -311.4      0.0
+    FLAT TIMING FAIL: flat_func_slow: worst setup slack -5.40 ps
+
+The bench figures check passed (16 symbols a cycle, loop latency 11
+cycles). Both misses are listed in
+``signoff/pending``; no fix was tried on this layout. The hand-off views were not
+written.
 
 Not run
 =======

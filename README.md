@@ -48,7 +48,8 @@ Closed:
 - The tile is signed off, with 27 checks passed (setup +0.4 ps, hold +9.7 ps). The top's first sign-off run passed 28 checks and failed only `levels`, because the tile's sign-off folder had been emptied by a stopped run when the top read it; it is being run again on the same layouts, and the top is not signed off until that run passes. Figures of the top's first run: (setup +3.1 ps at SS, hold +3.7 ps at FF in both modes, port-register skew 20.8 ps, clock slew 43.5 ps at TT, worst data slew 297.6 ps, IR drop 1.28%, routing, DRC and LVS clean). Scan shift passes at both
   levels, and the project checks of fanout (with the freeze register and
   its clones), SLVT share, utilization and channels and the bench figures
-  pass. Two project checks fail, see Open.
+  pass (16 symbols a cycle, loop latency 11 cycles). Two project checks
+  fail, see Open.
 - The design: specification, interface specification, verification plan,
   design review and integration notes in `doc/`; a bit-exact,
   cycle-accurate Python model of both levels, its tests and the vector
@@ -65,8 +66,8 @@ Closed:
 
 Open:
 
-- Flat timing across the levels fails by 5.4 ps of setup at SS in run
-  top-f19: on T9 from `u_nco.freq[18]_rep3` into tile 8 and on the T4 link
+- Flat timing across the levels fails by 5.4 ps of setup at SS in mode
+  `func` in run top-f19 (hold is met, +3.7 ps at FF): on T9 from `u_nco.freq[18]_rep3` into tile 8 and on the T4 link
   from tile 7 to tile 8 (-5.3 ps). Sign-off, which times the tiles through
   their views, passes both paths. The stage check fails for the same two
   stages below zero, while the spread over T1 to T10 is 72.3 ps, under the
