@@ -35,13 +35,12 @@ and Liberty are written by ``make handoff`` from its routed database.
 
 These notes describe the layouts of runs tile-f19 and top-f19, built from
 commit ``010e0db`` (``runs/top-f19.rst``), and their figures come from those
-runs unless a figure names another. The tile is signed off (SIGNOFF PASS, 27
-checks passed). The top's first sign-off run passed 28 checks, among them
-setup and hold in both modes at SS, TT and FF, clock slew, port skew, the
-RTL comparison, equivalence, gate-level runs, crossings, static IR drop,
-routing, DRC and LVS, and failed only ``levels``, which had read the tile's
-report while its folder was empty. It is being run again. No release has
-been cut after 1.0. The open items are listed in section 7.
+runs unless a figure names another. Both levels are signed off (SIGNOFF
+PASS), the tile with 27 checks passed and the top with 29, among them setup
+and hold in both modes at SS, TT and FF, clock slew, port skew, the RTL
+comparison, equivalence, gate-level runs, crossings, static IR drop,
+routing, DRC and LVS. No release has been cut after 1.0. The open items are
+listed in section 7.
 
 1 Pins and budgets
 ==================
@@ -395,7 +394,7 @@ feed points along its strap.
 The static drop may reach 3% of the supply on each rail, shared as 1.0%
 inside a tile and 2.0% at the top. Each SRAM is counted at 3 mW. The
 analysis is static at 0.70 V, with the power of the bench workload at TT
-(13.1 mW for a tile in run tile-f19 and 27.4 mW for the block in run
+(13.1 mW for a tile in run tile-f19 and 237.1 mW for the block in run
 top-f19). The measured drops are given in the following table.
 
 =======  =====  ===========  ==========  ==========  ==========
@@ -403,12 +402,12 @@ level    rail   worst (mV)   drop        budget      run
 =======  =====  ===========  ==========  ==========  ==========
 tile     VDD    2.28         0.33%       1.0%        tile-f19
 tile     VSS    2.19         0.31%       1.0%        tile-f19
-top      VDD    8.97         1.28%       2.0%        top-f19
-top      VSS    8.24         1.18%       2.0%        top-f19
+top      VDD    11.0         1.57%       2.0%        top-f19
+top      VSS    12.6         1.80%       2.0%        top-f19
 =======  =====  ===========  ==========  ==========  ==========
 
 The tile's drop is not part of the top's analysis. Added, the worst drops
-are 11.3 mV on VDD and 10.4 mV on VSS, 1.6% and 1.5% of the supply,
+are 13.3 mV on VDD and 14.8 mV on VSS, 1.9% and 2.1% of the supply,
 against 3%.
 
 6 SRAMs
@@ -433,8 +432,7 @@ and an abstract LEF, which leaves the following estimated or unchecked.
 7 Open items
 ============
 
-The tile of run tile-f19 is signed off, and the top's sign-off is being
-run again (section 1). Flat timing of both levels
+Both levels of run top-f19 are signed off. Flat timing of both levels
 misses setup at SS in mode ``func`` by 5.4 ps, on two stages that the
 sign-off command passes through the tile views (first table row below). The stage balance counts
 the loop stages T1 to T10 (the *Ixworth-CFR functional and physical

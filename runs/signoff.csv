@@ -16,16 +16,16 @@ cfr_top,bench_loop_latency_cycles,11
 cfr_top,bench_loop_latency_spread_cycles,0
 cfr_top,bench_loop_latency_worst_cycles,11
 cfr_top,bench_symbols_per_cycle,16
-cfr_top,cell_area_um2,4905.98
+cfr_top,cell_area_um2,4836.05
 cfr_top,core_area_um2,117607
 cfr_top,die_area_um2,119123
-cfr_top,excepted_endpoints,2342
+cfr_top,excepted_endpoints,2334
 cfr_top,exceptions,12
-cfr_top,hold_slack_ns,0.003532
+cfr_top,hold_slack_ns,0.003675
 cfr_top,max_delays_ns,11
 cfr_top,period_ns,1
-cfr_top,power_mw,237.405
-cfr_top,setup_slack_ns,0.0035
-cfr_top,synth_cells,28273
+cfr_top,power_mw,237.145
+cfr_top,setup_slack_ns,0.003134
+cfr_top,synth_cells,28402
 cfr_top,timed_endpoints,19238
-cfr_top,wire_length_um,435663
+cfr_top,wire_length_um,434620

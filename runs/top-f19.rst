@@ -26,11 +26,11 @@ fresh clone ran ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` from
 21:19 on 2026-12-26 (UTC). The clone was moved to ``28fd24f`` (model,
 tests, documents and the fanout check, no input of either level) at 21:25,
 while the tile was in synthesis and before any sign-off step. The run then
-met two faults of the flow, and each time it was restarted from the first
+met three faults of the flow, and each time it was restarted from the first
 stage whose inputs the fix changed, with the stages before it kept. The
 stages are deterministic at a fixed thread count, and the level hash is
-written only when the whole sequence of ``scripts/build_level.sh`` has run,
-so a ``make signoff`` from an empty folder rebuilds the same layouts.
+written only when the whole sequence of ``scripts/build_level.sh`` has run.
+A ``make signoff`` of ``010e0db`` from an empty folder was not run.
 
 ===========  ======================================================  ===========================
 time (UTC)   event                                                   commit
@@ -45,8 +45,8 @@ time (UTC)   event                                                   commit
 23:44-00:49  top restarted at the routed trim stage, through fill     bfd1ec1
              and GDS
 00:49-01:00  the make's sign-off of the tile (SIGNOFF PASS); the      bfd1ec1
-             top's sign-off, run by hand beside it, stopped at 00:55
-             after its electrical check failed on one slew (below)
+             top's, run by hand beside it, stopped at 00:55 after
+             its electrical check failed on one slew (below)
 00:58-02:11  top restarted at the routed trim stage, through fill     010e0db
              and GDS; then the top's sign-off, the scan shifts and
              ``make check-project`` side by side
@@ -160,8 +160,10 @@ report while that folder was empty, and failed only its ``levels`` item:
     SIGNOFF FAIL cfr_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
 
 It was run again on the same layouts once the tile's report stood (from
-02:37, ``--record``, same output folder). That run had not ended when
-these records were written.
+02:37, ``--record``, same output folder):
+
+    SIGNOFF PASS cfr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 
 The tile's figures equal tile-f18's. The top's, from ``report.json``,
 against top-f18 are given in the following table.
@@ -177,17 +179,17 @@ setup, shift, SS                     +3.78 ns      +3.79 ns
 worst data slew, SS                  303.0 ps      297.6 ps
 clock slew, TT (limit 60 ps)         51.9 ps       43.5 ps
 port-register skew, SS (limit 50)    20.3 ps       20.8 ps
-IR drop, VDD / VSS                   11.5 /        8.97 /
-                                     12.6 mV       8.24 mV
+IR drop, VDD / VSS                   11.5 /        11.0 /
+                                     12.6 mV       12.6 mV
 mean clock arrival at registers, SS  408.0 ps      409.1 ps
-power, TT                            237.40 mW     27.44 mW
+power, TT                            237.40 mW     237.14 mW
 placed cells                         40,458        39,667
 cell area                            4,906.0 um2   4,836.1 um2
 ===================================  ============  ============
 
-The power and the IR drop fell by a factor of about nine and by 3.6 mV, on
-the same bench workload. The cause was not traced, and the figures are
-given as read.
+The first top run, which read the tile's folder while it was empty, gave
+27.44 mW and 8.97 mV: the tiles' power was missing from it. The table
+gives the second run's figures.
 
 Project checks
 ==============
@@ -195,7 +197,7 @@ Project checks
 ``make tile-shift top-shift`` passed (2 chains in the tile, 44 at the top).
 In ``make check-project``, fanout, SLVT share (tile 29.17%, top 13.01%,
 together 27.39%), utilization and channels (tile 60.03% planned, top 54.04%)
-passed. The fanout check now counts the freeze register and its clones:
+passed. The fanout check now counts the freeze register and its clones::
 
     top: /work/cr25/build/orfs/results/asap7/cfr_top/base/6_final.odb
       stage  flops  over  most  flop with the most loads

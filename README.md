@@ -22,7 +22,7 @@ typical-only SRAM views and are estimates, as are power and IR drop.
 
 | target | limit | measured |
 |---|---|---|
-| sign-off, both levels | SIGNOFF PASS | tile SIGNOFF PASS (27 checks); top 28 passed, `levels` failed in its first run (see Status), run again |
+| sign-off, both levels | SIGNOFF PASS | tile SIGNOFF PASS (27 checks), top SIGNOFF PASS (29 checks) |
 | loop latency, tile input register to that tile's derotator | at most 22 cycles, constant | 11 cycles in every lane, spread 0 (bench) |
 | data path latency | fixed and documented | 4 cycles, E0 to PR (bench) |
 | throughput | 16 symbols a cycle | 16 (bench workload) |
@@ -36,7 +36,7 @@ typical-only SRAM views and are estimates, as are power and IR drop.
 | tile outline | 2:1, 60% utilization, M1 to M6 | 85.86 x 42.93 um, 60.03% planned% |
 | top outline | 3:2 with the long side north-south, 54% utilization, signals to M7, M8 and M9 for power | 282.10 x 422.28 um, 54.04% planned% |
 | channels between tiles | at most 12 um | 8.1 um by the floorplan, passed by the floorplan check |
-| static IR drop | 3% per rail, 1.0% to the tile and 2.0% to the top | tile 0.33%, top 1.28% (VDD, 8.97 mV) and 1.18% (VSS) |
+| static IR drop | 3% per rail, 1.0% to the tile and 2.0% to the top | tile 0.33%, top 1.57% (VDD, 11.0 mV) and 1.80% (VSS, 12.6 mV) |
 | stage balance, T1 to T10 | spread below 200 ps | 72.3 (T9 -5.4 to T6b +66.9, flat); T4 and T9 miss setup flat, see Open ps |
 | loads of a loop-path flop, the freeze register and its clones included | at most 16 | at most 16 (freeze register and its 4 clones at most 14) |
 | equivalence of the cloned netlist | passes | passes at both levels |
@@ -45,7 +45,13 @@ typical-only SRAM views and are estimates, as are power and IR drop.
 
 Closed:
 
-- The tile is signed off, with 27 checks passed (setup +0.4 ps, hold +9.7 ps). The top's first sign-off run passed 28 checks and failed only `levels`, because the tile's sign-off folder had been emptied by a stopped run when the top read it; it is being run again on the same layouts, and the top is not signed off until that run passes. Figures of the top's first run: (setup +3.1 ps at SS, hold +3.7 ps at FF in both modes, port-register skew 20.8 ps, clock slew 43.5 ps at TT, worst data slew 297.6 ps, IR drop 1.28%, routing, DRC and LVS clean). Scan shift passes at both
+- Both levels are signed off: the tile with 27 checks passed (setup
+  +0.4 ps, hold +9.7 ps) and the top with 29 (setup +3.1 ps at SS, hold
+  +3.7 ps at FF in both modes, port-register skew 20.8 ps, clock slew
+  43.5 ps at TT, worst data slew 297.6 ps, IR drop 1.80%, routing, DRC and
+  LVS clean). The top's first sign-off run had failed only `levels`,
+  because the tile's sign-off folder had been emptied by a stopped run when
+  the top read it; the second run on the same layouts passed. Scan shift passes at both
   levels, and the project checks of fanout (with the freeze register and
   its clones), SLVT share, utilization and channels and the bench figures
   pass (16 symbols a cycle, loop latency 11 cycles). Two project checks
@@ -76,9 +82,6 @@ Open:
 - The routed ECO's detailed route ends with 362 violations of the spaced
   rule of clock nets, mostly against the rails on M1 and M2. Sign-off holds
   those nets to the LEF's spacing, and its routing and DRC items pass.
-- Sign-off reads 27.4 mW of power at TT on the bench workload, against
-  237.4 mW in run top-f18 on the same workload, and an IR drop of 8.97 mV
-  against 12.6 mV. The cause of the difference was not traced.
 - `runs/stage_slack.rst` is the stage report of run top-f18; the stage
   figures of top-f19 are in `runs/top-f19.rst`.
 - The SRAM timing views are typical only, so paths that touch an SRAM are
