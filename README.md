@@ -67,6 +67,8 @@ Closed:
   request fields take no reset (interface specification section 4.2). The
   model tests that show each fault fail on the RTL and model before the fix
   (verification plan section 2.1).
+- CI (`.ci/run` with an empty HOME) passed on `010e0db`, whose tests and
+  code main still has: 11 passed, 0 failed, in 13 min 51 s.
 - The tile clock pins lie +4.8 to +11.8 ps from their target at SS and
   +2.6 to +9.0 ps at FF, within the aim of 15 ps.
 
