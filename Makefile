@@ -195,21 +195,24 @@ top-clock-offsets:
 # ----------------------------------------------------------------------------
 # Tile views for the top
 # ----------------------------------------------------------------------------
-# write_timing_model leaves the constraints' derates out of a view, and the
-# top's cell derate reaches only the view's delay arcs, not its setup and
-# hold arcs. For each corner, in a session of its own, the bare view goes to
-# cfr_tile_CORNER_model.lib, view_derates.tcl measures what the derates take
-# from each input's setup and hold slack, and derate_view.py adds that to
-# the checks in cfr_tile_CORNER.lib, the view that the top and sign-off read.
+# write_timing_model gives each input one scalar setup and hold value, taken
+# with the edge of the tile's own input driver and without the constraints'
+# derates, and the top's derate reaches only a view's delay arcs. For each
+# corner, in a session of its own, the bare view goes to
+# cfr_tile_CORNER_model.lib, flow/cfr_tile/view_checks.tcl measures every
+# input's setup and hold check with the derates at each transition of
+# TILE_VIEW_TRANSITIONS, and flow/common/view_checks.py writes those checks
+# as tables of the input transition into cfr_tile_CORNER.lib, the view that
+# the top and sign-off read.
 
 TILE_VIEW_CORNERS := slow fast typical
 
-# The view's checks hold for the edge of the tile's own input driver only.
-# The top delivered edges up to 643 ps to the tiles' input buffers at SS
-# (bc_dft_pol of tile 8, run top-f7), past the kit's 320 ps limit, which
-# neither the flow nor sign-off saw at a view's pin. Each data input takes
-# that limit, so that the top's repair keeps the edges within it.
+# The tables reach the kit's 320 ps limit, which each data input takes, so
+# that the top's repair keeps the edges at the tiles within them. The top
+# delivered edges up to 643 ps to the tiles' input buffers at SS
+# (bc_dft_pol of tile 8, run top-f7) before the limit was set.
 TILE_VIEW_MAX_TRANSITION := 320
+TILE_VIEW_TRANSITIONS    := 5 10 20 40 80 160 240 $(TILE_VIEW_MAX_TRANSITION)
 
 .PHONY: tile-views
 tile-views: $(call results,cfr_tile)/$(ABSTRACT_SOURCE).odb

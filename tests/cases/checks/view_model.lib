@@ -1,5 +1,5 @@
 /* Small timing view in the form write_timing_model gives, written for
-   tests/checks/test_derate_view.py. */
+   tests/checks/test_derate_view.py and tests/checks/test_view_checks.py. */
 library (tile) {
   delay_model                    : table_lookup;
   time_unit                      : "1ps";
