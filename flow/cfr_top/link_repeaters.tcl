@@ -4,23 +4,21 @@
 
 # The link from tile 7 to tile 8 crosses the vertical channel under the
 # south row: 49 nets of 94 um, each driven from inside tile 7 by the cell
-# behind its link_out pin. In run top-f13 flat timing read tile 7's
-# fourth_power[10] register into tile 8's forward_t4[0][45] at -8.2 ps
-# (SS, func), with a 90 ps edge at the driver and 170 to 180 ps at tile 8's
-# link_in pins, while the top's sign-off read the same path through the
-# views at +42.0 ps. The views' setup and hold arcs are scalars, taken at
-# the edge of the tile's own input driver (BUFx4 in the tile's constraints),
-# so the time that a slow edge costs tile 8's input buffer is seen in flat
-# timing only.
-#
-# Each net that joins one tile's output to other tiles' inputs alone, over
-# more than LINK_REPEATER_MIN_UM between its driver and its farthest load,
-# gets one buffer halfway, in the band under the tiles when both pins lie
-# on the tiles' south edges (else at the midpoint itself), so that the edge
-# at the far tile is that of a buffer over half the wire. The cell is
-# LINK_REPEATER_CELL, since placement repair sees the link met through the
-# views and leaves the buffer at its first size. The nets between
-# neighbours in one column are 8 um long and keep their wire.
+# behind its link_out pin. Each net that joins one tile's output to other
+# tiles' inputs alone, over more than LINK_REPEATER_MIN_UM between its
+# driver and its farthest load, gets one buffer beside its driver pin: in
+# the band under the tiles when both pins lie on the tiles' south edges,
+# else at the driver pin itself, for the legalizer to set outside the tile.
+# The tile's output cell then drives its own wire and one buffer pin, the
+# load that its view was measured with, and the buffer drives the channel.
+# With the buffer halfway (up to run top-f19), tile 7's INVx3 drove
+# half the channel behind 15 ps of its own wire: flat timing read the edge
+# at the buffer at 118 ps and the buffer's output 18 ps later than the
+# top read it through tile 7's view (run top-f19, T4 at -5.3 ps flat). The
+# edge that the channel gives at the far tile's inputs is in the tile
+# views' input tables (flow/cfr_tile/view_checks.tcl). The cell is
+# LINK_REPEATER_CELL. The nets between neighbours in one column are 8 um
+# long and keep their wire.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set link_min_um     [expr {[info exists ::env(LINK_REPEATER_MIN_UM)] ? $::env(LINK_REPEATER_MIN_UM) : 40}]
@@ -83,8 +81,8 @@ foreach net [$block getNets] {
   }
   if {$far eq "NULL" || $far_dist <= $link_min_um * $dbu} continue
   lassign [$far getAvgXY] found far_x far_y
-  set x [expr {($driver_x + $far_x) / 2}]
-  set y [expr {($driver_y + $far_y) / 2}]
+  set x $driver_x
+  set y $driver_y
   set driver_edge [[[$driver getInst] getBBox] yMin]
   set far_edge    [[[$far getInst] getBBox] yMin]
   if {$driver_edge == $south_edge && $far_edge == $south_edge
