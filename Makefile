@@ -220,11 +220,12 @@ tile-views: $(call results,cfr_tile)/$(ABSTRACT_SOURCE).odb
 		rm -f $(call results,cfr_tile)/cfr_tile_$$corner.lib; \
 		$(call orfs,cfr_tile) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$$corner; \
 		mv $(call results,cfr_tile)/cfr_tile_$$corner.lib $(call results,cfr_tile)/cfr_tile_$${corner}_model.lib; \
-		$(call orfs,cfr_tile) run RUN_SCRIPT=$(CURDIR)/flow/cfr_tile/view_derates.tcl \
-			RUN_LOG_NAME_STEM=6_view_derates_$$corner CORNERS=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
-			VIEW_GAPS=$(call results,cfr_tile)/cfr_tile_$$corner.gaps; \
-		python3 flow/common/derate_view.py --model $(call results,cfr_tile)/cfr_tile_$${corner}_model.lib \
-			--gaps $(call results,cfr_tile)/cfr_tile_$$corner.gaps --out $(call results,cfr_tile)/cfr_tile_$$corner.lib \
+		$(call orfs,cfr_tile) run RUN_SCRIPT=$(CURDIR)/flow/cfr_tile/view_checks.tcl \
+			RUN_LOG_NAME_STEM=6_view_checks_$$corner CORNERS=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
+			VIEW_CHECKS=$(call results,cfr_tile)/cfr_tile_$$corner.checks \
+			"VIEW_TRANSITIONS=$(TILE_VIEW_TRANSITIONS)"; \
+		python3 flow/common/view_checks.py --model $(call results,cfr_tile)/cfr_tile_$${corner}_model.lib \
+			--checks $(call results,cfr_tile)/cfr_tile_$$corner.checks --out $(call results,cfr_tile)/cfr_tile_$$corner.lib \
 			--max-transition $(TILE_VIEW_MAX_TRANSITION); \
 	done
 
@@ -283,21 +284,37 @@ check:
 # ----------------------------------------------------------------------------
 # Both levels to GDS, each only when its inputs changed, then the sign-off
 # command at both levels, the scan shift of both levels and the project's
-# own checks. Every step runs even when an earlier one failed, and the
-# target fails if any did.
+# own checks. The tile's sign-off runs while the top is built, and the
+# top's beside the scan shifts and the project checks, each into a log of
+# its own under SIGNOFF_LOGS that is printed when it ends; the top's
+# sign-off starts once the tile's has ended, since it reads the tile's
+# report. Every step after the top's build runs even when an earlier one
+# failed, and the target fails if any did.
 
 # SIGNOFF_FLAGS=--record renews the recorded figures in runs/signoff.csv
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS  ?= build/logs
 
 .PHONY: signoff
 signoff:
 	scripts/build_level.sh cfr_tile NUM_CORES=$(NUM_CORES)
-	scripts/build_level.sh cfr_top NUM_CORES=$(NUM_CORES)
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run signoff/cfr_tile.toml $(SIGNOFF_FLAGS) --out build/signoff/cfr_tile || status=1; \
-	signoff run signoff/cfr_top.toml $(SIGNOFF_FLAGS) --out build/signoff/cfr_top || status=1; \
-	$(MAKE) tile-shift top-shift || status=1; \
-	$(MAKE) check-project || status=1; \
+	signoff run signoff/cfr_tile.toml $(SIGNOFF_FLAGS) --out build/signoff/cfr_tile \
+		> $(SIGNOFF_LOGS)/signoff_cfr_tile.log 2>&1 & tile=$$!; \
+	scripts/build_level.sh cfr_top NUM_CORES=$(NUM_CORES) || status=1; \
+	wait $$tile || status=1; \
+	echo "== sign-off of cfr_tile"; cat $(SIGNOFF_LOGS)/signoff_cfr_tile.log; \
+	if [ $$status -ne 0 ]; then exit 1; fi; \
+	signoff run signoff/cfr_top.toml $(SIGNOFF_FLAGS) --out build/signoff/cfr_top \
+		> $(SIGNOFF_LOGS)/signoff_cfr_top.log 2>&1 & top=$$!; \
+	$(MAKE) tile-shift top-shift > $(SIGNOFF_LOGS)/shift.log 2>&1 & shift=$$!; \
+	$(MAKE) check-project > $(SIGNOFF_LOGS)/check_project.log 2>&1 || status=1; \
+	wait $$shift || status=1; \
+	wait $$top || status=1; \
+	for log in shift check_project signoff_cfr_top; do \
+		echo "== $$log"; cat $(SIGNOFF_LOGS)/$$log.log; \
+	done; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
