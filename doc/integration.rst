@@ -35,11 +35,14 @@ and Liberty are written by ``make handoff`` from its routed database.
 
 These notes describe the layouts of runs tile-f19 and top-f19, built from
 commit ``010e0db`` (``runs/top-f19.rst``), and their figures come from those
-runs unless a figure names another. Both levels are signed off (SIGNOFF
-PASS), the tile with 27 checks passed and the top with 29, among them setup
-and hold in both modes at SS, TT and FF, clock slew, port skew, the RTL
-comparison, equivalence, gate-level runs, crossings, static IR drop,
-routing, DRC and LVS. No release has been cut after 1.0. The open items are
+runs unless a figure names another. Those layouts pass the sign-off command
+at both levels (SIGNOFF PASS), the tile with 27 checks passed and the top
+with 29, among them setup and hold in both modes at SS, TT and FF, clock
+slew, port skew, the RTL comparison, equivalence, gate-level runs,
+crossings, static IR drop, routing, DRC and LVS, but flat timing of both
+levels misses setup at SS by 5.4 ps, so the block is not signed off. The
+flow has changed since (section 7), and its layouts have not yet been
+built to the end. No release has been cut after 1.0. The open items are
 listed in section 7.
 
 1 Pins and budgets
@@ -432,24 +435,41 @@ and an abstract LEF, which leaves the following estimated or unchecked.
 7 Open items
 ============
 
-Both levels of run top-f19 are signed off. Flat timing of both levels
-misses setup at SS in mode ``func`` by 5.4 ps, on two stages that the
-sign-off command passes through the tile views (first table row below). The stage balance counts
-the loop stages T1 to T10 (the *Ixworth-CFR functional and physical
-specification*, section 3.3, and finding R19 of the *Ixworth-CFR design
-review*). Over them the routed netlists of top-f19 spread 72.3 ps at SS
-in mode ``func``, from T9 at -5.4 ps to T6b at +66.9 ps, below the check's limit of 200 ps, and the
-path into T0, which is reported beside them, has +250.4 ps.
+The block is not signed off. On the layouts of top-f19, which pass the
+sign-off command, flat timing of both levels misses setup at SS in mode
+``func`` by 5.4 ps, on two stages into tile 8 (first table row below). The
+stage balance counts the loop stages T1 to T10 (the *Ixworth-CFR
+functional and physical specification*, section 3.3, and finding R19 of the
+*Ixworth-CFR design review*). Over them the routed netlists of top-f19
+spread 72.3 ps at SS in mode ``func``, from T9 at -5.4 ps to T6b at
++66.9 ps, below the check's limit of 200 ps, and the path into T0, which is
+reported beside them, has +250.4 ps.
 
-The items open after run top-f19 are given in the following table.
+Both misses came from the tile's timing views. Their input checks were
+scalars, measured with the tile's own 14 ps input edge, while the top
+delivers edges up to 300 ps, and the clock-to-output arc of a link pin was
+measured into a lumped load while tile 7's output cell drove half the
+channel behind its own wire. The flow now writes each input check as a
+table of the input edge, with the tile's derates (``make tile-views``), and
+gives each link net from tile 7 to tile 8 a feed beside tile 7's pin and a
+repeater halfway. A chip team that times the top with the tile views of
+this flow reads its paths into the tiles as the flat netlists do, within a
+few ps (2.4 ps pessimistic on the path into tile 8's ``bc_freq[18]`` of
+top-f19). The layouts of that flow were built to the routed ECO in run
+top-f21 and not further (``runs/top-f21.rst``).
+
+The items open are given in the following table.
 
 ===========================  =========================================  ==========================================  =================
 item                         figure                                     cause                                       run
 ===========================  =========================================  ==========================================  =================
-flat setup, T9 and T4        -5.4 ps on T9 (``u_nco.freq[18]_rep3`` to  the views read the paths into tile 8's      top-f19
-                             tile 8's ``phase_high[9]``) and -5.3 ps    input pins more optimistically than the
-                             on T4 (tile 7 to tile 8's                  flat netlists; no fix was tried on this
-                             ``forward_t4[0][45]``) at SS               layout
+flat setup, T9 and T4        -5.4 ps on T9 (``u_nco.freq[18]_rep3`` to  the scalar input checks and the lumped      top-f19
+                             tile 8's ``phase_high[9]``) and -5.3 ps    output arcs of the tile views, mended in
+                             on T4 (tile 7 to tile 8's                  the flow since; not yet run on a layout of
+                             ``forward_t4[0][45]``) at SS               that flow
+broadcast pins of tile 8     -8.5 ps at ``bc_freq[7]`` and -8.4 ps at   edges of 168 and 184 ps at the far ends of  top-f21
+                             ``bc_freq[15]`` at SS after the flavour    broadcast nets, which the views' tables
+                             ECO, read through the views                now count; no step of the flow mends them
 router violations after the  362, nearly all metal spacing on nets      the ECO route's first attempt stops on      top-f16 to
 routed ECO                   with the spaced rule, on M1 and M2.        DRT-1231, and the second ends at the same   top-f19
                              Sign-off holds those nets to the LEF's     count from its fifth iteration on. The
@@ -457,7 +477,8 @@ routed ECO                   with the spaced rule, on M1 and M2.        DRT-1231
                              and a clean DRC deck
 SRAM views                   typical only, so paths that touch an SRAM  the kit's ``fakeram7_256x32`` (section 6)   all runs
                              are estimates at SS and FF
-hand-off views               not written from this layout, and no       not run in the time of the layout run       top-f19
-                             release has been cut after 1.0
+hand-off views               not written from these layouts, and no     not run in the time of the layout runs;     top-f19
+                             release has been cut after 1.0; their      ``scripts/handoff/timing_view.tcl`` still
+                             input checks are scalars                   writes scalar checks
 ===========================  =========================================  ==========================================  =================
 

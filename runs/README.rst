@@ -97,6 +97,9 @@ top-v18    top        routed      -25.1     -123.7     -1.2       0         n/a 
 top-f19    top        sign-off    +3.1      0          +3.7       0         362    39,667     4,836.1
 tile-f20   tile       sign-off    +0.4      0          +9.7       0         0      20,039     2,432.1
 top-f20    top        routed      -13.7     n/a        n/a        0         n/a    n/a        n/a
+tile-f21   tile       sign-off    +0.4      0          +9.7       0         0      20,039     2,432.1
+top-f21    top        routed      -8.5      n/a        n/a        0         n/a    n/a        n/a
+top-v19    top        routed ECO  n/a       n/a        n/a        n/a       n/a    n/a        n/a
 =========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
 
 Records:
@@ -144,6 +147,7 @@ Records:
 * ``top-f18.rst``: run top-f18, the ``make signoff`` of ``8cb71f0`` with the tile clock trim (tile pins +5.0 to +15.6 ps at SS, -2.7 to +4.8 ps at FF, all 16 offsets before and after), on tile-f18's tile kept by its input hash, SIGNOFF PASS at both levels with every project check passing, and study top-v17 (what holds tile 0 at +15.6 ps).
 * ``top-f19.rst``: runs tile-f19 and top-f19, the layout of the sliding DFT twiddle and register-port fixes from an empty build folder, with the top restarted at the clock tree (``79cfe5a``) and twice at the routed trim stage (``bfd1ec1``, ``010e0db``), and study top-v18 (sign-off timing of the database before the routed ECO, -25.1 ps on the broadcast paths into tiles 8 and 9).
 * ``top-f20.rst``: runs tile-f20 and top-f20, the ``make signoff`` of ``90c5ee4`` with the tile views' input tables and the link repeater beside tile 7, stopped after the trim stage and the flavour ECO with the link at -13.7 ps.
-* ``stage_slack.rst``: the loop stage slack of runs tile-f17 and top-f16 by mode, from the stage check of ``2580fca``.
+* ``top-f21.rst``: runs tile-f21 and top-f21, the ``make signoff`` of ``32f98c2`` with link feeds and halfway repeaters, stopped by the out-of-memory killer in the routed ECO with two broadcast pins of tile 8 at -8.5 ps, and study top-v19 (a split buffer for tile pins that miss setup behind a slow edge, branch ``tile-pin-split``).
+* ``stage_slack.rst``: the loop stage slack of runs tile-f18 and top-f18 by mode.
 * ``release-1.0.rst``: the release note of 1.0.
 * ``latency.rst``: the loop latency of every lane from the bench's latency probes.

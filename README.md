@@ -14,48 +14,67 @@ hold the DFT window and the source contexts.
 
 ## Targets and results
 
-The measured figures come from runs tile-f19 and top-f19, built from commit
-`010e0db` (`runs/top-f19.rst`), whose level inputs main still has. Timing
-is read by the `signoff` command at SS (0.63 V, 100 C) with 5% OCV, and hold
-at FF, on extracted parasitics. Paths through the SRAMs rest on the kit's
-typical-only SRAM views and are estimates, as are power and IR drop.
+The design is not signed off in the sense of the requirements: no single
+`make signoff` from an empty build folder has given SIGNOFF PASS at both
+levels with every project check passing on main's flow (see Status).
 
-| target | limit | measured |
+The measured figures below come from runs tile-f19 and top-f19, built from
+commit `010e0db` (`runs/top-f19.rst`), the last layouts that went through
+the whole flow and both sign-offs in one build folder. Main's flow has
+changed since: the tile views' input checks are tables of the input edge
+(`cfd9587`) and each link net from tile 7 to tile 8 has a feed and a
+halfway repeater (`32f98c2`). Timing is read by the `signoff` command at SS
+(0.63 V, 100 C) with 5% OCV, and hold at FF, on extracted parasitics, and
+by the project's flat timing check on both levels' netlists and
+parasitics. Paths through the SRAMs rest on the kit's typical-only SRAM
+views and are estimates, as are power and IR drop.
+
+| target | limit | measured (tile-f19, top-f19) |
 |---|---|---|
 | sign-off, both levels | SIGNOFF PASS | tile SIGNOFF PASS (27 checks), top SIGNOFF PASS (29 checks) |
 | loop latency, tile input register to that tile's derotator | at most 22 cycles, constant | 11 cycles in every lane, spread 0 (bench) |
 | data path latency | fixed and documented | 4 cycles, E0 to PR (bench) |
 | throughput | 16 symbols a cycle | 16 (bench workload) |
-| core clock, setup at SS, 30 ps uncertainty | 1.0 GHz, slack at least 0 | top +3.1 ps, tile +0.4 ps |
-| hold at FF, 8 ps uncertainty | slack at least 0 | top +3.7 ps, tile +9.7 ps, both modes |
+| core clock, setup at SS, 30 ps uncertainty | 1.0 GHz, slack at least 0 | sign-off: top +3.1 ps, tile +0.4 ps; flat: -5.4 ps, missed (T9 and T4 into tile 8) |
+| hold at FF, 8 ps uncertainty | slack at least 0 | sign-off: top +3.7 ps, tile +9.7 ps, both modes; flat: +3.7 ps in `func`, +1.7 ps in `shift` |
 | register port 50 MHz, scan shift 100 MHz | timed in their modes | shift-mode setup +3.79 ns at the top and +4.16 ns in the tile at SS, all 44 chains shift |
 | port budgets (equalizer in and feedback out 650 ps, phase recovery 450 ps, side-band 500 ps, register port half its period) | met | met at every corner (sign-off timing) |
 | port-register skew | at most 50 ps | 20.8 ps |
 | clock slew | at most 60 ps at TT | 43.5 ps |
 | SLVT share | at most 32% of cells | tile 29.17%, top 13.01%, together 27.39% |
-| tile outline | 2:1, 60% utilization, M1 to M6 | 85.86 x 42.93 um, 60.03% planned% |
-| top outline | 3:2 with the long side north-south, 54% utilization, signals to M7, M8 and M9 for power | 282.10 x 422.28 um, 54.04% planned% |
+| tile outline | 2:1, 60% utilization, M1 to M6 | 85.86 x 42.93 um, 60.03% utilization as planned |
+| top outline | 3:2 with the long side north-south, 54% utilization, signals to M7, M8 and M9 for power | 282.10 x 422.28 um, 54.04% utilization as planned |
 | channels between tiles | at most 12 um | 8.1 um by the floorplan, passed by the floorplan check |
 | static IR drop | 3% per rail, 1.0% to the tile and 2.0% to the top | tile 0.33%, top 1.57% (VDD, 11.0 mV) and 1.80% (VSS, 12.6 mV) |
-| stage balance, T1 to T10 | spread below 200 ps | 72.3 (T9 -5.4 to T6b +66.9, flat); T4 and T9 miss setup flat, see Open ps |
+| stage balance, T1 to T10 | spread below 200 ps | 72.3 ps (T9 at -5.4 ps to T6b at +66.9 ps, flat); the stage check fails, since T4 (-5.3 ps) and T9 miss setup |
 | loads of a loop-path flop, the freeze register and its clones included | at most 16 | at most 16 (freeze register and its 4 clones at most 14) |
 | equivalence of the cloned netlist | passes | passes at both levels |
 
 ## Status
 
+Not signed off. The last `make signoff` from an empty build folder (runs
+tile-f21 and top-f21, commit `32f98c2`) signed the tile off and was stopped
+in the top's routed ECO by the machine running out of memory; the one before
+(runs tile-f20 and top-f20, `90c5ee4`) was stopped at the top's trim stage
+with the link at -13.7 ps. The layouts of top-f19 pass both sign-offs but
+miss flat timing. `signoff/pending` lists each open item with its best
+figure and cause.
+
 Closed:
 
-- Both levels are signed off: the tile with 27 checks passed (setup
-  +0.4 ps, hold +9.7 ps) and the top with 29 (setup +3.1 ps at SS, hold
-  +3.7 ps at FF in both modes, port-register skew 20.8 ps, clock slew
-  43.5 ps at TT, worst data slew 297.6 ps, IR drop 1.80%, routing, DRC and
-  LVS clean). The top's first sign-off run had failed only `levels`,
-  because the tile's sign-off folder had been emptied by a stopped run when
-  the top read it; the second run on the same layouts passed. Scan shift passes at both
-  levels, and the project checks of fanout (with the freeze register and
-  its clones), SLVT share, utilization and channels and the bench figures
-  pass (16 symbols a cycle, loop latency 11 cycles). Two project checks
-  fail, see Open.
+- The cause of top-f19's flat misses is found and mended in main's flow.
+  The tile views gave each input a scalar setup and hold check, measured
+  with the tile's own 14 ps input edge, and the top delivers up to 300 ps:
+  the views read T9 into tile 8's `bc_freq[18]` (a 146 ps edge) at
+  +10.8 ps where the flat netlists read -5.4 ps. The views now give each
+  check as a table of the input edge, with the tile's derates
+  (`flow/cfr_tile/view_checks.tcl`, `flow/common/view_checks.py`); on
+  top-f19's layouts the top then reads that pin at -7.8 ps, 2.4 ps below
+  flat. On T4, tile 7's output cell drove half the channel behind its own
+  wire, which its view, measured into a lumped load, read 18 ps early;
+  each link net now has a feed beside tile 7's pin and the repeater
+  halfway. In run top-f21 the link's worst pin read -0.85 ps after the trim
+  stage (-13.7 ps in top-f20 with the repeater beside the pin alone).
 - The design: specification, interface specification, verification plan,
   design review and integration notes in `doc/`; a bit-exact,
   cycle-accurate Python model of both levels, its tests and the vector
@@ -64,40 +83,45 @@ Closed:
   levels in `flow/`, with its routed trim and ECO stages.
 - The sliding DFT's twiddles are the nearest Q14 pairs of at most unit
   magnitude (specification section 4.3), and the register port's held
-  request fields take no reset (interface specification section 4.2). The
-  model tests that show each fault fail on the RTL and model before the fix
-  (verification plan section 2.1).
-- CI (`.ci/run` with an empty HOME) passed on `010e0db`, whose tests and
-  code main still has: 11 passed, 0 failed, in 13 min 51 s.
-- The tile clock pins lie +4.8 to +11.8 ps from their target at SS and
-  +2.6 to +9.0 ps at FF, within the aim of 15 ps.
+  request fields take no reset (interface specification section 4.2).
+- The tile of main's flow (runs tile-f20 and tile-f21, the layout of
+  tile-f19) is SIGNOFF PASS, 27 checks.
+- CI (`.ci/run` with an empty HOME) passed on `90c5ee4`, whose tests and
+  code main still has but for the link repeaters and records: 11 passed,
+  0 failed, in 13 min 9 s.
 
 Open:
 
-- Flat timing across the levels fails by 5.4 ps of setup at SS in mode
-  `func` in run top-f19 (hold is met, +3.7 ps at FF): on T9 from `u_nco.freq[18]_rep3` into tile 8 and on the T4 link
-  from tile 7 to tile 8 (-5.3 ps). Sign-off, which times the tiles through
-  their views, passes both paths. The stage check fails for the same two
-  stages below zero, while the spread over T1 to T10 is 72.3 ps, under the
-  200 ps of requirement 3. Both are listed in `signoff/pending`; no fix has
-  been tried on this layout.
-- The routed ECO's detailed route ends with 362 violations of the spaced
-  rule of clock nets, mostly against the rails on M1 and M2. Sign-off holds
-  those nets to the LEF's spacing, and its routing and DRC items pass.
-- `runs/stage_slack.rst` is the stage report of run top-f18; the stage
-  figures of top-f19 are in `runs/top-f19.rst`.
+- Sign-off of main's flow. In top-f21, after the flavour ECO, two
+  broadcast pins of tile 8 missed setup behind slow edges (`bc_freq[7]`
+  -8.5 ps with a 168 ps edge, `bc_freq[15]` -8.4 ps with 184 ps), which no
+  step of main's flow mends, and the link's `link_in[40]` read -0.1 ps.
+  Study top-v19 (branch `tile-pin-split`, commit `07702ef`, not on
+  main) gives such a pin a split buffer in the routed ECO. On a copy of
+  top-f21's database the step read both pins at +59.5 and +63.2 ps before
+  the new nets were routed; its ECO route had not ended when this
+  session's runs stopped, so no timing after routing exists
+  (`runs/top-f21.rst`).
+- Flat timing and the stage check have not been run on a layout of main's
+  flow. On top-f19 flat timing misses by 5.4 ps of setup at SS (T9 and T4
+  into tile 8), and the stage check fails for the same two stages, while
+  the spread over T1 to T10 is 72.3 ps, under the 200 ps of requirement 3.
+- `runs/stage_slack.rst` is the stage report of run top-f18, and no
+  hand-off views were written from top-f19 or a later layout. Release 1.0
+  (commit `eda9bf2`, `runs/release-1.0.rst`) is the only release, and no
+  `--release` sign-off was run on a later layout.
+- The routed ECO's detailed route of top-f19 ended with 362 violations of
+  the spaced rule of clock nets, mostly against the rails on M1 and M2.
+  Sign-off holds those nets to the LEF's spacing, and its routing and DRC
+  items pass.
 - The SRAM timing views are typical only, so paths that touch an SRAM are
   estimates at SS and FF.
-- Release 1.0 (commit `eda9bf2`, `runs/release-1.0.rst`) is the only
-  release. No hand-off views were written from this layout, and no
-  `--release` sign-off was run on it.
-- How run top-f19 was made: its build folder started empty, but it was not
-  one uninterrupted `make signoff`. The top was restarted three times from
-  the first stage whose inputs a fix changed (the clock tree for `79cfe5a`,
-  the routed trim stage for `bfd1ec1` and for `010e0db`), with the stages
-  before it kept, and the sign-off steps of `make signoff` were run side by
-  side by hand. `runs/top-f19.rst` gives each step. No `make signoff` of
-  `010e0db` from an empty folder has been run.
+- The hand-off views of `make handoff` still give scalar input checks
+  (`scripts/handoff/timing_view.tcl`), so a chip team timing the top
+  through them reads its inputs' slow edges too optimistically, as the top
+  read the tiles before `cfd9587`.
+- Two ECO routes of the top (26 GB each) do not fit side by side in the
+  machine's 47 GB; top-f21 was lost that way.
 
 ## Using the repository
 
@@ -121,12 +145,17 @@ utilization check need a placed top and run with `make check-tests`.
     make signoff
 
 builds each level to GDS when the hash of its inputs changed
-(`scripts/build_level.sh`), then runs `signoff` whole at both levels, the
-scan shift of both levels and the project checks, each even when an earlier
-one failed. From a clean checkout with an empty build folder it took 5 h
-14 min on 8 threads in the last uninterrupted run (runs tile-f18 and
-top-f17, commit `964dab4`). `make signoff SIGNOFF_FLAGS=--record` also
-renews `runs/signoff.csv`.
+(`scripts/build_level.sh`) and runs `signoff` whole at both levels, the
+scan shift of both levels and the project checks: the tile's sign-off beside
+the top's build, then the top's sign-off beside the scan shifts and the
+project checks, each into a log of its own under `build/logs`, and every
+step after the top's build even when an earlier one failed. The last
+uninterrupted run, with the steps one after another, took 5 h 14 min on 8
+threads from a clean checkout with an empty build folder (runs tile-f18 and
+top-f17, commit `964dab4`); top-f21 reached the top's routed ECO in 1 h
+42 min. The top's detailed and ECO routes take about 26 GB, so no second
+route of the top fits beside them on a 47 GB machine. `make signoff
+SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`.
 
     make handoff RUN=top-f5 TILE_RUN=tile-f6
 
@@ -152,7 +181,7 @@ Flow stages, each rebuilt from the committed files:
 | `make top-clock-trim` | extraction, the port and tile clock trim and the flavour ECO by cell flavour, then the routed ECO (clock leaf feed, hold and slew buffers) and its routes |
 | `make top-clock-offsets` | tile pin and port register clock offsets before and after the trim stage |
 | `make tile-final`, `top-final` | fill, final report, GDS |
-| `make tile-abstract` | LEF and Liberty of the routed tile, one corner a session |
+| `make tile-views` | LEF and Liberty of the routed tile, one corner a session, each input check a table of the input edge |
 | `make tile-shift`, `top-shift` | scan shift through every chain |
 | `make tile-image`, `top-image`, `*-final-image` | pictures of the placed and routed blocks |
 | `make check-project` | the project checks on the final layouts |
