@@ -288,7 +288,8 @@ check:
 # top's beside the scan shifts and the project checks, each into a log of
 # its own under SIGNOFF_LOGS that is printed when it ends; the top's
 # sign-off starts once the tile's has ended, since it reads the tile's
-# report. Every step after the top's build runs even when an earlier one
+# report. A failed build of the top stops the target once the tile's
+# sign-off has ended; every other step runs even when an earlier one
 # failed, and the target fails if any did.
 
 # SIGNOFF_FLAGS=--record renews the recorded figures in runs/signoff.csv
@@ -299,13 +300,13 @@ SIGNOFF_LOGS  ?= build/logs
 signoff:
 	scripts/build_level.sh cfr_tile NUM_CORES=$(NUM_CORES)
 	mkdir -p $(SIGNOFF_LOGS)
-	status=0; \
+	status=0; built=1; \
 	signoff run signoff/cfr_tile.toml $(SIGNOFF_FLAGS) --out build/signoff/cfr_tile \
 		> $(SIGNOFF_LOGS)/signoff_cfr_tile.log 2>&1 & tile=$$!; \
-	scripts/build_level.sh cfr_top NUM_CORES=$(NUM_CORES) || status=1; \
+	scripts/build_level.sh cfr_top NUM_CORES=$(NUM_CORES) || built=0; \
 	wait $$tile || status=1; \
 	echo "== sign-off of cfr_tile"; cat $(SIGNOFF_LOGS)/signoff_cfr_tile.log; \
-	if [ $$status -ne 0 ]; then exit 1; fi; \
+	if [ $$built -ne 1 ]; then exit 1; fi; \
 	signoff run signoff/cfr_top.toml $(SIGNOFF_FLAGS) --out build/signoff/cfr_top \
 		> $(SIGNOFF_LOGS)/signoff_cfr_top.log 2>&1 & top=$$!; \
 	$(MAKE) tile-shift top-shift > $(SIGNOFF_LOGS)/shift.log 2>&1 & shift=$$!; \

@@ -52,29 +52,13 @@ views and are estimates, as are power and IR drop.
 
 ## Status
 
-Not signed off. The last `make signoff` from an empty build folder (runs
-tile-f21 and top-f21, commit `32f98c2`) signed the tile off and was stopped
-in the top's routed ECO by the machine running out of memory; the one before
-(runs tile-f20 and top-f20, `90c5ee4`) was stopped at the top's trim stage
-with the link at -13.7 ps. The layouts of top-f19 pass both sign-offs but
-miss flat timing. `signoff/pending` lists each open item with its best
-figure and cause.
+Not signed off. The layouts of top-f19 pass both sign-offs but miss flat
+timing, and no layout of main's flow has yet been through the top's
+sign-off. `signoff/pending` lists each open item with its best figure and
+cause.
 
 Closed:
 
-- The cause of top-f19's flat misses is found and mended in main's flow.
-  The tile views gave each input a scalar setup and hold check, measured
-  with the tile's own 14 ps input edge, and the top delivers up to 300 ps:
-  the views read T9 into tile 8's `bc_freq[18]` (a 146 ps edge) at
-  +10.8 ps where the flat netlists read -5.4 ps. The views now give each
-  check as a table of the input edge, with the tile's derates
-  (`flow/cfr_tile/view_checks.tcl`, `flow/common/view_checks.py`); on
-  top-f19's layouts the top then reads that pin at -7.8 ps, 2.4 ps below
-  flat. On T4, tile 7's output cell drove half the channel behind its own
-  wire, which its view, measured into a lumped load, read 18 ps early;
-  each link net now has a feed beside tile 7's pin and the repeater
-  halfway. In run top-f21 the link's worst pin read -0.85 ps after the trim
-  stage (-13.7 ps in top-f20 with the repeater beside the pin alone).
 - The design: specification, interface specification, verification plan,
   design review and integration notes in `doc/`; a bit-exact,
   cycle-accurate Python model of both levels, its tests and the vector
@@ -84,6 +68,13 @@ Closed:
 - The sliding DFT's twiddles are the nearest Q14 pairs of at most unit
   magnitude (specification section 4.3), and the register port's held
   request fields take no reset (interface specification section 4.2).
+- The tile views time each input at its own edge. Each setup and hold
+  check of an input is a table of the input transition, measured with the
+  tile's derates (`flow/cfr_tile/view_checks.tcl`,
+  `flow/common/view_checks.py`), so the top's sign-off reads an input
+  behind a slow edge as flat timing does. On top-f19's layouts the top
+  reads tile 8's `bc_freq[18]` at -7.8 ps through the tables, against
+  -5.4 ps flat and +10.8 ps through the scalar checks before them.
 - The tile of main's flow (runs tile-f20 and tile-f21, the layout of
   tile-f19) is SIGNOFF PASS, 27 checks.
 - CI (`.ci/run` with an empty HOME) passed on `90c5ee4`, whose tests and
@@ -92,20 +83,18 @@ Closed:
 
 Open:
 
-- Sign-off of main's flow. In top-f21, after the flavour ECO, two
-  broadcast pins of tile 8 missed setup behind slow edges (`bc_freq[7]`
-  -8.5 ps with a 168 ps edge, `bc_freq[15]` -8.4 ps with 184 ps), which no
-  step of main's flow mends, and the link's `link_in[40]` read -0.1 ps.
-  Study top-v19 (branch `tile-pin-split`, commit `07702ef`, not on
-  main) gives such a pin a split buffer in the routed ECO. On a copy of
-  top-f21's database the step read both pins at +59.5 and +63.2 ps before
-  the new nets were routed; its ECO route had not ended when this
-  session's runs stopped, so no timing after routing exists
-  (`runs/top-f21.rst`).
+- The setup misses into tile 8 at SS. On top-f19's layouts flat timing
+  misses by 5.4 ps: T9 from `u_nco.freq[18]_rep3` to `phase_high[9]` and
+  T4 from tile 7's `fourth_power[10]` to `forward_t4[0][45]`. On main's
+  flow (run top-f21, after the flavour ECO) the top reads tile 8's
+  broadcast pins `bc_freq[7]` at -8.5 ps behind a 168 ps edge and
+  `bc_freq[15]` at -8.4 ps behind a 184 ps edge, which no step of main's
+  flow mends, and the link pin `link_in[40]` at -0.1 ps. Each link net
+  from tile 7 to tile 8 has a feed beside tile 7's pin and a halfway
+  repeater (`32f98c2`).
 - Flat timing and the stage check have not been run on a layout of main's
-  flow. On top-f19 flat timing misses by 5.4 ps of setup at SS (T9 and T4
-  into tile 8), and the stage check fails for the same two stages, while
-  the spread over T1 to T10 is 72.3 ps, under the 200 ps of requirement 3.
+  flow. On top-f19 the stage check fails for T4 and T9, while the spread
+  over T1 to T10 is 72.3 ps, under the 200 ps of requirement 3.
 - `runs/stage_slack.rst` is the stage report of run top-f18, and no
   hand-off views were written from top-f19 or a later layout. Release 1.0
   (commit `eda9bf2`, `runs/release-1.0.rst`) is the only release, and no
@@ -120,8 +109,6 @@ Open:
   (`scripts/handoff/timing_view.tcl`), so a chip team timing the top
   through them reads its inputs' slow edges too optimistically, as the top
   read the tiles before `cfd9587`.
-- Two ECO routes of the top (26 GB each) do not fit side by side in the
-  machine's 47 GB; top-f21 was lost that way.
 
 ## Using the repository
 
@@ -148,13 +135,14 @@ builds each level to GDS when the hash of its inputs changed
 (`scripts/build_level.sh`) and runs `signoff` whole at both levels, the
 scan shift of both levels and the project checks: the tile's sign-off beside
 the top's build, then the top's sign-off beside the scan shifts and the
-project checks, each into a log of its own under `build/logs`, and every
-step after the top's build even when an earlier one failed. The last
+project checks, each into a log of its own under `build/logs`. A failed
+build of the top stops it once the tile's sign-off has ended; every other
+step runs even when an earlier one failed, and the target fails if any
+did. The last
 uninterrupted run, with the steps one after another, took 5 h 14 min on 8
 threads from a clean checkout with an empty build folder (runs tile-f18 and
-top-f17, commit `964dab4`); top-f21 reached the top's routed ECO in 1 h
-42 min. The top's detailed and ECO routes take about 26 GB, so no second
-route of the top fits beside them on a 47 GB machine. `make signoff
+top-f17, commit `964dab4`). The top's detailed and ECO routes take about
+26 GB, so no second route of the top fits beside them on a 47 GB machine. `make signoff
 SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`.
 
     make handoff RUN=top-f5 TILE_RUN=tile-f6
