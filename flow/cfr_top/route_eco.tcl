@@ -6,9 +6,10 @@
 # register has no setup to give (e0_data to e1_data, -10.1 ps at FF in run
 # top-f7) or a long net's slew (output4340/A, 332.5 ps at SS against 320).
 # This stage adds cells on the routed database: a buffer in front of each
-# capture pin that misses hold, and repair_design's buffers on nets over
-# the slew limit. Only the new cells are placed, and only the nets that
-# they touch are routed again.
+# capture pin that misses hold, repair_design's buffers on nets over the
+# slew limit, and repeaters on long wires into tile pins that miss setup.
+# Only the new cells are placed, and only the nets that they touch are
+# routed again.
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -458,6 +459,171 @@ foreach line [split $slew_report "\n"] {
 }
 utl::info FLW 958 "$driver_fixes slew misses mended by a BUFx12f driver or a split buffer."
 utl::info FLW 993 "[llength $new_insts] cells added, $shift_buffers of them shift-mode reset hold buffers, $hold_buffers hold buffers, $slew_buffers slew buffers."
+
+# ----------------------------------------------------------------------------
+# Repeaters on slow wires into tile pins
+# ----------------------------------------------------------------------------
+
+# A tile input can miss setup at the far end of a long wire, whose own
+# resistance and capacitance give both a wire delay and a slow edge, and
+# the tile views time each input at its own edge. After the flavour ECO of
+# run top-f21, tile 8's bc_freq[7] read -8.5 ps behind 55.3 ps of wire and a
+# 167.6 ps edge, and bc_freq[15] -8.4 ps behind 59.9 ps of wire and a
+# 183.7 ps edge, and no step before this one mends such a pin. A wire's own
+# delay grows with the square of its length, so a repeater part way along
+# it shortens both the delay and the edge at its far end. For each such
+# pin (setup below the margin, an edge over 100 ps and over 20 ps from the
+# driver's output to the pin), the net's loads within 60 um of the pin get
+# a BUFx12f of the driver's flavour at 35, 50 or 65% of the way from the
+# driver to their centre, moved out of any macro.
+#
+# The new nets have no extracted parasitics until the route below, and read
+# on the extracted ones the repeater would see no wire before it or after
+# it: study top-v19 read a split buffer at the far end as +59.5 and
+# +63.2 ps on those pins, where the wire up to the buffer and its own delay
+# behind the slow edge take most of that back. So the nets that the step
+# changes are estimated from their placement: once the session's
+# parasitics come from placement, with the extracted ones read again on
+# top for every other net, insert_buffer and remove_buffers estimate the
+# nets that they touch. The pin is read with the repeater at each place,
+# and with it taken out again (the old net then estimated too), and the
+# routed slack is predicted as the extracted slack plus the difference of
+# the two estimates. The best place is kept if it gains at least 1 ps at
+# the pin and the design's worst setup and hold are no worse than before
+# or above the margin. The scan inputs are left out, as in the launch
+# clock step above.
+set repeater_fractions {0.35 0.5 0.65}
+set repeater_min_edge  100.0
+set repeater_min_wire  20.0
+set repeater_reach     60000
+set repeaters 0
+
+# A point 1 um outside the macro or tile that it lies in, across the
+# nearest edge
+proc route_eco_free_point {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / 1000.0 - 1.0}]
+    set y0 [expr {[$box yMin] / 1000.0 - 1.0}]
+    set x1 [expr {[$box xMax] / 1000.0 + 1.0}]
+    set y1 [expr {[$box yMax] / 1000.0 + 1.0}]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                    [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+proc route_eco_max {pin property} {
+  return [expr {max([get_property $pin ${property}_rise], [get_property $pin ${property}_fall])}]
+}
+proc route_eco_worst {} {
+  return [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+# remove_buffers given no match takes out every buffer, so the name is
+# checked first, and after it that cell alone must be gone
+proc route_eco_take_out {name} {
+  set block [ord::get_db_block]
+  if {[llength [get_cells -quiet $name]] != 1} {
+    utl::error FLW 1011 "No single cell $name to take out."
+  }
+  set count [llength [$block getInsts]]
+  remove_buffers $name
+  if {[$block findInst $name] ne "NULL" || [llength [$block getInsts]] != $count - 1} {
+    utl::error FLW 1012 "remove_buffers of $name: [expr {$count - [llength [$block getInsts]]}] cells taken out."
+  }
+}
+proc route_eco_repeater {master group x y name} {
+  insert_buffer -buffer_cell $master -load_pins $group -buffer_name $name \
+    -net_name ${name}_net -location [list $x $y]
+  return [[[[sta::sta_to_db_pin [lindex $group 0]] getNet] getFirstOutput] getInst]
+}
+
+estimate_parasitics -placement
+read_parasitics $spef
+set_false_path -setup -from $scan_inputs
+set repeater_pins {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+  set pin [[$path_end vertex] pin]
+  if {[$pin is_top_level_port]} continue
+  set capture [[sta::sta_to_db_pin $pin] getInst]
+  if {![[$capture getMaster] isBlock] || [[$capture getMaster] getName] ne "cfr_tile"} continue
+  lappend repeater_pins $pin
+}
+foreach pin $repeater_pins {
+  set name [get_full_name $pin]
+  set before [get_property $pin slack_max]
+  if {$before >= $margin} continue
+  set driver_pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $driver_pin] != 1} {
+    utl::info FLW 1007 "$name: no driver cell, no repeater."
+    continue
+  }
+  set edge [route_eco_max $pin slew_max]
+  set wire [expr {[route_eco_max $pin arrival_max] - [route_eco_max $driver_pin arrival_max]}]
+  if {$edge < $repeater_min_edge || $wire < $repeater_min_wire} {
+    utl::info FLW 1007 [format "%s: setup %+.1f ps, edge %.1f ps, wire %.1f ps; no repeater." $name $before $edge $wire]
+    continue
+  }
+  set driver_master [get_property [get_cells -of_objects $driver_pin] ref_name]
+  set flavour L
+  regexp {_ASAP7_75t_([A-Z]+)$} $driver_master match flavour
+  set master BUFx12f_ASAP7_75t_$flavour
+  lassign [[sta::sta_to_db_pin $driver_pin] getAvgXY] found driver_x driver_y
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+  set group {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $repeater_reach} continue
+    lappend group $load
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {$sum_x / [llength $group]}]
+  set centre_y [expr {$sum_y / [llength $group]}]
+  lassign [route_eco_worst] setup_before hold_before
+  set trials {}
+  foreach fraction $repeater_fractions {
+    lassign [route_eco_free_point [expr {($driver_x + $fraction * ($centre_x - $driver_x)) / 1000.0}] \
+                                  [expr {($driver_y + $fraction * ($centre_y - $driver_y)) / 1000.0}]] x y
+    set inst [route_eco_repeater $master $group $x $y wire_repeater_$repeaters]
+    set estimate [get_property $pin slack_max]
+    lassign [route_eco_worst] setup_after hold_after
+    route_eco_take_out [$inst getName]
+    lappend trials [list $fraction $x $y $estimate $setup_after $hold_after]
+  }
+  # The old net as it was, estimated from its placement
+  set estimate_before [get_property $pin slack_max]
+  set best ""
+  foreach trial $trials {
+    lassign $trial fraction x y estimate setup_after hold_after
+    set predicted [expr {$before + $estimate - $estimate_before}]
+    utl::info FLW 1008 [format "%s: repeater at %.0f%% (%.1f, %.1f) predicts setup %+.1f ps (estimates %+.1f to %+.1f ps), design setup %+.1f, hold %+.1f ps." \
+      $name [expr {100 * $fraction}] $x $y $predicted $estimate_before $estimate $setup_after $hold_after]
+    if {$predicted < $before + 1.0} continue
+    if {$setup_after < min($setup_before, $margin) - 0.1 || $hold_after < min($hold_before, 0.0) - 0.1} continue
+    if {$best eq "" || $predicted > [lindex $best end]} {
+      set best [list $fraction $x $y $predicted]
+    }
+  }
+  if {$best eq ""} {
+    utl::info FLW 1009 [format "%s: setup %+.1f ps, edge %.1f ps, wire %.1f ps; no repeater kept." $name $before $edge $wire]
+    continue
+  }
+  lassign $best fraction x y predicted
+  set inst [route_eco_repeater $master $group $x $y wire_repeater_$repeaters]
+  lappend new_insts $inst
+  incr repeaters
+  utl::info FLW 1010 [format "%s: %d pins of %s behind %s (%s) at %.0f%% (%.1f, %.1f); setup %+.1f ps predicted %+.1f ps, edge %.1f ps, wire %.1f ps." \
+    $name [llength $group] [get_full_name [get_nets -of_objects $driver_pin]] [$inst getName] $master \
+    [expr {100 * $fraction}] $x $y $before $predicted $edge $wire]
+}
+unset_path_exceptions -setup -from $scan_inputs
+utl::info FLW 1013 "$repeaters repeaters on slow wires into tile pins."
 
 # ----------------------------------------------------------------------------
 # Placement and routes of the new cells
