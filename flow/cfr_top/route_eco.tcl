@@ -7,9 +7,10 @@
 # top-f7) or a long net's slew (output4340/A, 332.5 ps at SS against 320).
 # This stage adds cells on the routed database: a buffer in front of each
 # capture pin that misses hold, repair_design's buffers on nets over the
-# slew limit, and repeaters on long wires into tile pins that miss setup.
-# Only the new cells are placed, and only the nets that they touch are
-# routed again.
+# slew limit, and repeaters on long wires to tile pins that miss setup. It
+# also moves launch clocks one stage up the register tree for setup misses
+# into tile pins. Only the new cells are placed, and only the nets that
+# they touch are routed again.
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -252,6 +253,78 @@ foreach name [dict keys $launch_leaves] {
   utl::info FLW 1003 [format "%s fed from %s, one stage of %.1f ps earlier, D setup %.1f ps before; setup %+.1f to %+.1f ps, hold %+.1f to %+.1f ps." \
     $name [get_full_name $new_net] $stage $spare $setup_before $setup_after $hold_before $hold_after]
 }
+
+# A leaf whose registers cannot all give up a stage can still hold one
+# whose own D pin can. On the database of run top-f22 after the flavour
+# ECO, leaf 23 clocked u_nco.freq[7]_rep3, which launched tile 8's
+# bc_freq[7] at -8.5 ps and had 132.6 ps of setup at its D pin, while
+# u_nco.freq[17]_rep3 on the same leaf had 51.3 ps. Such a register's clock
+# pin moves from the leaf's output net to its input net, which takes the
+# leaf's own stage out of that register's clock alone, on the terms of a
+# leaf above: 10 ps to spare at its D pin beyond the stage, since the new
+# wire is not in the parasitics until the route; at least 1 ps of setup
+# gained at the path's end; and the worst hold of the paths that the
+# register launches no worse than before or above the margin.
+proc route_eco_hold_from {register} {
+  set ends [find_timing_paths -path_delay min -from $register -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return 1e9
+  }
+  return [[lindex $ends 0] slack]
+}
+set launch_registers {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100 \
+                    -endpoint_path_count 1 -slack_max 0] {
+  set pin [[$path_end vertex] pin]
+  if {[$pin is_top_level_port]} continue
+  set capture [[sta::sta_to_db_pin $pin] getInst]
+  if {![[$capture getMaster] isBlock] || [[$capture getMaster] getName] ne "cfr_tile"} continue
+  set start [get_property $path_end startpoint]
+  if {[get_property $start is_port]} continue
+  set register [get_cells -of_objects $start]
+  if {[dict exists $launch_registers $register]} continue
+  dict set launch_registers $register $pin
+}
+set moved_registers 0
+dict for {register end_pin} $launch_registers {
+  set register_name [get_full_name $register]
+  set clock_pin [get_pins -of_objects $register -filter "name==CLK"]
+  set data_pin [get_pins -of_objects $register -filter "name==D"]
+  if {[llength $clock_pin] != 1 || [llength $data_pin] != 1} continue
+  set leaf [route_eco_driver [get_nets -of_objects $clock_pin]]
+  if {[llength $leaf] != 1 || ![string match clkbuf_leaf_* [get_full_name $leaf]]} continue
+  set leaf_input [get_pins -of_objects $leaf -filter "direction==input"]
+  set leaf_output [get_pins -of_objects $leaf -filter "direction==output"]
+  set upper [get_nets -of_objects $leaf_input]
+  set stage [expr {[get_property $leaf_output arrival_max_rise] - [get_property $leaf_input arrival_max_rise]}]
+  set spare [get_property $data_pin slack_max]
+  set end_before [get_property $end_pin slack_max]
+  if {$spare < $stage + 10.0} {
+    utl::info FLW 1014 [format "%s: clock not moved above %s, D setup %.1f ps against a stage of %.1f ps." \
+      $register_name [get_full_name $leaf] $spare $stage]
+    continue
+  }
+  set hold_before [expr {[route_eco_hold_from $register] * 1e12}]
+  set db_clock [sta::sta_to_db_pin $clock_pin]
+  set db_old [$db_clock getNet]
+  $db_clock disconnect
+  $db_clock connect [sta::sta_to_db_net $upper]
+  set end_after [get_property $end_pin slack_max]
+  set spare_after [get_property $data_pin slack_max]
+  set hold_after [expr {[route_eco_hold_from $register] * 1e12}]
+  if {$end_after < $end_before + 1.0 || $spare_after < $margin || $hold_after < min($hold_before, $margin)} {
+    $db_clock disconnect
+    $db_clock connect $db_old
+    utl::info FLW 1015 [format "%s: clock above %s not kept (setup at %s %+.1f to %+.1f ps, D setup %+.1f ps, hold %+.1f to %+.1f ps)." \
+      $register_name [get_full_name $leaf] [get_full_name $end_pin] $end_before $end_after $spare_after $hold_before $hold_after]
+    continue
+  }
+  lappend rewired_nets $db_old [$db_clock getNet]
+  incr moved_registers
+  utl::info FLW 1016 [format "%s: clock moved above %s to %s, a stage of %.1f ps; setup at %s %+.1f to %+.1f ps, D setup %+.1f to %+.1f ps, hold %+.1f to %+.1f ps." \
+    $register_name [get_full_name $leaf] [get_full_name $upper] $stage [get_full_name $end_pin] $end_before $end_after $spare $spare_after $hold_before $hold_after]
+}
+utl::info FLW 1017 "$moved_registers launch registers clocked one stage higher."
 unset_path_exceptions -setup -from $scan_inputs
 
 # ----------------------------------------------------------------------------
@@ -461,41 +534,45 @@ utl::info FLW 958 "$driver_fixes slew misses mended by a BUFx12f driver or a spl
 utl::info FLW 993 "[llength $new_insts] cells added, $shift_buffers of them shift-mode reset hold buffers, $hold_buffers hold buffers, $slew_buffers slew buffers."
 
 # ----------------------------------------------------------------------------
-# Repeaters on slow wires into tile pins
+# Repeaters on slow wires to tile pins
 # ----------------------------------------------------------------------------
 
-# A tile input can miss setup at the far end of a long wire, whose own
-# resistance and capacitance give both a wire delay and a slow edge, and
-# the tile views time each input at its own edge. After the flavour ECO of
-# run top-f21, tile 8's bc_freq[7] read -8.5 ps behind 55.3 ps of wire and a
-# 167.6 ps edge, and bc_freq[15] -8.4 ps behind 59.9 ps of wire and a
-# 183.7 ps edge, and no step before this one mends such a pin. A wire's own
-# delay grows with the square of its length, so a repeater part way along
-# it shortens both the delay and the edge at its far end. For each such
-# pin (setup below the margin, an edge over 100 ps and over 20 ps from the
-# driver's output to the pin), the net's loads within 60 um of the pin get
-# a BUFx12f of the driver's flavour at 35, 50 or 65% of the way from the
-# driver to their centre, moved out of any macro.
+# A tile input can miss setup behind long wires, whose own resistance and
+# capacitance give both a wire delay and a slow edge, and the tile views
+# time each input at its own edge. After the flavour ECO of run top-f21,
+# tile 8's bc_freq[7] read -8.5 ps at the end of three nets with 25.4,
+# 41.9 and 55.3 ps of wire and a 167.6 ps edge at the pin, and bc_freq[15]
+# -8.4 ps behind 59.9 ps of wire and a 183.7 ps edge, and no step before
+# this one mends such a pin. A wire's own delay grows with the square of its
+# length, so a repeater part way along it shortens both the delay and the
+# edge at its far end. For each tile pin below the margin, each net of its
+# worst path with 10 ps of wire or more is tried: the net's loads within
+# 60 um of the path's load get a BUFx12f or BUFx16f, of the net driver's
+# flavour, at 35, 50 or 65% of the way from the driver to their centre,
+# moved out of any macro. The trial that gives the pin the most setup is
+# kept if it gains 1 ps at least, the net's other pins in the group lose
+# nothing below the margin and the design's worst hold is no worse than
+# before or above zero; then the pin's worst path is read again, up to
+# three repeaters a pin.
 #
 # The new nets have no extracted parasitics until the route below, and read
-# on the extracted ones the repeater would see no wire before it or after
-# it: study top-v19 read a split buffer at the far end as +59.5 and
-# +63.2 ps on those pins, where the wire up to the buffer and its own delay
-# behind the slow edge take most of that back. So the nets that the step
-# changes are estimated from their placement: once the session's
-# parasitics come from placement, with the extracted ones read again on
-# top for every other net, insert_buffer and remove_buffers estimate the
-# nets that they touch. The pin is read with the repeater at each place,
-# and with it taken out again (the old net then estimated too), and the
-# routed slack is predicted as the extracted slack plus the difference of
-# the two estimates. The best place is kept if it gains at least 1 ps at
-# the pin and the design's worst setup and hold are no worse than before
-# or above the margin. The scan inputs are left out, as in the launch
-# clock step above.
+# on the extracted ones a repeater would see no wire before it or after it:
+# study top-v19 read a split buffer at the far end as +59.5 and +63.2 ps
+# on those pins, where the wire up to the buffer and its own delay behind
+# the slow edge take most of that back. So the nets that the step changes
+# are estimated from their placement: once the session's parasitics come
+# from placement, with the extracted ones read again on top for every other
+# net, insert_buffer and remove_buffers estimate the nets that they touch.
+# Each trial is read with the repeater in and once more with it taken out
+# (the old net then estimated too), and the pin's routed slack is
+# predicted as its extracted slack plus the difference of the two
+# estimates. The scan inputs are left out, as in the launch clock step
+# above.
 set repeater_fractions {0.35 0.5 0.65}
-set repeater_min_edge  100.0
-set repeater_min_wire  20.0
+set repeater_masters   {BUFx12f BUFx16f}
+set repeater_min_wire  10.0
 set repeater_reach     60000
+set repeater_rounds    3
 set repeaters 0
 
 # A point 1 um outside the macro or tile that it lies in, across the
@@ -518,8 +595,8 @@ proc route_eco_free_point {x y} {
 proc route_eco_max {pin property} {
   return [expr {max([get_property $pin ${property}_rise], [get_property $pin ${property}_fall])}]
 }
-proc route_eco_worst {} {
-  return [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+proc route_eco_hold {} {
+  return [expr {[sta::worst_slack_cmd min] * 1e12}]
 }
 # remove_buffers given no match takes out every buffer, so the name is
 # checked first, and after it that cell alone must be gone
@@ -539,6 +616,44 @@ proc route_eco_repeater {master group x y name} {
     -net_name ${name}_net -location [list $x $y]
   return [[[[sta::sta_to_db_pin [lindex $group 0]] getNet] getFirstOutput] getInst]
 }
+# The nets of the pin's worst setup path, from the pin back to its
+# startpoint, as {driver load wire} with the wire delay in ps. The path's
+# pins go on into the launch clock's network, whose nets are left alone.
+proc route_eco_segments {pin} {
+  set ends [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return {}
+  }
+  set path_end [lindex $ends 0]
+  set start [get_property $path_end startpoint]
+  set pins [[$path_end path] pins]
+  set segments {}
+  for {set i 0} {$i + 1 < [llength $pins]} {incr i} {
+    set load [lindex $pins $i]
+    set driver [lindex $pins [expr {$i + 1}]]
+    if {$load eq $start || $driver eq $start} break
+    set db_load [sta::sta_to_db_pin $load]
+    set db_driver [sta::sta_to_db_pin $driver]
+    if {$db_load eq "NULL" || $db_driver eq "NULL"} continue
+    if {[$db_load getNet] eq "NULL" || [$db_load getNet] ne [$db_driver getNet]} continue
+    if {[$db_load getInst] eq [$db_driver getInst]} continue
+    set wire [expr {[route_eco_max $load arrival_max] - [route_eco_max $driver arrival_max]}]
+    lappend segments [list $driver $load $wire]
+  }
+  return $segments
+}
+# The loads of the net within reach of one of them
+proc route_eco_group {load reach} {
+  lassign [[sta::sta_to_db_pin $load] getAvgXY] found load_x load_y
+  set group {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects $load] -filter "direction==input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {abs($x - $load_x) + abs($y - $load_y) <= $reach} {
+      lappend group $pin
+    }
+  }
+  return $group
+}
 
 estimate_parasitics -placement
 read_parasitics $spef
@@ -554,76 +669,88 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100 \
 }
 foreach pin $repeater_pins {
   set name [get_full_name $pin]
-  set before [get_property $pin slack_max]
-  if {$before >= $margin} continue
-  set driver_pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-  if {[llength $driver_pin] != 1} {
-    utl::info FLW 1007 "$name: no driver cell, no repeater."
-    continue
-  }
-  set edge [route_eco_max $pin slew_max]
-  set wire [expr {[route_eco_max $pin arrival_max] - [route_eco_max $driver_pin arrival_max]}]
-  if {$edge < $repeater_min_edge || $wire < $repeater_min_wire} {
-    utl::info FLW 1007 [format "%s: setup %+.1f ps, edge %.1f ps, wire %.1f ps; no repeater." $name $before $edge $wire]
-    continue
-  }
-  set driver_master [get_property [get_cells -of_objects $driver_pin] ref_name]
-  set flavour L
-  regexp {_ASAP7_75t_([A-Z]+)$} $driver_master match flavour
-  set master BUFx12f_ASAP7_75t_$flavour
-  lassign [[sta::sta_to_db_pin $driver_pin] getAvgXY] found driver_x driver_y
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-  set group {}
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
-    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
-    if {abs($x - $pin_x) + abs($y - $pin_y) > $repeater_reach} continue
-    lappend group $load
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set centre_x [expr {$sum_x / [llength $group]}]
-  set centre_y [expr {$sum_y / [llength $group]}]
-  lassign [route_eco_worst] setup_before hold_before
-  set trials {}
-  foreach fraction $repeater_fractions {
-    lassign [route_eco_free_point [expr {($driver_x + $fraction * ($centre_x - $driver_x)) / 1000.0}] \
-                                  [expr {($driver_y + $fraction * ($centre_y - $driver_y)) / 1000.0}]] x y
-    set inst [route_eco_repeater $master $group $x $y wire_repeater_$repeaters]
-    set estimate [get_property $pin slack_max]
-    lassign [route_eco_worst] setup_after hold_after
-    route_eco_take_out [$inst getName]
-    lappend trials [list $fraction $x $y $estimate $setup_after $hold_after]
-  }
-  # The old net as it was, estimated from its placement
-  set estimate_before [get_property $pin slack_max]
-  set best ""
-  foreach trial $trials {
-    lassign $trial fraction x y estimate setup_after hold_after
-    set predicted [expr {$before + $estimate - $estimate_before}]
-    utl::info FLW 1008 [format "%s: repeater at %.0f%% (%.1f, %.1f) predicts setup %+.1f ps (estimates %+.1f to %+.1f ps), design setup %+.1f, hold %+.1f ps." \
-      $name [expr {100 * $fraction}] $x $y $predicted $estimate_before $estimate $setup_after $hold_after]
-    if {$predicted < $before + 1.0} continue
-    if {$setup_after < min($setup_before, $margin) - 0.1 || $hold_after < min($hold_before, 0.0) - 0.1} continue
-    if {$best eq "" || $predicted > [lindex $best end]} {
-      set best [list $fraction $x $y $predicted]
+  # Extracted slack less the estimated one of each net that a trial made
+  # estimated
+  set calibration 0.0
+  set start [get_property $pin slack_max]
+  set predicted $start
+  for {set round 0} {$round < $repeater_rounds && $predicted < $margin} {incr round} {
+    set best ""
+    foreach segment [route_eco_segments $pin] {
+      lassign $segment driver load wire
+      if {$wire < $repeater_min_wire} continue
+      set group [route_eco_group $load $repeater_reach]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach member $group {
+        lassign [[sta::sta_to_db_pin $member] getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set centre_x [expr {$sum_x / [llength $group]}]
+      set centre_y [expr {$sum_y / [llength $group]}]
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+      set flavour L
+      regexp {_ASAP7_75t_([A-Z]+)$} [get_property [get_cells -of_objects $driver] ref_name] match flavour
+      set hold_before [route_eco_hold]
+      set reading [get_property $pin slack_max]
+      set trials {}
+      foreach master $repeater_masters {
+        foreach fraction $repeater_fractions {
+          lassign [route_eco_free_point [expr {($driver_x + $fraction * ($centre_x - $driver_x)) / 1000.0}] \
+                                        [expr {($driver_y + $fraction * ($centre_y - $driver_y)) / 1000.0}]] x y
+          set inst [route_eco_repeater ${master}_ASAP7_75t_$flavour $group $x $y wire_repeater_$repeaters]
+          set with [get_property $pin slack_max]
+          set group_with {}
+          foreach member $group {
+            lappend group_with [get_property $member slack_max]
+          }
+          set hold_with [route_eco_hold]
+          route_eco_take_out [$inst getName]
+          lappend trials [list ${master}_ASAP7_75t_$flavour $fraction $x $y $with $group_with $hold_with]
+        }
+      }
+      # The net is now estimated without a repeater
+      set without [get_property $pin slack_max]
+      set group_without {}
+      foreach member $group {
+        lappend group_without [get_property $member slack_max]
+      }
+      set calibration [expr {$calibration + $reading - $without}]
+      foreach trial $trials {
+        lassign $trial master fraction x y with group_with hold_with
+        set gain [expr {$with - $without}]
+        set ok [expr {$hold_with >= min($hold_before, 0.0) - 0.1}]
+        foreach before_member $group_without after_member $group_with {
+          if {$after_member < min($before_member, $margin) - 0.1} {
+            set ok 0
+          }
+        }
+        utl::info FLW 1008 [format "%s: %s on %s at %.0f%% (%.1f, %.1f), %d pins: setup gain %+.1f ps (estimates %+.1f to %+.1f ps), hold %+.1f ps%s." \
+          $name $master [get_full_name [get_nets -of_objects $load]] [expr {100 * $fraction}] $x $y [llength $group] \
+          $gain $without $with $hold_with [expr {$ok ? "" : ", refused"}]]
+        if {!$ok || $gain < 1.0} continue
+        if {$best eq "" || $gain > [lindex $best end]} {
+          set best [list $master $group $x $y $fraction $wire $gain]
+        }
+      }
     }
+    if {$best eq ""} break
+    lassign $best master group x y fraction wire gain
+    set net_name [get_full_name [get_nets -of_objects [lindex $group 0]]]
+    set inst [route_eco_repeater $master $group $x $y wire_repeater_$repeaters]
+    lappend new_insts $inst
+    incr repeaters
+    set predicted [expr {[get_property $pin slack_max] + $calibration}]
+    utl::info FLW 1010 [format "%s: %d pins of %s (%.1f ps of wire) behind %s (%s) at %.0f%% (%.1f, %.1f), gain %+.1f ps; setup %+.1f ps before, %+.1f ps predicted." \
+      $name [llength $group] $net_name $wire [$inst getName] $master [expr {100 * $fraction}] $x $y $gain $start $predicted]
   }
-  if {$best eq ""} {
-    utl::info FLW 1009 [format "%s: setup %+.1f ps, edge %.1f ps, wire %.1f ps; no repeater kept." $name $before $edge $wire]
-    continue
+  if {$predicted == $start} {
+    utl::info FLW 1009 [format "%s: setup %+.1f ps, no repeater kept." $name $start]
   }
-  lassign $best fraction x y predicted
-  set inst [route_eco_repeater $master $group $x $y wire_repeater_$repeaters]
-  lappend new_insts $inst
-  incr repeaters
-  utl::info FLW 1010 [format "%s: %d pins of %s behind %s (%s) at %.0f%% (%.1f, %.1f); setup %+.1f ps predicted %+.1f ps, edge %.1f ps, wire %.1f ps." \
-    $name [llength $group] [get_full_name [get_nets -of_objects $driver_pin]] [$inst getName] $master \
-    [expr {100 * $fraction}] $x $y $before $predicted $edge $wire]
 }
 unset_path_exceptions -setup -from $scan_inputs
-utl::info FLW 1013 "$repeaters repeaters on slow wires into tile pins."
+utl::info FLW 1013 "$repeaters repeaters on slow wires to tile pins."
 
 # ----------------------------------------------------------------------------
 # Placement and routes of the new cells
