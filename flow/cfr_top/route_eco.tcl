@@ -167,6 +167,88 @@ set_case_analysis 0 [get_ports scan_mode]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # ----------------------------------------------------------------------------
+# Tile clock leaves
+# ----------------------------------------------------------------------------
+
+# The trim stage aims every tile clock pin at 8 ps late. A tile whose inputs
+# still miss setup can take a later clock where its own outputs and its
+# inputs' hold have room: on the database of run top-f22 after the flavour
+# ECO, tile 8's leaf tile_clock_leaf_8 (a BUFx12f of the low flavour that
+# drives only that tile's clk) set to the regular flavour took link_in[40]
+# from -0.1 to +6.9 ps and the tile's worst input from -8.5 to -1.6 ps,
+# while the tile's worst output path went from +21.4 to +8.6 ps. A flavour
+# keeps the cell's footprint and pins, so the extracted parasitics still
+# hold. For each tile with an input below the margin, its leaf goes one
+# flavour slower at a time, at most to the regular one, while the tile's
+# worst input gains 0.5 ps at least, the design's worst setup, the tile's
+# worst output and the worst hold at the tile's inputs stay above the
+# margin or no worse. The scan inputs are left out, as in the steps below.
+# The cell that drives a net
+proc route_eco_driver {net} {
+  return [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+}
+proc route_eco_tile_inputs_slack {tile delay} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $tile -filter "direction==input"] {
+    if {[string match */clk [get_full_name $pin]]} continue
+    set slack [get_property $pin slack_$delay]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set scan_inputs [get_ports scan_in*]
+set_false_path -setup -from $scan_inputs
+set slow_tiles {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+  set pin [[$path_end vertex] pin]
+  if {[$pin is_top_level_port]} continue
+  set capture [[sta::sta_to_db_pin $pin] getInst]
+  if {![[$capture getMaster] isBlock] || [[$capture getMaster] getName] ne "cfr_tile"} continue
+  dict set slow_tiles [$capture getName] [get_cells -of_objects $pin]
+}
+set slower {SL L L R R R}
+set leaf_swaps 0
+dict for {tile_name tile} $slow_tiles {
+  set clock_pin [get_pins -of_objects $tile -filter "name==clk"]
+  set leaf [route_eco_driver [get_nets -of_objects $clock_pin]]
+  if {[llength $leaf] != 1 || ![string match tile_clock_leaf_* [get_full_name $leaf]]} continue
+  set inst [sta::sta_to_db_inst $leaf]
+  while {1} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_([A-Z]+)$} $master match base flavour]} break
+    set next [dict get $slower $flavour]
+    if {$next eq $flavour} break
+    set other [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
+    if {$other eq "NULL"} break
+    set inputs_before [route_eco_tile_inputs_slack $tile max]
+    set hold_before [route_eco_tile_inputs_slack $tile min]
+    set outputs_before [get_property $clock_pin slack_max]
+    set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
+    $inst swapMaster $other
+    set inputs_after [route_eco_tile_inputs_slack $tile max]
+    set hold_after [route_eco_tile_inputs_slack $tile min]
+    set outputs_after [get_property $clock_pin slack_max]
+    set setup_after [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set report [format "inputs %+.1f to %+.1f ps, outputs %+.1f to %+.1f ps, input hold %+.1f to %+.1f ps, design setup %+.1f to %+.1f ps" \
+      $inputs_before $inputs_after $outputs_before $outputs_after $hold_before $hold_after $setup_before $setup_after]
+    if {$inputs_after < $inputs_before + 0.5 || $setup_after < min($setup_before, $margin) - 0.1
+        || $outputs_after < min($outputs_before, $margin) || $hold_after < min($hold_before, $margin)} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      utl::info FLW 1020 "[$inst getName] of $tile_name: $master to ${base}_ASAP7_75t_$next not kept ($report)."
+      break
+    }
+    incr leaf_swaps
+    utl::info FLW 1021 "[$inst getName] of $tile_name: $master set to ${base}_ASAP7_75t_$next ($report)."
+    if {$inputs_after >= $margin} break
+  }
+}
+unset_path_exceptions -setup -from $scan_inputs
+utl::info FLW 1022 "$leaf_swaps tile clock leaves set one flavour slower."
+
+# ----------------------------------------------------------------------------
 # Launch clock of the broadcast clones
 # ----------------------------------------------------------------------------
 
@@ -180,9 +262,6 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # are routed again below. The new input's wire is not in the parasitics
 # until then, so a move is kept only with 10 ps of setup to spare at the
 # leaf's D pins beyond the stage it takes out.
-proc route_eco_driver {net} {
-  return [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
-}
 
 # The scan inputs are left out here, as in the trim stage: the flow gives
 # them the shift budget at the clk period, which sign-off does not.
@@ -264,7 +343,9 @@ foreach name [dict keys $launch_leaves] {
 # leaf above: 10 ps to spare at its D pin beyond the stage, since the new
 # wire is not in the parasitics until the route; at least 1 ps of setup
 # gained at the path's end; and the worst hold of the paths that the
-# register launches no worse than before or above the margin.
+# register launches above 6 ps, twice the margin, or no worse than before,
+# since the new wire is missing here too and a clock moved on purpose
+# should leave the hold step below no pin to mend.
 proc route_eco_hold_from {register} {
   set ends [find_timing_paths -path_delay min -from $register -group_path_count 1 -endpoint_path_count 1]
   if {[llength $ends] == 0} {
@@ -312,7 +393,7 @@ dict for {register end_pin} $launch_registers {
   set end_after [get_property $end_pin slack_max]
   set spare_after [get_property $data_pin slack_max]
   set hold_after [expr {[route_eco_hold_from $register] * 1e12}]
-  if {$end_after < $end_before + 1.0 || $spare_after < $margin || $hold_after < min($hold_before, $margin)} {
+  if {$end_after < $end_before + 1.0 || $spare_after < $margin || $hold_after < min($hold_before, 2.0 * $margin)} {
     $db_clock disconnect
     $db_clock connect $db_old
     utl::info FLW 1015 [format "%s: clock above %s not kept (setup at %s %+.1f to %+.1f ps, D setup %+.1f ps, hold %+.1f to %+.1f ps)." \
@@ -817,11 +898,18 @@ utl::info FLW 995 "[dict size $touched] nets routed again."
 # The router can stop on DRT-1231, a pin without an access point, at a net
 # that this stage did not touch: u_burst_ctx.entry_valid[207]/SI in run
 # top-f11, 130 um from the nearest new cell, in the second pass of repair.
-# The wires of every signal net on that pin's cell are then taken out too,
-# and the route runs again, up to three times. A route that still stops
+# The wires of every signal net on that pin's cell and on the cells within
+# 1.5 um of it are then taken out too, and the route runs again, up to
+# three times. A route that still stops
 # leaves the database of the flavour ECO in place, and sign-off then shows
 # the misses that this stage was to mend.
 global_route -end_incremental
+# The router works out access points for the cells of the nets that it
+# routes, and later iterations can reach a pin of another cell: the ECO
+# routes of runs top-v19 and top-f22 stopped on DRT-1231 at the start of
+# their third iteration, at a scan input that no new cell stood near,
+# after 35 minutes. Access points for every cell are worked out first.
+pin_access
 set attempt 0
 while {1} {
   incr attempt
@@ -852,13 +940,25 @@ while {1} {
       utl::warn FLW 986 "ECO route stopped ($message) at $pin, whose cell is not in the database; routed database kept as it was before this stage."
       exit
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
+    # The cell's own nets and those of the cells within 1.5 um of it, whose
+    # wires can stand in the pin's way
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - 1500}]
+    set y0 [expr {[$box yMin] - 1500}]
+    set x1 [expr {[$box xMax] + 1500}]
+    set y1 [expr {[$box yMax] + 1500}]
+    foreach other [$block getInsts] {
+      if {[[$other getMaster] isBlock]} continue
+      set near [$other getBBox]
+      if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr cleared
+        }
       }
     }
   }
