@@ -210,7 +210,15 @@ also feeds a leaf of the register tree from the node above it when its
 registers launch setup misses into tile pins and have the setup to spare
 at their D pins. In run top-f19 that moved the eight ``u_nco.freq``
 ``_rep3`` clones' leaf 37.3 ps earlier, for the broadcast paths into
-tiles 8 and 9.
+tiles 8 and 9. Since commit ``9ed1812`` the routed ECO first sets the
+clock leaf of a tile whose inputs miss setup one flavour slower, while the
+tile's outputs and its inputs' hold keep their margin; where a whole leaf
+cannot move, it clocks a single launch register from its leaf's input when
+that register's D pin has the stage to spare; and it puts repeaters on the
+slow wires to tile pins that are still short, judged on the placement
+estimate of the nets that they change. On run top-f22's database this
+took tile 8's clock pin one flavour later and ``u_nco.freq[7]_rep3``'s
+clock 39.3 ps earlier, before routing (``runs/top-f22.rst``).
 
 The pins were read by the flow on extracted parasitics at SS and FF, on the
 routed database before the trim stage and on the final one after it, in
@@ -455,8 +463,8 @@ gives each link net from tile 7 to tile 8 a feed beside tile 7's pin and a
 repeater halfway. A chip team that times the top with the tile views of
 this flow reads its paths into the tiles as the flat netlists do, within a
 few ps (2.4 ps pessimistic on the path into tile 8's ``bc_freq[18]`` of
-top-f19). The layouts of that flow were built to the routed ECO in run
-top-f21 and not further (``runs/top-f21.rst``).
+top-f19). The layouts of that flow were built to the routed ECO in runs
+top-f21 and top-f22 and not further (``runs/top-f22.rst``).
 
 The items open are given in the following table.
 
@@ -467,9 +475,11 @@ flat setup, T9 and T4        -5.4 ps on T9 (``u_nco.freq[18]_rep3`` to  the scal
                              tile 8's ``phase_high[9]``) and -5.3 ps    output arcs of the tile views, mended in
                              on T4 (tile 7 to tile 8's                  the flow since; not yet run on a layout of
                              ``forward_t4[0][45]``) at SS               that flow
-broadcast pins of tile 8     -8.5 ps at ``bc_freq[7]`` and -8.4 ps at   edges of 168 and 184 ps at the far ends of  top-f21
-                             ``bc_freq[15]`` at SS after the flavour    broadcast nets, which the views' tables
-                             ECO, read through the views                now count; no step of the flow mends them
+broadcast pins of tile 8     -8.5 ps at ``bc_freq[7]`` and -8.4 ps at   edges of 168 and 184 ps at the far ends of  top-f21,
+                             ``bc_freq[15]`` at SS after the flavour    broadcast nets, which the views' tables     top-f22
+                             ECO, read through the views                now count; the routed ECO's clock leaf,
+                                                                        launch clock and repeater steps read them
+                                                                        above zero before routing; not yet routed
 router violations after the  362, nearly all metal spacing on nets      the ECO route's first attempt stops on      top-f16 to
 routed ECO                   with the spaced rule, on M1 and M2.        DRT-1231, and the second ends at the same   top-f19
                              Sign-off holds those nets to the LEF's     count from its fifth iteration on. The

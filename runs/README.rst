@@ -100,6 +100,9 @@ top-f20    top        routed      -13.7     n/a        n/a        0         n/a 
 tile-f21   tile       sign-off    +0.4      0          +9.7       0         0      20,039     2,432.1
 top-f21    top        routed      -8.5      n/a        n/a        0         n/a    n/a        n/a
 top-v19    top        routed ECO  n/a       n/a        n/a        n/a       n/a    n/a        n/a
+tile-f22   tile       sign-off    +0.4      0          +9.7       0         0      20,039     2,432.1
+top-f22    top        routed      -8.5      n/a        n/a        0         n/a    n/a        n/a
+top-v20    top        routed ECO  n/a       n/a        n/a        n/a       n/a    n/a        n/a
 =========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
 
 Records:
@@ -148,6 +151,7 @@ Records:
 * ``top-f19.rst``: runs tile-f19 and top-f19, the layout of the sliding DFT twiddle and register-port fixes from an empty build folder, with the top restarted at the clock tree (``79cfe5a``) and twice at the routed trim stage (``bfd1ec1``, ``010e0db``), and study top-v18 (sign-off timing of the database before the routed ECO, -25.1 ps on the broadcast paths into tiles 8 and 9).
 * ``top-f20.rst``: runs tile-f20 and top-f20, the ``make signoff`` of ``90c5ee4`` with the tile views' input tables and the link repeater beside tile 7, stopped after the trim stage and the flavour ECO with the link at -13.7 ps.
 * ``top-f21.rst``: runs tile-f21 and top-f21, the ``make signoff`` of ``32f98c2`` with link feeds and halfway repeaters, stopped by the out-of-memory killer in the routed ECO with two broadcast pins of tile 8 at -8.5 ps, and study top-v19 (a split buffer for tile pins that miss setup behind a slow edge, branch ``tile-pin-split``).
+* ``top-f22.rst``: runs tile-f22 and top-f22, the ``make signoff`` of ``3a60e92`` with repeaters on slow wires to tile pins, stopped by hand in its routed ECO after the route stopped on DRT-1231, readings on its database after the flavour ECO, and study top-v20 (the tile clock leaf flavour and the launch clock moves of ``9ed1812``, from the routed ECO on).
 * ``stage_slack.rst``: the loop stage slack of runs tile-f18 and top-f18 by mode.
 * ``release-1.0.rst``: the release note of 1.0.
 * ``latency.rst``: the loop latency of every lane from the bench's latency probes.

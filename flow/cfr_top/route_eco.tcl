@@ -897,19 +897,17 @@ utl::info FLW 995 "[dict size $touched] nets routed again."
 
 # The router can stop on DRT-1231, a pin without an access point, at a net
 # that this stage did not touch: u_burst_ctx.entry_valid[207]/SI in run
-# top-f11, 130 um from the nearest new cell, in the second pass of repair.
+# top-f11, 130 um from the nearest new cell, in the second pass of repair,
+# and u_burst_ctx.entry_valid[176]/SI in runs top-f22 and top-v20 at the
+# start of the third iteration, 35 minutes in, where no new cell stood
+# within 2 um. A pin_access run over every cell before the route did not
+# prevent it in top-v20.
 # The wires of every signal net on that pin's cell and on the cells within
 # 1.5 um of it are then taken out too, and the route runs again, up to
 # three times. A route that still stops
 # leaves the database of the flavour ECO in place, and sign-off then shows
 # the misses that this stage was to mend.
 global_route -end_incremental
-# The router works out access points for the cells of the nets that it
-# routes, and later iterations can reach a pin of another cell: the ECO
-# routes of runs top-v19 and top-f22 stopped on DRT-1231 at the start of
-# their third iteration, at a scan input that no new cell stood near,
-# after 35 minutes. Access points for every cell are worked out first.
-pin_access
 set attempt 0
 while {1} {
   incr attempt

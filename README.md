@@ -86,12 +86,25 @@ Open:
 - The setup misses into tile 8 at SS. On top-f19's layouts flat timing
   misses by 5.4 ps: T9 from `u_nco.freq[18]_rep3` to `phase_high[9]` and
   T4 from tile 7's `fourth_power[10]` to `forward_t4[0][45]`. On main's
-  flow (run top-f21, after the flavour ECO) the top reads tile 8's
-  broadcast pins `bc_freq[7]` at -8.5 ps behind a 168 ps edge and
-  `bc_freq[15]` at -8.4 ps behind a 184 ps edge, which no step of main's
-  flow mends, and the link pin `link_in[40]` at -0.1 ps. Each link net
-  from tile 7 to tile 8 has a feed beside tile 7's pin and a halfway
-  repeater (`32f98c2`).
+  flow before its routed ECO (run top-f22, the same figures as top-f21)
+  the top reads tile 8's broadcast pins `bc_freq[7]` at -8.5 ps and
+  `bc_freq[15]` at -8.4 ps, behind long wires with edges of 168 and
+  184 ps, and the link pin `link_in[40]` at -0.1 ps. Main's routed ECO
+  now sets a tile's clock leaf one flavour slower where the tile's inputs
+  miss setup and its outputs and input hold have room, clocks a launch
+  register from its leaf's input where its own D pin has the stage to
+  spare, and puts repeaters on the slow wires that are left
+  (`flow/cfr_top/route_eco.tcl`). On top-f22's database its session read
+  tile 8's inputs at -1.5 ps after the leaf, `bc_freq[7]` at +45.4 ps
+  after its launch clock moved, and predicted `bc_freq[15]` at +11.8 ps
+  with a repeater, before routing.
+  No layout of that flow has been routed yet (study top-v20,
+  `runs/top-f22.rst`).
+- The routed ECO's detailed route stops on DRT-1231 at a scan input that
+  no new cell stands near (`u_burst_ctx.entry_valid[176]/SI`), at the
+  start of its third iteration, 35 minutes in, in runs top-f22 and
+  top-v20 as in study top-v19. The stage then clears the nets around that
+  pin and routes again, up to three attempts. The cause is not traced.
 - Flat timing and the stage check have not been run on a layout of main's
   flow. On top-f19 the stage check fails for T4 and T9, while the spread
   over T1 to T10 is 72.3 ps, under the 200 ps of requirement 3.
