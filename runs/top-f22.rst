@@ -139,7 +139,14 @@ stamps written, so that it built nothing. From 12:13 UTC:
 
 The readings above are the session's, before the new nets were routed.
 ``pin_access`` did not prevent DRT-1231: the first attempt stopped at the
-same pin at the start of its iteration 2, at 12:55, and the second attempt
-cleared 163 nets around it. The
-second attempt was routing when this record was written, and the study
-has no timing after routing yet.
+same pin at the start of its iteration 2, at 12:55 (394 violations after
+iteration 1). The second attempt, with 163 nets cleared on the cells
+within 1.5 um of that flop, stopped at the start of its iteration 2 at
+13:36 on ``u_eq_bank.e1_data[8]/SI``, 4 um away, as study top-v19's second
+attempt had:
+
+    [INFO FLW-0985] ECO route attempt 2 stopped (DRT-1231) at u_eq_bank.e1_data\[8\]$_SDFF_PN0_/SI; 143 nets on those cells cleared, routing again.
+
+The third attempt was routing when this record was written, and the
+study has no timing after routing. Each attempt takes 35 minutes to reach
+the iteration where it stops.

@@ -103,8 +103,10 @@ Open:
 - The routed ECO's detailed route stops on DRT-1231 at a scan input that
   no new cell stands near (`u_burst_ctx.entry_valid[176]/SI`), at the
   start of its third iteration, 35 minutes in, in runs top-f22 and
-  top-v20 as in study top-v19. The stage then clears the nets around that
-  pin and routes again, up to three attempts. The cause is not traced.
+  top-v20 as in study top-v19, and the second attempt stops the same way
+  at `u_eq_bank.e1_data[8]/SI`, 4 um away. The stage clears the nets
+  around the pin before each of its three attempts, about 35 minutes
+  each. The cause is not traced.
 - Flat timing and the stage check have not been run on a layout of main's
   flow. On top-f19 the stage check fails for T4 and T9, while the spread
   over T1 to T10 is 72.3 ps, under the 200 ps of requirement 3.
