@@ -75,11 +75,11 @@ Closed:
   behind a slow edge as flat timing does. On top-f19's layouts the top
   reads tile 8's `bc_freq[18]` at -7.8 ps through the tables, against
   -5.4 ps flat and +10.8 ps through the scalar checks before them.
-- The tile of main's flow (runs tile-f20 and tile-f21, the layout of
+- The tile of main's flow (runs tile-f20 to tile-f22, the layout of
   tile-f19) is SIGNOFF PASS, 27 checks.
-- CI (`.ci/run` with an empty HOME) passed on `90c5ee4`, whose tests and
-  code main still has but for the link repeaters and records: 11 passed,
-  0 failed, in 13 min 9 s.
+- CI (`.ci/run` with an empty HOME) passed on `3a60e92`, whose tests main
+  still has (the commits after it change the top's routed ECO, which CI
+  does not run, and documents): 11 passed, 0 failed, in 13 min 58 s.
 
 Open:
 
