@@ -7,10 +7,10 @@
 # top-f7) or a long net's slew (output4340/A, 332.5 ps at SS against 320).
 # This stage adds cells on the routed database: a buffer in front of each
 # capture pin that misses hold, repair_design's buffers on nets over the
-# slew limit, and repeaters on long wires to tile pins that miss setup. It
-# also moves launch clocks one stage up the register tree for setup misses
-# into tile pins. Only the new cells are placed, and only the nets that
-# they touch are routed again.
+# slew limit. For setup misses into tile pins it also sets a tile's clock
+# leaf one flavour slower and moves launch clocks one stage up the register
+# tree. Only the new cells are placed, and only the nets that they touch
+# are routed again.
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -343,9 +343,10 @@ foreach name [dict keys $launch_leaves] {
 # leaf above: 10 ps to spare at its D pin beyond the stage, since the new
 # wire is not in the parasitics until the route; at least 1 ps of setup
 # gained at the path's end; and the worst hold of the paths that the
-# register launches above 6 ps, twice the margin, or no worse than before,
-# since the new wire is missing here too and a clock moved on purpose
-# should leave the hold step below no pin to mend.
+# register launches above the margin or no worse than before. (A floor of
+# 6 ps in study top-v20 refused u_nco.freq[15]_rep3 at +3.3 ps, and the
+# repeater that took its place left tile 8's bc_freq[15] at -8.7 ps once
+# routed.)
 proc route_eco_hold_from {register} {
   set ends [find_timing_paths -path_delay min -from $register -group_path_count 1 -endpoint_path_count 1]
   if {[llength $ends] == 0} {
@@ -393,7 +394,7 @@ dict for {register end_pin} $launch_registers {
   set end_after [get_property $end_pin slack_max]
   set spare_after [get_property $data_pin slack_max]
   set hold_after [expr {[route_eco_hold_from $register] * 1e12}]
-  if {$end_after < $end_before + 1.0 || $spare_after < $margin || $hold_after < min($hold_before, 2.0 * $margin)} {
+  if {$end_after < $end_before + 1.0 || $spare_after < $margin || $hold_after < min($hold_before, $margin)} {
     $db_clock disconnect
     $db_clock connect $db_old
     utl::info FLW 1015 [format "%s: clock above %s not kept (setup at %s %+.1f to %+.1f ps, D setup %+.1f ps, hold %+.1f to %+.1f ps)." \
@@ -613,225 +614,6 @@ foreach line [split $slew_report "\n"] {
 }
 utl::info FLW 958 "$driver_fixes slew misses mended by a BUFx12f driver or a split buffer."
 utl::info FLW 993 "[llength $new_insts] cells added, $shift_buffers of them shift-mode reset hold buffers, $hold_buffers hold buffers, $slew_buffers slew buffers."
-
-# ----------------------------------------------------------------------------
-# Repeaters on slow wires to tile pins
-# ----------------------------------------------------------------------------
-
-# A tile input can miss setup behind long wires, whose own resistance and
-# capacitance give both a wire delay and a slow edge, and the tile views
-# time each input at its own edge. After the flavour ECO of run top-f21,
-# tile 8's bc_freq[7] read -8.5 ps at the end of three nets with 25.4,
-# 41.9 and 55.3 ps of wire and a 167.6 ps edge at the pin, and bc_freq[15]
-# -8.4 ps behind 59.9 ps of wire and a 183.7 ps edge, and no step before
-# this one mends such a pin. A wire's own delay grows with the square of its
-# length, so a repeater part way along it shortens both the delay and the
-# edge at its far end. For each tile pin below the margin, each net of its
-# worst path with 10 ps of wire or more is tried: the net's loads within
-# 60 um of the path's load get a BUFx12f or BUFx16f, of the net driver's
-# flavour, at 35, 50 or 65% of the way from the driver to their centre,
-# moved out of any macro. The trial that gives the pin the most setup is
-# kept if it gains 1 ps at least, the net's other pins in the group lose
-# nothing below the margin and the design's worst hold is no worse than
-# before or above zero; then the pin's worst path is read again, up to
-# three repeaters a pin.
-#
-# The new nets have no extracted parasitics until the route below, and read
-# on the extracted ones a repeater would see no wire before it or after it:
-# study top-v19 read a split buffer at the far end as +59.5 and +63.2 ps
-# on those pins, where the wire up to the buffer and its own delay behind
-# the slow edge take most of that back. So the nets that the step changes
-# are estimated from their placement: once the session's parasitics come
-# from placement, with the extracted ones read again on top for every other
-# net, insert_buffer and remove_buffers estimate the nets that they touch.
-# Each trial is read with the repeater in and once more with it taken out
-# (the old net then estimated too), and the pin's routed slack is
-# predicted as its extracted slack plus the difference of the two
-# estimates. The scan inputs are left out, as in the launch clock step
-# above.
-set repeater_fractions {0.35 0.5 0.65}
-set repeater_masters   {BUFx12f BUFx16f}
-set repeater_min_wire  10.0
-set repeater_reach     60000
-set repeater_rounds    3
-set repeaters 0
-
-# A point 1 um outside the macro or tile that it lies in, across the
-# nearest edge
-proc route_eco_free_point {x y} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] / 1000.0 - 1.0}]
-    set y0 [expr {[$box yMin] / 1000.0 - 1.0}]
-    set x1 [expr {[$box xMax] / 1000.0 + 1.0}]
-    set y1 [expr {[$box yMax] / 1000.0 + 1.0}]
-    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
-    set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-                    [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
-    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
-  }
-  return [list $x $y]
-}
-proc route_eco_max {pin property} {
-  return [expr {max([get_property $pin ${property}_rise], [get_property $pin ${property}_fall])}]
-}
-proc route_eco_hold {} {
-  return [expr {[sta::worst_slack_cmd min] * 1e12}]
-}
-# remove_buffers given no match takes out every buffer, so the name is
-# checked first, and after it that cell alone must be gone
-proc route_eco_take_out {name} {
-  set block [ord::get_db_block]
-  if {[llength [get_cells -quiet $name]] != 1} {
-    utl::error FLW 1011 "No single cell $name to take out."
-  }
-  set count [llength [$block getInsts]]
-  remove_buffers $name
-  if {[$block findInst $name] ne "NULL" || [llength [$block getInsts]] != $count - 1} {
-    utl::error FLW 1012 "remove_buffers of $name: [expr {$count - [llength [$block getInsts]]}] cells taken out."
-  }
-}
-proc route_eco_repeater {master group x y name} {
-  insert_buffer -buffer_cell $master -load_pins $group -buffer_name $name \
-    -net_name ${name}_net -location [list $x $y]
-  return [[[[sta::sta_to_db_pin [lindex $group 0]] getNet] getFirstOutput] getInst]
-}
-# The nets of the pin's worst setup path, from the pin back to its
-# startpoint, as {driver load wire} with the wire delay in ps. The path's
-# pins go on into the launch clock's network, whose nets are left alone.
-proc route_eco_segments {pin} {
-  set ends [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
-  if {[llength $ends] == 0} {
-    return {}
-  }
-  set path_end [lindex $ends 0]
-  set start [get_property $path_end startpoint]
-  set pins [[$path_end path] pins]
-  set segments {}
-  for {set i 0} {$i + 1 < [llength $pins]} {incr i} {
-    set load [lindex $pins $i]
-    set driver [lindex $pins [expr {$i + 1}]]
-    if {$load eq $start || $driver eq $start} break
-    set db_load [sta::sta_to_db_pin $load]
-    set db_driver [sta::sta_to_db_pin $driver]
-    if {$db_load eq "NULL" || $db_driver eq "NULL"} continue
-    if {[$db_load getNet] eq "NULL" || [$db_load getNet] ne [$db_driver getNet]} continue
-    if {[$db_load getInst] eq [$db_driver getInst]} continue
-    set wire [expr {[route_eco_max $load arrival_max] - [route_eco_max $driver arrival_max]}]
-    lappend segments [list $driver $load $wire]
-  }
-  return $segments
-}
-# The loads of the net within reach of one of them
-proc route_eco_group {load reach} {
-  lassign [[sta::sta_to_db_pin $load] getAvgXY] found load_x load_y
-  set group {}
-  foreach pin [get_pins -of_objects [get_nets -of_objects $load] -filter "direction==input"] {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    if {abs($x - $load_x) + abs($y - $load_y) <= $reach} {
-      lappend group $pin
-    }
-  }
-  return $group
-}
-
-estimate_parasitics -placement
-read_parasitics $spef
-set_false_path -setup -from $scan_inputs
-set repeater_pins {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 100 \
-                    -endpoint_path_count 1 -slack_max $margin] {
-  set pin [[$path_end vertex] pin]
-  if {[$pin is_top_level_port]} continue
-  set capture [[sta::sta_to_db_pin $pin] getInst]
-  if {![[$capture getMaster] isBlock] || [[$capture getMaster] getName] ne "cfr_tile"} continue
-  lappend repeater_pins $pin
-}
-foreach pin $repeater_pins {
-  set name [get_full_name $pin]
-  # Extracted slack less the estimated one of each net that a trial made
-  # estimated
-  set calibration 0.0
-  set start [get_property $pin slack_max]
-  set predicted $start
-  for {set round 0} {$round < $repeater_rounds && $predicted < $margin} {incr round} {
-    set best ""
-    foreach segment [route_eco_segments $pin] {
-      lassign $segment driver load wire
-      if {$wire < $repeater_min_wire} continue
-      set group [route_eco_group $load $repeater_reach]
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach member $group {
-        lassign [[sta::sta_to_db_pin $member] getAvgXY] found x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      set centre_x [expr {$sum_x / [llength $group]}]
-      set centre_y [expr {$sum_y / [llength $group]}]
-      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
-      set flavour L
-      regexp {_ASAP7_75t_([A-Z]+)$} [get_property [get_cells -of_objects $driver] ref_name] match flavour
-      set hold_before [route_eco_hold]
-      set reading [get_property $pin slack_max]
-      set trials {}
-      foreach master $repeater_masters {
-        foreach fraction $repeater_fractions {
-          lassign [route_eco_free_point [expr {($driver_x + $fraction * ($centre_x - $driver_x)) / 1000.0}] \
-                                        [expr {($driver_y + $fraction * ($centre_y - $driver_y)) / 1000.0}]] x y
-          set inst [route_eco_repeater ${master}_ASAP7_75t_$flavour $group $x $y wire_repeater_$repeaters]
-          set with [get_property $pin slack_max]
-          set group_with {}
-          foreach member $group {
-            lappend group_with [get_property $member slack_max]
-          }
-          set hold_with [route_eco_hold]
-          route_eco_take_out [$inst getName]
-          lappend trials [list ${master}_ASAP7_75t_$flavour $fraction $x $y $with $group_with $hold_with]
-        }
-      }
-      # The net is now estimated without a repeater
-      set without [get_property $pin slack_max]
-      set group_without {}
-      foreach member $group {
-        lappend group_without [get_property $member slack_max]
-      }
-      set calibration [expr {$calibration + $reading - $without}]
-      foreach trial $trials {
-        lassign $trial master fraction x y with group_with hold_with
-        set gain [expr {$with - $without}]
-        set ok [expr {$hold_with >= min($hold_before, 0.0) - 0.1}]
-        foreach before_member $group_without after_member $group_with {
-          if {$after_member < min($before_member, $margin) - 0.1} {
-            set ok 0
-          }
-        }
-        utl::info FLW 1008 [format "%s: %s on %s at %.0f%% (%.1f, %.1f), %d pins: setup gain %+.1f ps (estimates %+.1f to %+.1f ps), hold %+.1f ps%s." \
-          $name $master [get_full_name [get_nets -of_objects $load]] [expr {100 * $fraction}] $x $y [llength $group] \
-          $gain $without $with $hold_with [expr {$ok ? "" : ", refused"}]]
-        if {!$ok || $gain < 1.0} continue
-        if {$best eq "" || $gain > [lindex $best end]} {
-          set best [list $master $group $x $y $fraction $wire $gain]
-        }
-      }
-    }
-    if {$best eq ""} break
-    lassign $best master group x y fraction wire gain
-    set net_name [get_full_name [get_nets -of_objects [lindex $group 0]]]
-    set inst [route_eco_repeater $master $group $x $y wire_repeater_$repeaters]
-    lappend new_insts $inst
-    incr repeaters
-    set predicted [expr {[get_property $pin slack_max] + $calibration}]
-    utl::info FLW 1010 [format "%s: %d pins of %s (%.1f ps of wire) behind %s (%s) at %.0f%% (%.1f, %.1f), gain %+.1f ps; setup %+.1f ps before, %+.1f ps predicted." \
-      $name [llength $group] $net_name $wire [$inst getName] $master [expr {100 * $fraction}] $x $y $gain $start $predicted]
-  }
-  if {$predicted == $start} {
-    utl::info FLW 1009 [format "%s: setup %+.1f ps, no repeater kept." $name $start]
-  }
-}
-unset_path_exceptions -setup -from $scan_inputs
-utl::info FLW 1013 "$repeaters repeaters on slow wires to tile pins."
 
 # ----------------------------------------------------------------------------
 # Placement and routes of the new cells
