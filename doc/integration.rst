@@ -214,11 +214,9 @@ tiles 8 and 9. Since commit ``9ed1812`` the routed ECO first sets the
 clock leaf of a tile whose inputs miss setup one flavour slower, while the
 tile's outputs and its inputs' hold keep their margin; where a whole leaf
 cannot move, it clocks a single launch register from its leaf's input when
-that register's D pin has the stage to spare; and it puts repeaters on the
-slow wires to tile pins that are still short, judged on the placement
-estimate of the nets that they change. On run top-f22's database this
-took tile 8's clock pin one flavour later and ``u_nco.freq[7]_rep3``'s
-clock 39.3 ps earlier, before routing (``runs/top-f22.rst``).
+that register's D pin has the stage to spare. In study top-v20 on run
+top-f22's database, routed, this took tile 8's ``link_in[40]`` to
++6.94 ps and its ``bc_freq[7]`` above +21 ps at SS (``runs/top-f22.rst``).
 
 The pins were read by the flow on extracted parasitics at SS and FF, on the
 routed database before the trim stage and on the final one after it, in
@@ -475,11 +473,11 @@ flat setup, T9 and T4        -5.4 ps on T9 (``u_nco.freq[18]_rep3`` to  the scal
                              tile 8's ``phase_high[9]``) and -5.3 ps    output arcs of the tile views, mended in
                              on T4 (tile 7 to tile 8's                  the flow since; not yet run on a layout of
                              ``forward_t4[0][45]``) at SS               that flow
-broadcast pins of tile 8     -8.5 ps at ``bc_freq[7]`` and -8.4 ps at   edges of 168 and 184 ps at the far ends of  top-f21,
-                             ``bc_freq[15]`` at SS after the flavour    broadcast nets, which the views' tables     top-f22
-                             ECO, read through the views                now count; the routed ECO's clock leaf,
-                                                                        launch clock and repeater steps read them
-                                                                        above zero before routing; not yet routed
+broadcast pins of tile 8     -8.5 ps at ``bc_freq[7]`` and -8.4 ps at   edges of 168 and 184 ps at the far ends of  top-f22,
+                             ``bc_freq[15]`` at SS after the flavour    broadcast nets, which the views' tables     top-v20
+                             ECO, read through the views; -8.69 ps at   now count; the routed ECO's clock leaf and
+                             ``bc_freq[15]`` in study top-v20, routed   launch clock steps mend two of them; the
+                                                                        third's clock move is not yet routed
 router violations after the  362, nearly all metal spacing on nets      the ECO route's first attempt stops on      top-f16 to
 routed ECO                   with the spaced rule, on M1 and M2.        DRT-1231, and the second ends at the same   top-f19
                              Sign-off holds those nets to the LEF's     count from its fifth iteration on. The

@@ -147,6 +147,44 @@ attempt had:
 
     [INFO FLW-0985] ECO route attempt 2 stopped (DRT-1231) at u_eq_bank.e1_data\[8\]$_SDFF_PN0_/SI; 143 nets on those cells cleared, routing again.
 
-The third attempt was routing when this record was written, and the
-study has no timing after routing. Each attempt takes 35 minutes to reach
-the iteration where it stops.
+The third attempt, with 143 more nets cleared, passed its iteration 2 and
+ended at 14:04 with 788 violations (745 of metal spacing on M1 and M2, 10
+shorts on M2 and M3, 9 end-of-line keep-outs on M3, 3 cut spacings). Each
+attempt took 35 minutes to reach the iteration where the first two
+stopped. The extraction after the ECO and the last flavour pass then read,
+in the flow's merged mode with the scan inputs at the ``clk`` period:
+
+    [INFO FLW-0972] Before: setup -35.7 ps, hold 2.0 ps.
+    [INFO FLW-0975] g_tile[9].u_tile/scan_in[1]: -35.7 to -29.1 ps, faster: wire21362
+    [INFO FLW-0978] After hold: 3 cells one flavour slower; setup -29.1 ps, hold 3.0 ps.
+
+OpenSTA on the study's final database with its own SPEF, the tile's slow
+view and the flow's constraints, the scan inputs left out, at SS:
+
+============================  ==========  ==========================================
+pin                           setup ps    path
+============================  ==========  ==========================================
+tile 8 ``bc_freq[15]``        -8.69       the repeater: 30.4 ps of wire to it and a
+                                          96.6 ps edge at its input, 32.9 ps in it,
+                                          20.5 ps of wire and a 65.6 ps edge at the
+                                          pin
+tile 9 ``bc_freq[15]``        +2.62       behind the same repeater
+tile 8 ``link_in[40]``        +6.94       tile 8's clock leaf one flavour slower
+tile 8 ``bc_freq[7]``         above 21.4  launch clock one stage higher; not among
+                                          the 60 worst endpoints
+============================  ==========  ==========================================
+
+The repeater, predicted at +11.8 ps from its placement estimate, lost
+7.3 ps once routed: the wires on both sides of it took 50.9 ps where the
+net alone had 59.9 ps, and the repeater itself 32.9 ps. The placement
+estimate is therefore no basis for a repeater on these nets, and commit
+``f227a4e`` takes the repeater step out of the routed ECO again (it
+runs at ``9ed1812``) and sets the moved launch clocks' hold floor back to
+the margin, which ``u_nco.freq[15]_rep3`` (+3.3 ps) meets. That commit was
+read only in a session up to the ECO's placement on top-f22's database;
+no layout of it has been routed.
+
+The study's ``make signoff`` (``make signoff NUM_CORES=8`` with both input
+stamps written, so that it built nothing) started at 14:12. The tile's
+sign-off passed again; the top's sign-off, the scan shifts and the project
+checks were running when this record was written and have no result here.

@@ -91,15 +91,17 @@ Open:
   `bc_freq[15]` at -8.4 ps, behind long wires with edges of 168 and
   184 ps, and the link pin `link_in[40]` at -0.1 ps. Main's routed ECO
   now sets a tile's clock leaf one flavour slower where the tile's inputs
-  miss setup and its outputs and input hold have room, clocks a launch
-  register from its leaf's input where its own D pin has the stage to
-  spare, and puts repeaters on the slow wires that are left
-  (`flow/cfr_top/route_eco.tcl`). On top-f22's database its session read
-  tile 8's inputs at -1.5 ps after the leaf, `bc_freq[7]` at +45.4 ps
-  after its launch clock moved, and predicted `bc_freq[15]` at +11.8 ps
-  with a repeater, before routing.
-  No layout of that flow has been routed yet (study top-v20,
-  `runs/top-f22.rst`).
+  miss setup and its outputs and input hold have room, and clocks a
+  launch register from its leaf's input where its own D pin has the stage
+  to spare (`flow/cfr_top/route_eco.tcl`). Study top-v20 ran the routed
+  ECO of `9ed1812` on top-f22's database and routed it: OpenSTA on its
+  final database read `link_in[40]` at +6.94 ps and tile 8's `bc_freq[7]`
+  above +21 ps, and `bc_freq[15]` at -8.69 ps behind a repeater that the
+  placement estimate had predicted at +11.8 ps. The repeater step, which
+  runs at `9ed1812`, is taken out of main, and the launch clock of
+  `bc_freq[15]`, refused there on a 6 ps hold floor, now meets the
+  stage's 3 ps margin; that is read only in a session before placement
+  and not routed (`runs/top-f22.rst`).
 - The routed ECO's detailed route stops on DRT-1231 at a scan input that
   no new cell stands near (`u_burst_ctx.entry_valid[176]/SI`), at the
   start of its third iteration, 35 minutes in, in runs top-f22 and
