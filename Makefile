@@ -156,9 +156,9 @@ top-tile-clocks: $(call results,cfr_top)/4_1_cts.odb
 # and hold misses mended by cell flavour on the same parasitics at both
 # corners, in the flow's merged mode, then for the reset ports in shift,
 # then in the merged mode again. None of them moves a cell or a wire. Last,
-# route_eco.tcl adds hold buffers, slew repair and repeaters on slow wires
-# into tile pins where flavours could not mend them, and routes the nets
-# that they touch. The nets that it routes
+# route_eco.tcl sets tile clock leaves later and moves launch clocks for
+# setup misses into tile pins, adds hold buffers and slew repair where
+# flavours could not mend them, and routes the nets that they touch. The nets that it routes
 # again are then extracted once more and the flavour pass runs a last time
 # in the merged mode: in run top-f14 the top passed setup at SS by 0.03 ps
 # before an ECO route that now touches more nets, and no stage after it
