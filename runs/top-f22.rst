@@ -186,5 +186,17 @@ no layout of it has been routed.
 
 The study's ``make signoff`` (``make signoff NUM_CORES=8`` with both input
 stamps written, so that it built nothing) started at 14:12. The tile's
-sign-off passed again; the top's sign-off, the scan shifts and the project
-checks were running when this record was written and have no result here.
+sign-off passed again. By 14:30 the top's sign-off had given:
+
+    FAIL  electrical   12 of 13 items passed, 79 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[43]
+    OPEN  slack        35 of 36 items passed, 80 s
+            fail setup/func/SS: -0.008689 ns (at least 0), u_nco.freq[15]_rep3$_SDFF_PN0_/QN to g_tile[8].u_tile/bc_freq[15]; 1 of 9037 endpoints miss
+
+with every other item so far passing, hold at FF in both modes among
+them. ``scan_in[43]`` drives ``u_reg_if.reg_rdata[29]``'s SI pin with no
+buffer between, in top-f22's database after the flavour ECO as well, so
+the flow of ``3a60e92`` already left it so; its cause was not traced. The
+rest of the top's sign-off, the scan shifts and the project checks (flat
+timing among them) were running when this record was written, and their
+results are not here.

@@ -109,6 +109,10 @@ Open:
   at `u_eq_bank.e1_data[8]/SI`, 4 um away. The stage clears the nets
   around the pin before each of its three attempts, about 35 minutes
   each. The cause is not traced.
+- In study top-v20 the top's sign-off fails its electrical item:
+  `scan_in[43]` drives `u_reg_if.reg_rdata[29]`'s SI pin with no input
+  buffer, as top-f22's database after the flavour ECO already had it.
+  The cause is not traced.
 - Flat timing and the stage check have not been run on a layout of main's
   flow. On top-f19 the stage check fails for T4 and T9, while the spread
   over T1 to T10 is 72.3 ps, under the 200 ps of requirement 3.
