@@ -101,9 +101,10 @@ export GPL_TIMING_DRIVEN  = 1
 # timing, then every flop, clones included, is stitched by location. The
 # tiles' chains reach scan_out[31:0] in the RTL, so the top's own chains
 # take ports 32 to 43, with the reg_clk flops on a chain of their own.
+# Each of these scan_in ports then gets an input buffer by the port.
 export SCAN_CHAINS           = clk:11 reg_clk:1
 export SCAN_PORT_OFFSET      = 32
-export POST_GLOBAL_PLACE_TCL = $(REPO_ROOT)/flow/common/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export PLACE_REGISTERS_TCL   = $(TOP_FLOW_DIR)/place_registers.tcl
 # BUFx4f link repeaters left the tile 7 to tile 8 link at -5.1 ps in flat
 # timing (run top-f15), and BUFx12f read +3.2 ps on the same wires (study
