@@ -677,13 +677,75 @@ foreach net [dict values $touched] {
 }
 utl::info FLW 995 "[dict size $touched] nets routed again."
 
+# Pins at a worker boundary of the router's third iteration. The route of
+# runs top-f22 and top-v20 stopped on DRT-1231 ("does not have access
+# point") at the start of its third iteration, at
+# u_burst_ctx.entry_valid[176]/SI and then u_eq_bank.e1_data[8]/SI. The M2
+# shape of each of those pins crosses a gcell line, 79 and 86 of the 570 nm
+# grid, by 2 and 8 nm, with the pin's access point on the wider side. Both
+# lines are 7k+2, where workers seven gcells wide, set five gcells back,
+# have their edges; no track passes through such a sliver of pin. Study
+# top-v21 routed the nets of the 47 M2 pins that cross a line 7k+2 by at
+# most 10 nm again from the start, with the same ECO on top-f22's database,
+# and its route passed the third iteration and ended with no violation
+# after six iterations.
+set sliver_lines [[$block getGCellGrid] getGridX]
+if {[llength $sliver_lines] < 10} {
+  utl::error FLW 1032 "The routed database has no gcell grid to place the router's workers by."
+}
+set sliver_step   [expr {[lindex $sliver_lines 1] - [lindex $sliver_lines 0]}]
+set sliver_first  [lindex $sliver_lines 2]
+set sliver_period [expr {7 * $sliver_step}]
+set sliver_nets   [dict create]
+set sliver_pins   {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} continue
+  set lx     [[$inst getBBox] xMin]
+  set width  [$master getWidth]
+  set orient [$inst getOrient]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ne "M2"} continue
+        switch $orient {
+          R0 - MX   { set x0 [expr {$lx + [$shape xMin]}]; set x1 [expr {$lx + [$shape xMax]}] }
+          MY - R180 { set x0 [expr {$lx + $width - [$shape xMax]}]; set x1 [expr {$lx + $width - [$shape xMin]}] }
+          default   { utl::error FLW 1032 "Cell [$inst getName] has orientation $orient." }
+        }
+        # The first boundary line right of the shape's left edge
+        set k [expr {int(ceil(double($x0 + 1 - $sliver_first) / $sliver_period))}]
+        set line [expr {$sliver_first + $k * $sliver_period}]
+        if {$line >= $x1} continue
+        if {min($line - $x0, $x1 - $line) <= 10} {
+          dict set sliver_nets [$net getName] $net
+          lappend sliver_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+}
+set sliver_cleared 0
+foreach net [dict values $sliver_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr sliver_cleared
+  }
+}
+utl::info FLW 1033 "[llength [lsort -unique $sliver_pins]] pins within 10 nm across a worker boundary of the third iteration; $sliver_cleared of their nets routed again."
+
 # The router can stop on DRT-1231, a pin without an access point, at a net
 # that this stage did not touch: u_burst_ctx.entry_valid[207]/SI in run
 # top-f11, 130 um from the nearest new cell, in the second pass of repair,
 # and u_burst_ctx.entry_valid[176]/SI in runs top-f22 and top-v20 at the
 # start of the third iteration, 35 minutes in, where no new cell stood
 # within 2 um. A pin_access run over every cell before the route did not
-# prevent it in top-v20.
+# prevent it in top-v20. The step above routes the nets of such pins again
+# beforehand.
 # The wires of every signal net on that pin's cell and on the cells within
 # 1.5 um of it are then taken out too, and the route runs again, up to
 # three times. A route that still stops
