@@ -680,15 +680,17 @@ utl::info FLW 995 "[dict size $touched] nets routed again."
 # Pins at a worker boundary of the router's third iteration. The route of
 # runs top-f22 and top-v20 stopped on DRT-1231 ("does not have access
 # point") at the start of its third iteration, at
-# u_burst_ctx.entry_valid[176]/SI and then u_eq_bank.e1_data[8]/SI. The M2
-# shape of each of those pins crosses a gcell line, 79 and 86 of the 570 nm
-# grid, by 2 and 8 nm, with the pin's access point on the wider side. Both
-# lines are 7k+2, where workers seven gcells wide, set five gcells back,
-# have their edges; no track passes through such a sliver of pin. Study
-# top-v21 routed the nets of the 47 M2 pins that cross a line 7k+2 by at
-# most 10 nm again from the start, with the same ECO on top-f22's database,
-# and its route passed the third iteration and ended with no violation
-# after six iterations.
+# u_burst_ctx.entry_valid[176]/SI and then u_eq_bank.e1_data[8]/SI, and
+# that of run top-f24 at u_eq_bank.e1_data[215]/SE. The M2 shape of each of
+# those pins crosses a line of the 570 nm gcell grid, 79, 86 and 121, and
+# the part on one side, 2, 8 and 17 nm wide, holds no M1 track (M1 and M3
+# have the same tracks, 36 nm apart). The three lines are 7k+2, which fits
+# the edges of workers seven gcells wide set five gcells back; that is read
+# from these pins, not from the router's source. The nets of every M2 pin
+# that crosses a line 7k+2 with no M1 track on one side are routed again
+# from the start, before the route. With the pins within 10 nm of such a
+# line, studies top-v21 and top-v22 routed top-f22's ECO in one attempt
+# with no violation left, and run top-f24 stopped at the 17 nm one.
 set sliver_lines [[$block getGCellGrid] getGridX]
 if {[llength $sliver_lines] < 10} {
   utl::error FLW 1032 "The routed database has no gcell grid to place the router's workers by."
@@ -696,8 +698,21 @@ if {[llength $sliver_lines] < 10} {
 set sliver_step   [expr {[lindex $sliver_lines 1] - [lindex $sliver_lines 0]}]
 set sliver_first  [lindex $sliver_lines 2]
 set sliver_period [expr {7 * $sliver_step}]
-set sliver_nets   [dict create]
-set sliver_pins   {}
+set sliver_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M1]] getGridX]
+if {[llength $sliver_tracks] < 2} {
+  utl::error FLW 1032 "The routed database has no M1 tracks."
+}
+set sliver_track0 [lindex $sliver_tracks 0]
+set sliver_pitch  [expr {[lindex $sliver_tracks 1] - $sliver_track0}]
+
+# Whether x = a to b holds an M1 track
+proc sliver_has_track {a b} {
+  set k [expr {int(ceil(double($a - $::sliver_track0) / $::sliver_pitch))}]
+  return [expr {$::sliver_track0 + $k * $::sliver_pitch <= $b}]
+}
+
+set sliver_nets [dict create]
+set sliver_pins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isFiller]} continue
@@ -720,7 +735,7 @@ foreach inst [$block getInsts] {
         set k [expr {int(ceil(double($x0 + 1 - $sliver_first) / $sliver_period))}]
         set line [expr {$sliver_first + $k * $sliver_period}]
         if {$line >= $x1} continue
-        if {min($line - $x0, $x1 - $line) <= 10} {
+        if {![sliver_has_track $x0 [expr {$line - 1}]] || ![sliver_has_track [expr {$line + 1}] $x1]} {
           dict set sliver_nets [$net getName] $net
           lappend sliver_pins "[$inst getName]/[[$iterm getMTerm] getName]"
         }
@@ -736,7 +751,7 @@ foreach net [dict values $sliver_nets] {
     incr sliver_cleared
   }
 }
-utl::info FLW 1033 "[llength [lsort -unique $sliver_pins]] pins within 10 nm across a worker boundary of the third iteration; $sliver_cleared of their nets routed again."
+utl::info FLW 1033 "[llength [lsort -unique $sliver_pins]] M2 pins across a worker boundary of the third iteration with no M1 track on one side; $sliver_cleared of their nets routed again."
 
 # The router can stop on DRT-1231, a pin without an access point, at a net
 # that this stage did not touch: u_burst_ctx.entry_valid[207]/SI in run
