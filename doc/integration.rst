@@ -214,9 +214,10 @@ tiles 8 and 9. Since commit ``9ed1812`` the routed ECO first sets the
 clock leaf of a tile whose inputs miss setup one flavour slower, while the
 tile's outputs and its inputs' hold keep their margin; where a whole leaf
 cannot move, it clocks a single launch register from its leaf's input when
-that register's D pin has the stage to spare. In study top-v20 on run
-top-f22's database, routed, this took tile 8's ``link_in[40]`` to
-+6.94 ps and its ``bc_freq[7]`` above +21 ps at SS (``runs/top-f22.rst``).
+that register's D pin has the stage to spare. In study top-v22, the
+routed ECO of commit ``b9c546a`` on run top-f22's database run to a
+finished layout, this closed every setup check of sign-off through the
+views and left flat setup at +0.4 ps at SS (``runs/top-f24.rst``).
 
 The pins were read by the flow on extracted parasitics at SS and FF, on the
 routed database before the trim stage and on the final one after it, in
@@ -443,13 +444,10 @@ and an abstract LEF, which leaves the following estimated or unchecked.
 
 The block is not signed off. On the layouts of top-f19, which pass the
 sign-off command, flat timing of both levels misses setup at SS in mode
-``func`` by 5.4 ps, on two stages into tile 8 (first table row below). The
-stage balance counts the loop stages T1 to T10 (the *Ixworth-CFR
-functional and physical specification*, section 3.3, and finding R19 of the
-*Ixworth-CFR design review*). Over them the routed netlists of top-f19
-spread 72.3 ps at SS in mode ``func``, from T9 at -5.4 ps to T6b at
-+66.9 ps, below the check's limit of 200 ps, and the path into T0, which is
-reported beside them, has +250.4 ps.
+``func`` by 5.4 ps, on two stages into tile 8. The stage balance counts
+the loop stages T1 to T10 (the *Ixworth-CFR functional and physical
+specification*, section 3.3, and finding R19 of the *Ixworth-CFR design
+review*).
 
 Both misses came from the tile's timing views. Their input checks were
 scalars, measured with the tile's own 14 ps input edge, while the top
@@ -461,28 +459,29 @@ gives each link net from tile 7 to tile 8 a feed beside tile 7's pin and a
 repeater halfway. A chip team that times the top with the tile views of
 this flow reads its paths into the tiles as the flat netlists do, within a
 few ps (2.4 ps pessimistic on the path into tile 8's ``bc_freq[18]`` of
-top-f19). The layouts of that flow were built to the routed ECO in runs
-top-f21 and top-f22 and not further (``runs/top-f22.rst``).
+top-f19).
+
+No layout of the present flow has been through a ``make signoff`` to its
+end. Study top-v23 finished the layout that the present flow routes from
+run top-f24's database and ran the sign-off and the project checks on it
+(``runs/top-f24.rst``): T4 and T9 meet flat (+1.8 and +10.3 ps), and the
+one setup miss, through the views (-11.7 ps) and flat (-8.3 ps, counted in
+T5), is the reset path into tile 8. The stage spread over T1 to T10 is
+68.8 ps there, below the check's limit of 200 ps, and T0 has +231.7 ps.
 
 The items open are given in the following table.
 
 ===========================  =========================================  ==========================================  =================
 item                         figure                                     cause                                       run
 ===========================  =========================================  ==========================================  =================
-flat setup, T9 and T4        -5.4 ps on T9 (``u_nco.freq[18]_rep3`` to  the scalar input checks and the lumped      top-f19
-                             tile 8's ``phase_high[9]``) and -5.3 ps    output arcs of the tile views, mended in
-                             on T4 (tile 7 to tile 8's                  the flow since; not yet run on a layout of
-                             ``forward_t4[0][45]``) at SS               that flow
-broadcast pins of tile 8     -8.5 ps at ``bc_freq[7]`` and -8.4 ps at   edges of 168 and 184 ps at the far ends of  top-f22,
-                             ``bc_freq[15]`` at SS after the flavour    broadcast nets, which the views' tables     top-v20
-                             ECO, read through the views; -8.69 ps at   now count; the routed ECO's clock leaf and
-                             ``bc_freq[15]`` in study top-v20, routed   launch clock steps mend two of them; the
-                                                                        third's clock move is not yet routed
-router violations after the  362, nearly all metal spacing on nets      the ECO route's first attempt stops on      top-f16 to
-routed ECO                   with the spaced rule, on M1 and M2.        DRT-1231, and the second ends at the same   top-f19
-                             Sign-off holds those nets to the LEF's     count from its fifth iteration on. The
-                             spacing and reads 0 routing violations     cause was not traced
-                             and a clean DRC deck
+tile reset pins              -11.7 ps at SS through the views and       a reset tree of an OR2, an AND2, an         top-v23,
+                             -8.3 ps flat from                          inverter and six buffers over long wires,   top-f24
+                             ``u_core_reset_sync.second_stage`` to      against 409.8 ps of setup in the tile
+                             tile 8's ``rst_n``; tiles 15, 9 and 14     view; no step of the flow mends it
+                             -5.5 to -1.4 ps before the routed ECO
+hold into ``e1_data[231]``   -9.25 ps at FF in both modes, flat and in  not traced; the pair met hold before the    top-v22
+                             sign-off, from the port register           routed ECO and has no hold buffer; top-v23
+                             ``e0_data[231]``, in study top-v22 only    met hold (+3.0 ps)
 SRAM views                   typical only, so paths that touch an SRAM  the kit's ``fakeram7_256x32`` (section 6)   all runs
                              are estimates at SS and FF
 hand-off views               not written from these layouts, and no     not run in the time of the layout runs;     top-f19

@@ -15,6 +15,7 @@ sign-off command's figures on the final layout with extracted parasitics
 recorded figures of those runs. Area is the standard-cell area without taps
 and fill. DRC counts the router's violations after detailed routing (for top-f16, after
 its routed ECO, all but a few of them on the spaced rule of clock nets, see its record).
+A WNS marked (f) is the flat timing check's figure.
 
 The runs are listed in the following table.
 
@@ -103,6 +104,13 @@ top-v19    top        routed ECO  n/a       n/a        n/a        n/a       n/a 
 tile-f22   tile       sign-off    +0.4      0          +9.7       0         0      20,039     2,432.1
 top-f22    top        routed      -8.5      n/a        n/a        0         n/a    n/a        n/a
 top-v20    top        routed ECO  n/a       n/a        n/a        n/a       n/a    n/a        n/a
+tile-f23   tile       sign-off    +0.4      0          +9.7       0         0      20,039     2,432.1
+top-f23    top        global rte  n/a       n/a        n/a        0         n/a    n/a        n/a
+top-v21    top        routed ECO  n/a       n/a        n/a        n/a       0      n/a        n/a
+top-v22    top        sign-off    +0.4 (f)  n/a        -9.3       n/a       0      n/a        n/a
+tile-f24   tile       sign-off    +0.4      0          +9.7       0         0      20,039     2,432.1
+top-f24    top        routed      -11.6     n/a        n/a        0         0      n/a        n/a
+top-v23    top        sign-off    -11.7     n/a        +3.0       n/a       0      n/a        4,861.8
 =========  =========  ==========  ========  =========  =========  ========  =====  =========  ================
 
 Records:
@@ -152,6 +160,7 @@ Records:
 * ``top-f20.rst``: runs tile-f20 and top-f20, the ``make signoff`` of ``90c5ee4`` with the tile views' input tables and the link repeater beside tile 7, stopped after the trim stage and the flavour ECO with the link at -13.7 ps.
 * ``top-f21.rst``: runs tile-f21 and top-f21, the ``make signoff`` of ``32f98c2`` with link feeds and halfway repeaters, stopped by the out-of-memory killer in the routed ECO with two broadcast pins of tile 8 at -8.5 ps, and study top-v19 (a split buffer for tile pins that miss setup behind a slow edge, branch ``tile-pin-split``).
 * ``top-f22.rst``: runs tile-f22 and top-f22, the ``make signoff`` of ``3a60e92`` with repeaters on slow wires to tile pins, stopped by hand in its routed ECO after the route stopped on DRT-1231, readings on its database after the flavour ECO, and study top-v20 (the tile clock leaf flavour and the launch clock moves of ``9ed1812``, from the routed ECO on).
+* ``top-f24.rst``: run top-f23 (``2b29937``, the scan input buffers, stopped at its detailed route), runs tile-f24 and top-f24 (``b9c546a``, stopped in its routed ECO on DRT-1231, with the tile reset pins at -11.6 ps), the router's worker-boundary pins behind DRT-1231, and studies top-v21 (the worker-boundary step on top-v20's ECO), top-v22 (main's routed ECO on top-f22's database, to sign-off and flat timing) and top-v23 (the routed ECO of ``5ac7ede`` on top-f24's database, to sign-off).
 * ``stage_slack.rst``: the loop stage slack of runs tile-f18 and top-f18 by mode.
 * ``release-1.0.rst``: the release note of 1.0.
 * ``latency.rst``: the loop latency of every lane from the bench's latency probes.

@@ -10,7 +10,7 @@ new bursts with a 4-bin sliding DFT or restores a known source from a context
 SRAM, and freezes the loop on a power transient. Two `fakeram7_256x32` macros
 hold the DFT window and the source contexts.
 
-![Routed top with its 16 tiles and two SRAMs, run top-f19](runs/cfr_top_final.png)
+![Routed top with its 16 tiles and two SRAMs, study top-v23 (the layout of main's flow)](runs/cfr_top_final.png)
 
 ## Targets and results
 
@@ -23,7 +23,13 @@ commit `010e0db` (`runs/top-f19.rst`), the last layouts that went through
 the whole flow and both sign-offs in one build folder. Main's flow has
 changed since: the tile views' input checks are tables of the input edge
 (`cfd9587`) and each link net from tile 7 to tile 8 has a feed and a
-halfway repeater (`32f98c2`). Timing is read by the `signoff` command at SS
+halfway repeater (`32f98c2`), the routed ECO moves tile clock leaves and
+launch clocks and routes the nets of worker-boundary pins again
+(`5ac7ede`), and the top's scan inputs have port buffers (`2b29937`). On
+the layout of main's flow in study top-v23 (`runs/top-f24.rst`) the top
+reads setup -11.7 ps through the views and -8.3 ps flat at SS, both on
+the reset path into tile 8, hold +3.0 ps at FF, stage spread 68.8 ps,
+power 237.1 mW, and passes every other item. Timing is read by the `signoff` command at SS
 (0.63 V, 100 C) with 5% OCV, and hold at FF, on extracted parasitics, and
 by the project's flat timing check on both levels' netlists and
 parasitics. Paths through the SRAMs rest on the kit's typical-only SRAM
@@ -52,10 +58,14 @@ views and are estimates, as are power and IR drop.
 
 ## Status
 
-Not signed off. The layouts of top-f19 pass both sign-offs but miss flat
-timing, and no layout of main's flow has yet been through the top's
-sign-off. `signoff/pending` lists each open item with its best figure and
-cause.
+Not signed off. No `make signoff` of main's flow has run to its end.
+Study top-v23 finished the layout that main's flow (`5ac7ede`) routes on
+8 threads from run top-f24's database and ran `make signoff` on it: the
+tile is SIGNOFF PASS; the top fails one setup path at SS, from the core
+reset synchronizer to tile 8's `rst_n` (-11.7 ps through the tile views,
+-8.3 ps flat), and every other item of its sign-off, the scan shifts and
+every other project check pass (`runs/top-f24.rst`). `signoff/pending`
+lists each open item with its best figure and cause.
 
 Closed:
 
@@ -75,55 +85,47 @@ Closed:
   behind a slow edge as flat timing does. On top-f19's layouts the top
   reads tile 8's `bc_freq[18]` at -7.8 ps through the tables, against
   -5.4 ps flat and +10.8 ps through the scalar checks before them.
-- The tile of main's flow (runs tile-f20 to tile-f22, the layout of
+- The tile of main's flow (runs tile-f20 to tile-f24, the layout of
   tile-f19) is SIGNOFF PASS, 27 checks.
-- CI (`.ci/run` with an empty HOME) passed on `3a60e92`, whose tests main
-  still has (the commits after it change the top's routed ECO, which CI
-  does not run, and documents): 11 passed, 0 failed, in 13 min 58 s.
+- Every scan input port of the top's own chains has a buffer by the port
+  (`2b29937`); sign-off's electrical item passes on study top-v23.
+- The routed ECO's route no longer stops on DRT-1231: the nets of pins
+  whose M2 shape crosses an edge of the router's third-iteration workers
+  with no M1 track on one side are routed again before the route
+  (`5ac7ede`). Study top-v23 routed in one attempt with no violation left,
+  and sign-off's routing and DRC items pass.
+- The setup paths into tile 8 that top-f19 missed flat (T4 and T9) meet
+  on study top-v23 (+1.8 and +10.3 ps flat), and the broadcast pins that
+  top-f22 missed through the views meet in studies top-v22 and top-v23.
+- CI (`.ci/run` with an empty HOME) passed on `b9c546a`: 11 passed,
+  0 failed, in 12 min. The commits after it change the top's routed ECO,
+  which CI does not run, and documents.
 
 Open:
 
-- The setup misses into tile 8 at SS. On top-f19's layouts flat timing
-  misses by 5.4 ps: T9 from `u_nco.freq[18]_rep3` to `phase_high[9]` and
-  T4 from tile 7's `fourth_power[10]` to `forward_t4[0][45]`. On main's
-  flow before its routed ECO (run top-f22, the same figures as top-f21)
-  the top reads tile 8's broadcast pins `bc_freq[7]` at -8.5 ps and
-  `bc_freq[15]` at -8.4 ps, behind long wires with edges of 168 and
-  184 ps, and the link pin `link_in[40]` at -0.1 ps. Main's routed ECO
-  now sets a tile's clock leaf one flavour slower where the tile's inputs
-  miss setup and its outputs and input hold have room, and clocks a
-  launch register from its leaf's input where its own D pin has the stage
-  to spare (`flow/cfr_top/route_eco.tcl`). Study top-v20 ran the routed
-  ECO of `9ed1812` on top-f22's database and routed it: OpenSTA on its
-  final database read `link_in[40]` at +6.94 ps and tile 8's `bc_freq[7]`
-  above +21 ps, and `bc_freq[15]` at -8.69 ps behind a repeater that the
-  placement estimate had predicted at +11.8 ps. The repeater step, which
-  runs at `9ed1812`, is taken out of main, and the launch clock of
-  `bc_freq[15]`, refused there on a 6 ps hold floor, now meets the
-  stage's 3 ps margin; that is read only in a session before placement
-  and not routed (`runs/top-f22.rst`).
-- The routed ECO's detailed route stops on DRT-1231 at a scan input that
-  no new cell stands near (`u_burst_ctx.entry_valid[176]/SI`), at the
-  start of its third iteration, 35 minutes in, in runs top-f22 and
-  top-v20 as in study top-v19, and the second attempt stops the same way
-  at `u_eq_bank.e1_data[8]/SI`, 4 um away. The stage clears the nets
-  around the pin before each of its three attempts, about 35 minutes
-  each. The cause is not traced.
-- In study top-v20 the top's sign-off fails its electrical item:
-  `scan_in[43]` drives `u_reg_if.reg_rdata[29]`'s SI pin with no input
-  buffer, as top-f22's database after the flavour ECO already had it.
-  The cause is not traced.
-- Flat timing and the stage check have not been run on a layout of main's
-  flow. On top-f19 the stage check fails for T4 and T9, while the spread
-  over T1 to T10 is 72.3 ps, under the 200 ps of requirement 3.
+- The tile reset pins at SS. On study top-v23 the top's sign-off misses
+  setup by 11.7 ps from `u_core_reset_sync.second_stage` to tile 8's
+  `rst_n`, and flat timing by 8.3 ps on the same path into tile 8's
+  `u_freq_detector.error[15]` (stage T5 in the stage check, whose spread
+  over T1 to T10 is 68.8 ps). Before the routed ECO of run top-f24 tiles
+  15, 9 and 14 read -5.5, -2.3 and -1.4 ps there, and the ECO set their
+  clock leaves one flavour slower; it refused tile 8's, whose outputs
+  would have missed by 4.9 ps. The path runs through an OR2, an AND2, an
+  inverter and six buffers with 42 to 45 ps of wire before three of them,
+  against 409.8 ps of setup that the tile's view asks at `rst_n`. Top-f22's
+  layout met these pins. No change to the reset distribution is made yet.
+- Study top-v22 (main's routed ECO of `b9c546a` on top-f22's layout)
+  missed hold at FF by 9.25 ps, flat and in sign-off, from the port
+  register `u_eq_bank.e0_data[231]` to `u_eq_bank.e1_data[231]`, a pair
+  that met hold before the routed ECO and has no hold buffer. Top-v23 met
+  hold (+3.0 ps). The cause is not traced.
+- Main's routed ECO has run only in studies, on databases of runs top-f22
+  and top-f24, and not yet in one `make signoff` from an empty build
+  folder.
 - `runs/stage_slack.rst` is the stage report of run top-f18, and no
   hand-off views were written from top-f19 or a later layout. Release 1.0
   (commit `eda9bf2`, `runs/release-1.0.rst`) is the only release, and no
   `--release` sign-off was run on a later layout.
-- The routed ECO's detailed route of top-f19 ended with 362 violations of
-  the spaced rule of clock nets, mostly against the rails on M1 and M2.
-  Sign-off holds those nets to the LEF's spacing, and its routing and DRC
-  items pass.
 - The SRAM timing views are typical only, so paths that touch an SRAM are
   estimates at SS and FF.
 - The hand-off views of `make handoff` still give scalar input checks
