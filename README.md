@@ -189,7 +189,7 @@ Flow stages, each rebuilt from the committed files:
 | `make tile-cts`, `top-cts` | clock tree and repair |
 | `make top-tile-clocks` | the tile clock pins balanced on global-route parasitics |
 | `make tile-route`, `top-route` | global and detailed routing |
-| `make top-clock-trim` | extraction, the port and tile clock trim and the flavour ECO by cell flavour, then the routed ECO (tile clock leaf flavours, register tree leaf and launch clock moves, hold and slew buffers) and its routes |
+| `make top-clock-trim` | extraction, the port and tile clock trim and the flavour ECO by cell flavour, then the routed ECO (tile clock leaf flavours, register tree leaf and launch clock moves, hold and slew buffers) and its routes, with the nets of pins at the router's worker edges routed again |
 | `make top-clock-offsets` | tile pin and port register clock offsets before and after the trim stage |
 | `make tile-final`, `top-final` | fill, final report, GDS |
 | `make tile-views` | LEF and Liberty of the routed tile, one corner a session, each input check a table of the input edge |
